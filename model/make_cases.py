@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Dolomite-ACQ test cases"""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+import numpy
+
+import acq_model as model
+
+CODE_SEED = 20481
+AMPLITUDE = 40
+NOISE_SIGMA = 20
+SUSTAINED_INTERVAL = 15
+
+# Noise-only windows must stay this far below THRESHOLD to count as clearly undetected
+NOISE_MARGIN = 0.85
+SIGNAL_MARGIN = 2.0
+
+
+# Signal generation
+
+def code_bits(seed=CODE_SEED):
+    generator = random.Random(seed)
+    return [generator.getrandbits(1) for _ in range(model.WINDOW)]
+
+
+def spectrum_words(bits):
+    chips = numpy.array([1 - 2 * bit for bit in bits], dtype=float)
+    encoded = chips * numpy.roll(chips, 1)
+    spectrum = numpy.fft.fft(encoded)
+
+    # Scale the largest component to full scale
+    scale = 32767.0 / max(numpy.max(numpy.abs(spectrum.real)), numpy.max(numpy.abs(spectrum.imag)))
+    words = []
+    for p in range(model.WINDOW):
+        value = numpy.conj(spectrum[model.bitrev(p, 10)]) * scale
+        real = int(math.floor(value.real + 0.5))
+        imag = int(math.floor(value.imag + 0.5))
+        words.append(((imag & 0xFFFF) << 16) | (real & 0xFFFF))
+    return words
+
+
+def gaussian(generator):
+    # Box-Muller on random() keeps the stream identical across Python versions
+    radius = math.sqrt(-2.0 * math.log(1.0 - generator.random()))
+    return radius * math.cos(2.0 * math.pi * generator.random())
+
+
+def saturate(value):
+    return max(-128, min(127, int(math.floor(value + 0.5))))
+
+
+def make_window(bits, generator, burst):
+    """Return 1,024 samples; burst is (code phase, Doppler bin, carrier phase) or None for noise."""
+    samples = []
+    for n in range(model.WINDOW):
+        re = NOISE_SIGMA * gaussian(generator)
+        im = NOISE_SIGMA * gaussian(generator)
+        if burst is not None:
+            phase, doppler, carrier = burst
+            chip = 1 - 2 * bits[(n - phase) % model.WINDOW]
+            angle = 2.0 * math.pi * doppler * n / model.WINDOW + carrier
+            re += AMPLITUDE * chip * math.cos(angle)
+            im += AMPLITUDE * chip * math.sin(angle)
+        samples.append((saturate(re), saturate(im)))
+    return samples
+
+
+def window_passes(samples, tables, burst, threshold):
+    """Return True if a burst is found where planted, or noise stays well below the threshold, at every width."""
+    for width in range(13, 17):
+        result = model.process_window(samples, tables, threshold, width)
+        ratio = result.peak * 16384 / (threshold * result.total)
+        if burst is None:
+            if result.detected or ratio > NOISE_MARGIN:
+                return False
+            continue
+        phase, doppler, _ = burst
+        if not result.detected or ratio < SIGNAL_MARGIN:
+            return False
+        if result.phase != phase or result.doppler_bin != doppler % model.DOPPLER:
+            return False
+    return True
+
+
+# Case definitions
+
+CASES = {
+    "workload": {
+        "seed": 101,
+        "bursts": [(300, 12, 0.3), (37, -45, 1.9), None, (1000, 90, 4.0), (512, -101, 2.6), (5, 3, 5.5)],
+    },
+    "nodetect": {
+        "seed": 202,
+        "bursts": [None],
+    },
+    "overrun": {
+        "seed": 303,
+        "bursts": [(700, 20, 0.8), (64, -70, 2.2), (900, 33, 3.1), (123, -8, 4.7)],
+        "back_to_back": 3 * model.WINDOW,
+    },
+    "dropped": {
+        "seed": 404,
+        "bursts": [(11, 1, 0.1), (222, -2, 1.2), None, (444, 50, 3.3), (555, -60, 4.4), (666, 7, 5.0)],
+        "ready_sample": 6 * model.WINDOW - 1,
+    },
+}
+
+
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
+
+
+def make_case(name, definition, tables, bits, threshold, width, root):
+    print(f"case {name}: {len(definition['bursts'])} windows", flush=True)
+    generator = random.Random(definition["seed"])
+    samples = []
+    for index, burst in enumerate(definition["bursts"]):
+        # Draw noise again until the window is clearly undetected, since noise alone
+        # crosses the default threshold in a few percent of windows
+        for attempt in range(20):
+            window = make_window(bits, generator, burst)
+            if window_passes(window, tables, burst, threshold):
+                break
+            if burst is not None:
+                raise RuntimeError(f"case {name}: burst {burst} not clearly detected")
+        else:
+            raise RuntimeError(f"case {name}: no clear noise window in 20 draws")
+        samples += window
+
+    # Run the port model
+    back_to_back = definition.get("back_to_back", 0)
+    arrivals = model.arrival_cycles(len(samples), back_to_back, SUSTAINED_INTERVAL)
+    ready_sample = definition.get("ready_sample", 0)
+    ready_cycle = arrivals[ready_sample]
+    records = model.run_stream(samples, arrivals, tables, threshold, width,
+                               res_ready=lambda cycle: cycle >= ready_cycle)
+
+    results = []
+    cycles = []
+    valid = []
+    for record in records:
+        if not record.started:
+            print(f"  block {record.block}: discarded (overrun)")
+            continue
+        if record.dropped:
+            print(f"  block {record.block}: window {record.number} dropped (queue full)")
+            continue
+        results += [record.word_a, record.word_b]
+        cycles.append(record.result.cycles)
+        valid += [record.valid_a - arrivals[0], record.valid_b - arrivals[0]]
+        print(f"  block {record.block}: window {record.number} N {record.result.cycles} "
+              f"A {record.word_a:016x} B {record.word_b:016x}")
+
+    # Write the files
+    directory = os.path.join(root, name)
+    os.makedirs(directory, exist_ok=True)
+    setup = [len(cycles), threshold, width, len(samples), back_to_back, SUSTAINED_INTERVAL,
+             max(cycles), ready_sample]
+    write_lines(os.path.join(directory, "setup.hex"), setup, 8)
+    write_lines(os.path.join(directory, "samples.hex"),
+                [((q & 0xFF) << 8) | (i & 0xFF) for i, q in samples], 4)
+    write_lines(os.path.join(directory, "chips.hex"), tables.chip_words, 8)
+    write_lines(os.path.join(directory, "twiddle.hex"), tables.twiddle_words, 8)
+    write_lines(os.path.join(directory, "spectrum.hex"), tables.spectrum_words, 8)
+    write_lines(os.path.join(directory, "results.hex"), results, 16)
+    write_lines(os.path.join(directory, "cycles.hex"), cycles, 8)
+    write_lines(os.path.join(directory, "valid.hex"), valid, 8)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--width", type=int, default=model.DEFAULT_WIDTH)
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=model.DEFAULT_THRESHOLD)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+
+    bits = code_bits()
+    tables = model.Tables(model.nominal_twiddle_words(), spectrum_words(bits),
+                          model.chip_words_from_bits(bits))
+    for name in arguments.cases:
+        make_case(name, CASES[name], tables, bits, arguments.threshold, arguments.width,
+                  arguments.output)
+    print(f"wrote {len(arguments.cases)} cases to {os.path.normpath(arguments.output)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
