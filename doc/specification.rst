@@ -1,0 +1,807 @@
+===========================
+Dolomite-ACQ specification
+===========================
+
+Dolomite-ACQ is the burst acquisition engine of a LEO ground-terminal TT&C
+modem. It looks for a direct-sequence spread-spectrum burst in a stream of
+complex baseband samples and reports the code phase and Doppler bin of every
+window of 1,024 samples that holds one. The block is one flat level,
+``dolomite_acq``, in sky130A with the sky130_fd_sc_hd cells and nine
+sky130_sram_macros. It runs at 75 MHz and is planned at about 36,000 cells.
+
+This document describes the engine, its memories, arithmetic, schedule,
+clocks, resets and physical plan. What you see at the ports, the registers and
+the result words is given in the Dolomite-ACQ interface, which is part of the
+specification. The reference model, ``model/acq_model.py``, is the cycle-exact
+and bit-exact reference for both. Where this text and the model differ, the
+difference is a fault in one of them and must be resolved, not worked around.
+
+Design
+======
+
+Samples arrive on ``smp_*`` at 5 MSps on average (one every 15 ``clk_core``
+cycles) and cannot be stalled. Ingress packs them into one of two sample
+buffers. When a buffer holds 1,024 samples it is handed to the engine and
+ingress goes on filling the other one.
+
+The engine processes the window in passes on one radix-2 butterfly, which
+completes one butterfly per cycle:
+
+#. The FFT reads the window through the differential product, which
+   multiplies each sample by the conjugate of the sample one chip earlier.
+   This turns the carrier offset into a constant phase. Ten stages of 512
+   butterflies follow.
+#. The product pass multiplies each of the 1,024 spectrum values by the stored
+   conjugate spectrum of the differentially encoded code.
+#. The IFFT, ten more stages, gives the circular correlation. The peak
+   detector watches the last stage's outputs as they are written and compares
+   the largest magnitude with the mean magnitude and the programmable
+   threshold.
+#. Only when a burst is detected, the despreader wipes the code off the raw
+   samples at the found phase and forms 256 partial sums of four samples. The
+   sums feed the first stage of a 256-point Doppler FFT directly, and seven
+   more stages follow. The peak detector finds the Doppler bin.
+
+The result of every window, two 64-bit words, enters a result queue that
+drains over a valid/ready link to the demodulator. Software writes the code
+chips, the code spectrum and the twiddle table over AHB-Lite in ``clk_fabric``
+(50 MHz, asynchronous to ``clk_core``).
+
+The sizing parameter of the top is ``BUTTERFLY_WIDTH`` (W below), the number of
+bits of I and of Q in the work banks and the butterfly. It defaults to 16 and
+may be set from 13 to 16. It moves the cell count and never the cycle count.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``acq_ingress``
+     - Registers the samples at the port, writes them into the filling sample
+       buffer, hands full buffers to the engine and flags an overrun
+   * - ``acq_diff_product``
+     - Product of each sample with the conjugate of the previous sample
+   * - ``acq_butterfly``
+     - Radix-2 butterfly with the complex twiddle multiply and the
+       block-floating-point shift, one per cycle, also used for the product
+       pass
+   * - ``acq_address_gen``
+     - Read and write positions of every pass and stage, bank and pair selection
+   * - ``acq_hazard``
+     - Holds the write positions in flight and stalls a read that matches one
+   * - ``acq_twiddle``
+     - Folds the twiddle exponent onto the quarter-wave table and restores
+       sign and swap
+   * - ``acq_peak``
+     - Largest magnitude, sum of magnitudes and the threshold test
+   * - ``acq_despread``
+     - Code wipe-off at the found phase and the 256 partial sums
+   * - ``acq_code_chips``
+     - The 1,024 code chips in flops, written over AHB, read by the despreader
+   * - ``acq_sequencer``
+     - Runs the passes, counts windows, drives the clock-gate enables and
+       pushes the result
+   * - ``acq_ahb_slave``
+     - AHB-Lite slave in ``clk_fabric``, wait states and ERROR responses,
+       the ``irq`` output
+   * - ``acq_bridge``
+     - Request and acknowledge toggles between ``clk_fabric`` and ``clk_core``
+   * - ``acq_registers``
+     - Control, status and interrupt registers in ``clk_core``, and the
+       arbitration of port 0 of the code spectrum and twiddle table
+   * - ``acq_result``
+     - Result queue of 8 words and the output register of the link
+   * - ``dolomite_acq``
+     - Top, instances only
+
+Every macro and special cell sits behind a wrapper: ``acq_sram_512x32``
+(sky130_sram_2kbyte_1rw1r_32x512_8), ``acq_sram_256x32``
+(sky130_sram_1kbyte_1rw1r_32x256_8), ``acq_clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``acq_sync`` (two-flop synchronizer) and
+``acq_reset_sync`` (asynchronous assertion, release after two edges).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Instance
+     - Words
+     - Use
+   * - ``u_sample_buffer0``, ``u_sample_buffer1``
+     - 512 x 32
+     - Ping-pong window buffers. Port 0 takes the ingress writes and the
+       engine's first read, port 1 the despreader's second read
+   * - ``u_work_bank0`` to ``u_work_bank3``
+     - 512 x 32
+     - Two pairs of 512 complex words. Port 0 writes, port 1 reads
+   * - ``u_code_spectrum0``, ``u_code_spectrum1``
+     - 512 x 32
+     - Conjugate code spectrum, 1,024 complex words. Port 0 only, shared by
+       AHB and the engine
+   * - ``u_twiddle``
+     - 256 x 32
+     - Quarter-wave cosine and sine table. Port 0 only, shared by AHB and the
+       engine
+
+The 512-word instances are sky130_sram_2kbyte_1rw1r_32x512_8 and the twiddle
+table is sky130_sram_1kbyte_1rw1r_32x256_8. Port 1 of the code-spectrum and
+twiddle macros is tied inactive. The macros give read data after the falling
+edge of the clock, and every read is captured in a flop at the next rising
+edge with no logic in between. A read of a word in the same cycle as its
+write returns the old data. The memories are not cleared by either reset.
+
+Sample buffer
+-------------
+
+Word j (0 to 511) of a sample buffer holds sample j and sample j + 512 of the
+window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [7:0]
+     - I of sample j
+   * - [15:8]
+     - Q of sample j
+   * - [23:16]
+     - I of sample j + 512
+   * - [31:24]
+     - Q of sample j + 512
+
+Ingress writes each sample alone at address j mod 512, with byte mask 0011
+for samples below 512 and 1100 for the others. Word j therefore delivers both
+inputs of FFT stage 1 butterfly j, and word j - 1 holds the earlier sample of
+each.
+
+Work banks
+----------
+
+A work-bank word holds one complex value: I in [15:0] and Q in [31:16], each
+a W-bit two's-complement value sign-extended to 16 bits.
+
+A 1,024-point position a (ten bits) is stored in the bank of parity
+XOR(a[9:0]) at index a[8:0]. Pair P consists of bank 2P (parity 0) and bank
+2P + 1 (parity 1), so pair 0 is ``u_work_bank0`` and ``u_work_bank1`` and
+pair 1 is ``u_work_bank2`` and ``u_work_bank3``. A 256-point Doppler position
+a (eight bits) uses the parity of its eight bits and index {0, a[7:0]}.
+
+The two positions of a butterfly differ in exactly one bit (the span), so
+they always fall in different banks of a pair, for reads and for writes, in
+every stage. Bit reversal keeps the parity, so the product pass reads and
+writes the same bank number of its two pairs.
+
+Each stage reads one pair and writes the other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Pass and stage
+     - Reads
+     - Writes
+   * - FFT stage 1
+     - Sample buffer, through the differential product
+     - Pair 0
+   * - FFT stage s = 2 to 10
+     - Pair s mod 2
+     - Pair (s + 1) mod 2
+   * - Product
+     - Pair 1 and the code spectrum
+     - Pair 0
+   * - IFFT stage s = 1 to 10
+     - Pair (s + 1) mod 2
+     - Pair s mod 2
+   * - Doppler stage 1
+     - Despreader (both ports of the sample buffer)
+     - Pair 1
+   * - Doppler stage s = 2 to 8
+     - Pair (s + 1) mod 2
+     - Pair s mod 2
+
+FFT stage 10 thus leaves the spectrum in pair 1, IFFT stage 10 and Doppler
+stage 8 leave their results in pair 0.
+
+Code chips, code spectrum and twiddle table
+-------------------------------------------
+
+The code chips are 1,024 bits in flops. Bit b of chip word i is chip
+32i + b. A chip bit of 0 stands for +1 and 1 for -1.
+
+The code spectrum holds 1,024 complex Q1.15 words, real part in [15:0] and
+imaginary part in [31:16]. Word p (0 to 1,023) is stored in
+``u_code_spectrum0`` at address p when p < 512 and in ``u_code_spectrum1`` at
+p - 512 otherwise. Software stores at word p the value conj(Cd[bitrev10(p)]),
+scaled to Q1.15, where Cd is the 1,024-point DFT of the differentially encoded
+code cd[n] = c[n] c[n - 1 mod 1,024]. Any scaling is legal. The engine never
+overflows for components of magnitude up to 1, and the model's case generator
+chooses the scale.
+
+Twiddle word k (0 to 255) holds C[k] in [15:0] and S[k] in [31:16], both
+signed 16-bit. The nominal table is C[k] = round(32767 cos(2 pi k / 1024)) and
+S[k] = round(32767 sin(2 pi k / 1024)).
+
+Arithmetic
+==========
+
+The model and the RTL agree to the bit. In this section asr(v, n) is an
+arithmetic shift right and round(v, n) = asr(v + 2^(n-1), n) for n >= 1, with
+round(v, 0) = v. Intermediate values are unbounded integers unless a width is
+given, and every value written to a work bank is a W-bit two's-complement
+value.
+
+Differential product
+--------------------
+
+For sample n (0 to 1,023) and its predecessor, with x[-1] = x[1023]:
+
+* full_re = xI[n] xI[n-1] + xQ[n] xQ[n-1]
+* full_im = xQ[n] xI[n-1] - xI[n] xQ[n-1]
+* d[n] = (asr(full_re, 19 - W), asr(full_im, 19 - W))
+
+Both components of d lie within 2^(W-4) in magnitude, because the full
+products stay within 2^15.
+
+Twiddle fetch
+-------------
+
+Exponent e (0 to 1,023) stands for exp(-j 2 pi e / 1024). With q = e[9:8],
+k = e[7:0], C = C[k] and S = S[k], the twiddle (wr, wi) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - q = 0
+     - q = 1
+     - q = 2
+     - q = 3
+   * - (C, -S)
+     - (-S, -C)
+     - (-C, S)
+     - (S, C)
+
+Negation is 16-bit two's complement and wraps at -32768. The IFFT negates wi
+after the fold, again with a 16-bit wrap.
+
+Butterfly and stage order
+-------------------------
+
+A radix-2 decimation-in-frequency butterfly takes a and b (W-bit components),
+the twiddle w and the stage shift s (0, 1 or 2):
+
+* out_a = (round(aI + bI, s), round(aQ + bQ, s))
+* dI = aI - bI and dQ = aQ - bQ
+* out_b = (round(dI wr - dQ wi, 15 + s), round(dI wi + dQ wr, 15 + s))
+
+In FFT and IFFT stage s (1 to 10) the span is 512 >> (s - 1). Butterfly j (0
+to 511, issue order) has g = j / span and o = j mod span, reads positions
+a = 2 g span + o and b = a + span, writes its results to the same positions
+and uses exponent e = o << (s - 1). The input is in natural order and the
+output in bit-reversed order. The IFFT is the FFT with wi negated.
+
+The Doppler FFT has 256 points. In stage s (1 to 8) the span is
+128 >> (s - 1), butterfly j runs from 0 to 127 with g, o, a and b formed as
+above, and the exponent is (o << (s - 1)) x 4 on the 1,024-entry scale.
+
+Product pass
+------------
+
+The product pass runs on the butterfly's multiplier. For position p of the
+FFT output (X, W-bit) and code-spectrum word p (Sr, Si), with shift s:
+
+* Y = (round(XI Sr - XQ Si, 15 + s), round(XI Si + XQ Sr, 15 + s))
+
+Y is written to position bitrev10(p), so the IFFT reads its input in natural
+order.
+
+Block floating point
+--------------------
+
+Every stage, and the product pass, has a shift s. The growth monitor of a
+stage sees every component of every value that the stage writes and gives:
+
+* m = 2 if any component lies outside [-2^(W-2), 2^(W-2) - 1]
+* otherwise m = 1 if any lies outside [-2^(W-3), 2^(W-3) - 1]
+* otherwise m = 0
+
+The shift of each stage is the monitor value of the stage before it. FFT
+stage 1 and Doppler stage 1 have shift 0. One chain runs through FFT stages 1
+to 10, the product and IFFT stages 1 to 10, and the Doppler stages 1 to 8 form
+a chain of their own. The correlation exponent E is the sum of the shifts of
+the first chain's 21 steps and the Doppler exponent ED that of the eight
+Doppler stages. Because the first stage of each chain has shift 0, E lies in
+0 to 40 and ED in 0 to 14. Both are 6-bit fields of the result.
+
+The shift is applied where the values are written. A stage's last write comes
+6 cycles after the next stage's first issue, and that stage's first write one
+cycle later, so the monitor is complete exactly when its shift is first
+needed. No stage waits for the previous one to drain.
+
+No value overflows. Take a stage with shift s. Its inputs were written by the
+stage before, whose monitor gave s, so every input component has a magnitude
+of at most B = 2^(W-3+s). Then:
+
+* |aI + bI| <= 2^(W-2+s), so out_a stays within 2^(W-2) after the shift.
+* |d| <= 2^(W-2+s) for each component, so the complex magnitude of d is at
+  most 2^(W-1.5+s). The nominal twiddle has a magnitude below 2^15, so each
+  component of out_b stays within 2^(W-1.5) + 1/2 < 2^(W-1).
+* In the product pass each component of Y is at most
+  2B 2^15 / 2^(15+s) = 2^(W-2), since |Sr| and |Si| are at most 2^15.
+
+The first inputs are within range as well. The differential product gives
+components within 2^(W-4), and the despreader gives partial sums within
+512 = 2^9, which is below 2^(W-3) for every legal W. A twiddle table whose
+entries exceed a magnitude of 2^15 (C^2 + S^2 > 2^30) is outside this bound.
+
+Peak detector
+-------------
+
+The magnitude of a value v is |vI| + |vQ|, an unsigned W + 1 bit number. The
+correlation search runs over the 1,024 values written by IFFT stage 10, in
+write order, out_a before out_b of each butterfly. A value replaces the
+current maximum only when it is strictly greater, so a tie keeps the earliest.
+Sum is the sum of all 1,024 magnitudes.
+
+* The code phase is bitrev10 of the position of the maximum, and the
+  correlation peak is its magnitude.
+* The noise mean is Sum >> 10.
+* The window is detected when peak x 2^14 > THRESHOLD x Sum. THRESHOLD is the
+  8-bit register, unsigned with four fraction bits, so the test is
+  peak / mean > THRESHOLD / 16 without a divider. The reset value 0x40 asks
+  for a peak four times the mean.
+
+The Doppler search works the same way over the 256 values written by Doppler
+stage 8. The Doppler bin is bitrev8 of the position of the maximum, the
+Doppler peak is its magnitude and the Doppler mean is SumD >> 8.
+
+Despread and Doppler
+--------------------
+
+The despreader runs only for a detected window. With tau the code phase,
+z[n] = x[n] chip((n - tau) mod 1024), where the chip is +1 or -1, and the
+partial sum u[m] (m = 0 to 255) is z[4m] + z[4m+1] + z[4m+2] + z[4m+3]. Each
+component of u lies in [-512, 512] and is sign-extended to W bits. Doppler
+stage 1 butterfly m (0 to 127) takes a = u[m] and b = u[m + 128] and writes
+positions m and m + 128. Sample words 4m to 4m + 3 hold exactly the samples of
+u[m] and of u[m + 128], so two reads on each port give one butterfly's inputs.
+
+Schedule
+========
+
+The engine is cycle-exact with the model. Engine cycle 0 is the sequencer's
+start cycle. A butterfly is issued in the cycle in which its work-bank reads
+and its twiddle read are issued, and its results are written on port 0 of
+the destination banks 7 cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - Engine cycle
+   * - Read of sample word 511 (for x[-1])
+     - 0
+   * - Read of sample word k (k = 0 to 511)
+     - 1 + k
+   * - FFT stage 1, butterfly k issued
+     - 3 + k
+   * - FFT stage s = 2 to 10, butterfly j issued
+     - 3 + 512 (s - 1) + j
+   * - Product, position p read from pair 1 and code-spectrum word p
+     - 5,123 + p
+   * - IFFT stage s = 1 to 10, butterfly j issued
+     - 6,147 + 512 (s - 1) + j
+   * - Last IFFT issue, last IFFT write
+     - 11,266 and 11,273
+   * - Correlation decision
+     - 11,280
+   * - Not detected: result pushed (N), end of window
+     - 11,281
+   * - Detected: sample words 4m and 4m + 1 read on ports 0 and 1
+     - 11,281 + 2m
+   * - Detected: sample words 4m + 2 and 4m + 3 read
+     - 11,282 + 2m
+   * - Doppler stage 1, butterfly m issued (m = 0 to 127)
+     - 11,285 + 2m
+   * - Doppler stage s = 2 to 8, butterfly j issued
+     - 11,540 + 128 (s - 2) + j
+   * - Last Doppler issue, last Doppler write
+     - 12,435 and 12,442
+   * - Doppler decision
+     - 12,449
+   * - Detected: result pushed (N), end of window
+     - 12,450
+
+``engine_busy`` is high from cycle 0 to cycle N inclusive. The engine's data
+path, the despreader and the peak detector are clock-gated outside that span.
+
+Window budget
+-------------
+
+The passes need 12,416 issue cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Pass
+     - Issue cycles
+   * - FFT, 10 stages of 512 butterflies
+     - 5,120
+   * - Product, 1,024 positions
+     - 1,024
+   * - IFFT, 10 stages of 512 butterflies
+     - 5,120
+   * - Despread and Doppler stage 1, 128 butterflies at one per two cycles
+     - 256
+   * - Doppler stages 2 to 8, 128 butterflies each
+     - 896
+   * - Total
+     - 12,416
+
+Issue never pauses at a stage or pass turn. The 34 further cycles of a
+detected window are the start (3 cycles before the first butterfly), the
+write latency and the peak decision after the IFFT (7 + 7), the despreader's
+start (4) and the same latency and decision after Doppler stage 8 (7 + 7), so
+N = 12,416 + 34 = 12,450. A window without detection ends after the IFFT at
+N = 11,281.
+
+The specification's limit is 12,800 cycles per window, which leaves 350
+cycles. A window arrives in 1,024 x 15 = 15,360 cycles at the sustained rate,
+so the engine is idle for at least 2,910 cycles between windows. The late
+change adds at most 130 stall cycles to a window (section The late change),
+giving at most 12,580 cycles and a margin of 220.
+
+The testbench measures N at the ports (see the interface, section Port
+timing) and compares every window with the model.
+
+Hazard rule
+-----------
+
+A read of a work-bank position whose write, issued by the previous stage, has
+not yet happened (its write cycle is the read's cycle or later) must not
+issue. The hazard unit compares the registered read positions with every
+write in flight. On a match it deasserts the read select of all four work
+banks in that same cycle, holds the read counter and sends a bubble down the
+pipeline. The write side never stalls, so the write in flight completes and
+the read issues in a later cycle. Every stall delays that read and every
+later event of the window, including N, by one cycle.
+
+In the natural butterfly order of this schedule the stall never fires. The
+table gives the smallest distance, read cycle minus write cycle, between a
+read and the write it depends on, at each stage and pass turn, as the
+reference model computes it (``acq_model.py schedule``).
+
+.. DISTANCE-TABLE
+
+The stall logic is built all the same and proved on its own by
+``make formal-hazard``: a read that matches any write in flight deasserts the
+four read selects in its own cycle, and issues once that write is done. The
+proof is seen to fail on a broken compare (``make formal-hazard-mutant``). A
+spurious stall changes N, which the testbench checks against the model in
+every window.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Clock
+     - func
+     - shift, capture
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - 0.4 ns
+     - 0.05 ns
+   * - ``clk_fabric``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous and keep these names in every mode. The
+clock gates are ``acq_clock_gate`` cells with ``scan_en`` as their test enable.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Operation
+   * - shift
+     - 1
+     - 1
+     - Scan shift at 25 MHz
+   * - capture
+     - 0
+     - 1
+     - Scan capture at 25 MHz
+
+Every flop is a scan flop. The 8 chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]`` and none mixes the two clock domains. ``scan_out`` is tied
+low in the RTL and driven by the chains once they are stitched in the layout.
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset
+ports drive the flops directly.
+
+Resets
+------
+
+``core_rst_n`` resets the ``clk_core`` domain and ``fabric_rst_n`` the
+``clk_fabric`` domain. Each is active low, asserted asynchronously in its own
+domain and released through its own ``acq_reset_sync`` two edges after the
+port rises. Either can be asserted alone while the other domain runs.
+
+The bridge has one half in each domain. Each half also takes the other
+domain's reset, through an ``acq_sync`` in its own clock, and uses it as a
+synchronous clear. Assertion and release of the other domain's reset are thus
+both synchronous, and a reset of one domain never clears a flop of the other
+domain asynchronously. Both halves are therefore held clear while either reset
+is asserted, and the request and acknowledge toggles restart equal. The held
+address and data registers of the bridge need no reset.
+
+With ``core_rst_n`` alone asserted:
+
+* The core domain returns to its reset state at once: ingress ignores
+  ``smp_valid``, the engine stops, the result queue empties, ``res_valid``
+  falls and the registers take their reset values. The memories keep their
+  contents.
+* The fabric half of the bridge is cleared within three ``clk_fabric`` edges.
+  The AHB slave goes on running, ends an access waiting in the bridge with
+  ERROR, and answers ERROR to every access until both halves are out of reset.
+* ``irq`` falls within three ``clk_fabric`` edges, because the interrupt
+  status is cleared.
+
+With ``fabric_rst_n`` alone asserted:
+
+* The slave holds ``ahb_hreadyout`` and ``ahb_hresp`` at 0 and ``irq`` low.
+* The core half of the bridge is cleared within three ``clk_core`` edges. A
+  request that has not yet been performed is dropped.
+* Ingress, the engine, the result link and the registers go on running.
+  Windows and results continue, and interrupt status keeps collecting.
+* After release the slave gives one two-cycle ERROR response, which ends any
+  data phase left pending by the reset and is ignored by the bus when the
+  slave is not selected. It then idles and answers ERROR until both halves of
+  the bridge are out of reset.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 160 ns, which is 8 ``clk_fabric``
+periods or 12 ``clk_core`` periods. The length covers what a reset of one
+domain must complete in the other while it is held. The slow direction is a
+core reset seen from ``clk_fabric`` (T = 20 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 34
+
+   * - Step after the assertion
+     - Worst time
+   * - The fabric half's two-flop synchronizer asserts its clear (one period
+       of phase, two flops)
+     - 3 T = 60 ns
+   * - A toggle launched just before the assertion has then passed the same
+       depth of synchronizer, and one more edge of the clear leaves both
+       toggles at their reset value
+     - + 1 T = 80 ns
+   * - The running slave ends an access waiting in the bridge with its
+       two-cycle ERROR response
+     - + 2 T = 120 ns
+   * - Margin to the specification's minimum
+     - + 2 T = 160 ns
+
+In the other direction the core half sees a fabric reset within
+3 x 13.333 = 40 ns and has cleared its toggles within 53 ns. The two-flop
+reset synchronizer of each domain needs no length at assertion, because it
+asserts asynchronously, and releases two edges after the port. The slave's
+ERROR response after a fabric reset takes place after the release
+(2 x 20 = 40 ns), while the core half is still held clear by its own
+synchronizer, so no access can reach the core before it ends.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Crossing
+     - Method
+   * - Bridge request toggle, fabric to core
+     - ``acq_sync`` in ``clk_core``
+   * - Bridge acknowledge toggle, core to fabric
+     - ``acq_sync`` in ``clk_fabric``
+   * - Request address, write flag and write data
+     - Held stable from before the request toggle until the acknowledge
+       returns, and sampled only once the synchronized toggle shows a change
+   * - Read data and error flag of the response
+     - Held stable likewise, qualified by the acknowledge toggle
+   * - Interrupt level, core to fabric
+     - ``acq_sync`` in ``clk_fabric`` inside ``acq_ahb_slave``, then the
+       ``irq`` output register
+   * - ``core_rst_n`` into the fabric half, ``fabric_rst_n`` into the core
+       half
+     - ``acq_sync`` in the receiving clock, used as a synchronous clear
+
+Every crossing path is constrained to at most one ``clk_core`` period,
+13.3 ns. A toggle needs at least one full period of the receiving clock to
+pass its two flops, and the shorter period is 13.333 ns, so a held bus whose
+every bit arrives within 13.3 ns is settled before the toggle that qualifies
+it is used.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is 3:1 and lies east to west between the down-converter (south)
+and the demodulator (north). The length comes from the row of five macros:
+
+* four 512-word macros and the twiddle macro: 4 x 683.1 + 479.8 = 3,212 um
+* every macro has signal pins on both side edges, so the row needs six
+  channels, and at 40 to 60 um each they add 240 to 360 um
+* the core length is therefore 3.45 to 3.6 mm, and the 3:1 outline gives a
+  height of 1.15 to 1.2 mm
+
+The height holds two macro rows of 416.5 um (833 um) and a logic band of about
+300 um between them. The final outline is the larger of this and the outline
+that gives 45% utilization for the measured cell area. The nine macros take
+2.47 mm2.
+
+Utilization is the standard-cell area (taps, buffers and the clock tree
+included, fill and decap excluded) over the core area less the macros, their
+halos and the routing channels kept free of cells. It is held at 45% on the
+placed design at RTL freeze, and the die area that this gives becomes a
+locked goal then. Channel widths start from the pin counts and are settled at
+global route. ``make check-floorplan`` holds the placed design to the macro
+positions and orientations, channel widths, utilization, pin sides and
+routing layers.
+
+Macro placement
+---------------
+
+* The four work banks form a 2x2 cluster across the logic band, as near the
+  centre as the outboard macros allow, with their read ports (port 1) facing
+  the band. The butterfly, the address counters and the hazard unit sit in
+  the band between them, so the stall path stays within the cluster.
+* The write ports of the work banks face the outer edges and are reached
+  through the channels beside the banks. The write registers sit in the band
+  at the mouths of those channels.
+* The sample buffers sit in the south row beside the cluster, near the sample
+  pins, with port 0 facing the band and a channel below them for port 1.
+* The code-spectrum and twiddle macros sit in the north row outboard of the
+  cluster with port 0 facing the band. Their reads are known in advance and
+  are fetched a cycle early, so their wires can be long.
+* Ingress and the despreader sit near the sample buffers, the AHB slave,
+  bridge and registers at the west end, and the result link below the north
+  pins.
+* Every macro edge with a used or tied pin has a channel.
+* Free rows and clock-leaf headroom are left near the bridge's response
+  logic, the code-spectrum port multiplexer and the sequencer's stall for the
+  late change.
+
+Signals use met1 to met4. The macros block met1 to met4, so no signal crosses
+a macro.
+
+Power grid
+----------
+
+The grid is met1 rails along the standard-cell rows, met4 vertical straps
+over the standard cells and met5 horizontal straps across the whole die,
+macros included. The met5 straps join the SRAM rings and form the block's
+power pins ``VPWR`` and ``VGND``. The SRAM supplies ``vccd1`` and ``vssd1``
+are joined to ``VPWR`` and ``VGND``. The static drop must stay within 3% of
+the supply on each rail, with every SRAM taken at 5 mW. The SRAM power is an
+assumed figure because the macros have typical Liberty views only, so the
+drop is an estimate.
+
+Clock tree
+----------
+
+The ``clk_core`` tree reaches about 5,000 flops, the nine SRAM clock pins and
+the clock gates. The SRAM clock pins are balanced against the flops that
+drive their addresses and capture their read data, because the read data
+leaves the macro after the falling edge and must reach the capture flop
+within the same period. Port registers stay within sign-off's port skew bound
+of the mean clock arrival. ``clk_fabric`` is a small tree at the west end.
+
+Timing budgets
+==============
+
+Budgets hold at ss, 1.60 V, 100 C with 5% OCV. The ports are driven by
+sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - SRAM read data to its capture flop
+     - Data is valid near 7.2 ns (an estimate) and must arrive by
+       13.333 - 0.4 = 12.9 ns, leaving about half a period for the wire
+   * - Read counter, hazard compare, stall, read select of four banks
+     - One period, 13.333 - 0.4 = 12.9 ns, including the wires across the
+       cluster
+   * - Complex twiddle multiply
+     - Split over pipeline stages within the 7-cycle write latency
+   * - Samples in
+     - 13.333 - 5.3 - 0.4 = 7.6 ns, less the setup of the port flop
+   * - Results out
+     - 13.333 - 6.0 - 0.4 = 6.9 ns from the clock at the output flop
+   * - ``res_ready`` in
+     - 13.333 - 6.0 - 0.4 = 6.9 ns to the load enables of the output flops
+   * - AHB in
+     - 20 - 10 - 0.6 = 9.4 ns, including the address decode that drives the
+       next ``ahb_hreadyout`` and ``ahb_hresp``
+   * - AHB out
+     - 20 - 11 - 0.6 = 8.4 ns
+   * - ``irq`` out
+     - 20 - 8 - 0.6 = 11.4 ns
+   * - Clock-domain crossings
+     - 13.3 ns each (section Clock-domain crossings)
+
+Every path through an SRAM rests on the typical-only Liberty of the macros,
+so its slack is an estimate at the slow and fast corners. The constraints
+give the macros' own delays and checks twice the OCV margin of the cells.
+
+The late change
+===============
+
+The second revision, ``dolomite_acq_eco``, lets software switch codes during
+a window. An AHB write to the code spectrum while a window runs no longer
+ends with ERROR. It is held with wait states until a ``clk_core`` cycle in
+which the engine does not read that macro, and is then performed:
+
+* Outside the product pass the engine does not read the code spectrum, so
+  the write goes through in its first cycle in the core.
+* During the product pass the sequencer stalls the engine for one cycle and
+  the write takes port 0 in that cycle. The stall delays every later event of
+  the window by one cycle, as a hazard stall does.
+* The result of the window in which such a write lands has its code_changed
+  flag set.
+
+Reads of the code spectrum, every access to the twiddle table and writes of
+the code chips still end with ERROR while a window runs.
+
+The bridge carries one access at a time and a write takes at least 9
+``clk_core`` cycles from one to the next. With k stalls the product pass lasts
+1,024 + k cycles, so k <= (1,024 + k) / 9 + 1, which gives k <= 129. At most
+130 stalls per window is therefore a safe bound, and the longest window is
+12,450 + 130 = 12,580 cycles.
+
+The change is made after netlist freeze as a scripted ECO on the routed
+database. It adds at most 150 cells and moves at most 400. Macros, clock
+tree, grid and pins stay frozen, and new flops join existing clock leaves and
+scan chains. The first revision already stores and reports code_changed, set
+by writes between windows, so the ECO adds only the hold, the stall and one
+more set term. The ECO netlist is proved equivalent to the changed RTL and
+signed off with the same limits as the first revision.
