@@ -331,12 +331,12 @@ No value overflows. Take a stage with shift s. Its inputs were written by the
 stage before, whose monitor gave s, so every input component has a magnitude
 of at most B = 2^(W-3+s). Then:
 
-* |aI + bI| <= 2^(W-2+s), so out_a stays within 2^(W-2) after the shift.
-* |d| <= 2^(W-2+s) for each component, so the complex magnitude of d is at
+* abs(aI + bI) <= 2^(W-2+s), so out_a stays within 2^(W-2) after the shift.
+* Each component of d is within 2^(W-2+s), so the complex magnitude of d is at
   most 2^(W-1.5+s). The nominal twiddle has a magnitude below 2^15, so each
   component of out_b stays within 2^(W-1.5) + 1/2 < 2^(W-1).
 * In the product pass each component of Y is at most
-  2B 2^15 / 2^(15+s) = 2^(W-2), since |Sr| and |Si| are at most 2^15.
+  2B 2^15 / 2^(15+s) = 2^(W-2), since abs(Sr) and abs(Si) are at most 2^15.
 
 The first inputs are within range as well. The differential product gives
 components within 2^(W-4), and the despreader gives partial sums within
@@ -346,7 +346,7 @@ entries exceed a magnitude of 2^15 (C^2 + S^2 > 2^30) is outside this bound.
 Peak detector
 -------------
 
-The magnitude of a value v is |vI| + |vQ|, an unsigned W + 1 bit number. The
+The magnitude of a value v is abs(vI) + abs(vQ), an unsigned W + 1 bit number. The
 correlation search runs over the 1,024 values written by IFFT stage 10, in
 write order, out_a before out_b of each butterfly. A value replaces the
 current maximum only when it is strictly greater, so a tie keeps the earliest.
