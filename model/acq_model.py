@@ -726,7 +726,9 @@ def main():
         return 0
 
     # Run a case and compare
-    records = run_stream(samples, arrivals, tables, setup[1], width)
+    ready_cycle = arrivals[setup[7]] if len(setup) > 7 else arrivals[0]
+    records = run_stream(samples, arrivals, tables, setup[1], width,
+                         res_ready=lambda cycle: cycle >= ready_cycle)
     expected = read_hex(os.path.join(arguments.case, "results.hex"))
     got = []
     for record in records:
@@ -736,6 +738,8 @@ def main():
                   f"A {record.word_a:016x} B {record.word_b:016x}")
         elif not record.started:
             print(f"block {record.block} discarded (overrun)")
+        else:
+            print(f"window {record.number:3d} block {record.block} dropped (queue full)")
     if got != expected:
         print("MISMATCH against results.hex")
         return 1
