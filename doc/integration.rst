@@ -1,0 +1,179 @@
+=================================
+Dolomite-ACQ integration notes
+=================================
+
+Dolomite-ACQ is delivered as one hard block, ``dolomite_acq``, in sky130A with
+the sky130_fd_sc_hd cells and nine sky130_sram_macros inside it. These notes
+tell you what the chip top must provide and what it receives. The ports and
+their behaviour are given in the Dolomite-ACQ interface, and the block's own
+design in the Dolomite-ACQ specification.
+
+Two revisions are handed over with the same outline, pins, grid and clock
+structure: ``dolomite_acq`` and ``dolomite_acq_eco`` (the late change, which
+lets software rewrite the code spectrum during a window). You place either
+one in the same slot.
+
+Outline and pins
+================
+
+The outline is 3:1 and lies east to west, between the down-converter on the
+south side and the demodulator on the north side. Its length is set by the
+row of five macros and its six channels, 3.45 to 3.6 mm, and its height is
+1.15 to 1.2 mm. The exact figures are those of the LEF view and of the
+placed run recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - South
+     - ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``
+   * - North
+     - ``res_valid``, ``res_data[63:0]``, ``res_ready``, near the middle of
+       the edge
+   * - West
+     - ``clk_core``, ``clk_fabric``, ``core_rst_n``, ``fabric_rst_n``, the
+       AHB-Lite ports ``ahb_*``, ``irq``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - East
+     - None
+
+Signal pins use met1 to met4, the layers that the block routes signals on.
+The LEF view gives each pin's layer and position. The block uses every layer
+up to met5 (signals on met1 to met4, its grid on met4 and met5), so the top
+routes around the block and never over it.
+
+Power
+=====
+
+The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V. Its grid is met1
+rails, met4 vertical straps over the standard cells and met5 horizontal
+straps across the whole block, macros included. The met5 straps are the power
+pins. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and
+``VGND`` inside the block, so the top connects only the met5 pins, with met5
+or a met5 to met4 connection from its own grid.
+
+The block holds its static drop within 3% on each rail, with each SRAM taken
+at 5 mW. That 3% is the block's share. The drop in the top's grid, from the
+pads to the block's met5 pins, adds to it, so the top's own budget must hold
+the chip's total. The SRAM figure is an assumed load, not a characterized
+one, so the block's drop is an estimate.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - Frequency
+     - Use
+   * - ``clk_core``
+     - 75 MHz
+     - Samples, engine, memories, registers, result link
+   * - ``clk_fabric``
+     - 50 MHz
+     - AHB-Lite slave and ``irq``
+
+The two clocks are asynchronous, and the top needs no phase relation between
+them. Every crossing is inside the block. In scan shift and capture, both
+clocks run at 25 MHz (40 ns). The SDC names the clocks ``clk_core`` and
+``clk_fabric`` in every mode, and the top's constraints should use the same
+names. The sample and result ports are timed to ``clk_core`` at the port, the
+AHB ports and ``irq`` to ``clk_fabric``.
+
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may come straight from
+the top's reset logic with no synchronizer. Each is asserted asynchronously
+and released inside the block through its own two-flop synchronizer. The top
+may assert either alone or both together, in any order. Each must be held low
+for at least 160 ns (12 ``clk_core`` or 8 ``clk_fabric`` periods) while its
+clock runs, so that the other domain sees it. In ``test_mode`` the reset
+synchronizers are bypassed and the reset ports drive the flops directly.
+
+Scan
+====
+
+The block is full scan with 8 chains, from ``scan_in[7:0]`` to
+``scan_out[7:0]``. No chain mixes the two clock domains. Shift and capture run
+at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Operation
+   * - shift
+     - 1
+     - 1
+     - Scan shift
+   * - capture
+     - 0
+     - 1
+     - Scan capture
+
+``scan_en`` is also the test enable of the block's clock gates, so they pass
+the clock during shift. The top must hold ``scan_en`` and ``test_mode`` at 0
+in operation. The chain lengths and the order of the flops come with the
+scan report of the run that stitched them.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Content
+     - Built by
+   * - GDS
+     - Full layout, macros merged
+     - ``make gds``
+   * - LEF
+     - Abstract: outline, pins, obstructions
+     - ``make lef``
+   * - Liberty
+     - Timing model at the slow and fast corners
+     - ``make liberty``
+   * - Netlist
+     - Routed Verilog netlist with scan stitched
+     - ``make netlist``
+   * - SPEF
+     - Extracted parasitics of the routed block
+     - ``make spef``
+   * - SDC
+     - Constraints for func, shift and capture
+     - ``make sdc``
+
+``make handoff`` builds all six for both revisions. Each view is written
+under ``build/``. The second revision's views carry the name
+``dolomite_acq_eco``.
+
+Estimates
+=========
+
+The SRAM macros come with a Liberty view at the typical corner only. Every
+figure that rests on them is therefore an estimate:
+
+* the slack of every path that starts or ends at an SRAM pin, at both the
+  slow and the fast corner, and the SRAM arcs in the block's Liberty view,
+* the SRAM read data time of about 7.2 ns used in the timing budgets,
+* the balance of the SRAM clock pins in the clock tree,
+* the static IR drop, which takes each SRAM at an assumed 5 mW,
+* the block's power, where it includes the SRAMs.
+
+The figures of the standard cells are characterized at every corner and are
+not estimates.
