@@ -101,33 +101,12 @@ Scan
 
 The block is full scan with 8 chains, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. No chain mixes the two clock domains. Shift and capture run
-at 25 MHz.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 16 52
-
-   * - Mode
-     - ``scan_en``
-     - ``test_mode``
-     - Use
-   * - func
-     - 0
-     - 0
-     - Operation
-   * - shift
-     - 1
-     - 1
-     - Scan shift
-   * - capture
-     - 0
-     - 1
-     - Scan capture
-
-``scan_en`` is also the test enable of the block's clock gates, so they pass
-the clock during shift. The top must hold ``scan_en`` and ``test_mode`` at 0
-in operation. The chain lengths and the order of the flops come with the
-scan report of the run that stitched them.
+at 25 MHz, and the specification, section Modes, gives the levels of
+``scan_en`` and ``test_mode`` in each mode. ``scan_en`` is also the test
+enable of the block's clock gates, so they pass the clock during shift. The
+top must hold ``scan_en`` and ``test_mode`` at 0 in operation. The chain
+lengths and the order of the flops come with the scan report of the run that
+stitched them.
 
 Hand-off views
 ==============

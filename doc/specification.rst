@@ -27,10 +27,10 @@ ingress goes on filling the other one.
 The engine processes the window in passes on one radix-2 butterfly, which
 completes one butterfly per cycle:
 
-#. The FFT reads the window through the differential product, which
-   multiplies each sample by the conjugate of the sample one chip earlier.
-   This turns the carrier offset into a constant phase. Ten stages of 512
-   butterflies follow.
+#. The FFT has ten stages of 512 butterflies. Its first stage reads the
+   window through the differential product, which multiplies each sample by
+   the conjugate of the sample one chip earlier and so turns the carrier
+   offset into a constant phase.
 #. The product pass multiplies each of the 1,024 spectrum values by the stored
    conjugate spectrum of the differentially encoded code.
 #. The IFFT, ten more stages, gives the circular correlation. The peak
@@ -452,9 +452,9 @@ The passes need 12,416 issue cycles:
 Issue never pauses at a stage or pass turn. The 34 further cycles of a
 detected window are the start (3 cycles before the first butterfly), the
 write latency and the peak decision after the IFFT (7 + 7), the despreader's
-start (4) and the same latency and decision after Doppler stage 8 (7 + 7), so
-N = 12,416 + 34 = 12,450. A window without detection ends after the IFFT at
-N = 11,281.
+pipeline (3) and the same latency and decision after Doppler stage 8
+(7 + 7), so N = 12,416 + 34 = 12,450. A window without detection ends after
+the IFFT at N = 3 + 11,264 + 7 + 7 = 11,281.
 
 The specification's limit is 12,800 cycles per window, which leaves 350
 cycles. A window arrives in 1,024 x 15 = 15,360 cycles at the sustained rate,
@@ -484,12 +484,12 @@ reference model computes it (``acq_model.py schedule``).
 
 .. DISTANCE-TABLE
 
-The stall logic is built all the same and proved on its own by
-``make formal-hazard``: a read that matches any write in flight deasserts the
-four read selects in its own cycle, and issues once that write is done. The
-proof is seen to fail on a broken compare (``make formal-hazard-mutant``). A
-spurious stall changes N, which the testbench checks against the model in
-every window.
+The stall logic is built all the same and proved on its own with
+``make formal-hazard``. The proof shows that a read that matches any write in
+flight deasserts the four read selects in its own cycle and issues once that
+write is done. Its negative run, ``make formal-hazard-mutant``, breaks the
+compare and must fail. A spurious stall changes N, which the testbench checks
+against the model in every window.
 
 Clocks, resets and modes
 ========================
@@ -568,14 +568,14 @@ address and data registers of the bridge need no reset.
 
 With ``core_rst_n`` alone asserted:
 
-* The core domain returns to its reset state at once: ingress ignores
+* The core domain returns to its reset state at once. Ingress ignores
   ``smp_valid``, the engine stops, the result queue empties, ``res_valid``
-  falls and the registers take their reset values. The memories keep their
-  contents.
+  falls and the registers and code chips take their reset values. The SRAMs
+  keep their contents.
 * The fabric half of the bridge is cleared within three ``clk_fabric`` edges.
   The AHB slave goes on running, ends an access waiting in the bridge with
   ERROR, and answers ERROR to every access until both halves are out of reset.
-* ``irq`` falls within three ``clk_fabric`` edges, because the interrupt
+* ``irq`` falls within four ``clk_fabric`` cycles, because the interrupt
   status is cleared.
 
 With ``fabric_rst_n`` alone asserted:
@@ -621,9 +621,8 @@ In the other direction the core half sees a fabric reset within
 3 x 13.333 = 40 ns and has cleared its toggles within 53 ns. The two-flop
 reset synchronizer of each domain needs no length at assertion, because it
 asserts asynchronously, and releases two edges after the port. The slave's
-ERROR response after a fabric reset takes place after the release
-(2 x 20 = 40 ns), while the core half is still held clear by its own
-synchronizer, so no access can reach the core before it ends.
+ERROR response after a fabric reset (2 x 20 = 40 ns) comes after the release,
+so the length need not cover it.
 
 Clock-domain crossings
 ----------------------
@@ -668,8 +667,8 @@ and the demodulator (north). The length comes from the row of five macros:
 * four 512-word macros and the twiddle macro: 4 x 683.1 + 479.8 = 3,212 um
 * every macro has signal pins on both side edges, so the row needs six
   channels, and at 40 to 60 um each they add 240 to 360 um
-* the core length is therefore 3.45 to 3.6 mm, and the 3:1 outline gives a
-  height of 1.15 to 1.2 mm
+* the row is then 3,452 to 3,572 um long, so the core length is 3.45 to
+  3.6 mm, and the 3:1 outline gives a height of 1.15 to 1.2 mm
 
 The height holds two macro rows of 416.5 um (833 um) and a logic band of about
 300 um between them. The final outline is the larger of this and the outline
@@ -687,6 +686,11 @@ routing layers.
 
 Macro placement
 ---------------
+
+West to east, the north row holds ``u_code_spectrum0``, ``u_twiddle``,
+``u_work_bank0``, ``u_work_bank1`` and ``u_code_spectrum1``, and the south row
+holds ``u_sample_buffer0``, ``u_work_bank2``, ``u_work_bank3`` and
+``u_sample_buffer1``. The work banks of both rows share columns.
 
 * The four work banks form a 2x2 cluster across the logic band, as near the
   centre as the outboard macros allow, with their read ports (port 1) facing
