@@ -320,14 +320,16 @@ The slave serves a 64 KB map in ``clk_fabric``. A transfer is taken in its
 address phase when ``ahb_hsel`` and ``ahb_hready`` are high.
 
 * IDLE and BUSY transfers get a zero-wait OKAY response.
-* Only word accesses are served: ``ahb_hsize`` must be 010 and
-  ``ahb_haddr[1:0]`` must be 00. Any other NONSEQ or SEQ transfer ends with
-  ERROR and does nothing.
-* Every NONSEQ or SEQ transfer is passed through the bridge to ``clk_core``
-  and performed there. The slave holds ``ahb_hreadyout`` low until the answer
-  returns. The number of wait states depends on the phase of the two clocks
-  and is not fixed. A write takes at least 9 ``clk_core`` cycles from one to
-  the next.
+* Only word accesses are served. ``ahb_hsize`` must be 010 and
+  ``ahb_haddr[1:0]`` must be 00, or the transfer ends with ERROR and does
+  nothing.
+* A NONSEQ or SEQ transfer of another size, or one that comes before both
+  halves of the bridge are out of reset, is refused by the slave itself
+  without a trip through the bridge. Every other NONSEQ or SEQ transfer is passed through the
+  bridge to ``clk_core``, decoded and performed there, and the slave holds
+  ``ahb_hreadyout`` low until the answer returns. The number of wait states
+  depends on the phase of the two clocks and is not fixed. A write takes at
+  least 9 ``clk_core`` cycles from one to the next.
 * The transfer then ends OKAY or with the two-cycle ERROR response
   (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
   ``ahb_hrdata`` is valid in the last cycle of an OKAY read.
