@@ -558,13 +558,18 @@ Resets
 domain and released through its own ``acq_reset_sync`` two edges after the
 port rises. Either can be asserted alone while the other domain runs.
 
-The bridge has one half in each domain. Each half also takes the other
-domain's reset, through an ``acq_sync`` in its own clock, and uses it as a
-synchronous clear. Assertion and release of the other domain's reset are thus
-both synchronous, and a reset of one domain never clears a flop of the other
-domain asynchronously. Both halves are therefore held clear while either reset
-is asserted, and the request and acknowledge toggles restart equal. The held
-address and data registers of the bridge need no reset.
+The bridge has one half in each domain, and each half learns of the other
+domain's reset only through an ``acq_sync`` in its own clock. The core half
+samples the fabric reset and holds itself clear while it sees that reset. It
+keeps an up flag, which is low while either reset holds the core half, and the
+fabric half samples that flag and holds itself clear while it is low. Both
+assertion and release of the other domain's reset are therefore synchronous,
+and a reset of one domain never clears a flop of the other domain
+asynchronously. Both halves are held clear while either reset is asserted, so
+the request and acknowledge toggles restart equal. Each half passes the other
+half's toggle through one more flop than the up state, so that when a reset
+clears both, the clear always arrives first and no request or acknowledge is
+faked. The held address and data registers of the bridge have no reset.
 
 With ``core_rst_n`` alone asserted:
 
@@ -645,8 +650,8 @@ Clock-domain crossings
    * - Interrupt level, core to fabric
      - ``acq_sync`` in ``clk_fabric`` inside ``acq_ahb_slave``, then the
        ``irq`` output register
-   * - ``core_rst_n`` into the fabric half, ``fabric_rst_n`` into the core
-       half
+   * - Fabric reset into the core half, and the core half's up flag into
+       the fabric half
      - ``acq_sync`` in the receiving clock, used as a synchronous clear
 
 Every crossing path is constrained to at most one ``clk_core`` period,
