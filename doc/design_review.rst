@@ -65,9 +65,9 @@ that do not exist yet are marked as planned.
      - ``code_changed``, the late change's added-cell count in its frozen
        check (planned)
    * - DR-5 Hazard stall unreachable in natural order
-     - Every read comes well after the write it needs, so the stall never
-       fires and the top-level bench can reach neither its branches nor its
-       mutants.
+     - Every read comes at least 55 cycles after the write it needs, so the
+       stall never fires and the top-level bench can reach neither its
+       branches nor its mutants.
      - Medium
      - The specification gives the read-after-write distance at every turn
        from the model. The stall is built and proved on its own, and a

@@ -211,8 +211,10 @@ specification's limit is 12,800.
 
 The engine is busy from engine cycle 0 to N inclusive, so a window whose last
 sample comes in cycle c_s is an overrun when c_s + 3 <= c_s' + 4 + N', where
-c_s' and N' belong to the window that the engine holds. At the sustained rate
-a window takes 15,360 cycles to arrive and no overrun occurs.
+c_s' and N' belong to the window that the engine holds. With samples at a
+steady interval of P cycles no overrun occurs when 1,024 P > N + 1, that is
+for P of 13 or more, or 12 or more when no window detects. At the sustained
+rate (P = 15) a window takes 15,360 cycles to arrive.
 
 Result link
 ===========

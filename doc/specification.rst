@@ -457,8 +457,9 @@ pipeline (3) and the same latency and decision after Doppler stage 8
 the IFFT at N = 3 + 11,264 + 7 + 7 = 11,281.
 
 The specification's limit is 12,800 cycles per window, which leaves 350
-cycles. A window arrives in 1,024 x 15 = 15,360 cycles at the sustained rate,
-so the engine is idle for at least 2,910 cycles between windows. The late
+cycles. A window arrives in 1,024 x 15 = 15,360 cycles at the sustained rate
+and the engine is busy for N + 1 cycles, so it is idle for at least 2,909
+cycles between windows. The late
 change adds at most 130 stall cycles to a window (section The late change),
 giving at most 12,580 cycles and a margin of 220.
 
@@ -482,7 +483,28 @@ table gives the smallest distance, read cycle minus write cycle, between a
 read and the write it depends on, at each stage and pass turn, as the
 reference model computes it (``acq_model.py schedule``).
 
-.. DISTANCE-TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Turn
+     - Smallest distance in cycles
+   * - FFT stage s to s + 1, s = 1 to 9
+     - 249, 377, 441, 473, 489, 497, 501, 503, 504
+   * - FFT stage 10 to product
+     - 505
+   * - Product to IFFT stage 1
+     - 55
+   * - IFFT stage s to s + 1, s = 1 to 9
+     - 249, 377, 441, 473, 489, 497, 501, 503, 504
+   * - Doppler stage s to s + 1, s = 1 to 7
+     - 57, 89, 105, 113, 117, 119, 120
+
+The closest pair is IFFT stage 1 butterfly 31, which reads position 543 in
+cycle 6,178, written by product position 993 in cycle 6,123. A stall would
+first fire at a write latency of 62 cycles instead of 7. The model also
+checks that no write reaches a position before the last read of its previous
+value, and that each bank sees at most one read and one write per cycle.
 
 The stall logic is built all the same and proved on its own with
 ``make formal-hazard``. The proof shows that a read that matches any write in
