@@ -153,9 +153,9 @@ Samples and windows
 
 ``smp_valid``, ``smp_i`` and ``smp_q`` are sampled at every rising edge of
 ``clk_core``. I and Q are 8-bit two's complement. A sample is accepted when
-``smp_valid`` is high, the core domain is out of reset and CONTROL.ENABLE is
-1. Samples may come at any rate up to one per cycle. The sustained rate that
-the design is built for is one every 15 cycles.
+``smp_valid`` is high, the core domain is out of reset and CONTROL.ENABLE
+is set. Samples may come at any rate up to one per cycle. The sustained rate
+that the design is built for is one every 15 cycles.
 
 Windows are consecutive blocks of 1,024 accepted samples, counted from the
 cycle in which ENABLE becomes 1. While ENABLE is 0 no sample is accepted, the
@@ -438,9 +438,9 @@ values on the core reset.
 Interrupt
 ---------
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, formed in
-``clk_core``, passed through a two-flop synchronizer into ``clk_fabric`` and
-driven from a flop. It follows the core-domain level within four
+``irq`` is high while any bit of IRQ_STATUS is set together with the same bit
+of IRQ_ENABLE. That level is formed in a ``clk_core`` flop, passed through a
+two-flop synchronizer into ``clk_fabric`` and driven from a flop. It follows the core-domain level within four
 ``clk_fabric`` cycles, so it can still be high for a few cycles after the OKAY
 of the write that clears its cause.
 
@@ -474,7 +474,7 @@ Shared resources and ordering
      - The whole result is dropped, with the dropped flag and
        IRQ_STATUS.DROPPED. A word leaving the queue in the push cycle does not
        make room.
-   * - A flag event and the push that reports the flags
+   * - A flag event in the cycle of the push that reports the flags
      - The event is reported in the following result.
    * - An IRQ_STATUS event and a W1C write of the same bit
      - The bit stays set.
@@ -507,7 +507,7 @@ every register, the code chips and the result queue take their reset values.
 The slave keeps running and answers every access with ERROR.
 
 While ``fabric_rst_n`` is low, ``ahb_hreadyout`` and ``ahb_hresp`` are 0 and
-``irq`` is low. No transfer is accepted. The core domain keeps running:
+``irq`` is low. No transfer is accepted. The core domain keeps running, so
 samples are accepted, windows are processed and results leave on the link.
 
 After ``fabric_rst_n`` rises, the slave first gives one two-cycle ERROR
