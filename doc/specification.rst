@@ -177,8 +177,8 @@ a (eight bits) uses the parity of its eight bits and index {0, a[7:0]}.
 
 The two positions of a butterfly differ in exactly one bit (the span), so
 they always fall in different banks of a pair, for reads and for writes, in
-every stage. Bit reversal keeps the parity, so the product pass reads and
-writes the same bank number of its two pairs.
+every stage. Bit reversal keeps the parity, so each product reads and writes
+the bank of the same parity in its two pairs.
 
 Each stage reads one pair and writes the other:
 
@@ -208,8 +208,8 @@ Each stage reads one pair and writes the other:
      - Pair (s + 1) mod 2
      - Pair s mod 2
 
-FFT stage 10 thus leaves the spectrum in pair 1, IFFT stage 10 and Doppler
-stage 8 leave their results in pair 0.
+FFT stage 10 thus leaves the spectrum in pair 1, and IFFT stage 10 and
+Doppler stage 8 leave their results in pair 0.
 
 Code chips, code spectrum and twiddle table
 -------------------------------------------
