@@ -1,0 +1,25 @@
+# Dolomite-ACQ clocks
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+
+set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fabric}]
+
+# propagate once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their own delays and checks get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_*]

@@ -1,0 +1,13 @@
+# Dolomite-ACQ functional mode
+
+set core_period 13.333
+set fabric_period 20.0
+set constraints [file dirname [info script]]
+source [file join $constraints clocks.sdc]
+
+# Scan shift is off in operation.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in operation, so the reset synchronizers are in the path.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join $constraints interfaces.sdc]
