@@ -25,6 +25,10 @@ DOPPLER1_FIRST_ISSUE = 11285
 DOPPLER2_FIRST_ISSUE = 11540
 NOMINAL_DECISION = 11280
 
+# Case settings
+NO_CODE_WRITE = 0xFFFFFFFF
+CODE_WRITE_DELAY = 100
+
 # Port cycles from the last sample of a window
 HANDOVER_DELAY = 3
 START_DELAY = 4
@@ -649,6 +653,25 @@ def load_case(directory):
     return samples, arrivals, tables, setup
 
 
+def run_case(samples, arrivals, tables, setup, sign_error=False):
+    """Run a stream under the res_ready and code-write settings of setup.hex (entries 7 and 8)."""
+    threshold = setup[1]
+    width = setup[2] if len(setup) > 2 else DEFAULT_WIDTH
+    ready_cycle = arrivals[setup[7]] if len(setup) > 7 else arrivals[0]
+    code_write_after = setup[8] if len(setup) > 8 else NO_CODE_WRITE
+    records = run_stream(samples, arrivals, tables, threshold, width,
+                         res_ready=lambda cycle: cycle >= ready_cycle, sign_error=sign_error)
+    if code_write_after == NO_CODE_WRITE:
+        return records
+
+    # Rewrite the code spectrum once the chosen result has left
+    delivered = [record for record in records if record.started and not record.dropped]
+    write_cycle = delivered[code_write_after].valid_b + CODE_WRITE_DELAY
+    return run_stream(samples, arrivals, tables, threshold, width,
+                      res_ready=lambda cycle: cycle >= ready_cycle, code_writes=[write_cycle],
+                      sign_error=sign_error)
+
+
 def write_dumps(result, directory):
     """Write every stage as position-order words and as the four work-bank images."""
     os.makedirs(directory, exist_ok=True)
@@ -726,9 +749,8 @@ def main():
         return 0
 
     # Run a case and compare
-    ready_cycle = arrivals[setup[7]] if len(setup) > 7 else arrivals[0]
-    records = run_stream(samples, arrivals, tables, setup[1], width,
-                         res_ready=lambda cycle: cycle >= ready_cycle)
+    setup = setup[:2] + [width] + setup[3:]
+    records = run_case(samples, arrivals, tables, setup)
     expected = read_hex(os.path.join(arguments.case, "results.hex"))
     got = []
     for record in records:

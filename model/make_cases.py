@@ -108,6 +108,11 @@ CASES = {
         "bursts": [(11, 1, 0.1), (222, -2, 1.2), None, (444, 50, 3.3), (555, -60, 4.4), (666, 7, 5.0)],
         "ready_sample": 6 * model.WINDOW - 1,
     },
+    "codechange": {
+        "seed": 505,
+        "bursts": [(800, -30, 0.6), (801, 30, 2.9), (802, -3, 4.1)],
+        "code_write_after": 0,
+    },
 }
 
 
@@ -138,9 +143,10 @@ def make_case(name, definition, tables, bits, threshold, width, root):
     back_to_back = definition.get("back_to_back", 0)
     arrivals = model.arrival_cycles(len(samples), back_to_back, SUSTAINED_INTERVAL)
     ready_sample = definition.get("ready_sample", 0)
-    ready_cycle = arrivals[ready_sample]
-    records = model.run_stream(samples, arrivals, tables, threshold, width,
-                               res_ready=lambda cycle: cycle >= ready_cycle)
+    code_write_after = definition.get("code_write_after", model.NO_CODE_WRITE)
+    setup = [0, threshold, width, len(samples), back_to_back, SUSTAINED_INTERVAL, 0, ready_sample,
+             code_write_after]
+    records = model.run_case(samples, arrivals, tables, setup)
 
     results = []
     cycles = []
@@ -161,8 +167,8 @@ def make_case(name, definition, tables, bits, threshold, width, root):
     # Write the files
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
-    setup = [len(cycles), threshold, width, len(samples), back_to_back, SUSTAINED_INTERVAL,
-             max(cycles), ready_sample]
+    setup[0] = len(cycles)
+    setup[6] = max(cycles)
     write_lines(os.path.join(directory, "setup.hex"), setup, 8)
     write_lines(os.path.join(directory, "samples.hex"),
                 [((q & 0xFF) << 8) | (i & 0xFF) for i, q in samples], 4)

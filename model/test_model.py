@@ -135,9 +135,7 @@ def check_cases():
     for name in sorted(make_cases.CASES):
         directory = os.path.join(CASES, name)
         samples, arrivals, tables, setup = model.load_case(directory)
-        ready_cycle = arrivals[setup[7]]
-        records = model.run_stream(samples, arrivals, tables, setup[1], setup[2],
-                                   res_ready=lambda cycle: cycle >= ready_cycle)
+        records = model.run_case(samples, arrivals, tables, setup)
         delivered = [record for record in records if record.started and not record.dropped]
         words = []
         for record in delivered:
@@ -157,12 +155,15 @@ def check_cases():
            and flags == [1, 0], f"{outcome} {flags}")
 
     samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "dropped"))
-    ready_cycle = arrivals[setup[7]]
-    records = model.run_stream(samples, arrivals, tables, setup[1], setup[2],
-                               res_ready=lambda cycle: cycle >= ready_cycle)
+    records = model.run_case(samples, arrivals, tables, setup)
     dropped = [record.number for record in records if record.dropped]
     flags = [model.decode(record.word_a)["dropped"] for record in records if not record.dropped]
     report("full queue drops result 4", dropped == [4] and flags == [0, 0, 0, 0, 1], f"{dropped} {flags}")
+
+    samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "codechange"))
+    records = model.run_case(samples, arrivals, tables, setup)
+    flags = [model.decode(record.word_a)["code_changed"] for record in records]
+    report("code write marks the next result only", flags == [0, 1, 0], str(flags))
 
 
 def main():
