@@ -32,7 +32,6 @@ CODE_WRITE_DELAY = 100
 # Port cycles from the last sample of a window
 HANDOVER_DELAY = 3
 START_DELAY = 4
-RESULT_DELAY = 2
 
 
 # Integer helpers
@@ -389,7 +388,7 @@ class Schedule:
 
 
 def schedule_events(detected):
-    """Yield (nominal issue cycle, stage, index, reads, writes, producer of the reads)."""
+    """Yield (nominal issue, stage, index, reads, writes, producer of the reads, twiddle exponent)."""
     # FFT stage 1 reads the sample buffer
     for j, a, b, exponent in stage_butterflies(WINDOW, 1):
         writes = [physical(a, 10, 0), physical(b, 10, 0)]
@@ -559,7 +558,7 @@ def run_stream(samples, arrivals, tables, threshold=DEFAULT_THRESHOLD, width=DEF
             record.buffer = filling
             filling ^= 1
             started += 1
-            record.start = record.handover + 1
+            record.start = record.last_cycle + START_DELAY
             record.result = process_window(samples[block * WINDOW:(block + 1) * WINDOW], tables,
                                            threshold, width, sign_error)
             record.push = record.start + record.result.cycles
