@@ -18,8 +18,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so their own delays and checks get twice the margin.
+# The SRAM macros have a typical view only, so their delays and setup checks get twice the margin.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_*]

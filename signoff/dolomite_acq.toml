@@ -1,0 +1,112 @@
+# Dolomite-ACQ, first revision
+include = "signoff/dolomite_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dolomite_acq/synth/dolomite_acq.v"
+def = "build/dolomite_acq/final/dolomite_acq.def"
+gds = "build/dolomite_acq/final/dolomite_acq.gds"
+
+# SRAM macros of the kit, with the project's quiet simulation models
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# modes, each with its own case analysis on scan_en and test_mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# port budgets in the scan modes, as in operation
+[[timing.port]]
+name = "smp_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.0]
+
+# scan ports: the tester gets a quarter of the period at each end
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# SRAM address and mask pins: their Liberty limit of 0.04 ns is met by no cell of the kit, so they are held
+# to the SDC's design-wide slew limit
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what any sky130_fd_sc_hd driver gives"
+
+# scan is inserted in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through its own acq_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts and captures"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_toggle", "u_bridge.ack_toggle", "u_bridge.fabric_up_core"]
+reason = "bridge request and acknowledge toggles and the core half's up flag, each through an acq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.rst_n_out"]
+reason = "the synchronized fabric reset reaches the core half of the bridge only through an acq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write", "u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.response_error", "u_bridge.response_rdata"]
+reason = "bridge address, data and response are held stable and loaded only after the qualifying toggle has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.irq_level"]
+reason = "the interrupt level enters clk_fabric through the slave's acq_sync"
