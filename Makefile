@@ -1,0 +1,13 @@
+# Dolomite-ACQ
+
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+-include formal/formal.mk
+
+.PHONY: all
+all: place
