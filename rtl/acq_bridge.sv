@@ -90,7 +90,7 @@ module acq_bridge (
     end else if (waiting) begin
       waiting <= ~handshake_idle;
       f_done <= handshake_idle;
-      f_error <= response_error;
+      f_error <= handshake_idle ? response_error : 1'b1;
     end else if (f_req) begin
       req_toggle <= req_toggle ^ handshake_idle;
       waiting <= handshake_idle;
