@@ -3,8 +3,8 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 
-include tools/tools.mk
 include flow/flow.mk
+include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include formal/formal.mk

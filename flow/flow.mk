@@ -137,3 +137,42 @@ ci-flow: $(RESULTS_DIR)/stitched.odb
 	  [ $$status -eq 0 ] || { echo "ci-flow: FAIL with $$sdc"; exit 1; }; \
 	done
 	@echo "ci-flow: passed"
+
+# floorplan and scan check of a placed DEF, against the flow's settings
+UTILIZATION_TARGET = 45
+UTILIZATION_MIN = 40
+UTILIZATION_MAX = 50
+SIGNAL_TOP_LAYER = met4
+CLUSTER_OFFSET_MAX = 400
+CHECK_DEF ?= $(RESULTS_DIR)/placed.def
+CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+FLOORPLAN_SETTINGS = $(REPORTS_DIR)/floorplan_settings.txt
+CHECK_SETTINGS = MACRO_CHANNEL MACRO_OUTER_CHANNEL MACRO_HALO MAX_ROUTING_LAYER SIGNAL_TOP_LAYER SCAN_CHAINS \
+  UTILIZATION_TARGET UTILIZATION_MIN UTILIZATION_MAX CLUSTER_OFFSET_MAX
+
+.PHONY: check-floorplan check-floorplan-fails
+$(FLOORPLAN_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(CHECK_SETTINGS),$(name)=$($(name))) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+check-floorplan: $(FLOORPLAN_SETTINGS)
+	@test -f $(CHECK_DEF) || { echo "check-floorplan: $(CHECK_DEF) is missing; run make place"; exit 1; }
+	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) $(CHECK_LEFS)
+
+# The check must fail on a DEF excerpt whose sample pin sits on the north edge.
+check-floorplan-fails: $(FLOORPLAN_SETTINGS)
+	@python3 scripts/check_floorplan.py tests/cases/floorplan_pin_edge/excerpt.def \
+	  --settings $(FLOORPLAN_SETTINGS) $(CHECK_LEFS) > $(LOG_DIR)/check_floorplan_fails.log 2>&1; \
+	status=$$?; grep "smp_i\[0\]" $(LOG_DIR)/check_floorplan_fails.log; \
+	if [ $$status -ne 0 ] && grep -q "pin smp_i\[0\] is on the top edge" $(LOG_DIR)/check_floorplan_fails.log; then \
+	  echo "check-floorplan-fails: the check failed on the bad case, as it must"; \
+	else \
+	  echo "check-floorplan-fails: FAIL, the check did not catch the sample pin on the north edge"; exit 1; \
+	fi
+
+# sign-off's early checks of the constraints and taps on the placed DEF
+EARLY_DIR = $(BUILD)/signoff_early
+.PHONY: early
+early: $(RESULTS_DIR)/placed.odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/placed.def --out $(EARLY_DIR)

@@ -175,4 +175,5 @@ close $record
 
 global_connect
 save_stage stitched
+write_def $::env(RESULTS_DIR)/stitched.def
 write_verilog $::env(RESULTS_DIR)/stitched.v
