@@ -1,0 +1,26 @@
+{
+  "top": "dolomite_acq",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dolomite_acq_tb",
+    "files": ["tb/dolomite_acq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_window_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
