@@ -106,7 +106,11 @@ scan: $(RESULTS_DIR)/scan.odb
 $(RESULTS_DIR)/scan.odb: $(RESULTS_DIR)/pdn.odb FORCE
 	$(call layout_stage,scan_swap,$@,$<)
 
-place: placed
+place: $(REPORTS_DIR)/placed_timing.txt
+$(REPORTS_DIR)/placed_timing.txt: $(RESULTS_DIR)/placed.odb FORCE
+	@python3 scripts/timing_summary.py $(REPORTS_DIR) --clock clk_core --clock clk_fabric > $@ || { cat $@; exit 1; }
+	@cat $@
+
 $(RESULTS_DIR)/global.odb: $(RESULTS_DIR)/scan.odb FORCE
 	$(call layout_stage,place,$@,$<)
 
