@@ -626,9 +626,25 @@ def decode(word):
     return {"kind": "invalid"}
 
 
-def arrival_cycles(count, back_to_back=0, interval=15, first=0):
-    """Arrival cycle of each sample: back_to_back samples one per cycle, then one every interval."""
-    return [first + min(i, back_to_back) + max(0, i - back_to_back) * interval for i in range(count)]
+def arrival_cycles(count, back_to_back=0, interval=15, first=0, gaps=()):
+    """Arrival cycle of each sample: back_to_back samples one per cycle, then one every interval.
+
+    gaps holds (sample, idle cycles) pairs: the idle cycles are added before that sample.
+    """
+    extra = [0] * (count + 1)
+    for sample, idle in gaps:
+        extra[sample] += idle
+    arrivals = []
+    delay = 0
+    for i in range(count):
+        delay += extra[i]
+        arrivals.append(first + min(i, back_to_back) + max(0, i - back_to_back) * interval + delay)
+    return arrivals
+
+
+def setup_gaps(setup):
+    count = setup[9] if len(setup) > 9 else 0
+    return [(setup[10 + 2 * i], setup[11 + 2 * i]) for i in range(count)]
 
 
 # Case files
@@ -648,7 +664,7 @@ def load_case(directory):
                     read_hex(os.path.join(directory, "chips.hex")))
     back_to_back = setup[4] if len(setup) > 4 else 0
     interval = setup[5] if len(setup) > 5 else 15
-    arrivals = arrival_cycles(len(samples), back_to_back, interval)
+    arrivals = arrival_cycles(len(samples), back_to_back, interval, gaps=setup_gaps(setup))
     return samples, arrivals, tables, setup
 
 

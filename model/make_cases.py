@@ -108,12 +108,32 @@ CASES = {
         "bursts": [(11, 1, 0.1), (222, -2, 1.2), None, (444, 50, 3.3), (555, -60, 4.4), (666, 7, 5.0)],
         "ready_sample": 6 * model.WINDOW - 1,
     },
+    "boundary": {
+        "seed": 606,
+        "bursts": [(250, 40, 0.2), None, (260, -40, 1.4), (270, 100, 2.5)],
+        "back_to_back": 4 * model.WINDOW,
+        "handover_after_busy": {1: 1, 2: 0},
+    },
     "codechange": {
         "seed": 505,
         "bursts": [(800, -30, 0.6), (801, 30, 2.9), (802, -3, 4.1)],
         "code_write_after": 0,
     },
 }
+
+
+def place_handovers(samples, definition, tables, threshold, width):
+    """Return (sample, idle cycles) gaps that put a block's handover a set distance after the engine's last busy cycle."""
+    gaps = []
+    back_to_back = definition.get("back_to_back", 0)
+    for block, distance in sorted(definition.get("handover_after_busy", {}).items()):
+        arrivals = model.arrival_cycles(len(samples), back_to_back, SUSTAINED_INTERVAL, gaps=gaps)
+        records = model.run_stream(samples[:block * model.WINDOW], arrivals[:block * model.WINDOW],
+                                   tables, threshold, width)
+        busy_until = max(record.push for record in records if record.started)
+        handover = arrivals[(block + 1) * model.WINDOW - 1] + model.HANDOVER_DELAY
+        gaps.append((block * model.WINDOW, busy_until + distance - handover))
+    return gaps
 
 
 def write_lines(path, values, digits):
@@ -141,11 +161,14 @@ def make_case(name, definition, tables, bits, threshold, width, root):
 
     # Run the port model
     back_to_back = definition.get("back_to_back", 0)
-    arrivals = model.arrival_cycles(len(samples), back_to_back, SUSTAINED_INTERVAL)
     ready_sample = definition.get("ready_sample", 0)
     code_write_after = definition.get("code_write_after", model.NO_CODE_WRITE)
+    gaps = place_handovers(samples, definition, tables, threshold, width)
     setup = [0, threshold, width, len(samples), back_to_back, SUSTAINED_INTERVAL, 0, ready_sample,
-             code_write_after]
+             code_write_after, len(gaps)]
+    for sample, idle in gaps:
+        setup += [sample, idle]
+    arrivals = model.arrival_cycles(len(samples), back_to_back, SUSTAINED_INTERVAL, gaps=gaps)
     records = model.run_case(samples, arrivals, tables, setup)
 
     results = []

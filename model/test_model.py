@@ -160,24 +160,42 @@ def check_cases():
     flags = [model.decode(record.word_a)["dropped"] for record in records if not record.dropped]
     report("full queue drops result 4", dropped == [4] and flags == [0, 0, 0, 0, 1], f"{dropped} {flags}")
 
+    samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "boundary"))
+    records = model.run_case(samples, arrivals, tables, setup)
+    outcome = []
+    busy_until = None
+    for record in records:
+        outcome.append((record.started, None if busy_until is None else record.handover - busy_until))
+        busy_until = record.push if record.started else busy_until
+    flags = [model.decode(record.word_a)["overrun"] for record in records if record.started]
+    report("handover one cycle after busy starts, in the last busy cycle discards",
+           outcome[1:3] == [(True, 1), (False, 0)] and flags == [0, 0, 1], f"{outcome} {flags}")
+
     samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "codechange"))
     records = model.run_case(samples, arrivals, tables, setup)
     flags = [model.decode(record.word_a)["code_changed"] for record in records]
     report("code write marks the next result only", flags == [0, 1, 0], str(flags))
 
 
+def run_group(name, check, *arguments):
+    print(name, flush=True)
+    try:
+        check(*arguments)
+    except Exception as error:
+        report(f"{name} ran to the end", False, f"{type(error).__name__}: {error}")
+
+
 def main():
-    print("arithmetic", flush=True)
-    check_arithmetic()
-    windows, bursts, tables, threshold = planted_windows()
-    print("transform", flush=True)
-    check_transform(windows, tables)
-    print("windows", flush=True)
-    check_windows(windows, bursts, tables, threshold)
-    print("schedule", flush=True)
-    check_schedule()
-    print("cases", flush=True)
-    check_cases()
+    run_group("arithmetic", check_arithmetic)
+    try:
+        windows, bursts, tables, threshold = planted_windows()
+    except Exception as error:
+        report("workload case readable", False, f"{type(error).__name__}: {error}")
+    else:
+        run_group("transform", check_transform, windows, tables)
+        run_group("windows", check_windows, windows, bursts, tables, threshold)
+    run_group("schedule", check_schedule)
+    run_group("cases", check_cases)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
