@@ -123,7 +123,8 @@ CASES = {
 
 
 def place_handovers(samples, definition, tables, threshold, width):
-    """Return (sample, idle cycles) gaps that put a block's handover a set distance after the engine's last busy cycle."""
+    """Return (sample, idle cycles) gaps that hand a block over a set number of cycles after the
+    engine's last busy cycle."""
     gaps = []
     back_to_back = definition.get("back_to_back", 0)
     for block, distance in sorted(definition.get("handover_after_busy", {}).items()):
@@ -146,10 +147,10 @@ def make_case(name, definition, tables, bits, threshold, width, root):
     print(f"case {name}: {len(definition['bursts'])} windows", flush=True)
     generator = random.Random(definition["seed"])
     samples = []
-    for index, burst in enumerate(definition["bursts"]):
+    for burst in definition["bursts"]:
         # Draw noise again until the window is clearly undetected, since noise alone
         # crosses the default threshold in a few percent of windows
-        for attempt in range(20):
+        for _ in range(20):
             window = make_window(bits, generator, burst)
             if window_passes(window, tables, burst, threshold):
                 break
