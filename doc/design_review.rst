@@ -41,8 +41,10 @@ that do not exist yet are marked as planned.
        taking the other reset through its own synchronizer. Accesses get
        ERROR until both halves are up, and one caught by a reset is never
        performed later. Each reset lasts at least 160 ns.
-     - ``reset_core``, ``reset_fabric``, ``reset_offsets``, ``reset_min``,
-       with register read-back
+     - ``reset_offsets`` (each reset at every cycle of a transfer, and an
+       access in the first cycle after), ``reset_traffic`` (each reset alone
+       in mid-traffic), ``reset_random`` (minimum-length resets, alone and
+       together, from random points), all with register read-back
    * - DR-3 Late change's stalls outside the window budget
      - Rewriting the code spectrum during a window puts 75 to 130 writes into
        the product pass. With 12,544 issue cycles and 256 turn cycles the
@@ -110,8 +112,9 @@ that do not exist yet are marked as planned.
      - The other domain's reset reaches each half only through a two-flop
        synchronizer and acts as a synchronous clear. The held address and
        data registers have no reset.
-     - ``reset_fabric``, ``reset_offsets`` (memories and registers of the
-       running domain checked), the crossing check in sign-off
+     - ``reset_traffic`` (each domain's reset during table writes, with the
+       other domain's memories and registers read back), the crossing check
+       in sign-off
    * - R2-2 Fabric reset losing a waiting access
      - The reset clears the slave's only record of a waiting access. With
        the usual reset values the master sees OKAY for a dropped write, and
@@ -120,7 +123,7 @@ that do not exist yet are marked as planned.
      - ``ahb_hreadyout`` and ``ahb_hresp`` are 0 in reset. After release the
        slave gives one two-cycle ERROR response, ignored when not selected,
        and then idles.
-     - ``reset_fabric``, ``reset_offsets``, the AHB-Lite assertions
+     - ``reset_offsets``, ``reset_traffic``, the AHB-Lite assertions
    * - R2-3 Code chips written during a window
      - A code switch during a window's IFFT gives the despreader the new
        chips. A detected window then leaves with a meaningless Doppler bin

@@ -100,7 +100,9 @@ Scan
 ====
 
 The block is full scan with 8 chains, from ``scan_in[7:0]`` to
-``scan_out[7:0]``. No chain mixes the two clock domains. Shift and capture run
+``scan_out[7:0]``. No chain mixes the two clock domains. Chains 0 to 6 hold
+the ``clk_core`` flops and chain 7 the ``clk_fabric`` flops, so ``scan_in[7]``
+and ``scan_out[7]`` are timed to ``clk_fabric``. Shift and capture run
 at 25 MHz, and the specification, section Modes, gives the levels of
 ``scan_en`` and ``test_mode`` in each mode. ``scan_en`` is also the test
 enable of the block's clock gates, so they pass the clock during shift. The

@@ -136,13 +136,13 @@ sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
    * - ``scan_in``
      - in
      - 8
-     - both
+     - ``clk_core`` (bits 0 to 6), ``clk_fabric`` (bit 7)
      - West
      - None
    * - ``scan_out``
      - out
      - 8
-     - both
+     - ``clk_core`` (bits 0 to 6), ``clk_fabric`` (bit 7)
      - West
      - None
 

@@ -697,10 +697,14 @@ and the demodulator (north). The length comes from the row of five macros:
 * the row is then 3,452 to 3,572 um long, so the core length is 3.45 to
   3.6 mm, and the 3:1 outline gives a height of 1.15 to 1.2 mm
 
-The height holds two macro rows of 416.5 um (833 um) and a logic band of about
-300 um between them. The final outline is the larger of this and the outline
-that gives 45% utilization for the measured cell area. The nine macros take
-2.47 mm2.
+The height holds two macro rows of 416.5 um (833 um), their outer channels
+and halos, and a logic band of 240 to 300 um between the rows. With the
+floorplan's settings (side channels of 60 um, outer channels of 40 um, halos
+and core margins of 10 um) the core is 6 x 60 + 3,212.2 = 3,572.2 um long
+(3,572.4 um on the site grid), the die is 3,592.6 x 1,199.5 um and the band
+is about 242 um. The final
+outline is the larger of this and the outline that gives 45% utilization for
+the measured cell area. The nine macros take 2.47 mm2.
 
 Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
