@@ -29,7 +29,8 @@ placed run recorded in runs/.
    * - Edge
      - Pins
    * - South
-     - ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``
+     - ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``, toward the west end
+       beside the sample buffer
    * - North
      - ``res_valid``, ``res_data[63:0]``, ``res_ready``, near the middle of
        the edge
@@ -52,11 +53,11 @@ The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V. Its grid is met1
 rails, met4 vertical straps over the standard cells and met5 horizontal
 straps across the whole block, macros included. The met5 straps are the power
 pins. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and
-``VGND`` inside the block, so the top connects only the met5 pins, with met5
-or a met5 to met4 connection from its own grid.
+``VGND`` inside the block, so the top joins its own met5 straps to those pins
+and makes no other supply connection.
 
-The block holds its static drop within 3% on each rail, with each SRAM taken
-at 5 mW. That 3% is the block's share. The drop in the top's grid, from the
+The block's static drop must stay within 3% on each rail, with each SRAM
+taken at 5 mW. That 3% is the block's share. The drop in the top's grid, from the
 pads to the block's met5 pins, adds to it, so the top's own budget must hold
 the chip's total. The SRAM figure is an assumed load, not a characterized
 one, so the block's drop is an estimate.
