@@ -10,4 +10,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers, so the reset ports reach the flops directly.
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released while it captures. Without this, the test-mode bypass carries the
+# fabric reset port into the data pin of the bridge's reset synchronizer, with no hold relation to check.
+set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
+
 source [file join $constraints interfaces.sdc]
