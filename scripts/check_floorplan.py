@@ -277,8 +277,20 @@ def check_utilization(design, boxes, hard, sizes, settings):
     low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
     note(f"{cells} cells, {cell_area:.0f} um2 over {free:.0f} um2 free of macros, halos and channels")
     note(f"utilization {utilization:.1f}% (target {settings['UTILIZATION_TARGET']}%, band {low:g} to {high:g}%)")
-    if not low <= utilization <= high:
-        fail(f"utilization {utilization:.1f}% lies outside {low:g} to {high:g}%")
+
+    # The outline is the larger of the one that the north row of macros and its channels set and the one
+    # that the target gives, so a lower utilization passes only where the macro row sets the outline.
+    row_length = sum(boxes[name][2] - boxes[name][0] for name in NORTH_ROW if name in boxes)
+    row_length += float(settings["MACRO_CHANNEL"]) * (len(NORTH_ROW) + 1)
+    core_width = core[2] - core[0]
+    macro_bound = core_width <= row_length + 2.0
+    note(f"core width {core_width:.1f} um, north macro row with its channels {row_length:.1f} um")
+    if utilization > high:
+        fail(f"utilization {utilization:.1f}% lies above {high:g}%, so the outline is too small")
+    elif utilization < low and not macro_bound:
+        fail(f"utilization {utilization:.1f}% lies below {low:g}% on an outline larger than the macro row needs")
+    elif utilization < low:
+        note(f"utilization lies below {low:g}% because the macro row, not the cell area, sets the outline")
 
 
 def check_pins(design):
