@@ -37,7 +37,6 @@ module acq_butterfly #(
 
   output logic                       peak_valid,
   output logic                       peak_first,
-  output logic                       peak_doppler,
   output logic                       peak_swap,
 
   output logic [5:0]                 correlation_exponent,
@@ -125,7 +124,6 @@ module acq_butterfly #(
   logic                   write_odd;
   logic                   write_first;
   logic                   write_peak;
-  logic                   write_doppler;
   logic                   write_parity;
   logic [W-1:0]           write_even_re;
   logic [W-1:0]           write_even_im;
@@ -378,7 +376,6 @@ module acq_butterfly #(
     endcase
     write_first <= control_first[6];
     write_peak <= control_peak[6];
-    write_doppler <= control_doppler[6];
     write_parity <= control_parity[6];
   end
 
@@ -401,7 +398,6 @@ module acq_butterfly #(
   // values of the last stage for the peak detector, in the cycle of their write
   assign peak_valid = write_valid & write_peak;
   assign peak_first = write_first;
-  assign peak_doppler = write_doppler;
   assign peak_swap = write_parity;
 
 endmodule
