@@ -6,6 +6,7 @@ import os
 import random
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -110,11 +111,16 @@ def make_vectors(lengths, inversions, path):
 
 def simulate(command, log, timeout, lengths):
     """Run the testbench and return the failures, as (chain or None, message)."""
+    # Run the simulator in a process group of its own, so that a time-out ends its children too.
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
-    except subprocess.TimeoutExpired:
-        return [(None, f"the simulation did not end within {timeout} s")]
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+            try:
+                status = process.wait(timeout=timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                return [(None, f"the simulation did not end within {timeout} s")]
     except OSError as error:
         return [(None, f"the simulator did not start ({error})")]
     with open(log) as handle:

@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -38,11 +39,16 @@ def drop_reset(path, port, output):
 
 def simulate(command, log, timeout):
     """Run the testbench and return the failures, as (output or None, message)."""
+    # Run the simulator in a process group of its own, so that a time-out ends its children too.
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
-    except subprocess.TimeoutExpired:
-        return [(None, f"the simulation did not end within {timeout} s")]
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+            try:
+                status = process.wait(timeout=timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                return [(None, f"the simulation did not end within {timeout} s")]
     except OSError as error:
         return [(None, f"the simulator did not start ({error})")]
     with open(log) as handle:
