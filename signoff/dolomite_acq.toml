@@ -89,7 +89,7 @@ reason = "each reset is asserted at once and released through its own acq_reset_
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts and captures"
+reason = "test mode bypasses the reset synchronizers, and the scan modes hold both resets released by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,7 +98,7 @@ reason = "bridge request and acknowledge toggles and the core half's up flag, ea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fabric_reset_sync.rst_n_out"]
+from = ["u_fabric_reset_sync.second_stage"]
 reason = "the synchronized fabric reset reaches the core half of the bridge only through an acq_sync"
 
 [[crossing]]
