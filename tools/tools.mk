@@ -48,3 +48,13 @@ eqcheck: $(RESULTS_DIR)/stitched.odb
 	   echo "log_file: eqcheck.log"; } > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && timeout $$(( $(EQUIVALENCE_BUDGET_S) + 300 )) $(PROVE) job.yaml; \
 	status=$$?; echo "eqcheck: exit $$status"; [ $$status -eq 0 ]
+
+# Report each tool's version, and stop where one is missing.
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$($$tool --version 2>&1 | head -1)"; \
+	done
