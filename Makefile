@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/tools.mk
+include scripts/checks.mk
+include ci.mk
 -include model/model.mk
 -include tb/bench.mk
 -include formal/formal.mk
