@@ -7,7 +7,7 @@ modem. It looks for a direct-sequence spread-spectrum burst in a stream of
 complex baseband samples and reports the code phase and Doppler bin of every
 window of 1,024 samples that holds one. The block is one flat level,
 ``dolomite_acq``, in sky130A with the sky130_fd_sc_hd cells and nine
-sky130_sram_macros. It runs at 75 MHz and is planned at about 36,000 cells.
+sky130_sram_macros, and runs at 75 MHz.
 
 This document describes the engine, its memories, arithmetic, schedule,
 clocks, resets and physical plan. What you see at the ports, the registers and
@@ -50,6 +50,10 @@ chips, the code spectrum and the twiddle table over AHB-Lite in ``clk_fabric``
 The sizing parameter of the top is ``BUTTERFLY_WIDTH`` (W below), the number of
 bits of I and of Q in the work banks and the butterfly. It defaults to 16 and
 may be set from 13 to 16. It moves the cell count and never the cycle count.
+The plan sized the block at about 36,000 cells and left the width to be
+chosen at the first synthesis to come nearest. That synthesis gave 16,907 to
+17,924 cells for the widths 13 to 16 (runs, First synthesis), so W = 16 is
+kept and the planned size is the figure to correct.
 
 Units
 =====
@@ -702,7 +706,7 @@ and halos, and a logic band of 240 to 300 um between the rows. With the
 floorplan's settings (side channels of 60 um, outer channels of 40 um, halos
 and core margins of 10 um) the core is 6 x 60 + 3,212.2 = 3,572.2 um long
 (3,572.4 um on the site grid), the die is 3,592.6 x 1,199.5 um and the band
-is about 242 um. The final
+between the macro rows is 263.5 um. The final
 outline is the larger of this and the outline that gives 45% utilization for
 the measured cell area. The nine macros take 2.47 mm2.
 
@@ -710,7 +714,10 @@ Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
 halos and the routing channels kept free of cells. It is held at 45% on the
 placed design at RTL freeze, and the die area that this gives becomes a
-locked goal then. Channel widths start from the pin counts and are settled at
+locked goal then. An outline set by the macro row is larger, and
+utilization is then lower. The first placement gives 25.8% (294,190 um2 of
+cells and taps over 1,140,963 um2, runs, First placement) at the
+macro-bound outline, which is the smallest that the row allows. Channel widths start from the pin counts and are settled at
 global route. ``make check-floorplan`` holds the placed design to the macro
 positions and orientations, channel widths, utilization, pin sides and
 routing layers.
