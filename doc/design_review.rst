@@ -7,8 +7,10 @@ started, and again later on its resets, code switching and result link. Each
 row below is a fault that a case showed, with the change made for it and the
 test or run that covers it. DR-1 to DR-8 come from the first pass and R2-1 to
 R2-4 from the second. Bench tests are run as ``+test=NAME``, and the AHB-Lite
-protocol assertions are active in every bench run. Runs of the late change
-that do not exist yet are marked as planned.
+protocol assertions are active in every bench run. The last column names
+the covering test or run. Its results stand in runs/ and in the sign-off
+reports, not here. Runs of the late change that do not exist yet are marked
+as planned.
 
 .. list-table::
    :header-rows: 1
