@@ -10,11 +10,13 @@
   "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "dolomite_acq_tb",
-    "files": ["tb/dolomite_acq_tb.sv"],
-    "inc": [],
+    "files": ["tb/acq_port_checker.sv", "tb/dolomite_acq_tb.sv"],
+    "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=registers", "+test=nodetect", "+test=backpressure",
+                 "+test=overrun", "+test=memories", "+test=code_changed", "+test=reset_offsets",
+                 "+test=reset_traffic", "+test=reset_random +seed=1", "+test=reset_random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
