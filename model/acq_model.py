@@ -669,21 +669,26 @@ def load_case(directory):
 
 
 def run_case(samples, arrivals, tables, setup, sign_error=False):
-    """Run a stream under the res_ready and code-write settings of setup.hex (entries 7 and 8)."""
+    """Run a stream under the res_ready and code-write settings of setup.hex (entries 7 and 8).
+
+    The tables are written after reset and before sample 0, so the first result carries code_changed.
+    """
     threshold = setup[1]
     width = setup[2] if len(setup) > 2 else DEFAULT_WIDTH
     ready_cycle = arrivals[setup[7]] if len(setup) > 7 else arrivals[0]
     code_write_after = setup[8] if len(setup) > 8 else NO_CODE_WRITE
+    code_writes = [arrivals[0] - 1]
     records = run_stream(samples, arrivals, tables, threshold, width,
-                         res_ready=lambda cycle: cycle >= ready_cycle, sign_error=sign_error)
+                         res_ready=lambda cycle: cycle >= ready_cycle, code_writes=code_writes,
+                         sign_error=sign_error)
     if code_write_after == NO_CODE_WRITE:
         return records
 
     # Rewrite the code spectrum once the chosen result has left
     delivered = [record for record in records if record.started and not record.dropped]
-    write_cycle = delivered[code_write_after].valid_b + CODE_WRITE_DELAY
+    code_writes.append(delivered[code_write_after].valid_b + CODE_WRITE_DELAY)
     return run_stream(samples, arrivals, tables, threshold, width,
-                      res_ready=lambda cycle: cycle >= ready_cycle, code_writes=[write_cycle],
+                      res_ready=lambda cycle: cycle >= ready_cycle, code_writes=code_writes,
                       sign_error=sign_error)
 
 

@@ -174,7 +174,7 @@ def check_cases():
     samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "codechange"))
     records = model.run_case(samples, arrivals, tables, setup)
     flags = [model.decode(record.word_a)["code_changed"] for record in records]
-    report("code write marks the next result only", flags == [0, 1, 0], str(flags))
+    report("code writes mark the next result only", flags == [1, 1, 0], str(flags))
 
 
 def run_group(name, check, *arguments):
