@@ -142,7 +142,8 @@ Hand-off views
 
 ``make handoff`` builds all six for both revisions. Each view is written
 under ``build/``. The second revision's views carry the name
-``dolomite_acq_eco``.
+``dolomite_acq_eco``. The flow in this checkout ends at placement, so these
+targets come with the clock tree and routing stages and do not build yet.
 
 Estimates
 =========

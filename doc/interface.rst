@@ -238,7 +238,9 @@ The flags overrun, dropped and code_changed are sticky. Each is reported in
 word A of the next result that enters the queue and cleared then. A flag set
 in the same cycle as that push stays set and is reported in the following
 result. code_changed is set by every AHB write to the code spectrum that is
-performed.
+performed, so the first result after a core reset carries it when software
+has written the code spectrum since that reset. Overrun and dropped start
+clear after a core reset.
 
 Result words
 ------------
