@@ -73,11 +73,11 @@ as planned.
        stall never fires and the top-level bench can reach neither its
        branches nor its mutants.
      - Medium
-     - The specification gives the read-after-write distance at every turn
+     - The specification gives the read-after-write distance at each turn
        from the model. The stall is built and proved on its own, and a
        spurious stall changes N, which the bench checks exactly.
      - ``make formal-hazard``, ``make formal-hazard-mutant`` (must fail), the
-       cycle check of every window in every bench run
+       cycle check of each window in all bench runs
    * - DR-6 AHB reads of the twiddle table and code spectrum
      - A read during an FFT stage either takes port 0 from the engine and
        corrupts a twiddle, or holds the bus for up to about 4,100 cycles.

@@ -80,9 +80,9 @@ Clocks
      - AHB-Lite slave and ``irq``
 
 The two clocks are asynchronous, and the top needs no phase relation between
-them. Every crossing is inside the block. In scan shift and capture, both
+them. All crossings are inside the block. In scan shift and capture, both
 clocks run at 25 MHz (40 ns). The SDC names the clocks ``clk_core`` and
-``clk_fabric`` in every mode, and the top's constraints should use the same
+``clk_fabric`` in all modes, and the top's constraints should use the same
 names. The sample and result ports are timed to ``clk_core`` at the port, the
 AHB ports and ``irq`` to ``clk_fabric``.
 
@@ -148,15 +148,15 @@ targets come with the clock tree and routing stages and do not build yet.
 Estimates
 =========
 
-The SRAM macros come with a Liberty view at the typical corner only. Every
+The SRAM macros come with a Liberty view at the typical corner only. Each
 figure that rests on them is therefore an estimate:
 
-* the slack of every path that starts or ends at an SRAM pin, at both the
+* the slack of each path that starts or ends at an SRAM pin, at both the
   slow and the fast corner, and the SRAM arcs in the block's Liberty view,
 * the SRAM read data time of about 7.2 ns used in the timing budgets,
 * the balance of the SRAM clock pins in the clock tree,
 * the static IR drop, which takes each SRAM at an assumed 5 mW,
 * the block's power, where it includes the SRAMs.
 
-The figures of the standard cells are characterized at every corner and are
+The figures of the standard cells are characterized at all corners and are
 not estimates.

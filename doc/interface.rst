@@ -8,17 +8,17 @@ the address map, the result words and the port-level timing, and the outcome
 wherever two requests meet on one address or resource. It is part of the
 Dolomite-ACQ specification, which describes the engine behind the ports. The
 reference model ``model/acq_model.py`` gives the expected result words and the
-cycle count of every window.
+cycle count of each window.
 
 Ports
 =====
 
-Every output comes straight from a flop, except ``scan_out``. Every input is
+All outputs come straight from a flop, except ``scan_out``. All inputs are
 registered at the port, except ``res_ready`` and the AHB controls that decide
 the next ``ahb_hreadyout`` and ``ahb_hresp`` (``ahb_hsel``, ``ahb_htrans``,
 ``ahb_hwrite``, ``ahb_hready`` and the address decode). Budgets are input or
 output delays in the func mode at the slow corner, counted from the mean
-clock arrival at the port flops. Every port is driven by
+clock arrival at the port flops. The ports are driven by
 sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
 
 .. list-table::
@@ -151,7 +151,7 @@ In the func mode ``scan_en`` and ``test_mode`` must be held at 0.
 Samples and windows
 ===================
 
-``smp_valid``, ``smp_i`` and ``smp_q`` are sampled at every rising edge of
+``smp_valid``, ``smp_i`` and ``smp_q`` are sampled at each rising edge of
 ``clk_core``. I and Q are 8-bit two's complement. A sample is accepted when
 ``smp_valid`` is high, the core domain is out of reset and CONTROL.ENABLE
 is set. Samples may come at any rate up to one per cycle. The sustained rate
@@ -205,7 +205,7 @@ on the port with ``smp_valid`` high.
 The window's cycle count is therefore measurable at the ports as
 N = (cycle of ``res_valid`` with word A) - 2 - (c_s + 4). N is 11,281 for a
 window without detection and 12,450 for a detected one, plus one cycle for
-every stall (the specification, section Schedule). The testbench prints
+each stall (the specification, section Schedule). The testbench prints
 ``FIGURE window_cycles N`` with the largest N of the workload run, and the
 specification's limit is 12,800.
 
@@ -219,7 +219,7 @@ rate (P = 15) a window takes 15,360 cycles to arrive.
 Result link
 ===========
 
-Every window that the engine starts produces one result of two 64-bit words,
+Each window that the engine starts produces one result of two 64-bit words,
 A then B, which enter an 8-word queue together in engine cycle N. Behind the
 queue is the output flop that drives ``res_data`` and ``res_valid``.
 
@@ -237,7 +237,7 @@ queue is the output flop that drives ``res_data`` and ``res_valid``.
 The flags overrun, dropped and code_changed are sticky. Each is reported in
 word A of the next result that enters the queue and cleared then. A flag set
 in the same cycle as that push stays set and is reported in the following
-result. code_changed is set by every AHB write to the code spectrum that is
+result. code_changed is set by each AHB write to the code spectrum that is
 performed, so the first result after a core reset carries it when software
 has written the code spectrum since that reset. Overrun and dropped start
 clear after a core reset.
@@ -329,9 +329,9 @@ address phase when ``ahb_hsel`` and ``ahb_hready`` are high.
   nothing.
 * A NONSEQ or SEQ transfer of another size, or one that comes before both
   halves of the bridge are out of reset, is refused by the slave itself
-  without a trip through the bridge. Every other NONSEQ or SEQ transfer is passed through the
-  bridge to ``clk_core``, decoded and performed there, and the slave holds
-  ``ahb_hreadyout`` low until the answer returns. The number of wait states
+  without a trip through the bridge. Any other NONSEQ or SEQ transfer is
+  passed through the bridge to ``clk_core``, decoded and performed there, and
+  the slave holds ``ahb_hreadyout`` low until the answer returns. The number of wait states
   depends on the phase of the two clocks and is not fixed. A write takes at
   least 9 ``clk_core`` cycles from one to the next.
 * The transfer then ends OKAY or with the two-cycle ERROR response
@@ -505,8 +505,8 @@ asserted at any time, alone or with the other. The specification, section
 Resets, gives the arithmetic behind the length.
 
 While ``core_rst_n`` is low, no sample is accepted, ``res_valid`` is low and
-every register, the code chips and the result queue take their reset values.
-The slave keeps running and answers every access with ERROR.
+the registers, the code chips and the result queue take their reset values.
+The slave keeps running and answers all accesses with ERROR.
 
 While ``fabric_rst_n`` is low, ``ahb_hreadyout`` and ``ahb_hresp`` are 0 and
 ``irq`` is low. No transfer is accepted. The core domain keeps running, so
@@ -528,5 +528,5 @@ runs is held with wait states until the engine does not read that macro, and
 is then performed and ends OKAY. It sets code_changed, so the result of that
 window carries the flag. A write that lands in the product pass delays the
 window by one cycle, and N grows by at most 130 in any window. Reads of the
-code spectrum, every twiddle access and code-chip writes still end with ERROR
+code spectrum, all twiddle accesses and code-chip writes still end with ERROR
 while a window runs.

@@ -4,7 +4,7 @@ Dolomite-ACQ specification
 
 Dolomite-ACQ is the burst acquisition engine of a LEO ground-terminal TT&C
 modem. It looks for a direct-sequence spread-spectrum burst in a stream of
-complex baseband samples and reports the code phase and Doppler bin of every
+complex baseband samples and reports the code phase and Doppler bin of each
 window of 1,024 samples that holds one. The block is one flat level,
 ``dolomite_acq``, in sky130A with the sky130_fd_sc_hd cells and nine
 sky130_sram_macros, and runs at 75 MHz.
@@ -42,7 +42,7 @@ completes one butterfly per cycle:
    sums feed the first stage of a 256-point Doppler FFT directly, and seven
    more stages follow. The peak detector finds the Doppler bin.
 
-The result of every window, two 64-bit words, enters a result queue that
+The result of a window, two 64-bit words, enters a result queue that
 drains over a valid/ready link to the demodulator. Software writes the code
 chips, the code spectrum and the twiddle table over AHB-Lite in ``clk_fabric``
 (50 MHz, asynchronous to ``clk_core``).
@@ -74,7 +74,7 @@ Units
        block-floating-point shift, one per cycle, also used for the product
        pass
    * - ``acq_address_gen``
-     - Read and write positions of every pass and stage, bank and pair selection
+     - Read and write positions of each pass and stage, bank and pair selection
    * - ``acq_hazard``
      - Holds the write positions in flight and stalls a read that matches one
    * - ``acq_twiddle``
@@ -137,7 +137,7 @@ Memories
 The 512-word instances are sky130_sram_2kbyte_1rw1r_32x512_8 and the twiddle
 table is sky130_sram_1kbyte_1rw1r_32x256_8. Port 1 of the code-spectrum and
 twiddle macros is tied inactive. The macros give read data after the falling
-edge of the clock, and every read is captured in a flop at the next rising
+edge of the clock, and each read is captured in a flop at the next rising
 edge with no logic in between. A read of a word in the same cycle as its
 write returns the old data. The memories are not cleared by either reset.
 
@@ -179,7 +179,7 @@ XOR(a[9:0]) at index a[8:0]. Pair P consists of bank 2P (parity 0) and bank
 pair 1 is ``u_work_bank2`` and ``u_work_bank3``. A 256-point Doppler position
 a (eight bits) uses the parity of its eight bits and index {0, a[7:0]}.
 
-The two positions of a butterfly differ in exactly one bit (the span), so
+The two positions of a butterfly differ in one bit only (the span), so
 they always fall in different banks of a pair, for reads and for writes, in
 every stage. Bit reversal keeps the parity, so each product reads and writes
 the bank of the same parity in its two pairs.
@@ -240,7 +240,7 @@ Arithmetic
 The model and the RTL agree to the bit. In this section asr(v, n) is an
 arithmetic shift right and round(v, n) = asr(v + 2^(n-1), n) for n >= 1, with
 round(v, 0) = v. Intermediate values are unbounded integers unless a width is
-given, and every value written to a work bank is a W-bit two's-complement
+given, and a value written to a work bank is a W-bit two's-complement
 value.
 
 Differential product
@@ -312,7 +312,7 @@ Block floating point
 --------------------
 
 Every stage, and the product pass, has a shift s. The growth monitor of a
-stage sees every component of every value that the stage writes and gives:
+stage sees both components of each value that the stage writes and gives:
 
 * m = 2 if any component lies outside [-2^(W-2), 2^(W-2) - 1]
 * otherwise m = 1 if any lies outside [-2^(W-3), 2^(W-3) - 1]
@@ -332,7 +332,7 @@ cycle later, so the monitor is complete exactly when its shift is first
 needed. No stage waits for the previous one to drain.
 
 No value overflows. Take a stage with shift s. Its inputs were written by the
-stage before, whose monitor gave s, so every input component has a magnitude
+stage before, whose monitor gave s, so each input component has a magnitude
 of at most B = 2^(W-3+s). Then:
 
 * abs(aI + bI) <= 2^(W-2+s), so out_a stays within 2^(W-2) after the shift.
@@ -344,7 +344,7 @@ of at most B = 2^(W-3+s). Then:
 
 The first inputs are within range as well. The differential product gives
 components within 2^(W-4), and the despreader gives partial sums within
-512 = 2^9, which is below 2^(W-3) for every legal W. A twiddle table whose
+512 = 2^9, which is below 2^(W-3) for any legal W. A twiddle table whose
 entries exceed a magnitude of 2^15 (C^2 + S^2 > 2^30) is outside this bound.
 
 Peak detector
@@ -376,7 +376,7 @@ z[n] = x[n] chip((n - tau) mod 1024), where the chip is +1 or -1, and the
 partial sum u[m] (m = 0 to 255) is z[4m] + z[4m+1] + z[4m+2] + z[4m+3]. Each
 component of u lies in [-512, 512] and is sign-extended to W bits. Doppler
 stage 1 butterfly m (0 to 127) takes a = u[m] and b = u[m + 128] and writes
-positions m and m + 128. Sample words 4m to 4m + 3 hold exactly the samples of
+positions m and m + 128. Sample words 4m to 4m + 3 hold the samples of
 u[m] and of u[m + 128], so two reads on each port give one butterfly's inputs.
 
 Schedule
@@ -468,7 +468,7 @@ change adds at most 130 stall cycles to a window (section The late change),
 giving at most 12,580 cycles and a margin of 220.
 
 The testbench measures N at the ports (see the interface, section Port
-timing) and compares every window with the model.
+timing) and compares each window with the model.
 
 Hazard rule
 -----------
@@ -479,8 +479,8 @@ issue. The hazard unit compares the registered read positions with every
 write in flight. On a match it deasserts the read select of all four work
 banks in that same cycle, holds the read counter and sends a bubble down the
 pipeline. The write side never stalls, so the write in flight completes and
-the read issues in a later cycle. Every stall delays that read and every
-later event of the window, including N, by one cycle.
+the read issues in a later cycle. Each stall delays that read and all
+later events of the window, including N, by one cycle.
 
 In the natural butterfly order of this schedule the stall never fires. The
 table gives the smallest distance, read cycle minus write cycle, between a
@@ -543,7 +543,7 @@ Clocks
      - 0.6 ns
      - 0.05 ns
 
-The two clocks are asynchronous and keep these names in every mode. The
+The two clocks are asynchronous and keep these names in all modes. The
 clock gates are ``acq_clock_gate`` cells with ``scan_en`` as their test enable.
 
 Modes
@@ -605,7 +605,7 @@ With ``core_rst_n`` alone asserted:
   keep their contents.
 * The fabric half of the bridge is cleared within three ``clk_fabric`` edges.
   The AHB slave goes on running, ends an access waiting in the bridge with
-  ERROR, and answers ERROR to every access until both halves are out of reset.
+  ERROR, and answers ERROR to all accesses until both halves are out of reset.
 * ``irq`` falls within four ``clk_fabric`` cycles, because the interrupt
   status is cleared.
 
@@ -680,7 +680,7 @@ Clock-domain crossings
        the fabric half
      - ``acq_sync`` in the receiving clock, used as a synchronous clear
 
-Every crossing path is constrained to at most one ``clk_core`` period,
+Each crossing path is constrained to at most one ``clk_core`` period,
 13.3 ns. A toggle needs at least one full period of the receiving clock to
 pass its two flops, and the shorter period is 13.333 ns, so a held bus whose
 every bit arrives within 13.3 ns is settled before the toggle that qualifies
@@ -745,7 +745,7 @@ holds ``u_sample_buffer0``, ``u_work_bank2``, ``u_work_bank3`` and
 * Ingress and the despreader sit near the sample buffers, the AHB slave,
   bridge and registers at the west end, and the result link below the north
   pins.
-* Every macro edge with a used or tied pin has a channel.
+* A macro edge with a used or tied pin has a channel.
 * Free rows and clock-leaf headroom are left near the bridge's response
   logic, the code-spectrum port multiplexer and the sequencer's stall for the
   late change.
@@ -761,7 +761,7 @@ over the standard cells and met5 horizontal straps across the whole die,
 macros included. The met5 straps join the SRAM rings and form the block's
 power pins ``VPWR`` and ``VGND``. The SRAM supplies ``vccd1`` and ``vssd1``
 are joined to ``VPWR`` and ``VGND``. The static drop must stay within 3% of
-the supply on each rail, with every SRAM taken at 5 mW. The SRAM power is an
+the supply on each rail, with each SRAM taken at 5 mW. The SRAM power is an
 assumed figure because the macros have typical Liberty views only, so the
 drop is an estimate.
 
