@@ -23,6 +23,8 @@ PIN_EDGES = [
 ]
 EXCLUDED_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__lpflow_decap")
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+# buffers, inverters and the delay cells that hold repair puts on a chain
+REPEATER = r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv)_"
 
 failures = []
 
@@ -377,7 +379,7 @@ def check_scan(design, directions, settings):
             for current in frontier:
                 for inst, pin in net_loads.get(current, []):
                     master = components[inst]["master"] if inst != "PIN" else ""
-                    if re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_", master) and pin == "A":
+                    if re.match(REPEATER, master) and pin == "A":
                         output = pin_net.get((inst, "Y" if "inv" in master else "X"))
                         if output:
                             following.append(output)
