@@ -1,6 +1,8 @@
 """Picture of a placed layout from its DEF."""
 
 import argparse
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -11,13 +13,15 @@ parser.add_argument("def_file")
 parser.add_argument("picture")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--marks", help="congestion or DRC report whose boxes are drawn on top")
 arguments = parser.parse_args()
 
-# read the DEF with the LEF views of the cells and macros
+# Read the DEF with the LEF views of the cells and macros. KLayout takes a relative LEF path from the
+# DEF's folder and leaves out a macro it can't find, so every path is made absolute.
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.macro_resolution_mode = 1
-lefdef.lef_files = arguments.lef
+lefdef.lef_files = [os.path.abspath(path) for path in arguments.lef]
 lefdef.read_lef_with_def = False
 print(f"layout_picture: reading {arguments.def_file}")
 view = lay.LayoutView()
@@ -33,6 +37,25 @@ while not layer.at_end():
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
+
+# draw the boxes of a router's report in red over the layout
+if arguments.marks:
+    layout = view.active_cellview().layout()
+    cell = view.active_cellview().cell
+    marks = layout.layer(db.LayerInfo(255, 0, "marks"))
+    count = 0
+    with open(arguments.marks) as handle:
+        for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", handle.read()):
+            left, bottom, right, top = (float(value) for value in match.groups())
+            cell.shapes(marks).insert(db.DBox(left, bottom, right, top))
+            count += 1
+    properties = lay.LayerPropertiesNode()
+    properties.source = "255/0@1"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+    print(f"layout_picture: {count} boxes from {arguments.marks}")
 
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box.enlarged(box.width() * 0.01, box.width() * 0.01))
