@@ -10,8 +10,20 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # read the slow corner, with the run-time macro views
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
+if {![info exists ::env(FAST_LIB_FILES)]} {
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+} else {
+  # From the clock tree on, stages repair setup at the slow corner and hold at the fast one. The SRAMs have a
+  # typical view only, which serves both corners under the SDC's derates.
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast $lib
+  }
 }
 
 proc load_design {db} {
