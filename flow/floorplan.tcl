@@ -192,6 +192,7 @@ foreach {name x y} [list \
     sequencer_stall [expr {$centre - $eco_width / 2.0}] [expr {$band_middle - $eco_height / 2.0}]] {
   set room [list $x $y [expr {$x + $eco_width}] [expr {$y + $eco_height}]]
   create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
+  odb::dbStringProperty_create $::block eco_room_$name $room
   puts [format "floorplan: room for the later change (%s) at (%.2f, %.2f)" $name $x $y]
 }
 

@@ -1,4 +1,4 @@
-# Dolomite-ACQ flow through placement
+# Dolomite-ACQ layout flow
 
 # design
 export DESIGN_NAME ?= dolomite_acq
@@ -14,17 +14,24 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
-export LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(LEF_DIR)/$(sram).lef)
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_GATE_AREA = 0.06
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
 export PLACE_SITE = unithd
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
-export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+# The nitride poly cut at the left edge of and2_0 lies too near that of seven cells that can stand beside
+# it (npc.2), decap_12 among them, so and2_0 is not used.
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__and2_0
 export NUM_CORES ?= 6
 
 # folders
 BUILD = build/$(DESIGN_NAME)
 LIB_DIR = $(BUILD)/lib
+LEF_DIR = $(BUILD)/lef
 SYNTH_DIR = $(BUILD)/synth
 export RESULTS_DIR = $(BUILD)/layout
 export REPORTS_DIR = $(BUILD)/reports
@@ -49,7 +56,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement and repair
-export PLACE_DENSITY = 0.60
+# The band carries its east-west wires on met1 and met3 alone, and at 0.60 global routing overflowed
+# across the work-bank cluster, so the cells spread wider.
+export PLACE_DENSITY = 0.35
 export PLACE_SEED = 1
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
@@ -64,10 +73,10 @@ STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN MACRO_CHANNEL \
   MACRO_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY IO_PLACER_H \
   IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN SETUP_MARGIN \
-  SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER,$(name)=$($(name)))
+  SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
-LAYOUT_INPUTS = flow/load.tcl $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS)
+LAYOUT_INPUTS = flow/load.tcl $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 
 .PHONY: FORCE synth floorplan pdn scan place stitch placed ci-flow picture widths
 
@@ -77,8 +86,14 @@ $(LIB_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The SRAM LEFs give their inputs no gate area, so antenna repair would take every net into a macro as
+# harmless. The flow and sign-off read a copy in which each input counts as a small gate.
+$(LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;' $< > $@
+
 synth: $(NETLIST)
-$(NETLIST): FORCE $(ADDITIONAL_LIBS)
+$(NETLIST): FORCE $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 	@mkdir -p $(LOG_DIR)
 	@$(STAGE) synthesis $@ -- $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) tools/synth.tcl $(ADDITIONAL_LIBS) -- \
 	  env TOP=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(NUM_CORES) CELL_LIB="$(LIB_FILES)" \
@@ -180,3 +195,205 @@ EARLY_DIR = $(BUILD)/signoff_early
 .PHONY: early
 early: $(RESULTS_DIR)/placed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/placed.def --out $(EARLY_DIR)
+
+# Stages from the clock tree on read the fast corner beside the slow one, and the repair constraints, which
+# leave the scan controls free.
+LAYOUT_SDC = constraints/layout.sdc
+FINAL_DIR = $(BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+# Clock tree and its repair. Leaves drive at most 20 registers within 60 um, so that a leaf beside each
+# room can take the late change's new flops. Every level above the leaves gets wide, spaced wires, which
+# cut the routed skew of clk_core from 0.32 to 0.27 ns at the slow corner.
+export MIN_CLOCK_LAYER = met3
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.15
+export HOLD_MARGIN = 0.1
+CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN
+
+# routing
+# share of met1 to met4 held back from global routing, which placement sees too
+export ROUTE_ADJUSTMENTS = 0.2 0.2 0.2 0.15
+export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+export ROUTE_ITERATIONS = 64
+ROUTE_SETTINGS = MIN_CLOCK_LAYER ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN HOLD_MARGIN ROUTE_ITERATIONS
+
+# repair on extracted wires, which have no estimate's doubt, so hold gets a smaller margin than before routing
+export RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ECO_HOLD_MARGIN = 0.05
+
+# decap and fill
+export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+FINISH_SETTINGS = DECAP_CELLS FILL_CELLS
+
+# late_stage(name, output, input, settings)
+define late_stage
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@STAGE_SETTINGS="$(FLOW_SETTINGS) $(foreach name,$(4),$(name)=$($(name)))" \
+	  $(STAGE) $(1) $(2) -- $(3) $(LAYOUT_INPUTS) $(LAYOUT_SDC) $(FAST_LIB_FILES) flow/$(1).tcl -- \
+	  env SDC_FILE=$(LAYOUT_SDC) FAST_LIB_FILES="$(FAST_LIB_FILES)" FINAL_DIR=$(FINAL_DIR) \
+	  sh -c '$(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }'
+endef
+
+.PHONY: cts route-global route eco finish gds netlist
+
+cts: $(RESULTS_DIR)/cts.odb
+$(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/placed.odb FORCE
+	$(call late_stage,cts,$@,$<,$(CTS_SETTINGS))
+
+route-global: $(RESULTS_DIR)/route_global.odb
+$(RESULTS_DIR)/route_global.odb: $(RESULTS_DIR)/cts.odb FORCE
+	$(call late_stage,route_global,$@,$<,$(ROUTE_SETTINGS))
+
+route: $(RESULTS_DIR)/routed.odb
+$(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
+	$(call late_stage,route_detail,$@,$<,$(ROUTE_SETTINGS) $(FINISH_SETTINGS))
+
+# timing repair on the extracted wires, where the routed layout misses
+eco: $(RESULTS_DIR)/eco.odb
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
+
+finish: $(FINAL_DEF)
+$(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE
+	$(call late_stage,finish,$@,$<,$(ROUTE_SETTINGS) $(FINISH_SETTINGS))
+
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) FORCE
+	@$(STAGE) gds $@ -- $(FINAL_DEF) flow/gds.py $(ADDITIONAL_LEFS) -- \
+	  sh -c '$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--cells $(gds)) > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }'
+	@tail -2 $(LOG_DIR)/gds.log
+
+netlist: $(FINAL_DEF)
+	@echo "netlist: $(FINAL_NETLIST)"
+
+# Views of the routed block at each corner, each from a session with that corner's Liberty alone. Parasitics
+# come from the kit's extraction rules: the largest RC at the slow corner, the smallest at the fast one.
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RCX_ss_100C_1v60 = $(RCX_SLOW)
+RCX_tt_025C_1v80 = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_ff_n40C_1v95 = $(RCX_FAST)
+HANDOFF_DIR = $(BUILD)/handoff
+MODEL_SDC_DIR = $(BUILD)/model_sdc
+SPEF_FILES = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_$(corner).spef)
+LIBERTY_FILES = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,func shift capture,$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$(mode).sdc)
+ABSTRACT = $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
+CLOCK_REPORTS = $(foreach corner,$(CORNERS),$(REPORTS_DIR)/clocks_$(corner).txt)
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# corner_session(name, output, inputs, corner, variables)
+define corner_session
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@$(STAGE) $(1)_$(notdir $(basename $(2))) $(2) -- $(3) $(RESULTS_DIR)/final.odb flow/load.tcl flow/$(1).tcl \
+	  $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib -- env LIB_FILES=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib CORNER=$(4) $(5) \
+	  sh -c '$(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log; exit 1; }'
+endef
+
+.PHONY: spef liberty lef sdc handoff clock-reports check-clocks check-clocks-fails
+
+spef: $(SPEF_FILES)
+$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE
+	$(call corner_session,extract,$@,$(SDC_FILE) $(SDC_SOURCES) $(RCX_$*),$*,\
+	  RCX_RULES=$(RCX_$*) SPEF_FILE=$@ CLOCK_REPORT=$(REPORTS_DIR)/clocks_$*.txt)
+
+$(REPORTS_DIR)/clocks_%.txt: $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef
+	@test -f $@
+
+# The timing model reads constraints without the ports' driving cell, which it would count into every arc.
+$(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+liberty: $(LIBERTY_FILES)
+$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef \
+    $(MODEL_SDC_DIR)/func.sdc $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_SOURCES))) FORCE
+	$(call corner_session,timing_model,$@,$< $(MODEL_SDC_DIR)/func.sdc $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_SOURCES))),$*,\
+	  MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc SPEF_FILE=$< MODEL_FILE=$@)
+
+lef: $(ABSTRACT)
+$(ABSTRACT): $(FINAL_DEF) FORCE
+	$(call corner_session,abstract,$@,,ss_100C_1v60,ABSTRACT_FILE=$@)
+
+sdc: $(HANDOFF_SDC)
+$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef FORCE
+	$(call corner_session,write_sdc,$@,$< $(SDC_SOURCES),ss_100C_1v60,\
+	  MODE_SDC=$< MODE_OUTPUT=$@ SPEF_FILE=$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef)
+
+handoff: gds lef liberty netlist spef sdc
+	@echo "handoff: views of $(DESIGN_NAME)"
+	@ls -1 $(FINAL_GDS) $(FINAL_NETLIST) $(ABSTRACT) $(LIBERTY_FILES) $(SPEF_FILES) $(HANDOFF_SDC)
+
+# clock skew and SRAM clock balance at every corner, on the extracted layout
+CLOCK_SKEW_LIMIT = 0.3
+MACRO_CLOCK_LIMIT = 0.4
+CHECK_CLOCKS = python3 scripts/check_clocks.py --skew-limit $(CLOCK_SKEW_LIMIT) --macro-limit $(MACRO_CLOCK_LIMIT)
+
+check-clocks: $(CLOCK_REPORTS)
+	$(CHECK_CLOCKS) $(CLOCK_REPORTS)
+
+# The check must fail on a report whose clk_core registers spread too far.
+check-clocks-fails:
+	@$(CHECK_CLOCKS) tests/cases/clock_skew_over/clocks_ss_100C_1v60.txt > $(LOG_DIR)/check_clocks_fails.log 2>&1; \
+	status=$$?; grep FAIL $(LOG_DIR)/check_clocks_fails.log; \
+	if [ $$status -ne 0 ] && grep -q "clk_core: skew" $(LOG_DIR)/check_clocks_fails.log; then \
+	  echo "check-clocks-fails: the check failed on the bad report, as it must"; \
+	else \
+	  echo "check-clocks-fails: FAIL, the check did not catch the skew"; exit 1; \
+	fi
+
+# pictures of the global routes with their overflow and of the final layout
+.PHONY: final-picture congestion-picture
+final-picture: $(REPORTS_DIR)/final.png
+$(REPORTS_DIR)/final.png: $(FINAL_DEF) FORCE
+	@$(STAGE) final_picture $@ -- $(FINAL_DEF) scripts/layout_picture.py -- \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $@ $(CHECK_LEFS)
+
+congestion-picture: $(REPORTS_DIR)/congestion.png
+$(REPORTS_DIR)/congestion.png: $(RESULTS_DIR)/route_global.odb FORCE
+	@$(STAGE) congestion_picture $@ -- $(RESULTS_DIR)/route_global.def $(REPORTS_DIR)/congestion.rpt \
+	  scripts/layout_picture.py -- $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS_DIR)/route_global.def $@ \
+	  --marks $(REPORTS_DIR)/congestion.rpt $(CHECK_LEFS)
+
+# Sign-off rebuilds everything from an empty build folder, then runs the sign-off command and the project's
+# own checks on the final netlist and layout. It fails unless every one of them passes.
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
+OWN_CHECKS = scan-flush xcheck check-floorplan check-clocks
+
+.PHONY: signoff signoff-checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@mkdir -p $(LOG_DIR)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@if $(MAKE) handoff; then echo "build PASS" >> $(SIGNOFF_SUMMARY); \
+	else echo "build FAIL" >> $(SIGNOFF_SUMMARY); fi
+	@echo "signoff: signoff run signoff/$(DESIGN_NAME).toml, log in $(LOG_DIR)/signoff.log"
+	@signoff run signoff/$(DESIGN_NAME).toml > $(LOG_DIR)/signoff.log 2>&1; \
+	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(LOG_DIR)/signoff.log | tail -1); \
+	echo "signoff $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS/PASS/' >> $(SIGNOFF_SUMMARY); \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) " $(LOG_DIR)/signoff.log || true
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) > $(LOG_DIR)/$$check.log 2>&1; \
+	  then echo "$$check PASS" >> $(SIGNOFF_SUMMARY); else echo "$$check FAIL" >> $(SIGNOFF_SUMMARY); fi; \
+	  tail -3 $(LOG_DIR)/$$check.log; \
+	done
+	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
+	@! grep -v " PASS$$" $(SIGNOFF_SUMMARY) > /dev/null || { echo "signoff: not signed off"; exit 1; }
+	@echo "signoff: signed off"

@@ -1,0 +1,46 @@
+# Timing repair on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(RESULTS_DIR)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# extract each corner with the kit's rules for it: the largest RC at the slow corner, the smallest at the fast
+proc extract_corners {} {
+  foreach corner {slow fast} rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+}
+extract_corners
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: routed slack %.3f ns setup, %.3f ns hold" $setup $hold]
+report_checks -path_delay min_max -group_path_count 3 -format end
+
+# Repair only what misses on the extracted wires, and route again only the nets that the repair touched.
+if {$setup < 0 || $hold < 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt
+  extract_corners
+  puts [format "eco: repaired slack %.3f ns setup, %.3f ns hold" [worst_slack -max] [worst_slack -min]]
+} else {
+  puts "eco: nothing misses, the layout stays as routed"
+}
+
+save_stage eco

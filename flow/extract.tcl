@@ -1,0 +1,73 @@
+# Parasitics and clock figures at one corner
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(RESULTS_DIR)/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set corner $::env(CORNER)
+
+# extract with the kit's rules for the corner and time on the result
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+file mkdir [file dirname $::env(SPEF_FILE)]
+write_spef $::env(SPEF_FILE)
+read_spef $::env(SPEF_FILE)
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "corner $corner"
+
+# slack of the main mode
+foreach side {max min} check {setup hold} {
+  puts $report [format "slack %s wns %.3f tns %.3f" $check [worst_slack -$side] [total_negative_slack -$side]]
+}
+
+# time each clock by its own latencies, without the derates, which belong to the paths and not the tree
+unset_timing_derate
+
+# latency of every register and of every macro clock pin
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+    error "extract: no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+foreach clock {clk_core clk_fabric} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    lappend times [arrival $pin]
+  }
+  set first [tcl::mathfunc::min {*}$times]
+  set last [tcl::mathfunc::max {*}$times]
+  puts $report [format "clock %s registers %d latency %.3f %.3f skew %.3f" $clock [llength $times] \
+    $first $last [expr {$last - $first}]]
+}
+
+# Each SRAM clock pin against the registers that drive its inputs and capture its outputs.
+foreach macro [get_cells *u_macro] {
+  set name [get_full_name $macro]
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] */clk*]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set registers {}
+  foreach cell [concat [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
+      [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
+    if {[get_property $cell is_macro]} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      dict set registers [get_full_name $cell] [arrival $clock_pin]
+    }
+  }
+  if {[dict size $registers] == 0} {
+    error "extract: no register drives or captures $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  foreach port {clk0 clk1} {
+    set time [arrival [get_pins $name/$port]]
+    puts $report [format "macro %s %s latency %.3f registers %d mean %.3f offset %+.3f" $name $port $time \
+      [dict size $registers] $mean [expr {$time - $mean}]]
+  }
+}
+close $report
+puts "extract: wrote $::env(SPEF_FILE) and $::env(CLOCK_REPORT)"
