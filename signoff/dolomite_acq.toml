@@ -2,19 +2,26 @@
 include = "signoff/dolomite_acq.limits.toml"
 design = "design.json"
 
-[files]
-synth = "build/dolomite_acq/synth/dolomite_acq.v"
-def = "build/dolomite_acq/final/dolomite_acq.def"
-gds = "build/dolomite_acq/final/dolomite_acq.gds"
+# the flow's build folder; another layout of the same RTL is judged with -D build=FOLDER
+[vars]
+build = "build/dolomite_acq"
 
-# SRAM macros of the kit, with the project's quiet simulation models
+[files]
+synth = "$build/synth/dolomite_acq.v"
+def = "$build/final/dolomite_acq.def"
+gds = "$build/final/dolomite_acq.gds"
+
+# SRAM macros of the kit, with the project's quiet simulation models and the flow's copy of each LEF, whose
+# inputs carry a gate area for the antenna rules
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # modes, each with its own case analysis on scan_en and test_mode
 [[mode]]
