@@ -24,7 +24,7 @@ PIN_EDGES = [
 EXCLUDED_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__lpflow_decap")
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 # buffers, inverters and the delay cells that hold repair puts on a chain
-REPEATER = r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv)_"
+REPEATER = r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv|clkinvlp)_"
 
 failures = []
 
