@@ -170,12 +170,28 @@ proc cut_rows_in {box} {
   }
 }
 
-# block both strips for placement and take their rows away
+# Block both strips for placement and take their rows away. The sample buffers turn their port-1 read data
+# to the outer channel, where no cell could buffer it, so the channel below them keeps its rows.
 set strips [list [row_strip $north_row north] [row_strip $south_row south]]
-foreach strip $strips {
-  create_blockage -region $strip
-  cut_rows_in $strip
-  puts [format "floorplan: macro strip (%.2f, %.2f) to (%.2f, %.2f) kept free of cells" {*}$strip]
+lassign [lindex $strips 1] left bottom right top
+set macro_bottom [tcl::mathfunc::min {*}[lmap wrapper $south_row { um [[[macro $wrapper] getBBox] yMin] }]]
+set macro_bottom [expr {$core_y + floor(($macro_bottom - $halo - $core_y) / $row_height) * $row_height}]
+set blocked [list [lindex $strips 0] [list $left $macro_bottom $right $top]]
+set x $left
+foreach wrapper {u_sample_buffer0 u_sample_buffer1} {
+  set box [[macro $wrapper] getBBox]
+  if {[um [$box xMin]] > $x} {
+    lappend blocked [list $x $bottom [um [$box xMin]] $macro_bottom]
+  }
+  set x [um [$box xMax]]
+}
+if {$x < $right} {
+  lappend blocked [list $x $bottom $right $macro_bottom]
+}
+foreach box $blocked {
+  create_blockage -region $box
+  cut_rows_in $box
+  puts [format "floorplan: (%.2f, %.2f) to (%.2f, %.2f) kept free of cells" {*}$box]
 }
 
 # Leave room in the band for the later change: the bridge's response logic at the west end, the
@@ -194,6 +210,15 @@ foreach {name x y} [list \
   create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
   odb::dbStringProperty_create $::block eco_room_$name $room
   puts [format "floorplan: room for the later change (%s) at (%.2f, %.2f)" $name $x $y]
+}
+
+# The read ports of all four work banks meet at the mouths of the cluster's centre channel, where global
+# routing overflowed. Keep the cells thinner there during placement.
+foreach y [list $band_top [expr {$band_bottom + $::env(MOUTH_HEIGHT)}]] {
+  set mouth [list [expr {$centre - $::env(MOUTH_WIDTH) / 2.0}] [expr {$y - $::env(MOUTH_HEIGHT)}] \
+    [expr {$centre + $::env(MOUTH_WIDTH) / 2.0}] $y]
+  create_blockage -region $mouth -max_density $::env(MOUTH_DENSITY)
+  puts [format "floorplan: mouth of the centre channel (%.2f, %.2f) to (%.2f, %.2f) kept thin" {*}$mouth]
 }
 
 # taps, at most 14 um apart along every row

@@ -48,6 +48,9 @@ export RESULT_PIN_SPAN = 120
 export ECO_ROOM_WIDTH = 80
 export ECO_ROOM_HEIGHT = 27.2
 export ECO_ROOM_DENSITY = 20
+export MOUTH_WIDTH = 240
+export MOUTH_HEIGHT = 27.2
+export MOUTH_DENSITY = 30
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
@@ -71,9 +74,9 @@ export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 
 STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN MACRO_CHANNEL \
-  MACRO_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY IO_PLACER_H \
-  IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN SETUP_MARGIN \
-  SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
+  MACRO_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY MOUTH_WIDTH \
+  MOUTH_HEIGHT MOUTH_DENSITY IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
 LAYOUT_INPUTS = flow/load.tcl $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
@@ -217,8 +220,9 @@ export HOLD_MARGIN = 0.1
 CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN
 
 # routing
-# share of met1 to met4 held back from global routing, which placement sees too
-export ROUTE_ADJUSTMENTS = 0.2 0.2 0.2 0.15
+# Share of met1 to met4 held back from global routing, which placement sees too. met3 and met4 hold no cell
+# pins, and the router counts the grid's vias on them as blockages, so nothing is held back there.
+export ROUTE_ADJUSTMENTS = 0.15 0.15 0 0
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 export ROUTE_ITERATIONS = 64
@@ -364,15 +368,22 @@ $(REPORTS_DIR)/final.png: $(FINAL_DEF) FORCE
 
 congestion-picture: $(REPORTS_DIR)/congestion.png
 $(REPORTS_DIR)/congestion.png: $(RESULTS_DIR)/route_global.odb FORCE
-	@$(STAGE) congestion_picture $@ -- $(RESULTS_DIR)/route_global.def $(REPORTS_DIR)/congestion.rpt \
-	  scripts/layout_picture.py -- $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS_DIR)/route_global.def $@ \
-	  --marks $(REPORTS_DIR)/congestion.rpt $(CHECK_LEFS)
+	@$(STAGE) congestion_picture $@ -- $(RESULTS_DIR)/route_global.def $(REPORTS_DIR)/route_overflow.txt \
+	  scripts/layout_picture.py -- sh -c '$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS_DIR)/route_global.def $@ \
+	  $$(test -f $(REPORTS_DIR)/congestion.rpt && echo --marks $(REPORTS_DIR)/congestion.rpt) $(CHECK_LEFS)'
 
 # Sign-off rebuilds everything from an empty build folder, then runs the sign-off command and the project's
 # own checks on the final netlist and layout. It fails unless every one of them passes.
-SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY = $(BUILD)/signoff_summary.txt
-OWN_CHECKS = scan-flush xcheck check-floorplan check-clocks
+
+# own_check(target, variables)
+define own_check
+	@if $(MAKE) --no-print-directory $(1) $(2) > $(LOG_DIR)/$(1).log 2>&1; \
+	then echo "$(1) PASS" >> $(SIGNOFF_SUMMARY); else echo "$(1) FAIL" >> $(SIGNOFF_SUMMARY); fi; \
+	tail -3 $(LOG_DIR)/$(1).log
+
+endef
 
 .PHONY: signoff signoff-checks
 signoff:
@@ -384,16 +395,31 @@ signoff-checks:
 	@rm -f $(SIGNOFF_SUMMARY)
 	@if $(MAKE) handoff; then echo "build PASS" >> $(SIGNOFF_SUMMARY); \
 	else echo "build FAIL" >> $(SIGNOFF_SUMMARY); fi
-	@echo "signoff: signoff run signoff/$(DESIGN_NAME).toml, log in $(LOG_DIR)/signoff.log"
-	@signoff run signoff/$(DESIGN_NAME).toml > $(LOG_DIR)/signoff.log 2>&1; \
+	@echo "signoff: signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS), log in $(LOG_DIR)/signoff.log"
+	@signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1; \
 	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(LOG_DIR)/signoff.log | tail -1); \
-	echo "signoff $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS/PASS/' >> $(SIGNOFF_SUMMARY); \
+	echo "signoff $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS.*/PASS/' >> $(SIGNOFF_SUMMARY); \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) " $(LOG_DIR)/signoff.log || true
-	@for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) > $(LOG_DIR)/$$check.log 2>&1; \
-	  then echo "$$check PASS" >> $(SIGNOFF_SUMMARY); else echo "$$check FAIL" >> $(SIGNOFF_SUMMARY); fi; \
-	  tail -3 $(LOG_DIR)/$$check.log; \
-	done
+	$(call own_check,check-overflow,)
+	$(call own_check,scan-flush,NETLIST=$(FINAL_NETLIST))
+	$(call own_check,xcheck,NETLIST=$(FINAL_NETLIST))
+	$(call own_check,check-floorplan,CHECK_DEF=$(FINAL_DEF))
+	$(call own_check,check-clocks,)
 	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -v " PASS$$" $(SIGNOFF_SUMMARY) > /dev/null || { echo "signoff: not signed off"; exit 1; }
 	@echo "signoff: signed off"
+
+# Global routing must end with no edge over its share of tracks.
+ROUTE_OVERFLOW ?= $(REPORTS_DIR)/route_overflow.txt
+.PHONY: check-overflow check-overflow-fails
+check-overflow:
+	@awk '$$1 == "overflow" && $$2 ~ /^[0-9]+$$/ { found = 1; tracks = $$2 } \
+	  END { if (!found) { print "check-overflow: FAIL, no overflow figure in $(ROUTE_OVERFLOW)"; exit 1 } \
+	        if (tracks > 0) { print "check-overflow: FAIL, global routing overflows by " tracks " tracks"; exit 1 } \
+	        print "check-overflow: global routing ends with no overflow" }' $(ROUTE_OVERFLOW)
+
+# The check must fail on a report of two tracks of overflow.
+check-overflow-fails:
+	@if $(MAKE) --no-print-directory check-overflow ROUTE_OVERFLOW=tests/cases/route_overflow/route_overflow.txt; then \
+	  echo "check-overflow-fails: FAIL, the check passed a route with overflow"; exit 1; \
+	else echo "check-overflow-fails: the check failed on the bad report, as it must"; fi

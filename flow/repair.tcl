@@ -6,6 +6,9 @@ load_design $::env(RESULTS_DIR)/stitched.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# Give every port that switches a buffer of its own, between the pin and the logic.
+buffer_ports
+
 # Buffer slew, load and fan-out, scan_en and test_mode included, although case analysis holds them.
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 

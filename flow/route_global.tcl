@@ -14,7 +14,22 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+# The router writes its congestion report only while edges overflow, so an old report goes first.
+proc overflow_boxes {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pattern {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+  return [lmap {all tracks left bottom right top} [regexp -all -inline $pattern $text] {
+    list $tracks $left $bottom $right $top
+  }]
+}
+set report $::env(REPORTS_DIR)/congestion.rpt
+file delete $report
+global_route -congestion_iterations 100 -congestion_report_file $report -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -26,7 +41,18 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+file delete $report
+global_route -end_incremental -congestion_report_file $report
+
+# count the tracks by which edges overflow, for the flow's own check
+set overflow 0
+foreach box [overflow_boxes $report] {
+  incr overflow [lindex $box 0]
+}
+set handle [open $::env(REPORTS_DIR)/route_overflow.txt w]
+puts $handle "overflow $overflow"
+close $handle
+puts "route_global: overflow $overflow tracks"
 
 # add diodes where a net's metal would collect too much charge before the gate is joined
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
