@@ -78,6 +78,12 @@ output_ns = [0.0, 10.0]
 name = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
 reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what any sky130_fd_sc_hd driver gives"
 
+# inputs that the design reads in part
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB-Lite slave serves NONSEQ and SEQ transfers alike, so only htrans[1] tells a transfer from IDLE or BUSY"
+
 # scan is inserted in layout
 [[inserted]]
 hold = { scan_en = 0 }
@@ -93,15 +99,9 @@ modes = ["func"]
 reason = "each reset is asserted at once and released through its own acq_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the scan modes hold both resets released by case analysis"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req_toggle", "u_bridge.ack_toggle", "u_bridge.fabric_up_core"]
-reason = "bridge request and acknowledge toggles and the core half's up flag, each through an acq_sync"
+from = ["u_bridge.req_toggle", "u_bridge.ack_toggle", "u_bridge.u_fabric_up_sync.q"]
+reason = "bridge request and acknowledge toggles, and the core half's view of the fabric reset on its way back to the fabric half, each through an acq_sync"
 
 [[crossing]]
 scheme = "synchroniser"
