@@ -14,6 +14,7 @@ parser.add_argument("picture")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--marks", help="congestion or DRC report whose boxes are drawn on top")
+parser.add_argument("--hide", help="regular expression of cells left out, such as fill")
 arguments = parser.parse_args()
 
 # Read the DEF with the LEF views of the cells and macros. KLayout takes a relative LEF path from the
@@ -24,8 +25,19 @@ lefdef.macro_resolution_mode = 1
 lefdef.lef_files = [os.path.abspath(path) for path in arguments.lef]
 lefdef.read_lef_with_def = False
 print(f"layout_picture: reading {arguments.def_file}")
+layout = db.Layout()
+layout.read(arguments.def_file, options)
+
+# leave out the cells that would hide the rest, such as decap and fill
+if arguments.hide:
+    top = layout.top_cell()
+    hidden_cells = [instance for instance in top.each_inst() if re.match(arguments.hide, instance.cell.name)]
+    for instance in hidden_cells:
+        instance.delete()
+    print(f"layout_picture: {len(hidden_cells)} cells left out")
+
 view = lay.LayoutView()
-view.load_layout(arguments.def_file, options, True)
+view.show_layout(layout, True)
 view.max_hier()
 
 # hide the upper grid so that cells and macros stay visible
