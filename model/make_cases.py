@@ -70,6 +70,25 @@ def make_window(bits, generator, burst):
     return samples
 
 
+def growth_window():
+    """Return a window whose Doppler FFT drives a stage's growth monitor to 2.
+
+    With every chip at +1, groups of four equal samples give partial sums of (508, 508) at sum
+    indices 2 and -(508, 508) at 10 (mod 16), and nothing elsewhere. Doppler stages 1 to 4 then add
+    sixteen of them coherently to (8128, 8128) and -(8128, 8128) without a shift, and stage 5 turns
+    their difference by the 45 degree twiddle onto the real axis at 22,989, beyond 2^(W-2)."""
+    samples = []
+    for n in range(model.WINDOW):
+        group = (n // 4) % 16
+        if group == 2:
+            samples.append((127, 127))
+        elif group == 10:
+            samples.append((-127, -127))
+        else:
+            samples.append((0, 0))
+    return samples
+
+
 def window_passes(samples, tables, burst, threshold):
     """Return True if a burst is found where planted, or noise stays well below the threshold, at every width."""
     for width in range(13, 17):
@@ -114,6 +133,11 @@ CASES = {
         "back_to_back": 4 * model.WINDOW,
         "handover_after_busy": {1: 1, 2: 0},
     },
+    "growth": {
+        "pattern": "growth",
+        "threshold": 0,
+        "chips": "plus",
+    },
     "codechange": {
         "seed": 505,
         "bursts": [(800, -30, 0.6), (801, 30, 2.9), (802, -3, 4.1)],
@@ -144,9 +168,17 @@ def write_lines(path, values, digits):
 
 
 def make_case(name, definition, tables, bits, threshold, width, root):
-    print(f"case {name}: {len(definition['bursts'])} windows", flush=True)
-    generator = random.Random(definition["seed"])
-    samples = []
+    threshold = definition.get("threshold", threshold)
+    if definition.get("chips") == "plus":
+        tables = model.Tables(tables.twiddle_words, tables.spectrum_words, [0] * 32)
+    if definition.get("pattern") == "growth":
+        print(f"case {name}: 1 window", flush=True)
+        samples = growth_window()
+        definition = dict(definition, bursts=[])
+    else:
+        print(f"case {name}: {len(definition['bursts'])} windows", flush=True)
+        samples = []
+    generator = random.Random(definition.get("seed", 0))
     for burst in definition["bursts"]:
         # Draw noise again until the window is clearly undetected, since noise alone
         # crosses the default threshold in a few percent of windows

@@ -176,6 +176,14 @@ def check_cases():
     flags = [model.decode(record.word_a)["code_changed"] for record in records]
     report("code writes mark the next result only", flags == [1, 1, 0], str(flags))
 
+    # See a growth monitor reach 2, so that the shift-2 path is exercised
+    samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "growth"))
+    result = model.process_window(samples, tables, setup[1], setup[2])
+    monitors = [stage.monitor for stage in result.stages]
+    shifts = [stage.shift for stage in result.stages]
+    report("growth case reaches monitor 2 and shift 2", result.detected and 2 in monitors and 2 in shifts,
+           f"monitors {monitors}")
+
 
 def run_group(name, check, *arguments):
     print(name, flush=True)
