@@ -141,8 +141,8 @@ module acq_address_gen (
   logic       odd_from_a;
   logic       odd_from_b;
 
-  // Step position a past the span bit: ((a | span) + 1) & ~span gives the next
-  // butterfly of the group, or the first of the next group.
+  // Setting the span bit before the increment carries past it, so
+  // ((a | span) + 1) & ~span is the next butterfly of the group or the first of the next.
   assign stepped_position = ((position_a | span) + 10'd1) & ~span;
 
   // the twiddle exponent advances by 512 / span

@@ -320,7 +320,7 @@ module acq_butterfly #(
     end
   end
 
-  // pick the shift: the previous stage's monitor at a stage turn, 0 at a chain start
+  // shift by the previous stage's monitor, or by 0 at a chain start
   assign stage_turn = control_valid[6] & control_first[6];
 
   always_comb begin

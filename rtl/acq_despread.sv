@@ -79,7 +79,7 @@ module acq_despread #(
 
   assign second_word = engine_buffer ? buffer1_capture : buffer0_capture;
 
-  // wipe the code: samples 2q, 2q+1, 2q+512 and 2q+513
+  // wipe the code off samples 2q, 2q+1, 2q+512 and 2q+513
   always_comb begin
     wiped_re[0] = chip_sign[0] ? -9'(signed'(sample_word[7:0])) : 9'(signed'(sample_word[7:0]));
     wiped_im[0] = chip_sign[0] ? -9'(signed'(sample_word[15:8])) : 9'(signed'(sample_word[15:8]));

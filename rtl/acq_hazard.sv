@@ -62,7 +62,7 @@ module acq_hazard (
   assign issue = slot_valid & ~stall;
   assign read_select = (read_wanted & ~conflict) ? read_banks : 4'b0000;
 
-  // age the writes; a stalled slot enters as a bubble
+  // age the writes, with a bubble for a stalled slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_use_a <= '0;
