@@ -23,13 +23,16 @@ extract_corners
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "eco: routed slack %.3f ns setup, %.3f ns hold" $setup $hold]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts [format "eco: routed slack %.3f ns setup, %.3f ns hold, %d pins over a limit" $setup $hold $limits]
 report_checks -path_delay min_max -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair only what misses on the extracted wires, and route again only the nets that the repair touched.
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $limits > 0} {
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
@@ -38,7 +41,9 @@ if {$setup < 0 || $hold < 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt
   extract_corners
-  puts [format "eco: repaired slack %.3f ns setup, %.3f ns hold" [worst_slack -max] [worst_slack -min]]
+  puts [format "eco: repaired slack %.3f ns setup, %.3f ns hold, %d pins over a limit" [worst_slack -max] \
+    [worst_slack -min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]]
 } else {
   puts "eco: nothing misses, the layout stays as routed"
 }

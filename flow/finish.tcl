@@ -44,6 +44,40 @@ detailed_route -output_drc $::env(REPORTS_DIR)/finish_drc.rpt -droute_end_iter $
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/antenna_final.rpt]
 puts "finish: $violations antenna violations"
 
+# Report what each room keeps for the late change: its free share and the nearest clock leaves with their
+# registers.
+set handle [open $::env(REPORTS_DIR)/rooms.txt w]
+foreach property [odb::dbProperty_getProperties $block] {
+  if {![string match eco_room_* [$property getName]]} continue
+  lassign [lmap value [$property getValue] { expr {round($value * $dbu)} }] left bottom right top
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match *fill* [$master getName]]} continue
+    set box [$inst getBBox]
+    set width [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+    set height [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+    if {$width > 0 && $height > 0} {
+      set used [expr {$used + double($width) * $height}]
+    }
+  }
+  set free [expr {100.0 * (1 - $used / (double($right - $left) * ($top - $bottom)))}]
+  set centre_x [expr {($left + $right) / 2}]
+  set centre_y [expr {($bottom + $top) / 2}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $centre_x, $y - $centre_y) / $dbu}]
+    set sinks [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    lappend leaves [list $distance [$inst getName] $sinks]
+  }
+  set nearest [lrange [lsort -real -index 0 $leaves] 0 2]
+  puts $handle [format "room %s free %.0f%% leaves %s" [string range [$property getName] 9 end] $free \
+    [join [lmap leaf $nearest { format "%s:%d@%.0fum" [lindex $leaf 1] [lindex $leaf 2] [lindex $leaf 0] }]]]
+}
+close $handle
+
 # write the final database, DEF and netlist
 save_stage final
 file mkdir $::env(FINAL_DIR)

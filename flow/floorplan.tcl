@@ -171,7 +171,9 @@ proc cut_rows_in {box} {
 }
 
 # Block both strips for placement and take their rows away. The sample buffers turn their port-1 read data
-# to the outer channel, where no cell could buffer it, so the channel below them keeps its rows.
+# to the outer channel, where no cell could buffer it, so the channel below them keeps its rows. Placement
+# leaves these rows nearly empty for the buffers that repair puts at the pins, since logic placed there
+# would sit a side channel away from the band.
 set strips [list [row_strip $north_row north] [row_strip $south_row south]]
 lassign [lindex $strips 1] left bottom right top
 set macro_bottom [tcl::mathfunc::min {*}[lmap wrapper $south_row { um [[[macro $wrapper] getBBox] yMin] }]]
@@ -184,6 +186,9 @@ foreach wrapper {u_sample_buffer0 u_sample_buffer1} {
     lappend blocked [list $x $bottom [um [$box xMin]] $macro_bottom]
   }
   set x [um [$box xMax]]
+  set rows [list [um [$box xMin]] $bottom $x $macro_bottom]
+  create_blockage -region $rows -max_density $::env(OUTER_ROW_DENSITY)
+  puts [format "floorplan: rows for buffers (%.2f, %.2f) to (%.2f, %.2f)" {*}$rows]
 }
 if {$x < $right} {
   lappend blocked [list $x $bottom $right $macro_bottom]

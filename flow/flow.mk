@@ -51,6 +51,7 @@ export ECO_ROOM_DENSITY = 20
 export MOUTH_WIDTH = 240
 export MOUTH_HEIGHT = 27.2
 export MOUTH_DENSITY = 30
+export OUTER_ROW_DENSITY = 2
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
@@ -75,7 +76,7 @@ export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN MACRO_CHANNEL \
   MACRO_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY MOUTH_WIDTH \
-  MOUTH_HEIGHT MOUTH_DENSITY IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+  MOUTH_HEIGHT MOUTH_DENSITY OUTER_ROW_DENSITY IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
@@ -217,7 +218,11 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export HOLD_MARGIN = 0.1
-CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN
+# Sign-off read 0.97 ns of slew at the end of a 1.7 mm wire from an SRAM output where the flow's own
+# extraction read 0.71 ns, so repair cuts every signal wire longer than this (um) instead of trusting slew.
+export MAX_WIRE_LENGTH = 600
+CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN \
+  MAX_WIRE_LENGTH
 
 # routing
 # Share of met1 to met4 held back from global routing, which placement sees too. met3 and met4 hold no cell
@@ -226,7 +231,8 @@ export ROUTE_ADJUSTMENTS = 0.15 0.15 0 0
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 export ROUTE_ITERATIONS = 64
-ROUTE_SETTINGS = MIN_CLOCK_LAYER ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN HOLD_MARGIN ROUTE_ITERATIONS
+ROUTE_SETTINGS = MIN_CLOCK_LAYER ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN HOLD_MARGIN MAX_WIRE_LENGTH \
+  ROUTE_ITERATIONS
 
 # repair on extracted wires, which have no estimate's doubt, so hold gets a smaller margin than before routing
 export RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -364,7 +370,7 @@ check-clocks-fails:
 final-picture: $(REPORTS_DIR)/final.png
 $(REPORTS_DIR)/final.png: $(FINAL_DEF) FORCE
 	@$(STAGE) final_picture $@ -- $(FINAL_DEF) scripts/layout_picture.py -- \
-	  $(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $@ $(CHECK_LEFS)
+	  $(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $@ --hide "sky130_fd_sc_hd__(decap|fill)_" $(CHECK_LEFS)
 
 congestion-picture: $(REPORTS_DIR)/congestion.png
 $(REPORTS_DIR)/congestion.png: $(RESULTS_DIR)/route_global.odb FORCE
