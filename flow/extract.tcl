@@ -15,9 +15,13 @@ read_spef $::env(SPEF_FILE)
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "corner $corner"
 
-# slack of the main mode
+# slack of the main mode, in all and by clock
 foreach side {max min} check {setup hold} {
   puts $report [format "slack %s wns %.3f tns %.3f" $check [worst_slack -$side] [total_negative_slack -$side]]
+  foreach clock {clk_core clk_fabric} {
+    set path [lindex [find_timing_paths -path_group $clock -path_delay $side] 0]
+    puts $report [format "slack %s %s wns %.3f" $check $clock [get_property $path slack]]
+  }
 }
 
 # time each clock by its own latencies, without the derates, which belong to the paths and not the tree

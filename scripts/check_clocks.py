@@ -16,6 +16,7 @@ arguments = parser.parse_args()
 CLOCK = re.compile(r"^clock (\S+) registers (\d+) latency (-?[\d.]+) (-?[\d.]+) skew (-?[\d.]+)$")
 MACRO = re.compile(r"^macro (\S+) (clk\d) latency (-?[\d.]+) registers (\d+) mean (-?[\d.]+) offset ([-+]?[\d.]+)$")
 SLACK = re.compile(r"^slack (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+)$")
+CLOCK_SLACK = re.compile(r"^slack (setup|hold) (\S+) wns (-?[\d.]+)$")
 
 failures = []
 
@@ -57,6 +58,9 @@ for path in arguments.reports:
         elif SLACK.match(line):
             check, worst, total = SLACK.match(line).groups()
             print(f"check_clocks: {corner} {check} slack {worst} ns, TNS {total} ns")
+        elif CLOCK_SLACK.match(line):
+            check, name, worst = CLOCK_SLACK.match(line).groups()
+            print(f"check_clocks: {corner} {check} slack of {name} {worst} ns")
         else:
             fail(f"{path}: line not understood: {line}")
     for name in arguments.clocks.split():
