@@ -15,6 +15,7 @@ CODE_SEED = 20481
 AMPLITUDE = 40
 NOISE_SIGMA = 20
 SUSTAINED_INTERVAL = 15
+GROWTH_SPREAD = 8
 
 # Noise-only windows must stay this far below THRESHOLD to count as clearly undetected
 NOISE_MARGIN = 0.85
@@ -70,13 +71,15 @@ def make_window(bits, generator, burst):
     return samples
 
 
-def growth_window():
+def growth_window(seed):
     """Return a window whose Doppler FFT drives a stage's growth monitor to 2.
 
     With every chip at +1, groups of four equal samples give partial sums of (508, 508) at sum
-    indices 2 and -(508, 508) at 10 (mod 16), and nothing elsewhere. Doppler stages 1 to 4 then add
-    sixteen of them coherently to (8128, 8128) and -(8128, 8128) without a shift, and stage 5 turns
-    their difference by the 45 degree twiddle onto the real axis at 22,989, beyond 2^(W-2)."""
+    indices 2 and -(508, 508) at 10 (mod 16). Doppler stages 1 to 4 add sixteen of them coherently
+    to (8128, 8128) and -(8128, 8128) without a shift, and stage 5 turns their difference by the
+    45 degree twiddle onto the real axis at about 23,000, beyond 2^(W-2). Small random samples in the
+    other groups give the shift-2 stage varied values in both banks."""
+    generator = random.Random(seed)
     samples = []
     for n in range(model.WINDOW):
         group = (n // 4) % 16
@@ -85,7 +88,8 @@ def growth_window():
         elif group == 10:
             samples.append((-127, -127))
         else:
-            samples.append((0, 0))
+            samples.append((generator.randint(-GROWTH_SPREAD, GROWTH_SPREAD),
+                            generator.randint(-GROWTH_SPREAD, GROWTH_SPREAD)))
     return samples
 
 
@@ -135,8 +139,14 @@ CASES = {
     },
     "growth": {
         "pattern": "growth",
+        "seed": 707,
         "threshold": 0,
         "chips": "plus",
+    },
+    "threshold": {
+        "pattern": "copy",
+        "source": ("workload", 2),
+        "threshold": 0x33,
     },
     "codechange": {
         "seed": 505,
@@ -167,18 +177,9 @@ def write_lines(path, values, digits):
             handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
-def make_case(name, definition, tables, bits, threshold, width, root):
-    threshold = definition.get("threshold", threshold)
-    if definition.get("chips") == "plus":
-        tables = model.Tables(tables.twiddle_words, tables.spectrum_words, [0] * 32)
-    if definition.get("pattern") == "growth":
-        print(f"case {name}: 1 window", flush=True)
-        samples = growth_window()
-        definition = dict(definition, bursts=[])
-    else:
-        print(f"case {name}: {len(definition['bursts'])} windows", flush=True)
-        samples = []
-    generator = random.Random(definition.get("seed", 0))
+def draw_samples(name, definition, tables, bits, threshold):
+    generator = random.Random(definition["seed"])
+    samples = []
     for burst in definition["bursts"]:
         # Draw noise again until the window is clearly undetected, since noise alone
         # crosses the default threshold in a few percent of windows
@@ -191,6 +192,25 @@ def make_case(name, definition, tables, bits, threshold, width, root):
         else:
             raise RuntimeError(f"case {name}: no clear noise window in 20 draws")
         samples += window
+    return samples
+
+
+def make_case(name, definition, tables, bits, threshold, width, root):
+    case_threshold = definition.get("threshold", threshold)
+    if definition.get("chips") == "plus":
+        tables = model.Tables(tables.twiddle_words, tables.spectrum_words, [0] * 32)
+    if definition.get("pattern") == "growth":
+        print(f"case {name}: 1 window", flush=True)
+        samples = growth_window(definition["seed"])
+    elif definition.get("pattern") == "copy":
+        source, window = definition["source"]
+        print(f"case {name}: window {window} of {source} at THRESHOLD {case_threshold:#04x}", flush=True)
+        samples = draw_samples(source, CASES[source], tables, bits, threshold)
+        samples = samples[window * model.WINDOW:(window + 1) * model.WINDOW]
+    else:
+        print(f"case {name}: {len(definition['bursts'])} windows", flush=True)
+        samples = draw_samples(name, definition, tables, bits, threshold)
+    threshold = case_threshold
 
     # Run the port model
     back_to_back = definition.get("back_to_back", 0)

@@ -176,6 +176,13 @@ def check_cases():
     flags = [model.decode(record.word_a)["code_changed"] for record in records]
     report("code writes mark the next result only", flags == [1, 1, 0], str(flags))
 
+    # See the noise window's decision flip between THRESHOLD 0x33 and 0x34
+    samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "threshold"))
+    below = model.process_window(samples, tables, 0x33, setup[2])
+    above = model.process_window(samples, tables, 0x34, setup[2])
+    report("threshold case flips between 0x33 and 0x34", setup[1] == 0x33 and below.detected
+           and not above.detected, f"0x33 {below.detected} 0x34 {above.detected}")
+
     # See a growth monitor reach 2, so that the shift-2 path is exercised
     samples, arrivals, tables, setup = model.load_case(os.path.join(CASES, "growth"))
     result = model.process_window(samples, tables, setup[1], setup[2])
