@@ -2,18 +2,32 @@ Runs
 ====
 
 Each row is one run of the flow on the committed RTL. Timing is at the slow corner (ss, 1.60 V, 100 C)
-with ideal clocks, 5% OCV, the setup uncertainty, scan flops and clock gates in, on placement-based wire
-estimates. Figures that rest on the SRAM macros come from their typical-only Liberty and are estimates.
+with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
+wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
+macros come from their typical-only Liberty and are estimates.
 
-=====================  ===========  ====================  ====================  ======  ==========  =========  ==================
-Run                    Stage        WNS core / fabric     TNS core / fabric     Hold    Overflow    DRC        Area
-=====================  ===========  ====================  ====================  ======  ==========  =========  ==================
-`first_synthesis`_     synthesis    met by estimate       0 / 0                 n/a     n/a         n/a        17,924 cells
-`first_placement`_     placement    +1.010 / +6.890 ns    0 / 0 ns              +0.37   0.0997 (1)  not routed 294,190 um2 (2)
-=====================  ===========  ====================  ====================  ======  ==========  =========  ==================
+==================  ============  ==================  =================  ======  ==========  ==========  ===============
+Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
+==================  ============  ==================  =================  ======  ==========  ==========  ===============
+`first_synthesis`_  synthesis     met by estimate     0 / 0              n/a     n/a         n/a         17,924 cells
+`first_placement`_  placement     +1.010 / +6.890 ns  0 / 0 ns           +0.37   0.0997 (1)  not routed  294,190 um2 (2)
+`first_route`_      global route  +1.31 ns (3)        0 / 0 ns           +0.10   17,842      not routed  310,285 um2 (2)
+`zero_overflow`_    global route  +1.79 ns (3)        0 / 0 ns           +0.10   0           0           316,052 um2 (2)
+`first_signoff`_    sign-off      +1.136 ns (4)       0 / 0 ns           +0.091  121         0           296,152 um2 (5)
+`second_signoff`_   sign-off      +1.869 ns (4)       0 / 0 ns           +0.074  0           0           296,446 um2 (5)
+==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
 (2) Standard-cell area with taps, at 25.8% utilization of the area free of macros, halos and channels.
+(3) Worst of both clocks after repair on global routes, at the slow corner with estimated wires; hold at
+    the fast corner. Overflow in tracks over the router's share.
+(4) Worst of both clocks and of the three modes, by sign-off on its own extraction, setup at ss and hold
+    at ff. DRC is the kit's deck on the GDS.
+(5) Standard-cell area without taps, decap and fill, as sign-off counts it.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
+.. _first_route: first_route.rst
+.. _zero_overflow: first_route.rst
+.. _first_signoff: first_signoff.rst
+.. _second_signoff: second_signoff.rst
