@@ -78,7 +78,8 @@ def growth_window(seed):
     indices 2 and -(508, 508) at 10 (mod 16). Doppler stages 1 to 4 add sixteen of them coherently
     to (8128, 8128) and -(8128, 8128) without a shift, and stage 5 turns their difference by the
     45 degree twiddle onto the real axis at about 23,000, beyond 2^(W-2). Small random samples in the
-    other groups give the shift-2 stage varied values in both banks."""
+    other groups give the shift-2 stage varied values in both banks. The seed is one for which an
+    error in the last bit of a shift-2 result reaches the Doppler peak in word B."""
     generator = random.Random(seed)
     samples = []
     for n in range(model.WINDOW):
@@ -139,7 +140,7 @@ CASES = {
     },
     "growth": {
         "pattern": "growth",
-        "seed": 707,
+        "seed": 700,
         "threshold": 0,
         "chips": "plus",
     },
