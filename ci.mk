@@ -1,13 +1,14 @@
 # Continuous integration
 
 SIGNOFF_CONFIG = signoff/dolomite_acq.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES ?= 8
 
 .PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist
 
-# run the bench through sign-off's function checks
+# run the bench, its coverage and its mutants through sign-off's function checks
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-function
 
 # check the reference model and its generated cases
 ci-model: model-test model-cases
