@@ -17,7 +17,7 @@ ci-model: model-test model-cases
 ci-formal: formal-hazard formal-hazard-mutant
 
 # place, prove and check the layout through global placement
-ci-layout: ci-flow eqcheck early check-floorplan check-floorplan-fails
+ci-layout: ci-flow eqcheck early check-floorplan check-floorplan-fails check-clocks-fails check-overflow-fails
 
 # flush the chains and check for unknown control outputs
 ci-netlist: scan-flush scan-flush-bad xcheck xcheck-rtl xcheck-bad
