@@ -484,10 +484,12 @@ Shared resources and ordering
      - THRESHOLD as above. Clearing ENABLE does not stop the window that the
        engine holds.
    * - Core reset during a bridge transfer
-     - The slave ends the access with ERROR. It is never performed after the
-       ERROR and never twice. A write that reached the core before the reset
-       may have been performed (the order is free), and a register so written
-       is then reset.
+     - An access that the core had not acknowledged when the reset came ends
+       with ERROR, and is never performed after the ERROR and never twice. An
+       access that the core acknowledged just before the reset can still end
+       with OKAY, up to four ``clk_fabric`` cycles (75 ns) after the
+       assertion, because the acknowledge is already crossing. A register
+       written so is then reset.
    * - Fabric reset during a bridge transfer
      - The master sees wait states while the reset is held and then the
        ERROR response that follows the release. A request that the core has
