@@ -6,8 +6,18 @@ load_design $::env(RESULTS_DIR)/stitched.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Give every port that switches a buffer of its own, between the pin and the logic.
+# Give every port that switches a buffer of its own, between the pin and the logic. Later repairs remove
+# a buffer that costs time, and once left a reset port on its synchronizer's flops, so the input buffers
+# are kept. Output buffers stay free to grow for the board's load.
 buffer_ports
+foreach port [all_inputs -no_clocks] {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
+  if {[llength $pins] != 1} continue
+  set cell [get_cells -of_objects $pins]
+  if {[string match *buf* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    set_dont_touch $cell
+  }
+}
 
 # Buffer slew, load and fan-out, scan_en and test_mode included, although case analysis holds them.
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
