@@ -6,8 +6,8 @@ CI_CORES ?= 8
 
 .PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist
 
-# run the bench, its coverage and its mutants through sign-off's function checks
-ci-function:
+# run the bench in the four-state simulator, then with its coverage and mutants through sign-off
+ci-function: bench-poppy
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-function
 
 # check the reference model and its generated cases
