@@ -15,6 +15,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `zero_overflow`_    global route  +1.79 ns (3)        0 / 0 ns           +0.10   0           0           316,052 um2 (2)
 `first_signoff`_    sign-off      +1.136 ns (4)       0 / 0 ns           +0.091  121         0           296,152 um2 (5)
 `second_signoff`_   sign-off      +1.869 ns (4)       0 / 0 ns           +0.074  0           0           296,446 um2 (5)
+`third_signoff`_    sign-off      +1.385 ns (4)       0 / 0 ns           +0.093  0           0           298,838 um2 (5)
+`fourth_signoff`_   sign-off      +1.549 ns (4)       0 / 0 ns           +0.100  0           0           304,247 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -31,3 +33,5 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 .. _zero_overflow: first_route.rst
 .. _first_signoff: first_signoff.rst
 .. _second_signoff: second_signoff.rst
+.. _third_signoff: third_signoff.rst
+.. _fourth_signoff: fourth_signoff.rst
