@@ -128,22 +128,25 @@ Hand-off views
      - Abstract: outline, pins, obstructions
      - ``make lef``
    * - Liberty
-     - Timing model at the slow and fast corners
+     - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+       written with only its own corner loaded
      - ``make liberty``
    * - Netlist
      - Routed Verilog netlist with scan stitched
      - ``make netlist``
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block, one file for each corner
      - ``make spef``
    * - SDC
      - Constraints for func, shift and capture
      - ``make sdc``
 
-``make handoff`` builds all six for both revisions. Each view is written
-under ``build/``. The second revision's views carry the name
-``dolomite_acq_eco``. The flow in this checkout ends at placement, so these
-targets come with the clock tree and routing stages and do not build yet.
+``make handoff`` builds all six. The GDS, the final netlist and DEF are
+written to ``build/dolomite_acq/final/``, and the abstract, Liberty, SPEF and
+SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``, ``spef``
+and ``sdc``. The second revision's views will carry the name
+``dolomite_acq_eco``. They are not built yet, because the late change has not
+been made.
 
 Estimates
 =========

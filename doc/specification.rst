@@ -715,10 +715,12 @@ included, fill and decap excluded) over the core area less the macros, their
 halos and the routing channels kept free of cells. It is held at 45% on the
 placed design at RTL freeze, and the die area that this gives becomes a
 locked goal then. An outline set by the macro row is larger, and
-utilization is then lower. The first placement gives 25.8% (294,190 um2 of
-cells and taps over 1,140,963 um2, runs, First placement) at the
-macro-bound outline, which is the smallest that the row allows. Channel widths start from the pin counts and are settled at
-global route. ``make check-floorplan`` holds the placed design to the macro
+utilization is then lower. The routed design at RTL freeze gives 27.4%
+(324,276 um2 of cells and taps over 1,181,840 um2, runs, Fourth sign-off) at
+the macro-bound outline, the smallest that the row allows with the 60 um side
+channels that global routing needed. No outline of this shape reaches 45%,
+because the cell count came to half of the planned 36,000. Channel widths
+start from the pin counts and are settled at global route. ``make check-floorplan`` holds the placed design to the macro
 positions and orientations, channel widths, utilization, pin sides and
 routing layers.
 
@@ -814,6 +816,48 @@ sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
 Every path through an SRAM rests on the typical-only Liberty of the macros,
 so its slack is an estimate at the slow and fast corners. The constraints
 give the macros' own delays and checks twice the OCV margin of the cells.
+
+Verification
+============
+
+The reference model, ``model/acq_model.py``, is the bit-exact and cycle-exact
+reference for every result word and for the cycles of every window. The
+testbench (``tb/``) checks the design at its ports alone against the model's
+cases in ``tests/cases``. Its runs are listed in the review table. The AHB-Lite
+and result-link assertions are active in every run, and the workload run
+prints the longest window as ``FIGURE window_cycles``. The same runs pass in
+the fast two-state simulator that sign-off uses and in the four-state
+simulator, and on the synthesized and the final netlist (sign-off's gate
+simulation). The hazard unit is proved on its own by ``make formal-hazard``.
+
+Sign-off's coverage and mutant checks judge the bench. At RTL freeze it
+reaches 99.4% of the RTL's lines and 97.4% of its branches, and catches 26 of
+30 mutants over all modules and 19 of 20 in control logic (runs, Bench
+mutants). These survivors are known weaknesses of the bench:
+
+* Two mutants of the hazard compare (``acq_hazard``). The stall never fires in
+  natural order, so no port-level test reaches the compare. The formal proof
+  covers it, and a spurious stall changes N, which every run checks.
+* ``slot_valid`` of ``acq_address_gen`` without its reset. The engine clears
+  it at every window start, so the lost reset has no effect at the ports.
+* The exponent condition ``count == 2`` of ``acq_address_gen`` stuck at 1. The
+  exponent is not used in those cycles, so nothing at the ports changes.
+* The select of ``u_code_spectrum0`` for an engine read of word 512 or above,
+  stuck on. It adds an idle read whose data no output uses.
+
+The growth case exists to reach a stage shift of 2 from the ports. Noise
+alone rarely moves a growth monitor beyond 1, so the case builds a window that
+drives Doppler stage 5 to a monitor of 2. The threshold case runs the
+workload's noise window one THRESHOLD step below its decision, so that both
+sides of the detection compare are seen.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f6549af, on which the first complete sign-off
+passed (runs, Fourth sign-off). After it, every change to ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit
+message.
 
 The late change
 ===============
