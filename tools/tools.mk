@@ -19,8 +19,8 @@ EQUIVALENCE_DIR = $(BUILD)/eqcheck
 EQUIVALENCE_BUDGET_S = 3600
 EQUIVALENCE_LIBS = $(LIB_FILES) $(ADDITIONAL_LIBS)
 
-.PHONY: eqcheck
-eqcheck: $(RESULTS_DIR)/stitched.odb
+.PHONY: equivalence
+equivalence: $(RESULTS_DIR)/stitched.odb
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE) --top $(DESIGN_NAME) -G BUTTERFLY_WIDTH=$(BUTTERFLY_WIDTH) \
 	  $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
