@@ -32,7 +32,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair only what misses on the extracted wires, and route again only the nets that the repair touched.
 if {$setup < 0 || $hold < 0 || $limits > 0} {
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(MAX_WIRE_LENGTH)
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement

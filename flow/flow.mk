@@ -221,12 +221,12 @@ export HOLD_MARGIN = 0.1
 # Sign-off read 0.97 ns of slew at the end of a 1.7 mm wire from an SRAM output where the flow's own
 # extraction read 0.71 ns, so repair cuts every signal wire longer than this (um) instead of trusting slew.
 export MAX_WIRE_LENGTH = 600
-CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN \
-  MAX_WIRE_LENGTH
+CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+  HOLD_MARGIN MAX_WIRE_LENGTH
 
-# routing
-# Share of met1 to met4 held back from global routing, which placement sees too. met3 and met4 hold no cell
-# pins, and the router counts the grid's vias on them as blockages, so nothing is held back there.
+# Routing. ROUTE_ADJUSTMENTS is the share of met1 to met4 held back from global routing, which placement
+# sees too. met3 and met4 hold no cell pins, and the router counts the grid's vias on them as blockages,
+# so nothing is held back there.
 export ROUTE_ADJUSTMENTS = 0.15 0.15 0 0
 export ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
@@ -313,7 +313,7 @@ define corner_session
 	  { tail -20 $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log; exit 1; }'
 endef
 
-.PHONY: spef liberty lef sdc handoff clock-reports check-clocks check-clocks-fails
+.PHONY: spef liberty lef sdc handoff check-clocks check-clocks-fails
 
 spef: $(SPEF_FILES)
 $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE

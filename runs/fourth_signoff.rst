@@ -7,7 +7,9 @@ The fourth whole sign-off ran on a clean build of the RTL at commit f6549af and 
 keeps the input port buffers through the later repairs. It gave ``SIGNOFF PASS``: 29 checks passed, and
 frozen, rebuilt, levels and faults had nothing to judge. The run recorded its figures in
 ``runs/signoff.csv``. The overflow check, the scan flush, the four-state reset check, the floorplan check
-and the clock check passed, so ``make signoff`` ended with the block signed off.
+and the clock check passed, so ``make signoff`` ended with the block signed off. A second ``make signoff``
+without recording rebuilt the block from an empty build folder, gave the same figures, and passed all 30
+checks, the comparison with ``runs/signoff.csv`` among them.
 
 Timing
 ------
