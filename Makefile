@@ -12,4 +12,4 @@ include ci.mk
 -include formal/formal.mk
 
 .PHONY: all
-all: place
+all: handoff

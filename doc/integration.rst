@@ -140,11 +140,15 @@ Hand-off views
    * - SDC
      - Constraints for func, shift and capture
      - ``make sdc``
+   * - Pin order
+     - Every signal pin by edge, in order along it, with its layer and
+       position
+     - ``make pin-order``
 
-``make handoff`` builds all six. The GDS, the final netlist and DEF are
+``make handoff`` builds all seven. The GDS, the final netlist and DEF are
 written to ``build/dolomite_acq/final/``, and the abstract, Liberty, SPEF and
 SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``, ``spef``
-and ``sdc``. The second revision's views will carry the name
+and ``sdc``, beside the pin order. The second revision's views will carry the name
 ``dolomite_acq_eco``. They are not built yet, because the late change has not
 been made.
 

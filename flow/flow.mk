@@ -313,7 +313,7 @@ define corner_session
 	  { tail -20 $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log; exit 1; }'
 endef
 
-.PHONY: spef liberty lef sdc handoff check-clocks check-clocks-fails
+.PHONY: spef liberty lef sdc pin-order handoff check-clocks check-clocks-fails
 
 spef: $(SPEF_FILES)
 $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE
@@ -343,9 +343,16 @@ $(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/spef/$
 	$(call corner_session,write_sdc,$@,$< $(SDC_SOURCES),ss_100C_1v60,\
 	  MODE_SDC=$< MODE_OUTPUT=$@ SPEF_FILE=$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef)
 
-handoff: gds lef liberty netlist spef sdc
+# pins by edge, in order along each, for the chip top
+PIN_ORDER = $(HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.txt
+pin-order: $(PIN_ORDER)
+$(PIN_ORDER): $(FINAL_DEF) scripts/pin_order.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $(FINAL_DEF) $@
+
+handoff: gds lef liberty netlist spef sdc pin-order
 	@echo "handoff: views of $(DESIGN_NAME)"
-	@ls -1 $(FINAL_GDS) $(FINAL_NETLIST) $(ABSTRACT) $(LIBERTY_FILES) $(SPEF_FILES) $(HANDOFF_SDC)
+	@ls -1 $(FINAL_GDS) $(FINAL_NETLIST) $(ABSTRACT) $(LIBERTY_FILES) $(SPEF_FILES) $(HANDOFF_SDC) $(PIN_ORDER)
 
 # clock skew and SRAM clock balance at every corner, on the extracted layout
 CLOCK_SKEW_LIMIT = 0.3
