@@ -27,6 +27,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
     at ff. DRC is the kit's deck on the GDS.
 (5) Standard-cell area without taps, decap and fill, as sign-off counts it.
 
+The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _first_route: first_route.rst
@@ -35,3 +37,4 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 .. _second_signoff: second_signoff.rst
 .. _third_signoff: third_signoff.rst
 .. _fourth_signoff: fourth_signoff.rst
+.. _bench_mutants: bench_mutants.rst
