@@ -829,6 +829,10 @@ prints the longest window as ``FIGURE window_cycles``. The same runs pass in
 the fast two-state simulator that sign-off uses and in the four-state
 simulator, and on the synthesized and the final netlist (sign-off's gate
 simulation). The hazard unit is proved on its own by ``make formal-hazard``.
+The block is one flat level, so sign-off times it whole and no flat timing
+across a hierarchy is needed. Scan chains and the reset state of the control
+outputs, which sign-off does not judge, are checked by ``make scan-flush`` and
+``make xcheck`` on the final netlist.
 
 Sign-off's coverage and mutant checks judge the bench. At RTL freeze it
 reaches 99.4% of the RTL's lines and 97.4% of its branches, and catches 26 of
