@@ -6,7 +6,11 @@ The plan of Dolomite-ACQ was worked through concrete cases before design work
 started, and again later on its resets, code switching and result link. Each
 row below is a fault that a case showed, with the change made for it and the
 test or run that covers it. DR-1 to DR-8 come from the first pass and R2-1 to
-R2-4 from the second. Bench tests are run as ``+test=NAME``, and the AHB-Lite
+R2-4 from the second. The R3 rows come from a review of the late change's plan
+before its RTL was written, worked from the frozen RTL and the plan by reading
+without simulation. Their fixes are rules that the second revision must
+follow, and a few rows record a case that the plan survives but the bench must
+still cover. Bench tests are run as ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
 the covering test or run. Its results stand in runs/ and in the sign-off
 reports, not here. Runs of the late change that do not exist yet are marked
@@ -142,3 +146,209 @@ as planned.
      - The engine never waits. A result that does not fit whole is dropped
        with a flag, and an overrun discards whole 1,024-sample windows.
      - ``backpressure``, ``overrun``
+   * - R3-1 Write stall beside the hazard unit
+     - The plan has the sequencer stall the engine, but the hold of the slot
+       registers and the ``issue`` pulse both come from ``acq_hazard``. If
+       the new term only holds the address generator, product slot p issues
+       twice. Its first issue falls in the cycle in which port 0 of the macro
+       performs the write and returns no read, the growth monitor sees that
+       product, bitrev10(p) is written twice and the hazard unit records
+       both writes.
+     - High
+     - The write's stall must act as a hazard stall does, with all four read
+       selects and ``issue`` low, the slot held and a bubble sent down the
+       write pipeline. The specification must give it as a second cause in
+       the hazard rule, and the hazard proof must take it as a free input.
+     - ``make formal-hazard`` with the write's stall as an input (planned),
+       ``eco_product_write`` (planned)
+   * - R3-2 Hold without a bound
+     - Read literally, the plan holds a write until the engine leaves the
+       macro. A write to ``u_code_spectrum0`` that arrives in engine cycle
+       5,123 then waits 512 cycles (6.8 us, about 340 ``clk_fabric``
+       cycles) with ``ahb_hreadyout`` low, and every other slave on the bus
+       waits as long. A register write has 10 or 11 wait states.
+     - Medium
+     - The specification must say that the write takes port 0 in the cycle
+       after the bridge's request, as between windows, and that the engine
+       stalls in that cycle when it needs the port. A code-spectrum write
+       then ends within the wait states of a register write plus one
+       ``clk_core`` cycle (at most 12), and OKAY comes only after the write
+       is performed. The decision stays in ``clk_core`` and adds no
+       crossing.
+     - ``eco_bus_hold`` (planned), wait states of writes in each pass
+       against a register write, with another slave's transfer queued behind
+   * - R3-3 Held write and a fabric reset
+     - A fabric reset clears the core half of the bridge within three
+       ``clk_core`` edges, but not a write held in a core flop of its own
+       that only the core reset clears. The write is then performed
+       after the master has seen the ERROR that follows the release, and its
+       ``done`` can arrive once the bridge is up again and busy with the next
+       access, which then ends with the held write's answer and loses its
+       own.
+     - High
+     - Any state that holds a write in ``clk_core`` must be cleared with the
+       core half of the bridge, and a ``done`` after that clear must never
+       reach it. With the hold of R3-2 the write is performed before the
+       clear can arrive and stays performed once, as the interface allows.
+       A release cannot fall inside the hold, because each reset lasts at
+       least 160 ns and the slave refuses accesses until both halves are up.
+       A held write caught by a core reset ends with the two-cycle ERROR
+       from the WAIT state, which the slave already gives.
+     - ``eco_reset_hold`` (planned), each reset alone and both together at
+       every core cycle from the request to the acknowledge of a write in
+       the product pass, with the code spectrum read back and N checked
+   * - R3-4 Core reset in the write's cycle
+     - A core reset asserted in the cycle in which the write holds port 0
+       clears ``host_spectrum0`` or ``host_spectrum1`` at any point of the
+       cycle. The macro's select, write enable and address then change
+       inside its setup window, and the address multiplexer can turn to the
+       engine's address (``position_a`` has no reset) while the write enable
+       is still high. The access ends with ERROR, yet a word of the macro can
+       change. The first revision has the same race between windows, and the
+       late change brings it into windows.
+     - Medium
+     - The specification must state that a core reset during a
+       code-spectrum write leaves the code spectrum undefined, as after
+       power-up, so software writes it again before it sets ENABLE. This is
+       an exception to the rule that an access ending with ERROR has no
+       effect, in both revisions.
+     - ``eco_reset_hold`` (planned) for the outcome at the ports. The race
+       inside the macro is not simulated.
+   * - R3-5 Which write cycles stall
+     - The engine reads ``u_code_spectrum0`` in engine cycles 5,123 to
+       5,634 and ``u_code_spectrum1`` in 5,635 to 6,146, with no cycle
+       between them. The plan says both that a write waits for a cycle in
+       which the engine does not read that macro and that every write in the
+       product pass stalls. A write to word 700 that reaches port 0 in cycle
+       5,200 stalls under the second reading only, so N differs by one and
+       the model cannot follow. A stall by the first reading taken from the
+       macro selects would also turn the surviving mutant that selects
+       ``u_code_spectrum0`` for words 512 and above into spurious stalls.
+     - Medium
+     - The specification must give one rule, and the model must count
+       stalls by it. The preferred rule is that a write stalls the engine
+       when it takes port 0 in a cycle in which the product slot reads the
+       same macro (bit 9 of the slot's position equal to bit 11 of the
+       address). A write to the other macro, or in any cycle without a
+       product slot, goes through without a stall.
+     - ``eco_macro_select`` (planned), writes to both macros in each half of
+       the product pass and at engine cycles 5,122, 5,634, 5,635, 6,146 and
+       6,147, with N against the model
+   * - R3-6 Write and hazard stall together
+     - A write and a hazard stall in the same cycle hold the slot once, so N
+       grows by one. A write in the cycle before a hazard stall adds a bubble
+       to the writes in flight and can remove that hazard stall. A hazard
+       stall keeps ``eng_cs_en`` high, so a write in that cycle still needs
+       the port. The hazard stall never fires in natural order (DR-5), so
+       none of this reaches the ports.
+     - Low
+     - No change in operation. The specification must count a cycle with
+       either cause as one stall cycle, so that N is the count without
+       stalls plus the stall cycles, and the write takes port 0 in a
+       hazard-stall cycle as in any other.
+     - ``make formal-hazard`` with the write's stall as an input (planned)
+   * - R3-7 Stall bound at the bridge's fastest rate
+     - In the RTL a write's request reaches the core at least 16
+       ``clk_core`` cycles after the previous one. The span is 2 core cycles
+       from the request to the acknowledge toggle, 7 ``clk_fabric`` cycles
+       from the acknowledge's capture through the OKAY and the next address
+       phase to the next request toggle, and 3 core edges of synchronizer,
+       206.7 ns in all. Back-to-back writes through a whole product pass give
+       at most 69 stalls and N at most 12,519, so DR-3's lower figure of 75
+       writes cannot occur at 50 MHz.
+     - Low
+     - None needed. The specification's 9 cycles holds for any
+       ``clk_fabric`` period above 7.6 ns, so its bound of 130 stalls and
+       12,580 cycles keeps 220 cycles to the limit of 12,800. The interface's
+       overrun figures (P of 13 or more, or 12 without detection) still hold
+       at 12,580 and 11,411 cycles.
+     - ``eco_write_burst`` (planned), back-to-back writes from before the
+       product pass to after it in a detected window, with N against the
+       model and ``FIGURE window_cycles``, ``bench_window_cycles`` in the
+       second revision's sign-off (planned)
+   * - R3-8 code_changed on the wrong window
+     - The plan flags the window in which a write lands. By the first
+       revision's flag rule, a write performed in engine cycle N is reported
+       with the next window, and one whose window's result is dropped is
+       reported with the next result that enters the queue. A write after
+       the product pass flags a window that used the old spectrum.
+     - Low
+     - The specification must keep the first revision's rule (the next
+       result that enters the queue carries the flag) and drop the sentence
+       about the window in which the write lands. The first result with
+       code_changed clear after the last write is then the first computed
+       with the new spectrum throughout.
+     - ``eco_code_changed`` (planned), writes performed in the product
+       pass, after it, in engine cycles N - 1 and N, and with a full queue
+   * - R3-9 Landing cycle of a write unknown to the model
+     - A write takes port 0 in the ``clk_core`` cycle that starts 93 to
+       107 ns after the edge that takes its address phase, one of two cycles
+       by the phase of the clocks. A write to word q changes the window's
+       correlation only if it lands before the read of q, and at a pass end
+       it decides whether the window stalls. The bench checks every result
+       word and N against the cycle-exact model, which has no input for the
+       landing cycle.
+     - Medium
+     - The specification must give the landing span, and the model must take
+       the landing cycle of each write in a window as an input. The bench
+       checks a window exactly when no write's span straddles the read of its
+       word or a product-pass end, and otherwise checks N within the span and
+       the flag only.
+     - ``eco_product_write`` (planned), writes ahead of the engine's read
+       position, behind it and at the word being read
+   * - R3-10 Code switch with the code chips
+     - Code-chip writes still end with ERROR in a window and do not set
+       code_changed. Rewriting 1,024 spectrum words takes at least 16,384
+       ``clk_core`` cycles, more than the 15,360 of a window at the sustained
+       rate, so a switch spans windows and the chips wait for an idle gap. A
+       window that starts between two chip writes, or after the spectrum
+       and before the chips, runs mixed codes with code_changed clear, the
+       fault that R2-3 removed.
+     - Medium
+     - The specification must give the sequence of a code switch. Either
+       chip writes set code_changed in the second revision (a changed
+       expectation of ``code_changed``), or software writes the chips with
+       ENABLE clear and the engine idle and the first result after ENABLE is
+       set again is the first with the new code.
+     - ``eco_code_switch`` (planned), a full switch of spectrum and chips
+       through running windows with every result's flags and words against
+       the model
+   * - R3-11 Timing of the write's stall
+     - The stall path (registered read positions, hazard compare, stall and
+       the read selects of four banks) has one period across the cluster.
+       The claim flops ``host_spectrum0`` and ``host_spectrum1`` sit with
+       the registers at the west end, more than a millimetre from the
+       cluster. Fed from there, the new term adds that wire to a path that
+       already crosses the cluster, in an ECO that moves at most 400 cells.
+     - Medium
+     - The stall must come from a flop in the rows kept free beside the
+       sequencer's stall, loaded in the same cycle as the claim flops, with
+       only the compare of R3-5 between it and the stall net. The second
+       revision must meet the stall path's budget at sign-off.
+     - Sign-off timing and the equivalence check of the second revision
+       (planned), ``eco_product_write`` (planned)
+   * - R3-12 First revision's bench on the second revision
+     - ``memories`` writes the code spectrum at engine cycles 20, 2,600,
+       5,400, 8,000 and 11,350 and expects ERROR. In the second revision
+       these writes end OKAY, the one at 5,400 stalls the product pass, and
+       all of them set code_changed and stay in the code spectrum. Every other
+       run writes the code spectrum between windows only.
+     - Low
+     - The specification must name these checks of ``memories`` as the only
+       expectation that changes. Every other run must give the same words
+       and N in the second revision, including ``FIGURE window_cycles``
+       12,450 in ``workload``.
+     - ``eco_memories`` (planned), the first revision's runs on the second
+       revision (planned)
+   * - R3-13 New flops, clock leaves and scan chains
+     - Flops placed beside the registers at the west end sit next to the
+       ``clk_fabric`` flops of chain 7, and a ``clk_core`` flop stitched into
+       that chain mixes the domains. A stall flop on the
+       gated data-path leaf keeps its value while ``engine_busy`` is low.
+     - Low
+     - New flops go on chains 0 to 6, on the ungated ``clk_core`` leaf or on
+       the data-path leaf only when their output is qualified by a product
+       slot. The scan flush and reset-state checks take the new chain
+       lengths.
+     - ``make scan-flush`` and ``make xcheck`` on the second revision's
+       netlist (planned)
