@@ -524,11 +524,86 @@ two releases is served normally.
 Second revision
 ===============
 
-The second revision, ``dolomite_acq_eco``, has the same ports, map and
-registers. One rule changes. An AHB write to the code spectrum while a window
-runs is held with wait states until the engine does not read that macro, and
-is then performed and ends OKAY. It sets code_changed, so the result of that
-window carries the flag. A write that lands in the product pass delays the
-window by one cycle, and N grows by at most 130 in any window. Reads of the
-code spectrum, all twiddle accesses and code-chip writes still end with ERROR
-while a window runs.
+The second revision, ``dolomite_acq_eco``, has the same ports, map, registers
+and result words as the first, with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - First revision
+     - Second revision
+   * - AHB write of the code spectrum while a window runs
+     - ERROR, no effect
+     - Performed, ends OKAY after the wait states of a register write
+   * - ID reset value and read value
+     - 0xAC01_1001 (W = 16), [7:0] 0x01
+     - 0xAC01_1002 (W = 16), [7:0] 0x02
+   * - Longest window N
+     - 12,450
+     - 12,450 plus one cycle per write stall, at most 12,580
+
+Reads of the code spectrum, every twiddle-table access and code-chip writes
+still end with ERROR while a window runs, with the span and the free outcome
+at its ends given in section Shared resources and ordering. Code-chip reads
+are served at any time.
+
+Code-spectrum writes during a window
+------------------------------------
+
+A code-spectrum write lands, that is takes port 0 of its macro, in the
+``clk_core`` cycle after the one in which the bridge passes it to the core
+registers, as between windows. Address bit 11 selects the macro. With both
+clocks at their nominal periods the landing cycle begins at the eighth
+``clk_core`` rising edge after the ``clk_fabric`` edge that takes the address
+phase, 93.3 to 106.7 ns after it, or at the seventh when a ``clk_core`` edge
+falls exactly 40 ns after that edge. The transfer ends OKAY after 10 or 11
+wait states, as a register write does, so the bus is never held longer than
+for any other access. Writes land at least 16 ``clk_core`` cycles apart at the
+nominal periods.
+
+A write whose landing cycle falls on a product slot that reads the same macro
+(bit 9 of the slot's position equal to address bit 11) stalls the engine for
+that one cycle, and every later event of the window, the push and N included,
+comes one cycle later. A write to the other macro, or one that lands outside
+the product pass, causes no stall. A product position uses the word as left
+by every write that landed before it issued. The specification, section The
+late change, gives the rule cycle by cycle.
+
+The code_changed flag follows the first revision's rule. A write that lands
+in engine cycle N - 1 or earlier is reported on that window's result, and one
+that lands in the push cycle N or later on the next result that enters the
+queue. The first result with code_changed clear after your last write is the
+first computed with the new spectrum throughout.
+
+Switching codes
+---------------
+
+The code chips still cannot be written while a window runs, so a code switch
+takes these steps:
+
+#. Write the new code spectrum. Windows can run meanwhile, and their results
+   carry code_changed while they use a mix of the two spectra.
+#. Clear CONTROL.ENABLE and read STATUS until BUSY is 0.
+#. Write the new code chips.
+#. Set ENABLE. The first result after this is the first with the new code in
+   both the correlation and the despreader.
+
+Resets during a code-spectrum write
+-----------------------------------
+
+A fabric reset that reaches the core half of the bridge before the core has
+passed the write on drops it. A write already passed on is performed once.
+In both cases you see wait states while the reset is held and then the ERROR
+response that follows the release, as in the first revision.
+
+A core reset asserted between the address phase of a code-spectrum write and
+its response leaves the whole code spectrum undefined, in both revisions,
+even though the access ends with ERROR. Write the code spectrum again before
+you set ENABLE.
+
+The first revision's testbench, run on the second revision, differs in its
+identity check (ID[7:0]) in every run and in the ``memories`` checks that
+write the code spectrum during a window. Every other result word and N are the
+same.

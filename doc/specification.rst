@@ -515,7 +515,9 @@ The stall logic is built all the same and proved on its own with
 flight deasserts the four read selects in its own cycle and issues once that
 write is done. Its negative run, ``make formal-hazard-mutant``, breaks the
 compare and must fail. A spurious stall changes N, which the testbench checks
-against the model in every window.
+against the model in every window. The second revision adds a code-spectrum
+write in the product pass as a second cause of the same stall (section The
+late change).
 
 Clocks, resets and modes
 ========================
@@ -866,32 +868,183 @@ message.
 The late change
 ===============
 
-The second revision, ``dolomite_acq_eco``, lets software switch codes during
-a window. An AHB write to the code spectrum while a window runs no longer
-ends with ERROR. It is held with wait states until a ``clk_core`` cycle in
-which the engine does not read that macro, and is then performed:
+The second revision, ``dolomite_acq_eco``, lets software rewrite the code
+spectrum while windows run. It is the first revision with a small patch to
+the RTL, and it differs from it in two outcomes only:
 
-* Outside the product pass the engine does not read the code spectrum, so
-  the write goes through in its first cycle in the core.
-* During the product pass the sequencer stalls the engine for one cycle and
-  the write takes port 0 in that cycle. The stall delays every later event of
-  the window by one cycle, as a hazard stall does.
-* The result of the window in which such a write lands has its code_changed
-  flag set.
+* An AHB write to the code spectrum during a window is performed and ends
+  OKAY, where the first revision ends it with ERROR.
+* ID[7:0] reads 0x02 (0x01 in the first revision).
 
 Reads of the code spectrum, every access to the twiddle table and writes of
-the code chips still end with ERROR while a window runs.
+the code chips still end with ERROR while a window runs. Everything in this
+section applies to the second revision alone unless it names the first.
 
-The bridge carries one access at a time and a write takes at least 9
-``clk_core`` cycles from one to the next. With k stalls the product pass lasts
-1,024 + k cycles, so k <= (1,024 + k) / 9 + 1, which gives k <= 129. At most
-130 stalls per window is therefore a safe bound, and the longest window is
-12,450 + 130 = 12,580 cycles.
+Landing cycle
+-------------
+
+Let R be the ``clk_core`` cycle in which the core half of the bridge passes a
+request to the registers (``req`` is high for that one cycle). A code-spectrum
+write takes port 0 of its macro in cycle R + 1, its landing cycle, whether or
+not a window runs. This is the cycle that the first revision uses between
+windows, and the write is never queued or held in the core. Address bit 11
+selects the macro (0 for ``u_code_spectrum0``, 1 for ``u_code_spectrum1``).
+The macro registers the write at the rising edge that ends the landing cycle
+and writes the word at the falling edge after it.
+
+Seen from the AHB address phase, let t_A be the ``clk_fabric`` rising edge at
+which the slave takes the write's address phase. The request toggle leaves
+the fabric half at the second ``clk_fabric`` edge after t_A, that is
+t_A + 40 ns. The first ``clk_core`` edge that samples it starts three flops
+(two of synchronizer and the one that lags it behind the up state), ``req``
+rises one edge after them and the write lands one cycle later, so the landing
+cycle begins four ``clk_core`` periods after that first sampling edge. With
+both clocks at their nominal periods, 40 ns is exactly three ``clk_core``
+periods, and the landing cycle begins at the eighth ``clk_core`` rising edge
+after t_A, 93.3 to 106.7 ns after t_A. When a ``clk_core`` edge falls at
+t_A + 40 ns itself, the synchronizer can take the toggle at that edge, and the
+landing cycle then begins at the seventh edge, 93.3 ns after t_A. A write
+thus lands in one of two consecutive ``clk_core`` cycles, and which one
+depends on the phase of the two clocks alone.
+
+The write then ends OKAY after the same wait states as a register write, 10
+or 11 at the nominal periods. Consecutive writes land at least 16
+``clk_core`` cycles apart at the nominal periods (2 core cycles to the
+acknowledge, 7 ``clk_fabric`` cycles through the response and the next
+address phase to the next request toggle, and 3 core edges of
+synchronizer). For any ``clk_fabric`` period above 7.6 ns they land at least 9
+cycles apart.
+
+Write stall
+-----------
+
+A write stalls the engine for exactly one cycle, its landing cycle L, when the
+engine's issue slot in L is a product slot whose position p has bit 9 equal
+to the write's address bit 11, that is when the product slot reads the same
+macro. A write to the other macro, or one that lands in a cycle without a
+product slot (the FFT, the IFFT, the despread and Doppler passes, the turn
+cycles and the time between windows), causes no stall.
+
+The write stall acts exactly as a hazard stall. In cycle L the four work-bank
+read selects and ``issue`` are low, the slot is held and a bubble goes down
+the write pipeline, while the seven writes in flight complete. Port 0 of the
+macro performs the write in L, so slot p reads its work banks and
+code-spectrum word p again in L + 1 and issues then. Every event from the
+issue of slot p on, including all later product positions, the IFFT, the
+despreader, the Doppler pass, both decisions, the push and N, comes exactly
+one cycle later than without the stall. Events before L keep their cycles. A
+cycle that is both a hazard stall and a write stall is one stall cycle, and a
+write that lands in a hazard-stall cycle of a product slot of its macro takes
+the port without a further stall.
+
+N is therefore the cycle count without stalls (11,281 or 12,450) plus the
+number of stall cycles in the window. Hazard stalls never fire in natural
+order (section Hazard rule), so with S(c) the number of write stalls in
+engine cycles 0 to c - 1, the slot in cycle c is product position
+p = c - 5,123 - S(c) when that lies in 0 to 1,023, and the product pass runs
+from cycle 5,123 to cycle 6,146 + S, where S counts its stalls.
+
+Each product position reads its code-spectrum word in the cycle in which it
+issues, so it uses the word as left by every write that landed in an earlier
+cycle. A write to word p that lands in the first cycle of slot p stalls it, so
+p issues in the next cycle with the new word. A write that lands after p
+issued changes only later windows. The window's result then mixes the old and
+the new spectrum, and code_changed marks it.
+
+With the writes at least 9 cycles apart and k stalls in a product pass of
+1,024 + k cycles, k <= (1,024 + k) / 9 + 1, which gives k <= 129. The bound of
+130 stalls per window therefore holds, and the longest window is
+12,450 + 130 = 12,580 cycles against the specification's limit of 12,800. At
+the nominal periods the 16-cycle spacing gives at most 69 stalls and
+N <= 12,519.
+
+Stall timing
+------------
+
+The stall decision is registered where it can be, so the stall path keeps
+its one-period budget across the cluster. In cycle R the registers decode the
+request, and at the rising edge that ends R, together with the first
+revision's port-0 claim flops, two flops in the sequencer take whether a
+code-spectrum write lands in ``u_code_spectrum0`` or in ``u_code_spectrum1``
+in the next cycle. In the landing cycle the write stall is the flop of the
+macro that the product slot reads, gated by the product slot
+(``eng_cs_en``, bit 9 of the slot's position choosing the flop). This
+compare is the only logic between the flops and the stall net, where it
+joins the hazard compare in ``acq_hazard`` as a second cause. The first
+revision's port-0 multiplexer already gives the port to a claim before the
+engine's read, so it needs no change.
+
+The two flops are on the ungated ``clk_core`` leaf, placed in the rows kept
+free beside the sequencer's stall, and are stitched into scan chains 0 to 6.
+They are cleared by the core reset and are set only in a landing cycle.
+
+code_changed
+------------
+
+The first revision's sticky rule holds unchanged. The write sets the flag at
+the rising edge that ends its landing cycle, and word A of the next result
+that enters the queue carries it, after which it clears. A write that lands
+in engine cycle L <= N - 1 of a window is therefore reported on that window's
+result, and one that lands in the push cycle N or later on the next result
+that enters the queue. A result dropped at a full queue passes the flag on.
+The first result with code_changed clear after the last write is the first
+that was computed with the new spectrum throughout.
+
+Resets during a write
+---------------------
+
+No write is held in ``clk_core`` beyond its landing cycle. The claim flops of
+the first revision and the two stall flops hold it for that one cycle, and
+nothing else in the core holds a write, so the clear of the core half of the
+bridge leaves no held write behind.
+
+* Fabric reset. A request that the core half clears before it raises ``req``
+  is never performed. A write whose ``req`` was raised lands in R + 1 with its
+  stall, because the registers take it from ``req`` alone, and is performed
+  once. Its completion comes in R + 1, finds the core half cleared or being
+  cleared and never reaches the fabric half, and the registers give no other
+  completion for it. The master sees wait states and then the ERROR response
+  that follows the release, as in the first revision.
+* Core reset. The engine, the window and the stall flops are cleared with the
+  rest of the core domain. A write that has not reached its landing cycle is
+  never performed and ends with ERROR. A core reset asserted between the
+  address phase of a code-spectrum write and its response leaves the whole
+  code spectrum undefined, in both revisions, because the reset can change
+  the macro's select, write enable and address inside the landing cycle.
+  This is an exception to the rule that an access ending with ERROR has no
+  effect, and software must write the code spectrum again before it sets
+  ENABLE.
+
+Verification of the second revision
+-----------------------------------
+
+The model takes, for each window, every code-spectrum write that lands in
+it as its landing cycle in engine cycles, word and data, and from these gives
+the window's stalls, N and result words exactly. The testbench measures each
+landing cycle from the SRAM model of the written macro: its registered
+port-0 select and write enable are both active during cycle L + 1, in whose
+falling edge it writes the word, so L is the cycle before. It passes the
+cycles to the model, so every window's N and every result word are checked
+exactly.
+
+The first revision's testbench sees the second revision differently in two
+places, and gives the same words and N everywhere else (``FIGURE
+window_cycles`` 12,450 in ``workload`` included):
+
+* The identity check that opens every run reads ID[7:0] as 0x02.
+* In ``memories`` the five code-spectrum writes during a window, near engine
+  cycles 20, 2,600, 5,400, 8,000 and 11,350, end OKAY instead of ERROR, change
+  their words of the code spectrum and set code_changed on that window's
+  result. The write near 5,400 lands in the product pass, stalls when its
+  word lies in the macro being read and changes the window's result when it
+  lands before its word is read, so that window's N and words can differ as
+  well.
 
 The change is made after netlist freeze as a scripted ECO on the routed
 database. It adds at most 150 cells and moves at most 400. Macros, clock
-tree, grid and pins stay frozen, and new flops join existing clock leaves and
-scan chains. The first revision already stores and reports code_changed, set
-by writes between windows, so the ECO adds only the hold, the stall and one
-more set term. The ECO netlist is proved equivalent to the changed RTL and
-signed off with the same limits as the first revision.
+tree, grid and pins stay frozen, and new flops join existing ``clk_core``
+leaves and scan chains 0 to 6. The first revision already stores and reports
+code_changed, set by writes between windows, so the ECO adds the stall flops,
+the compare, the second stall cause and the changed ERROR decode. The ECO
+netlist is proved equivalent to the changed RTL and signed off with the same
+limits as the first revision.
