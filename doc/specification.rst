@@ -831,6 +831,11 @@ prints the longest window as ``FIGURE window_cycles``. The same runs pass in
 the fast two-state simulator that sign-off uses and in the four-state
 simulator, and on the synthesized and the final netlist (sign-off's gate
 simulation). The hazard unit is proved on its own by ``make formal-hazard``.
+For the second revision, ``make formal-hazard-eco`` applies the late change's
+RTL and proof patches to a copy of ``rtl/`` and ``formal/`` and runs both
+proof targets there, with the code-spectrum write's stall as a free input of
+the hazard unit. It must also see the proof fail on a copy whose read selects
+ignore that stall.
 The block is one flat level, so sign-off times it whole and no flat timing
 across a hierarchy is needed. Scan chains and the reset state of the control
 outputs, which sign-off does not judge, are checked by ``make scan-flush`` and
@@ -1038,7 +1043,8 @@ window_cycles`` 12,450 in ``workload`` included):
   result. The write near 5,400 lands in the product pass, stalls when its
   word lies in the macro being read and changes the window's result when it
   lands before its word is read, so that window's N and words can differ as
-  well.
+  well. The words that the five writes leave also change the results of the
+  run's later windows.
 
 The change is made after netlist freeze as a scripted ECO on the routed
 database. It adds at most 150 cells and moves at most 400. Macros, clock
