@@ -193,7 +193,13 @@ as planned.
        A release cannot fall inside the hold, because each reset lasts at
        least 160 ns and the slave refuses accesses until both halves are up.
        A held write caught by a core reset ends with the two-cycle ERROR
-       from the WAIT state, which the slave already gives.
+       from the WAIT state, which the slave already gives. The second
+       revision's RTL departs from the first sentence's wording: it holds no
+       write beyond the landing cycle, and its two stall flops, like the
+       first revision's claim flops, are cleared by the core reset only. A
+       write whose request reached the registers in the cycle in which the
+       fabric reset clears the core half still lands one cycle later, with
+       its stall, long before the release, and its completion is dropped.
      - ``eco_reset_hold`` (planned), each reset alone and both together at
        every core cycle from the request to the acknowledge of a write in
        the product pass, with the code spectrum read back and N checked
@@ -337,7 +343,9 @@ as planned.
      - The specification must name these checks of ``memories`` as the only
        expectation that changes. Every other run must give the same words
        and N in the second revision, including ``FIGURE window_cycles``
-       12,450 in ``workload``.
+       12,450 in ``workload``. The second revision's RTL departs from this:
+       ID[7:0] reads 0x02, so the identity check that opens every run
+       changes as well.
      - ``eco_memories`` (planned), the first revision's runs on the second
        revision (planned)
    * - R3-13 New flops, clock leaves and scan chains
