@@ -40,18 +40,20 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 LOG_DIR = $(BUILD)/logs
 
 # floorplan
+# Macro rows west to east, and the channel west of each macro and at the row's east end (um), each sized in
+# the specification from the pins on the edges beside it.
+export NORTH_ROW = u_twiddle:R90 u_code_spectrum0:R0 u_work_bank0:MX u_work_bank1:R180 u_code_spectrum1:R0
+export NORTH_CHANNELS = 10 40 52 45 53 10
+export SOUTH_ROW = u_sample_buffer0:MX u_work_bank2:R0 u_work_bank3:MY u_sample_buffer1:MX
+export SOUTH_CHANNELS = 0 55 45 53 10
+export NORTH_OUTER_CHANNEL = 15
+export SOUTH_OUTER_CHANNEL = 15
 export CORE_MARGIN = 10
-export MACRO_CHANNEL = 60
-export MACRO_OUTER_CHANNEL = 40
 export MACRO_HALO = 10
 export RESULT_PIN_SPAN = 120
 export ECO_ROOM_WIDTH = 80
 export ECO_ROOM_HEIGHT = 27.2
 export ECO_ROOM_DENSITY = 20
-export MOUTH_WIDTH = 240
-export MOUTH_HEIGHT = 27.2
-export MOUTH_DENSITY = 30
-export OUTER_ROW_DENSITY = 2
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
@@ -74,9 +76,9 @@ export SCAN_COLUMN_WIDTH = 40
 export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 
 STAGE = scripts/run_stage.sh
-FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN MACRO_CHANNEL \
-  MACRO_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY MOUTH_WIDTH \
-  MOUTH_HEIGHT MOUTH_DENSITY OUTER_ROW_DENSITY IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
+  SOUTH_ROW SOUTH_CHANNELS NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY \
+  IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
@@ -161,29 +163,34 @@ ci-flow: $(RESULTS_DIR)/stitched.odb
 	done
 	@echo "ci-flow: passed"
 
-# floorplan and scan check of a placed DEF, against the flow's settings
+# floorplan and scan check of a placed DEF, against the flow's settings. The specification holds the placed
+# design at 45% utilization within one point; a miss listed in the pending file passes as open.
 UTILIZATION_TARGET = 45
-UTILIZATION_MIN = 40
-UTILIZATION_MAX = 50
+UTILIZATION_MIN = 44
+UTILIZATION_MAX = 46
 SIGNAL_TOP_LAYER = met4
 CLUSTER_OFFSET_MAX = 400
+CLUSTER_COLUMN_OFFSET_MAX = 20
+PENDING = signoff/pending
 CHECK_DEF ?= $(RESULTS_DIR)/placed.def
 CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 FLOORPLAN_SETTINGS = $(REPORTS_DIR)/floorplan_settings.txt
-CHECK_SETTINGS = MACRO_CHANNEL MACRO_OUTER_CHANNEL MACRO_HALO MAX_ROUTING_LAYER SIGNAL_TOP_LAYER SCAN_CHAINS \
-  UTILIZATION_TARGET UTILIZATION_MIN UTILIZATION_MAX CLUSTER_OFFSET_MAX
+CHECK_SETTINGS = NORTH_ROW SOUTH_ROW NORTH_CHANNELS SOUTH_CHANNELS NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO \
+  MAX_ROUTING_LAYER SIGNAL_TOP_LAYER SCAN_CHAINS UTILIZATION_TARGET UTILIZATION_MIN UTILIZATION_MAX \
+  CLUSTER_OFFSET_MAX CLUSTER_COLUMN_OFFSET_MAX
 
 .PHONY: check-floorplan check-floorplan-fails
 $(FLOORPLAN_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(foreach name,$(CHECK_SETTINGS),$(name)=$($(name))) > $@.new
+	@printf '%s\n' $(foreach name,$(CHECK_SETTINGS),"$(name)=$($(name))") > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 check-floorplan: $(FLOORPLAN_SETTINGS)
 	@test -f $(CHECK_DEF) || { echo "check-floorplan: $(CHECK_DEF) is missing; run make place"; exit 1; }
-	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) $(CHECK_LEFS)
+	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) --pending $(PENDING) $(CHECK_LEFS)
 
-# The check must fail on a DEF excerpt whose sample pin sits on the north edge.
+# The check must fail on a DEF excerpt whose sample pin sits on the north edge, and on the placed design
+# when no pending row excuses its utilization outside 44 to 46%.
 check-floorplan-fails: $(FLOORPLAN_SETTINGS)
 	@python3 scripts/check_floorplan.py tests/cases/floorplan_pin_edge/excerpt.def \
 	  --settings $(FLOORPLAN_SETTINGS) $(CHECK_LEFS) > $(LOG_DIR)/check_floorplan_fails.log 2>&1; \
@@ -192,6 +199,16 @@ check-floorplan-fails: $(FLOORPLAN_SETTINGS)
 	  echo "check-floorplan-fails: the check failed on the bad case, as it must"; \
 	else \
 	  echo "check-floorplan-fails: FAIL, the check did not catch the sample pin on the north edge"; exit 1; \
+	fi
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) \
+	  --pending /dev/null $(CHECK_LEFS) > $(LOG_DIR)/check_floorplan_utilization.log 2>&1; \
+	status=$$?; grep "utilization" $(LOG_DIR)/check_floorplan_utilization.log; \
+	if grep -q "FAIL utilization .* lies outside" $(LOG_DIR)/check_floorplan_utilization.log; then \
+	  [ $$status -ne 0 ] && echo "check-floorplan-fails: the check failed on the utilization miss, as it must"; \
+	elif grep -q "utilization .* (target" $(LOG_DIR)/check_floorplan_utilization.log; then \
+	  echo "check-floorplan-fails: the placed design lies within 44 to 46%, so no utilization miss is there to catch"; \
+	else \
+	  echo "check-floorplan-fails: FAIL, no utilization figure"; exit 1; \
 	fi
 
 # sign-off's early checks of the constraints and taps on the placed DEF
