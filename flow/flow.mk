@@ -225,14 +225,15 @@ FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-# Clock tree and its repair. Leaves drive at most 20 registers within 60 um, so that a leaf beside each
-# room can take the late change's new flops. Every level above the leaves gets wide, spaced wires, which
-# cut the routed skew of clk_core from 0.32 to 0.27 ns at the slow corner.
+# Clock tree and its repair. Leaves drive at most 30 registers within 100 um, so that a leaf beside each
+# room can take the late change's new flops. Every level above the leaves gets wide, spaced wires. The
+# trunk is built of clkbuf_8 and clkbuf_16 alone: with clkbuf_4 as well and leaves of 20 within 60 um,
+# clk_core's latency at the slow corner was 4.48 to 4.67 ns, and without them 4.15 to 4.31 ns.
 export MIN_CLOCK_LAYER = met3
-export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW = 0.15
 export HOLD_MARGIN = 0.1
 # Sign-off read 0.97 ns of slew at the end of a 1.7 mm wire from an SRAM output where the flow's own
