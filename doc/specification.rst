@@ -53,7 +53,8 @@ may be set from 13 to 16. It moves the cell count and never the cycle count.
 The plan sized the block at about 36,000 cells and left the width to be
 chosen at the first synthesis to come nearest. That synthesis gave 16,907 to
 17,924 cells for the widths 13 to 16 (runs, First synthesis), so W = 16 is
-kept and the planned size is the figure to correct.
+kept and the block is about 18,000 cells. The outline follows from that cell
+area and from the macros' keep-outs (section Outline).
 
 Units
 =====
@@ -695,59 +696,140 @@ Outline
 -------
 
 The outline is 3:1 and lies east to west between the down-converter (south)
-and the demodulator (north). The length comes from the row of five macros:
+and the demodulator (north). Two rows of macros stand at the north and south
+core edges, and the logic lies in the band between them and in the room that
+the shorter south row leaves at its west end.
 
-* four 512-word macros and the twiddle macro: 4 x 683.1 + 479.8 = 3,212 um
-* every macro has signal pins on both side edges, so the row needs six
-  channels, and at 40 to 60 um each they add 240 to 360 um
-* the row is then 3,452 to 3,572 um long, so the core length is 3.45 to
-  3.6 mm, and the 3:1 outline gives a height of 1.15 to 1.2 mm
+The twiddle macro is turned a quarter (R90), so it takes 397.5 um of the
+north row instead of 479.8 um. The north row is then 4 x 683.1 + 397.5 =
+3,130 um of macros and 200 um of channels, which sets the core length at
+3,341.4 um on the site grid. The die is 3,361.7 x 1,117.9 um (3.76 mm2, against
+the specification's 3,850,000 um2), with core margins of 10 um. The height
+holds two rows of 416.5 um, two outer channels of 15 um, halos of 10 um and a
+band of 209.4 um at the work-bank cluster. The turned twiddle macro is
+479.8 um tall and reaches 63 um further into the band at the west end.
 
-The height holds two macro rows of 416.5 um (833 um), their outer channels
-and halos, and a logic band of 240 to 300 um between the rows. With the
-floorplan's settings (side channels of 60 um, outer channels of 40 um, halos
-and core margins of 10 um) the core is 6 x 60 + 3,212.2 = 3,572.2 um long
-(3,572.4 um on the site grid), the die is 3,592.6 x 1,199.5 um and the band
-between the macro rows is 263.5 um. The final
-outline is the larger of this and the outline that gives 45% utilization for
-the measured cell area. The nine macros take 2.47 mm2.
+Each channel is sized from the pins on the macro edges beside it and the
+wires that pass through it to an outer channel. A 512-word macro has 72 pins
+on its south edge (port 0 data and mask, two bits of each address), 10 on
+its west edge (port 0 address, selects and clock), 35 on its north edge
+(port 1 data, two address bits and clock) and 6 on its east edge (port 1
+address and select). Wires leave a channel north to south on met2 and met4,
+about 3 tracks per um once the grid's met4 straps are taken out, and a
+channel needs its halos of 10 um besides. Global routing then showed where
+a mouth needed more, and those channels were widened until it routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 12 12 14
+
+   * - Channel
+     - Wires through it
+     - From pins
+     - Set
+     - Reason for the difference
+   * - West end, north
+     - twiddle port 1 clock and tie (2)
+     - 10
+     - 10
+     -
+   * - ``u_twiddle`` | ``u_code_spectrum0``
+     - twiddle port 0, turned to face east (74), code spectrum port 0
+       controls (10)
+     - 40
+     - 40
+     -
+   * - ``u_code_spectrum0`` | ``u_work_bank0``
+     - port 1 ties (6), bank port 0 controls (10), bank write port to the
+       outer channel (40)
+     - 29
+     - 52
+     - overflow at the mouth at 27 um
+   * - ``u_work_bank0`` | ``u_work_bank1``
+     - port 1 controls of both banks (12), result pins (66)
+     - 36
+     - 45
+     - overflow in the channel at 36 um
+   * - ``u_work_bank1`` | ``u_code_spectrum1``
+     - bank port 0 controls (10), write port (40), code spectrum port 0
+       controls (10)
+     - 30
+     - 53
+     - overflow at the mouth at 29 um
+   * - East end, north
+     - port 1 ties (6)
+     - 10
+     - 10
+     -
+   * - ``u_sample_buffer0`` | ``u_work_bank2``
+     - buffer port 1 controls (6) and read data from the outer channel (35),
+       bank port 0 controls (10) and write port (40)
+     - 40
+     - 55
+     - overflow at the mouth at 41 um
+   * - ``u_work_bank2`` | ``u_work_bank3``
+     - port 1 controls of both banks (12)
+     - 10
+     - 45
+     - kept under the north centre channel for the stall path
+   * - ``u_work_bank3`` | ``u_sample_buffer1``
+     - bank port 0 controls (10) and write port (40), buffer port 0 controls
+       (10) and read data (35)
+     - 42
+     - 53
+     - as its twin at the west
+   * - East end, south
+     - buffer port 1 controls (6)
+     - 10
+     - 10
+     -
+
+The outer channels carry the work banks' write ports and the sample buffers'
+port 1, which face the core edges, east to west on met1 and met3. At most 40
+wires cross any point of them, which 15 um holds.
 
 Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
-halos and the routing channels kept free of cells. It is held at 45% on the
-placed design at RTL freeze, and the die area that this gives becomes a
-locked goal then. An outline set by the macro row is larger, and
-utilization is then lower. The routed design at RTL freeze gives 27.4%
-(324,276 um2 of cells and taps over 1,181,840 um2, runs, Fourth sign-off) at
-the macro-bound outline, the smallest that the row allows with the 60 um side
-channels that global routing needed. No outline of this shape reaches 45%,
-because the cell count came to half of the planned 36,000. Channel widths
-start from the pin counts and are settled at global route. ``make check-floorplan`` holds the placed design to the macro
-positions and orientations, channel widths, utilization, pin sides and
-routing layers.
+halos and the routing channels kept free of cells. The specification holds it
+at 45% on the placed design. This outline gives 34.3% (297,000 um2 of cells
+and taps over 866,000 um2, runs, Closure at the new outline), and the miss
+stands in the pending list. The band is what limits it. Every east-west wire
+of the band has only met1 and met3, and the read data of four work banks, the
+twiddle and code-spectrum buses and the write ports all meet at the cluster.
+With the band at 158 to 169 um (43.5% and 41.6%), global routing overflowed
+there by 4,803 and 524 tracks. It routed only with the band at about 190 um
+or more. A thinner band and a second arrangement, with the twiddle macro
+beside the cluster, are recorded with their overflow in the same run record.
+``make check-floorplan`` holds the placed design to the macro rows,
+orientations, channel widths, outer channels, utilization (44 to 46%, or a
+pending miss), pin sides and routing layers.
 
 Macro placement
 ---------------
 
-West to east, the north row holds ``u_code_spectrum0``, ``u_twiddle``,
+West to east, the north row holds ``u_twiddle`` (turned R90), ``u_code_spectrum0``,
 ``u_work_bank0``, ``u_work_bank1`` and ``u_code_spectrum1``, and the south row
 holds ``u_sample_buffer0``, ``u_work_bank2``, ``u_work_bank3`` and
-``u_sample_buffer1``. The work banks of both rows share columns.
+``u_sample_buffer1``. The south row is laid from the east, so that its work
+banks come within 15 um of the columns of the north banks.
 
-* The four work banks form a 2x2 cluster across the logic band, as near the
-  centre as the outboard macros allow, with their read ports (port 1) facing
-  the band. The butterfly, the address counters and the hazard unit sit in
-  the band between them, so the stall path stays within the cluster.
+* The four work banks form a 2x2 cluster across the logic band, with their
+  read ports (port 1) facing the band and their port 1 controls facing the
+  centre channel. The butterfly, the address counters and the hazard unit
+  sit in the band between them, so the stall path stays within the cluster.
 * The write ports of the work banks face the outer edges and are reached
   through the channels beside the banks. The write registers sit in the band
   at the mouths of those channels.
-* The sample buffers sit in the south row beside the cluster, near the sample
-  pins, with port 0 facing the band and a channel below them for port 1.
-* The code-spectrum and twiddle macros sit in the north row outboard of the
-  cluster with port 0 facing the band. Their reads are known in advance and
-  are fetched a cycle early, so their wires can be long.
-* Ingress and the despreader sit near the sample buffers, the AHB slave,
-  bridge and registers at the west end, and the result link below the north
+* The sample buffers sit in the south row beside the cluster, with port 0
+  facing the band and port 1 reached through the south outer channel.
+* The code-spectrum macros sit in the north row outboard of the cluster with
+  port 0 facing the band. The turned twiddle macro at the west end faces its
+  port 0 east into the channel beside the first code-spectrum macro. Their
+  reads are known in advance and are fetched a cycle early, so their wires
+  can be long.
+* Ingress, the code chips and the despreader sit in the room at the west end
+  of the south row beside the sample pins, the AHB slave, bridge and
+  registers at the west end of the band, and the result link below the north
   pins.
 * A macro edge with a used or tied pin has a channel.
 * Free rows and clock-leaf headroom are left near the bridge's response
@@ -762,7 +844,9 @@ Power grid
 
 The grid is met1 rails along the standard-cell rows, met4 vertical straps
 over the standard cells and met5 horizontal straps across the whole die,
-macros included. The met5 straps join the SRAM rings and form the block's
+macros included. The met5 straps come in ground and power pairs 3.4 um apart,
+placed so that one pair lies on the east-west bars of the turned twiddle
+macro's ring. The met5 straps join the SRAM rings and form the block's
 power pins ``VPWR`` and ``VGND``. The SRAM supplies ``vccd1`` and ``vssd1``
 are joined to ``VPWR`` and ``VGND``. The static drop must stay within 3% of
 the supply on each rail, with each SRAM taken at 5 mW. The SRAM power is an
