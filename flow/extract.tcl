@@ -24,6 +24,17 @@ foreach side {max min} check {setup hold} {
   }
 }
 
+# Worst setup paths of each clock, and the stall path from the read positions through the hazard compare
+# to the port 1 selects of the four work banks, which the specification names as its known risk.
+sta::redirect_file_begin $::env(PATH_REPORT)
+foreach clock {clk_core clk_fabric} {
+  report_checks -path_delay max -path_group $clock -group_path_count 5 -endpoint_path_count 1 -format end
+}
+set selects [get_pins u_work_bank*.u_macro/csb1]
+report_checks -path_delay max -to $selects -group_path_count 4 -endpoint_path_count 1 -format end
+report_checks -path_delay max -to $selects -fields {fanout cap slew} -digits 3
+sta::redirect_file_end
+
 # time each clock by its own latencies, without the derates, which belong to the paths and not the tree
 unset_timing_derate
 

@@ -54,9 +54,10 @@ set core_margin $::env(CORE_MARGIN)
 foreach side {north south} {
   set row($side) {}
   foreach entry $::env([string toupper $side]_ROW) {
-    lassign [split $entry :] wrapper orientation
+    lassign [split $entry :] wrapper orientation outer
     lappend row($side) $wrapper
     set orient($wrapper) $orientation
+    set outer_channel($wrapper) [expr {$outer eq "" ? $::env([string toupper $side]_OUTER_CHANNEL) : $outer}]
     set size($wrapper) [placed_size $wrapper $orientation]
   }
   set channels($side) $::env([string toupper $side]_CHANNELS)
@@ -83,6 +84,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
+proc snap_down {y} {
+  return [expr {$::core_y + floor(($y - $::core_y) / $::row_height) * $::row_height}]
+}
+
+proc snap_up {y} {
+  return [expr {$::core_y + ceil(($y - $::core_y) / $::row_height) * $::row_height}]
+}
+
 # Hang the north row below its outer channel, from the west. The south row stands on its outer channel and
 # is laid from the east, so that its work banks come under those of the north row as near as its channels
 # allow, and the room left at its west end takes the ingress and bus logic beside the sample pins.
@@ -90,14 +99,14 @@ set x $core_x
 foreach wrapper $row(north) gap [lrange $channels(north) 0 end-1] {
   set x [snap [expr {$x + $gap}] $site_width]
   lassign $size($wrapper) width height
-  set place($wrapper) [list $x [expr {$core_top - $::env(NORTH_OUTER_CHANNEL) - $height}]]
+  set place($wrapper) [list $x [expr {$core_top - $outer_channel($wrapper) - $height}]]
   set x [expr {$x + $width}]
 }
 set x $core_right
 foreach wrapper [lreverse $row(south)] gap [lreverse [lrange $channels(south) 1 end]] {
   lassign $size($wrapper) width height
   set x [expr {floor(($x - $gap - $width) / $site_width) * $site_width}]
-  set place($wrapper) [list $x [expr {$core_y + $::env(SOUTH_OUTER_CHANNEL)}]]
+  set place($wrapper) [list $x [snap_up [expr {$core_y + $outer_channel($wrapper)}]]]
 }
 
 foreach wrapper [concat $row(north) $row(south)] {
@@ -136,20 +145,14 @@ proc cut_rows_in {box} {
   }
 }
 
-proc snap_down {y} {
-  return [expr {$::core_y + floor(($y - $::core_y) / $::row_height) * $::row_height}]
-}
-
-proc snap_up {y} {
-  return [expr {$::core_y + ceil(($y - $::core_y) / $::row_height) * $::row_height}]
-}
-
 # Keep each macro with its halo, the channels between macros and at the row ends, and the outer channel
 # free of cells. A channel reaches as far into the band as the lower of the two macros beside it.
 set kept {}
+set buffer_rows {}
 foreach side {north south} {
   set previous_edge $core_x
   set previous_reach {}
+  set previous_turned 0
   foreach wrapper [concat $row($side) {{}}] {
     if {$wrapper ne {}} {
       lassign $bbox($wrapper) left bottom right top
@@ -161,13 +164,29 @@ foreach side {north south} {
     }
     set reaches [concat $previous_reach $reach]
     set deepest [expr {$side eq "north" ? [tcl::mathfunc::min {*}$reaches] : [tcl::mathfunc::max {*}$reaches]}]
-    if {$channel_right > $previous_edge} {
+    if {$channel_right > $previous_edge && $previous_turned} {
+      set middle_left [expr {$previous_edge + $halo}]
+      set middle_right [expr {$channel_right - $halo}]
+      foreach box [list [list $previous_edge $deepest $middle_left $core_top] \
+          [list $middle_right $deepest $channel_right $core_top]] {
+        lappend kept $box
+      }
+      lappend buffer_rows [list $middle_left $deepest $middle_right $core_top]
+    } elseif {$channel_right > $previous_edge} {
       lappend kept [expr {$side eq "north" ? [list $previous_edge $deepest $channel_right $core_top] :
         [list $previous_edge $core_y $channel_right $deepest]}]
     }
+    set previous_turned 0
     if {$wrapper ne {}} {
-      lappend kept [expr {$side eq "north" ? [list $left $reach $right $core_top] :
-        [list $left $core_y $right $reach]}]
+      set previous_turned [expr {$side eq "north" && $orient($wrapper) eq "R90"}]
+      set outer_edge [expr {$side eq "north" ? $core_top : $core_y}]
+      if {$outer_channel($wrapper) > $::env([string toupper $side]_OUTER_CHANNEL)} {
+        set outer_edge [expr {$side eq "north" ? [snap_up [expr {$top + $halo}]] : [snap_down [expr {$bottom - $halo}]]}]
+        set rows [expr {$side eq "north" ? [list $left $outer_edge $right $core_top] : [list $left $core_y $right $outer_edge]}]
+        lappend buffer_rows $rows
+      }
+      lappend kept [expr {$side eq "north" ? [list $left $reach $right $outer_edge] :
+        [list $left $outer_edge $right $reach]}]
       set previous_edge $right
       set previous_reach $reach
     }
@@ -191,6 +210,14 @@ foreach box $kept {
   create_blockage -region $box
   cut_rows_in $box
   puts [format "floorplan: (%.2f, %.2f) to (%.2f, %.2f) kept free of cells" {*}$box]
+}
+
+# A macro whose read port faces a wider outer channel keeps rows there for the buffers that repair puts at
+# its pins, since an SRAM output can drive only about 28 fF, and so does the channel east of a north macro
+# turned R90, whose read data lies along that edge. Placement leaves them nearly empty.
+foreach box $buffer_rows {
+  create_blockage -region $box -max_density $::env(OUTER_ROW_DENSITY)
+  puts [format "floorplan: rows for buffers (%.2f, %.2f) to (%.2f, %.2f)" {*}$box]
 }
 
 # band between the rows

@@ -40,11 +40,12 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 LOG_DIR = $(BUILD)/logs
 
 # floorplan
-# Macro rows west to east, and the channel west of each macro and at the row's east end (um), each sized in
-# the specification from the pins on the edges beside it.
+# Macro rows west to east as WRAPPER:ORIENTATION, with the outer channel in um where it differs, and the
+# channel west of each macro and at the row's east end (um), each sized in the specification from the pins
+# on the edges beside it. The sample buffers' port 1 faces the south edge, with rows below it for buffers.
 export NORTH_ROW = u_twiddle:R90 u_code_spectrum0:R0 u_work_bank0:MX u_work_bank1:R180 u_code_spectrum1:R0
 export NORTH_CHANNELS = 10 40 52 45 53 10
-export SOUTH_ROW = u_sample_buffer0:MX u_work_bank2:R0 u_work_bank3:MY u_sample_buffer1:MX
+export SOUTH_ROW = u_sample_buffer0:MX:35 u_work_bank2:R0 u_work_bank3:MY u_sample_buffer1:MX:35
 export SOUTH_CHANNELS = 0 55 45 53 10
 export NORTH_OUTER_CHANNEL = 15
 export SOUTH_OUTER_CHANNEL = 15
@@ -54,6 +55,7 @@ export RESULT_PIN_SPAN = 120
 export ECO_ROOM_WIDTH = 80
 export ECO_ROOM_HEIGHT = 27.2
 export ECO_ROOM_DENSITY = 20
+export OUTER_ROW_DENSITY = 2
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
@@ -77,7 +79,7 @@ export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 
 STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
-  SOUTH_ROW SOUTH_CHANNELS NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY \
+  SOUTH_ROW SOUTH_CHANNELS NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY OUTER_ROW_DENSITY \
   IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
@@ -336,7 +338,8 @@ endef
 spef: $(SPEF_FILES)
 $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE
 	$(call corner_session,extract,$@,$(SDC_FILE) $(SDC_SOURCES) $(RCX_$*),$*,\
-	  RCX_RULES=$(RCX_$*) SPEF_FILE=$@ CLOCK_REPORT=$(REPORTS_DIR)/clocks_$*.txt)
+	  RCX_RULES=$(RCX_$*) SPEF_FILE=$@ CLOCK_REPORT=$(REPORTS_DIR)/clocks_$*.txt \
+	  PATH_REPORT=$(REPORTS_DIR)/paths_$*.txt)
 
 $(REPORTS_DIR)/clocks_%.txt: $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef
 	@test -f $@

@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
 set met5_offset 13.6
 set met5_spacing 12.0
 foreach entry [concat $::env(NORTH_ROW) $::env(SOUTH_ROW)] {
-  lassign [split $entry :] wrapper orientation
+  lassign [split $entry :] wrapper orientation outer
   if {$orientation in {R90 R270 MXR90 MYR90}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

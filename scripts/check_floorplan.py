@@ -199,17 +199,19 @@ def macro_rows(settings):
     """Rows west to east with each macro's DEF orientation, from the flow's settings."""
     rows = {}
     orientation = {}
+    outer = {}
     for side in ("north", "south"):
         rows[side] = []
         for entry in settings[f"{side.upper()}_ROW"].split():
-            name, _, turn = entry.partition(":")
+            name, turn, *width = entry.split(":")
             rows[side].append(name)
             orientation[name] = ORIENTATIONS.get(turn, turn)
-    return rows, orientation
+            outer[name] = float(width[0]) if width else float(settings[f"{side.upper()}_OUTER_CHANNEL"])
+    return rows, orientation, outer
 
 
 def check_macros(design, boxes, settings):
-    rows, orientation = macro_rows(settings)
+    rows, orientation, outer_channels = macro_rows(settings)
     tolerance = 1.0
     core = design["core"]
     expected = set(rows["north"] + rows["south"])
@@ -238,8 +240,8 @@ def check_macros(design, boxes, settings):
                 fail(f"channel between {names[index]} and {names[index + 1]} is {gap:.1f} um, under {wanted:g} um")
             else:
                 note(f"channel {names[index]} | {names[index + 1]}: {gap:.1f} um")
-        outer = float(settings[f"{side.upper()}_OUTER_CHANNEL"])
         for name in row:
+            outer = outer_channels[name]
             box = boxes[name]
             gap = core[3] - box[3] if side == "north" else box[1] - core[1]
             if gap > tolerance and gap < 14.0 and gap < outer - tolerance:

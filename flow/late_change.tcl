@@ -1,0 +1,408 @@
+# Late change on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set work $::env(ECO_WORK)
+file mkdir $work $::env(REPORTS_DIR)
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Names from a netlist keep brackets that the database escapes.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  foreach candidate [list [db_name $name] $name] {
+    set inst [$::block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "late_change: no instance $name"
+}
+
+proc find_net {name} {
+  foreach candidate [list [db_name $name] $name] {
+    set net [$::block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "late_change: no net $name"
+}
+
+proc report {text} {
+  puts "late_change: $text"
+  puts $::summary $text
+}
+set summary [open $::env(REPORTS_DIR)/late_change.txt w]
+
+# write the start's netlist, and the places of its cells, ports and rooms
+set physical [concat $::env(TAP_CELL_NAME) $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+write_verilog -remove_cells $physical $work/start.v
+set handle [open $work/places.txt w]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  puts $handle [format "inst %s %.3f %.3f" [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  puts $handle [format "port %s %.3f %.3f" [$bterm getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+foreach property [odb::dbProperty_getProperties $block] {
+  if {[string match eco_room_* [$property getName]]} {
+    puts $handle "room [string range [$property getName] 9 end] [$property getValue]"
+  }
+}
+close $handle
+
+# compute the patch from the two netlists
+exec python3 $::env(ECO_CONES) --start $work/start.v --new $::env(ECO_NETLIST) --old $::env(ECO_BASE_NETLIST) \
+  --liberty {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS) --places $work/places.txt --patch $work/patch.txt \
+  --room-reach $::env(ECO_ROOM_REACH) --leaf-reach $::env(ECO_LEAF_REACH) --leaf-sinks $::env(CTS_CLUSTER_SIZE) \
+  >@ stdout 2>@ stderr
+
+set edits {}
+set handle [open $work/patch.txt]
+while {[gets $handle line] >= 0} {
+  lappend edits $line
+}
+close $handle
+
+# apply the patch, keeping every net whose pins change
+global_route -start_incremental
+set touched [dict create]
+set added {}
+set targets [dict create]
+set removed 0
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+foreach edit $edits {
+  set fields [split $edit " "]
+  switch -- [lindex $fields 0] {
+    net {
+      if {[odb::dbNet_create $block [db_name [lindex $fields 1]]] eq "NULL"} {
+        error "late_change: cannot create net [lindex $fields 1]"
+      }
+    }
+    cell {
+      lassign $fields - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "late_change: no cell $master_name"
+      }
+      set inst [odb::dbInst_create $block $master [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "late_change: cannot create $name"
+      }
+      lappend added $inst
+    }
+    disconnect {
+      lassign $fields - name pin
+      set iterm [[find_inst $name] findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
+    remove {
+      set inst [find_inst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    connect {
+      lassign $fields - name pin net_name
+      set iterm [[find_inst $name] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "late_change: $name has no pin $pin"
+      }
+      set net [find_net $net_name]
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      touch $net
+    }
+    place {
+      lassign $fields - name x y
+      dict set targets [[find_inst $name] getName] [list $x $y]
+    }
+    default {
+      error "late_change: unparsed edit '$edit'"
+    }
+  }
+}
+global_connect
+report "patch: [llength $added] cells added, $removed removed, [dict size $touched] nets with changed pins"
+
+# drop nets that the sweep left without pins
+set dropped 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr dropped
+  }
+}
+report "patch: $dropped nets left without pins removed"
+
+# Place the new cells where the patch puts them, then legalize them with every other cell locked, so that
+# only the new cells move.
+foreach inst $added {
+  lassign [dict get $targets [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict set before [$inst getName] [$inst getLocation]
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# count what moved: the new cells from their targets, and any other cell at all
+set moved 0
+set farthest 0
+foreach inst $added {
+  lassign [dict get $targets [$inst getName]] x y
+  set box [$inst getBBox]
+  set distance [expr {hypot([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x, \
+    [um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+foreach inst $locked {
+  if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "late_change: $moved cells of the start moved in legalization"
+}
+report [format "placement: %d new cells legalized, at most %.1f um from their targets, no other cell moved" \
+  [llength $added] $farthest]
+
+# the new cells' places by room
+set rooms {}
+foreach property [odb::dbProperty_getProperties $block] {
+  if {[string match eco_room_* [$property getName]]} {
+    lappend rooms [list [string range [$property getName] 9 end] {*}[$property getValue]]
+  }
+}
+foreach room $rooms {
+  lassign $room name left bottom right top
+  set inside 0
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    if {[um $x] >= $left && [um $x] < $right && [um $y] >= $bottom && [um $y] < $top} {
+      incr inside
+    }
+  }
+  report "placement: room $name holds $inside new cells"
+}
+
+# route again every net whose pins changed or moved
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+report "routing: $rerouted nets to route again"
+
+set congestion $::env(REPORTS_DIR)/congestion.rpt
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  foreach {all tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
+    incr overflow $tracks
+  }
+  close $handle
+}
+set handle [open $::env(REPORTS_DIR)/route_overflow.txt w]
+puts $handle "overflow $overflow"
+close $handle
+report "routing: global routing overflow $overflow tracks"
+
+proc route_detail {} {
+  set drc $::env(REPORTS_DIR)/late_change_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set handle [open $drc]
+  set count [llength [regexp -all -inline {violation type} [read $handle]]]
+  close $handle
+  return $count
+}
+set violations [route_detail]
+report "routing: detailed routing leaves $violations DRC violations"
+
+# Rerouted long nets can break antenna rules again, so repair and route until clean.
+for {set round 1} {$round <= 4} {incr round} {
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/antenna_late_change.rpt]
+  report "routing: antenna round $round, $antennas violations"
+  if {$antennas == 0} break
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  set violations [route_detail]
+  report "routing: detailed routing leaves $violations DRC violations"
+}
+if {$violations > 0} {
+  error "late_change: the router left $violations DRC violations (see $::env(REPORTS_DIR)/late_change_drc.rpt)"
+}
+if {$antennas > 0} {
+  error "late_change: $antennas antenna violations remain"
+}
+
+# scan chains from each scan input to its scan output, as they now stand
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_flop {inst} {
+  return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+}
+
+# The next scan input or scan output after a net, through buffers.
+proc scan_next {net index} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [scan_flop $inst]} {
+        lappend found $inst
+      } elseif {$pin eq "A" && [regexp {__(buf|dlygate|clkbuf|clkdlybuf|dlymetal)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chains {}
+set on_chains 0
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  while 1 {
+    set next [scan_next $net $index]
+    if {[llength $next] != 1} {
+      error "late_change: chain $index cannot be followed after [llength $chain] flops ([llength $next] ways on)"
+    }
+    if {[string match *dbBTerm* $next]} break
+    lappend chain $next
+    if {[llength $chain] > 100000} {
+      error "late_change: chain $index loops"
+    }
+    set net [[$next findITerm Q] getNet]
+  }
+  lappend chains $chain
+  incr on_chains [llength $chain]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+if {$on_chains != $scan_flops} {
+  error "late_change: $on_chains scan flops on the chains, [expr {$scan_flops - $on_chains}] left off them"
+}
+set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  foreach inst $chain {
+    puts $handle "$index [$inst getName] [clock_port [$inst findITerm CLK]]"
+  }
+  incr index
+}
+close $handle
+report "scan: [join [lmap chain $chains { llength $chain }] { }] flops on the chains, all $scan_flops scan flops"
+
+# timing on the extracted wires at both corners
+foreach corner {slow fast} rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $work/$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $work/$corner.spef
+}
+report [format "timing: setup %.3f ns, hold %.3f ns, %d pins over a slew, load or fanout limit" \
+  [worst_slack -max] [worst_slack -min] [expr {[sta::max_slew_violation_count] \
+  + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]]
+report_checks -path_delay min_max -group_path_count 3 -format end
+close $summary
+
+save_stage routed
