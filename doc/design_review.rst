@@ -10,7 +10,11 @@ R2-4 from the second. The R3 rows come from a review of the late change's plan
 before its RTL was written, worked from the frozen RTL and the plan by reading
 without simulation. Their fixes are rules that the second revision must
 follow, and a few rows record a case that the plan survives but the bench must
-still cover. Bench tests are run as ``+test=NAME``, and the AHB-Lite
+still cover. The R4 rows come from a review of the floorplan at the new
+outline, measured on the placed and routed layout of the current settings and
+on the earlier floorplan trials. Their wire counts are taken from the routed
+wires and their distances from the placed cells. Bench tests are run as
+``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
 the covering test or run. Its results stand in runs/ and in the sign-off
 reports, not here. Runs of the late change that do not exist yet are marked
@@ -360,3 +364,116 @@ as planned.
        lengths.
      - ``make scan-flush`` and ``make xcheck`` on the second revision's
        netlist (planned)
+   * - R4-1 Stall path outside the cluster
+     - The 190 flops that start the stall path (161 in ``u_hazard`` and the
+       read positions in ``u_address_gen``) are placed at x = 569 to 876 um,
+       below ``u_code_spectrum0``. The four ``csb1`` pins face the centre
+       channel at x = 1,876 and 1,922 um and y = 423 and 696 um, so the path
+       runs 1.2 to 1.6 mm, and the last 1.1 mm is one wire with repeaters
+       after the read-select gate. An earlier trial close to the final
+       settings placed the hazard unit at the same spot. Sign-off timing
+       meets with 4.25 ns of slack at ss (``u_work_bank3``), but the claim
+       that the stall path stays within the cluster does not hold, and
+       nothing in the floorplan places these units.
+     - Medium
+     - Hold ``u_hazard`` and the read-position registers in a region of the
+       band between the work banks and compare the slack of the twiddle and
+       code-spectrum address paths that then grow. If they stay where they
+       are, the specification must say so and give the stall path's length.
+     - Sign-off timing of the ``csb1`` endpoints for the slack. Nothing checks
+       where the units are placed.
+   * - R4-2 Room for the sequencer's stall away from the stall
+     - The room ``eco_room_sequencer_stall`` lies at the cluster centre
+       (1,859 to 1,939 um, y = 544 um), while the compare and the read-select
+       gate sit near x = 800 um and bit 9 of the slot's position comes from
+       ``u_address_gen`` near x = 830 um. A flop placed in the room, as R3-11
+       requires, is 1.1 mm from the gate it must feed, so its term crosses
+       the band twice before it reaches a ``csb1`` pin.
+     - Medium
+     - Place the room beside the hazard unit as placed, or fix R4-1 first so
+       that the room and the stall meet at the centre. The clock leaves by
+       the room have headroom (10 to 14 of 30 registers within 45 um), but
+       the two nearest are the gated data-path leaf, so the new flop must
+       take the ungated ``clk_core`` leaf 45 um away (R3-13).
+     - Sign-off timing of the second revision (planned). Nothing checks the
+       room's place against the logic.
+   * - R4-3 Half the room for the code-spectrum port mux in a channel
+     - The room ``eco_room_code_spectrum_mux`` is centred on the west edge of
+       ``u_code_spectrum0`` and spans x = 418.2 to 498.2 um at the top of the
+       band. The turned twiddle macro keeps the channel west of that edge
+       free from y = 601.1 um, so 40 of the room's 80 um lie in the channel
+       and take no cells. The room report still gives it as 94% free.
+     - Medium
+     - Start the room at the macro's west edge and extend it east, or shift
+       it by the channel width whenever the macro to the west reaches lower
+       than the band's top. The room report must count only rows that take
+       cells.
+     - None
+   * - R4-4 Band margin smallest east of the centre channel
+     - Routed wires crossing vertical cuts of the band, against met1 tracks
+       less the rails and met3 tracks: 408 of 770 (53%) at the centre
+       channel, 396 of 700 (57%) and 438 of 700 (63%) at the mouths at
+       x = 1,167 and 2,631 um, and 560 of 770 (73%) at x = 2,380 um below
+       ``u_work_bank1``, where met3 uses 242 of 307 tracks and up to 35 of 39
+       in a 27 um slice. The router gives its tightest areas at 116 to 119%
+       of what detailed routing can fill there and at the west mouth, with
+       about 8% of the die above 100%. Global routing has no overflow against
+       physical tracks and 17 to 20 tracks over the adjusted capacity.
+     - Low
+     - None needed at this outline. The butterfly under ``u_work_bank1`` is
+       where the margin is smallest, not the mouths, so cells added there
+       by the late change are the first to cost tracks.
+     - The global-route overflow recorded in runs/
+   * - R4-5 Outer channels and the wires the table leaves out
+     - The specification says that at most 40 wires cross any point of an
+       outer channel. With 15 um under every macro, 35 nets cross the north
+       channel and 32 the south one at their busiest point. With the sample
+       buffers raised to a 35 um outer channel, 45 nets cross the south
+       channel at the mouth of the channel east of ``u_sample_buffer0``,
+       against 66 physical tracks (44 of met1 and 22 of met3). The north
+       channel also carries four tied port 1 inputs of the twiddle macro
+       (``addr1[1:3]`` and ``csb1``) and two ties and ``clk1`` of each
+       code-spectrum macro, which no row of the table names.
+     - Low
+     - Give the measured peak and list these pins in the table. 15 um keeps
+       about a third of its tracks free.
+     - The global-route overflow recorded in runs/
+   * - R4-6 Ties and clocks of unused ports
+     - The ties of the twiddle macro's port 1 sit in the band at
+       y = 598.4 um and run 0.5 to 0.8 mm through the west channels to the
+       north edge, three of them with antenna diodes and one with an
+       inverter as antenna load. ``clk1`` of the twiddle and both
+       code-spectrum macros is on clock leaves, with stubs of 430 to 450 um
+       through the channels, although their ``csb1`` is tied high. The
+       wrappers join ``clk1`` to the clock in every case.
+     - Low
+     - Tie ``clk1`` of the unused ports in the wrappers at the late change,
+       which takes three leaf stubs out of the tree and the outer channel.
+       The long ties are harmless once routed.
+     - None
+   * - R4-7 Rows for buffers without taps
+     - With the current settings, the rows kept for buffers in the channel
+       east of the turned twiddle macro (x = 427.8 to 448.0 um, 186 row
+       pieces) have no tap cells, and placement put no cell there. The rows
+       give the twiddle read data no buffers, and a cell placed in them
+       later has no tap within 14 um.
+     - Medium
+     - Insert taps in these rows (the tap insertion skips them because they
+       lie in a macro halo), or drop the rows. The south rows for buffers
+       have taps every 27.6 um, as in the band.
+     - None. ``make check-floorplan`` does not count taps.
+   * - R4-8 Channel derivation and outline figures
+     - The table's "From pins" column is the wires over 3 per um plus one
+       halo of 10 um, while the text asks for both halos. The north row has
+       210 um of channels, not 200 um. The pending utilization row gives
+       34.0% and the specification 34.3%. The channels themselves carry
+       10 to 58% of their met2 and met4 tracks less the met4 straps (80 of
+       138 beside the result pins, 72 of 124 at the twiddle macro's
+       port 0), and the south row's east end channel carries 16 nets
+       against the 6 of the table, 57% of its tracks.
+     - Low
+     - Correct the text and figures to match the table and the run. The
+       widths set above the pin counts are justified at the mouths only,
+       which the table already says.
+     - ``make check-floorplan`` for widths and utilization. Nothing checks
+       the specification's figures.
