@@ -369,7 +369,7 @@ as planned.
        read positions in ``u_address_gen``) are placed at x = 569 to 876 um,
        below ``u_code_spectrum0``. The four ``csb1`` pins face the centre
        channel at x = 1,876 and 1,922 um and y = 423 and 696 um, so the path
-       runs 1.2 to 1.6 mm, and the last 1.1 mm is one wire with repeaters
+       runs 1.2 to 1.6 mm, and its last 1 mm is one wire with repeaters
        after the read-select gate. An earlier trial close to the final
        settings placed the hazard unit at the same spot. Sign-off timing
        meets with 4.25 ns of slack at ss (``u_work_bank3``), but the claim
@@ -393,8 +393,8 @@ as planned.
      - Place the room beside the hazard unit as placed, or fix R4-1 first so
        that the room and the stall meet at the centre. The clock leaves by
        the room have headroom (10 to 14 of 30 registers within 45 um), but
-       the two nearest are the gated data-path leaf, so the new flop must
-       take the ungated ``clk_core`` leaf 45 um away (R3-13).
+       the two nearest are leaves of a gated clock, so the new flop must take
+       the ungated ``clk_core`` leaf 45 um away (R3-13).
      - Sign-off timing of the second revision (planned). Nothing checks the
        room's place against the logic.
    * - R4-3 Half the room for the code-spectrum port mux in a channel
@@ -416,7 +416,8 @@ as planned.
        x = 1,167 and 2,631 um, and 560 of 770 (73%) at x = 2,380 um below
        ``u_work_bank1``, where met3 uses 242 of 307 tracks and up to 35 of 39
        in a 27 um slice. The router gives its tightest areas at 116 to 119%
-       of what detailed routing can fill there and at the west mouth, with
+       of what detailed routing can fill there and at the mouth east of
+       ``u_sample_buffer0``, with
        about 8% of the die above 100%. Global routing has no overflow against
        physical tracks and 17 to 20 tracks over the adjusted capacity.
      - Low
@@ -458,8 +459,8 @@ as planned.
        give the twiddle read data no buffers, and a cell placed in them
        later has no tap within 14 um.
      - Medium
-     - Insert taps in these rows (the tap insertion skips them because they
-       lie in a macro halo), or drop the rows. The south rows for buffers
+     - Find why the tap insertion leaves these rows out and insert their
+       taps, or drop the rows. The south rows for buffers
        have taps every 27.6 um, as in the band.
      - None. ``make check-floorplan`` does not count taps.
    * - R4-8 Channel derivation and outline figures
@@ -467,7 +468,7 @@ as planned.
        halo of 10 um, while the text asks for both halos. The north row has
        210 um of channels, not 200 um. The pending utilization row gives
        34.0% and the specification 34.3%. The channels themselves carry
-       10 to 58% of their met2 and met4 tracks less the met4 straps (80 of
+       6 to 58% of their met2 and met4 tracks less the met4 straps (80 of
        138 beside the result pins, 72 of 124 at the twiddle macro's
        port 0), and the south row's east end channel carries 16 nets
        against the 6 of the table, 57% of its tracks.
