@@ -702,11 +702,12 @@ the shorter south row leaves at its west end.
 
 The twiddle macro is turned a quarter (R90), so it takes 397.5 um of the
 north row instead of 479.8 um. The north row is then 4 x 683.1 + 397.5 =
-3,130 um of macros and 200 um of channels, which sets the core length at
+3,130 um of macros and 210 um of channels, which sets the core length at
 3,341.4 um on the site grid. The die is 3,361.7 x 1,117.9 um (3.76 mm2, against
 the specification's 3,850,000 um2), with core margins of 10 um. The height
 holds two rows of 416.5 um, two outer channels of 15 um, halos of 10 um and a
-band of 209.4 um at the work-bank cluster. The turned twiddle macro is
+band of 209.4 um at the work-bank cluster. The sample buffers stand on outer
+channels of 35 um, which keep rows for the buffers of their read data. The turned twiddle macro is
 479.8 um tall and reaches 63 um further into the band at the west end.
 
 Each channel is sized from the pins on the macro edges beside it and the
@@ -716,7 +717,7 @@ its west edge (port 0 address, selects and clock), 35 on its north edge
 (port 1 data, two address bits and clock) and 6 on its east edge (port 1
 address and select). Wires leave a channel north to south on met2 and met4,
 about 3 tracks per um once the grid's met4 straps are taken out, and a
-channel needs its halos of 10 um besides. Global routing then showed where
+channel needs 10 um besides for access to the pins. Global routing then showed where
 a mouth needed more, and those channels were widened until it routed.
 
 .. list-table::
@@ -778,21 +779,27 @@ a mouth needed more, and those channels were widened until it routed.
      - 42
      - 53
      - as its twin at the west
-   * - East end, south
-     - buffer port 1 controls (6)
+      * - East end, south
+     - buffer port 1 controls (6) and their nets on to the band (16 in all)
      - 10
      - 10
      -
 
 The outer channels carry the work banks' write ports and the sample buffers'
-port 1, which face the core edges, east to west on met1 and met3. At most 40
-wires cross any point of them, which 15 um holds.
+port 1, which face the core edges, east to west on met1 and met3, and the
+port 1 clocks and ties of the code-spectrum and twiddle macros. With 15 um
+everywhere, at most 35 routed nets crossed any point of the north channel
+and 32 of the south one, against about 44 tracks (design review, R4-5). The
+channel beside the turned twiddle macro and the outer channels below the
+sample buffers keep rows, placed to 2%, for the buffers that repair puts at
+the SRAM outputs. An SRAM output drives at most about 28 fF, and without
+these rows 89 read-data pins were over it.
 
 Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
 halos and the routing channels kept free of cells. The specification holds it
-at 45% on the placed design. This outline gives 34.3% (297,000 um2 of cells
-and taps over 866,000 um2, runs, Closure at the new outline), and the miss
+at 45% on the placed design. This outline gives 34.0% (299,606 um2 of cells
+and taps over 880,100 um2, runs, Closure at the new outline), and the miss
 stands in the pending list. The band is what limits it. Every east-west wire
 of the band has only met1 and met3, and the read data of four work banks, the
 twiddle and code-spectrum buses and the write ports all meet at the cluster.
@@ -815,8 +822,13 @@ banks come within 15 um of the columns of the north banks.
 
 * The four work banks form a 2x2 cluster across the logic band, with their
   read ports (port 1) facing the band and their port 1 controls facing the
-  centre channel. The butterfly, the address counters and the hazard unit
-  sit in the band between them, so the stall path stays within the cluster.
+  centre channel. The butterfly sits in the band between them. The hazard
+  unit and the address generator, which also drive the code-spectrum and
+  twiddle addresses, are placed near ``u_code_spectrum0``, so the stall path
+  runs 1.2 to 1.6 mm to the four port 1 selects and meets its period with
+  about 4 ns to spare. Held in a 600 um region at the cluster instead, they
+  crowded global routing to 175% of what detailed routing can fill (design
+  review, R4-1).
 * The write ports of the work banks face the outer edges and are reached
   through the channels beside the banks. The write registers sit in the band
   at the mouths of those channels.

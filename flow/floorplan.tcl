@@ -236,10 +236,10 @@ set eco_width $::env(ECO_ROOM_WIDTH)
 set eco_height $::env(ECO_ROOM_HEIGHT)
 lassign $bbox(u_code_spectrum0) spectrum_west spectrum_south spectrum_east
 set spectrum_controls [expr {$orient(u_code_spectrum0) in {MY R180} ? $spectrum_east : $spectrum_west}]
-set spectrum_controls [expr {max($core_x + $eco_width / 2.0, min($spectrum_controls, $core_right - $eco_width / 2.0))}]
+set spectrum_controls [expr {max($core_x, min($spectrum_controls, $core_right - $eco_width))}]
 foreach {name x y} [list \
     bridge [expr {$core_x + 60}] [snap_down $band_middle] \
-    code_spectrum_mux [expr {$spectrum_controls - $eco_width / 2.0}] [expr {$band_top_cluster - $eco_height}] \
+    code_spectrum_mux $spectrum_controls [expr {$band_top_cluster - $eco_height}] \
     sequencer_stall [expr {$centre - $eco_width / 2.0}] [snap_down [expr {$band_middle - $eco_height / 2.0}]]] {
   set room [list $x $y [expr {$x + $eco_width}] [expr {$y + $eco_height}]]
   create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
@@ -247,8 +247,9 @@ foreach {name x y} [list \
   puts [format "floorplan: room for the later change (%s) at (%.2f, %.2f)" $name $x $y]
 }
 
-# taps, at most 14 um apart along every row
-tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x $halo -halo_width_y $halo
+# Put taps at most 14 um apart along every row. Rows already end a halo away from the macros, and the tap
+# cell's own halo is kept small, because with the full halo the buffer rows beside the turned macro got none.
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 1 -halo_width_y 1
 
 # Pins by edge: samples on the south edge below the open west end, results over the cluster's centre
 # channel, and AHB, interrupt, clocks, resets and scan on the west edge below the first north macro.

@@ -227,15 +227,16 @@ FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-# Clock tree and its repair. Leaves drive at most 30 registers within 100 um, so that a leaf beside each
-# room can take the late change's new flops. Every level above the leaves gets wide, spaced wires. The
-# trunk is built of clkbuf_8 and clkbuf_16 alone: with clkbuf_4 as well and leaves of 20 within 60 um,
-# clk_core's latency at the slow corner was 4.48 to 4.67 ns, and without them 4.15 to 4.31 ns.
+# Clock tree and its repair. Leaves drive at most 20 registers within 60 um, so that a leaf beside each
+# room can take the late change's new flops; leaves of 30 within 100 um gave 170 ps of clock slew at the
+# typical corner, over the specification's 150 ps. Every level above the leaves gets wide, spaced wires. The
+# trunk is built of clkbuf_8 and clkbuf_16 alone: with clkbuf_4 as well, clk_core's latency at the slow
+# corner was 4.48 to 4.67 ns, and without it 4.20 to 4.43 ns.
 export MIN_CLOCK_LAYER = met3
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 100
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export HOLD_MARGIN = 0.1
 # Sign-off read 0.97 ns of slew at the end of a 1.7 mm wire from an SRAM output where the flow's own
