@@ -17,6 +17,10 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `second_signoff`_   sign-off      +1.869 ns (4)       0 / 0 ns           +0.074  0           0           296,446 um2 (5)
 `third_signoff`_    sign-off      +1.385 ns (4)       0 / 0 ns           +0.093  0           0           298,838 um2 (5)
 `fourth_signoff`_   sign-off      +1.549 ns (4)       0 / 0 ns           +0.100  0           0           304,247 um2 (5)
+`attempt_a`_        global route  -0.16 ns (3)        n/a                +0.07   679 (6)     not routed  40.9% placed
+`attempt_a45`_      global route  -1.94 ns (3)        n/a                -0.07   stopped     not routed  43.3% placed
+`attempt_b`_        global route  -1.21 ns (3)        n/a                -0.18   stopped     not routed  40.9% placed
+`closure`_          sign-off      +1.267 ns (4)       0 / 0 ns           +0.089  6 (6)       0           306,982 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -26,6 +30,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (4) Worst of both clocks and of the three modes, by sign-off on its own extraction, setup at ss and hold
     at ff. DRC is the kit's deck on the GDS.
 (5) Standard-cell area without taps, decap and fill, as sign-off counts it.
+(6) Tracks over the adjusted capacity. None of them is over the physical tracks in these two runs.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -37,4 +42,8 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _second_signoff: second_signoff.rst
 .. _third_signoff: third_signoff.rst
 .. _fourth_signoff: fourth_signoff.rst
+.. _attempt_a: closure.rst
+.. _attempt_a45: closure.rst
+.. _attempt_b: closure.rst
+.. _closure: closure.rst
 .. _bench_mutants: bench_mutants.rst

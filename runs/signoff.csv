@@ -1,15 +1,15 @@
 name,figure,value
 dolomite_acq,bench_window_cycles,12450
-dolomite_acq,cell_area_um2,304247
-dolomite_acq,core_area_um2,2.53609e+06
-dolomite_acq,die_area_um2,4.3094e+06
+dolomite_acq,cell_area_um2,306982
+dolomite_acq,core_area_um2,3.66275e+06
+dolomite_acq,die_area_um2,3.75809e+06
 dolomite_acq,excepted_endpoints,530
 dolomite_acq,exceptions,14
-dolomite_acq,hold_slack_ns,0.099819
+dolomite_acq,hold_slack_ns,0.088995
 dolomite_acq,max_delays_ns,13.3
 dolomite_acq,period_ns,13.333
-dolomite_acq,power_mw,108.145
-dolomite_acq,setup_slack_ns,1.54865
+dolomite_acq,power_mw,109.995
+dolomite_acq,setup_slack_ns,1.26732
 dolomite_acq,synth_cells,17924
 dolomite_acq,timed_endpoints,31758
-dolomite_acq,wire_length_um,2.46984e+06
+dolomite_acq,wire_length_um,2.52098e+06
