@@ -380,8 +380,12 @@ as planned.
        band between the work banks and compare the slack of the twiddle and
        code-spectrum address paths that then grow. If they stay where they
        are, the specification must say so and give the stall path's length.
-     - Sign-off timing of the ``csb1`` endpoints for the slack. Nothing checks
-       where the units are placed.
+       Done the second way: held in a 600 um region at the cluster, they
+       stopped global routing at 175% of fill, so the specification now
+       gives the path as placed.
+     - Sign-off timing of the ``csb1`` endpoints, listed at each corner in
+       ``reports/paths_*.txt`` (runs, Closure at the new outline: +4.61 ns
+       at ss). Nothing checks where the units are placed.
    * - R4-2 Room for the sequencer's stall away from the stall
      - The room ``eco_room_sequencer_stall`` lies at the cluster centre
        (1,859 to 1,939 um, y = 544 um), while the compare and the read-select
@@ -407,8 +411,9 @@ as planned.
      - Start the room at the macro's west edge and extend it east, or shift
        it by the channel width whenever the macro to the west reaches lower
        than the band's top. The room report must count only rows that take
-       cells.
-     - None
+       cells. The room now starts at the macro's west edge.
+     - The floorplan log gives the room's place. The room report is not
+       changed.
    * - R4-4 Band margin smallest east of the centre channel
      - Routed wires crossing vertical cuts of the band, against met1 tracks
        less the rails and met3 tracks: 408 of 770 (53%) at the centre
@@ -461,8 +466,11 @@ as planned.
      - Medium
      - Find why the tap insertion leaves these rows out and insert their
        taps, or drop the rows. The south rows for buffers
-       have taps every 27.6 um, as in the band.
-     - None. ``make check-floorplan`` does not count taps.
+       have taps every 27.6 um, as in the band. The tap cell's halo had kept
+       the rows 10 um from both macros out, and is now 1 um, which gives
+       these rows 93 taps.
+     - The kit's DRC in sign-off. ``make check-floorplan`` does not count
+       taps.
    * - R4-8 Channel derivation and outline figures
      - The table's "From pins" column is the wires over 3 per um plus one
        halo of 10 um, while the text asks for both halos. The north row has
@@ -473,7 +481,8 @@ as planned.
        port 0), and the south row's east end channel carries 16 nets
        against the 6 of the table, 57% of its tracks.
      - Low
-     - Correct the text and figures to match the table and the run. The
+     - Correct the text and figures to match the table and the run.
+       Corrected, with the outer channels' measured peaks of R4-5. The
        widths set above the pin counts are justified at the mouths only,
        which the table already says.
      - ``make check-floorplan`` for widths and utilization. Nothing checks
