@@ -17,10 +17,9 @@ Outline and pins
 ================
 
 The outline is 3:1 and lies east to west, between the down-converter on the
-south side and the demodulator on the north side. Its length is set by the
-row of five macros and its six channels, 3.45 to 3.6 mm, and its height is
-1.15 to 1.2 mm. The exact figures are those of the LEF view and of the
-placed run recorded in runs/.
+south side and the demodulator on the north side. The die is 3,361.68 x
+1,117.92 um in both revisions (runs, Closure at the new outline), and the LEF
+view gives the exact pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +50,8 @@ Power
 
 The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V. Its grid is met1
 rails, met4 vertical straps over the standard cells and met5 horizontal
-straps across the whole block, macros included. The met5 straps are the power
-pins. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and
+straps across the whole block, macros included, in ground and power pairs
+3.4 um apart at a pitch of 27.2 um. The met5 straps are the power pins. The SRAM supplies ``vccd1`` and ``vssd1`` are joined to ``VPWR`` and
 ``VGND`` inside the block, so the top joins its own met5 straps to those pins
 and makes no other supply connection.
 
@@ -145,12 +144,34 @@ Hand-off views
        position
      - ``make pin-order``
 
-``make handoff`` builds all seven. The GDS, the final netlist and DEF are
-written to ``build/dolomite_acq/final/``, and the abstract, Liberty, SPEF and
-SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``, ``spef``
-and ``sdc``, beside the pin order. The second revision's views will carry the name
-``dolomite_acq_eco``. They are not built yet, because the late change has not
-been made.
+``make handoff`` builds all seven for the first revision, and ``make
+handoff-eco`` for the second. The first revision's GDS, final netlist and DEF
+are written to ``build/dolomite_acq/final/``, and its abstract, Liberty, SPEF
+and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
+``spef`` and ``sdc``, beside the pin order. The second revision's views take
+the same names under ``build/dolomite_acq_eco/``. Its cell is still called
+``dolomite_acq``, so the top instantiates it the same way.
+
+What changes with the second revision
+=====================================
+
+The second revision is the first one's routed layout with a scripted change
+on it. Ports, pin shapes, pin order, outline, power grid and clock tree are
+kept, and its sign-off compares each with the first revision's layout. For the
+top it differs in these points only:
+
+* The ID register reads 0xAC01_1002 instead of 0xAC01_1001.
+* An AHB write to the code spectrum while a window runs ends OKAY after the
+  usual 10 or 11 wait states of a register write, where the first revision
+  answers ERROR. The bus is never held longer than that. Reads of the code
+  spectrum, twiddle accesses and code-chip writes during a window still end
+  with ERROR.
+* Such a write may stall the engine for one cycle, so a window can take up to
+  130 cycles more (at most 12,580 ``clk_core`` cycles, against the
+  specification's 12,800). The sample and result ports keep their timing
+  and protocol.
+* The netlist, Liberty, SPEF and SDC are those of the changed layout, so the
+  top's timing must be run again with the second revision's views.
 
 Estimates
 =========
