@@ -73,7 +73,7 @@ close $handle
 
 # compute the patch from the two netlists
 exec python3 $::env(ECO_CONES) --start $work/start.v --new $::env(ECO_NETLIST) --old $::env(ECO_BASE_NETLIST) \
-  --liberty {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS) --places $work/places.txt --patch $work/patch.txt \
+  --liberty {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS) --places $work/places.txt --patch $work/patch.txt --work $work \
   --room-reach $::env(ECO_ROOM_REACH) --leaf-reach $::env(ECO_LEAF_REACH) --leaf-sinks $::env(CTS_CLUSTER_SIZE) \
   >@ stdout 2>@ stderr
 
@@ -291,6 +291,143 @@ if {$antennas > 0} {
   error "late_change: $antennas antenna violations remain"
 }
 
+# Where the change misses on the extracted wires, repair it as the flow's own repair would, but move only the
+# cells that the repair adds or resizes, and route again only the nets whose pins it changed.
+proc extract_corners {} {
+  foreach corner {slow fast} rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::work/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::work/$corner.spef
+  }
+}
+
+proc limit_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
+proc layout_state {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return [list $cells $nets]
+}
+
+extract_corners
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set limits [limit_count]
+report [format "timing: routed change, setup %.3f ns, hold %.3f ns, %d pins over a slew, load or fanout limit" \
+  $setup $hold $limits]
+report_checks -path_delay max -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$setup < 0 || $hold < 0 || $limits > 0} {
+  lassign [layout_state] cells_before nets_before
+
+  # The repair may touch only the nets of the change. Elsewhere it would cut wires and pad hold margins that
+  # the first revision signed off as they are.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  report "repair: [dict size $touched] nets of the change open to repair, [llength $held] held"
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  # lock every cell that the repair neither added nor resized
+  set locked {}
+  set repair_added 0
+  set repair_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr repair_added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr repair_resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # route again the nets whose pins changed or whose cells moved
+  lassign [layout_state] cells_after nets_after
+  set moved [dict create]
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+      foreach pin $pins {
+        if {[dict exists $moved [lindex [split $pin /] 0]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  set removed_by_repair [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
+  report "repair: $repair_added cells added, $repair_resized resized, $removed_by_repair removed, $rerouted nets to route again"
+  global_route -end_incremental
+  set violations [route_detail]
+  report "repair: detailed routing leaves $violations DRC violations"
+  for {set round 1} {$round <= 4} {incr round} {
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/antenna_late_change.rpt]
+    report "repair: antenna round $round, $antennas violations"
+    if {$antennas == 0} break
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    set violations [route_detail]
+    report "repair: detailed routing leaves $violations DRC violations"
+  }
+  if {$violations > 0 || $antennas > 0} {
+    error "late_change: the repair left $violations DRC and $antennas antenna violations"
+  }
+  extract_corners
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set limits [limit_count]
+report [format "timing: setup %.3f ns, hold %.3f ns, %d pins over a slew, load or fanout limit" $setup $hold $limits]
+report_checks -path_delay min_max -group_path_count 3 -format end
+if {$setup < 0 || $hold < 0 || $limits > 0} {
+  error "late_change: the change misses timing after its repair"
+}
+
+save_stage routed
+
 # scan chains from each scan input to its scan output, as they now stand
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -326,7 +463,7 @@ proc scan_flop {inst} {
   return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
 }
 
-# The next scan input or scan output after a net, through buffers.
+# The next scan input or scan output after a net, through buffers and inverters.
 proc scan_next {net index} {
   set found {}
   set pending [list $net]
@@ -343,8 +480,14 @@ proc scan_next {net index} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" && [scan_flop $inst]} {
         lappend found $inst
-      } elseif {$pin eq "A" && [regexp {__(buf|dlygate|clkbuf|clkdlybuf|dlymetal)} [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
+      } elseif {$pin eq "A" && [regexp {__(buf|bufinv|inv|clkinv|dlygate|clkbuf|clkdlybuf|dlymetal)} \
+          [[$inst getMaster] getName]]} {
+        foreach name {X Y} {
+          set output [$inst findITerm $name]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
       }
     }
   }
@@ -354,7 +497,11 @@ proc scan_next {net index} {
 set chains {}
 set on_chains 0
 for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL"} {
+    error "late_change: no port scan_in\[$index\]"
+  }
+  set net [$port getNet]
   set chain {}
   while 1 {
     set next [scan_next $net $index]
@@ -366,7 +513,17 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     if {[llength $chain] > 100000} {
       error "late_change: chain $index loops"
     }
-    set net [[$next findITerm Q] getNet]
+    set net "NULL"
+    foreach pin {Q Q_N} {
+      set output [$next findITerm $pin]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set net [$output getNet]
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      error "late_change: chain $index stops at [$next getName], whose output has no net"
+    }
   }
   lappend chains $chain
   incr on_chains [llength $chain]
@@ -391,18 +548,4 @@ foreach chain $chains {
 close $handle
 report "scan: [join [lmap chain $chains { llength $chain }] { }] flops on the chains, all $scan_flops scan flops"
 
-# timing on the extracted wires at both corners
-foreach corner {slow fast} rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $work/$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $work/$corner.spef
-}
-report [format "timing: setup %.3f ns, hold %.3f ns, %d pins over a slew, load or fanout limit" \
-  [worst_slack -max] [worst_slack -min] [expr {[sta::max_slew_violation_count] \
-  + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]]
-report_checks -path_delay min_max -group_path_count 3 -format end
 close $summary
-
-save_stage routed
