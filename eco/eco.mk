@@ -1,0 +1,90 @@
+# Second revision with the late change
+
+ECO_DESIGN = dolomite_acq_eco
+ECO_BUILD = build/$(ECO_DESIGN)
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_DIRS = rtl tb model sim doc formal tests/cases
+ECO_SOURCE_FILES = design.json $(shell find $(ECO_SOURCE_DIRS) -type f -not -path '*/__pycache__/*' | sort)
+ECO_SOURCE_RECORD = $(ECO_SOURCE)/patches.txt
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+# The change starts from the first revision's layout. A development run can point this at a copy.
+ECO_BASE ?= build/dolomite_acq
+ECO_START = $(ECO_BASE)/layout/eco.odb
+ECO_BASE_NETLIST = $(ECO_BASE)/synth/$(DESIGN_NAME).v
+ECO_BASE_CHAINS = $(ECO_BASE)/layout/scan_chains.txt
+ECO_BASE_DEF = $(ECO_BASE)/final/$(DESIGN_NAME).def
+
+# The flow's own rules build the second revision in its folder. The change itself writes routed.odb, which
+# the flow must then take as it stands.
+ECO_NETLIST = $(ECO_BUILD)/synth/$(DESIGN_NAME).v
+ECO_ROUTED = $(ECO_BUILD)/layout/routed.odb
+ECO_FINAL_DEF = $(ECO_BUILD)/final/$(DESIGN_NAME).def
+ECO_FINAL_NETLIST = $(ECO_BUILD)/final/$(DESIGN_NAME).v
+ECO_LEFS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lef/$(sram).lef)
+ECO_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECKS_DIR=$(ECO_BUILD)/checks -o $(ECO_ROUTED)
+
+.PHONY: eco-source eco-design eco-synth eco-layout handoff-eco signoff-eco signoff-eco-checks
+
+# The change puts new cells in a room that lies within this reach (um) of where their logic would place them,
+# and each new flop on a clock leaf within this reach of it.
+ECO_ROOM_REACH = 100
+ECO_LEAF_REACH = 100
+ECO_SETTINGS = ECO_ROOM_REACH ECO_LEAF_REACH CTS_CLUSTER_SIZE MIN_CLOCK_LAYER ROUTE_ITERATIONS ANTENNA_DIODE \
+  ANTENNA_MARGIN SCAN_CHAINS ECO_HOLD_MARGIN MAX_WIRE_LENGTH
+
+# The rules below call the flow in the second revision's folder, so they exist only outside it.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+# copy the sources and apply every patch in name order
+eco-source: $(ECO_SOURCE_RECORD)
+$(ECO_SOURCE_RECORD): FORCE
+	@STAGE_SETTINGS="$(ECO_SOURCE_DIRS) $(ECO_PATCHES)" $(STAGE) eco_source $@ -- $(ECO_SOURCE_FILES) $(ECO_PATCHES) -- \
+	  sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r --parents design.json $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "eco_source: applying $$patch"; \
+	    patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -r - -d $(ECO_SOURCE) -i $(CURDIR)/$$patch || \
+	      { echo "eco_source: $$patch does not apply"; exit 1; }; \
+	  done && \
+	  { sha256sum /dev/null $(ECO_PATCHES) | sed 1d; } > $@'
+
+# the patched copy's design description, for sign-off
+ECO_DESIGN_JSON = $(ECO_BUILD)/design.json
+eco-design: $(ECO_DESIGN_JSON)
+$(ECO_DESIGN_JSON): $(ECO_SOURCE_RECORD) scripts/eco_design.py FORCE
+	@python3 scripts/eco_design.py $(ECO_SOURCE) $@
+
+# synthesis of the patched RTL, with the first revision's script and settings
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_SOURCE_RECORD) FORCE
+	@$(ECO_MAKE) $@
+
+
+# the change on the first revision's routed layout, through detailed routing and antenna repair
+ECO_STAGE_INPUTS = $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_NETLIST) scripts/eco_cones.py scripts/netlist.py \
+  flow/late_change.tcl flow/load.tcl $(LAYOUT_SDC) $(SDC_SOURCES) $(LIB_FILES) $(FAST_LIB_FILES) $(ECO_LIBS) \
+  $(ECO_LEFS) $(RCX_SLOW) $(RCX_FAST)
+$(ECO_ROUTED): $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_DEF) FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@STAGE_SETTINGS="$(FLOW_SETTINGS) $(foreach name,$(ECO_SETTINGS),$(name)=$($(name)))" \
+	  $(STAGE) late_change $@ -- $(ECO_STAGE_INPUTS) -- \
+	  env RESULTS_DIR=$(ECO_BUILD)/layout REPORTS_DIR=$(ECO_BUILD)/reports ECO_WORK=$(ECO_BUILD)/late_change \
+	  ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) \
+	  ECO_CONES=scripts/eco_cones.py ADDITIONAL_LEFS="$(ECO_LEFS)" ADDITIONAL_LIBS="$(ECO_LIBS)" \
+	  SDC_FILE=$(LAYOUT_SDC) FAST_LIB_FILES="$(FAST_LIB_FILES)" $(foreach name,$(ECO_SETTINGS),$(name)="$($(name))") \
+	  sh -c '$(LAYOUT) flow/late_change.tcl > $(ECO_BUILD)/logs/late_change.log 2>&1 || \
+	  { tail -40 $(ECO_BUILD)/logs/late_change.log; exit 1; }'
+	@grep "^late_change:" $(ECO_BUILD)/logs/late_change.log
+
+# the flow's own repair check, decap and fill, final views and GDS, on the changed layout
+eco-layout: $(ECO_ROUTED) $(ECO_DESIGN_JSON)
+	@$(ECO_MAKE) gds netlist
+
+handoff-eco: eco-layout
+	@$(ECO_MAKE) handoff
+
+endif
