@@ -1121,12 +1121,56 @@ Verification of the second revision
 
 The model takes, for each window, every code-spectrum write that lands in
 it as its landing cycle in engine cycles, word and data, and from these gives
-the window's stalls, N and result words exactly. The testbench measures each
-landing cycle from the SRAM model of the written macro: its registered
-port-0 select and write enable are both active during cycle L + 1, in whose
-falling edge it writes the word, so L is the cycle before. It passes the
-cycles to the model, so every window's N and every result word are checked
-exactly.
+the window's stalls, N and result words exactly. It refuses two writes in one
+cycle or fewer than 9 cycles apart, and flags a window with more than 130
+write stalls. ``acq_model.py window CASE BLOCK --write LANDING:WORD:VALUE``
+runs one window with such writes.
+
+The testbench measures each landing cycle from the SRAM model of the written
+macro. A probe bound into the model reports every port-0 write, whose
+registered select and write enable are both active during cycle L + 1, so L
+is the cycle before. Only the two code-spectrum instances report, found by
+their instance name, which the RTL and a netlist share. The testbench pairs
+each landing with the AHB write that asked for it and checks that it lands in
+the cycle that section Landing cycle gives from the address phase, that a
+write ending OKAY was performed once and that one ending with ERROR was not,
+unless a reset came during it. Note that the probe reaches inside the design,
+at the SRAM model, which the testbench otherwise never does.
+
+The testbench cannot run the model during a simulation, so
+``model/make_eco_cases.py`` writes the model's outcomes beforehand, and the
+testbench takes the one that the measured landing cycles select. Every
+window's N and every result word are thus checked exactly:
+
+* N is the window's N without stalls plus its write stalls. The testbench
+  counts the stalls from the landing cycles with a copy of the rule of section
+  Write stall. Each second-revision test first checks that copy against the
+  model's stalls, N and reads on the 248 landing vectors of the case
+  ``eco_rule``, which include every cycle at the product pass ends and the
+  macro turn.
+* A write of the word's own data changes no result word, and neither does new
+  data that lands after its word was read, so the window keeps the words of
+  its case. The burst, bus-hold, macro-select, code_changed, reset and
+  memories tests write so, and the testbench fails a window in which new data
+  outside a plan is read.
+* Writes of new data follow the plans of the cases ``eco_product`` and
+  ``eco_switch``. Each planned write has a span of landing cycles within which
+  the model's outcome stays the same, and the testbench checks that it lands
+  inside it. A write steered to the first cycle of its word's slot has one
+  row for each outcome, read new or read old, and its landing picks the row.
+
+To steer a write, the testbench chooses the ``clk_fabric`` edge of its address
+phase from the landing rule, and holds the window's last sample back by up to
+two cycles so that such an edge exists.
+
+The testbench takes the revision from ID[7:0] at the first ID read, so every
+first-revision test runs unchanged on both revisions. On the second,
+``memories`` writes each word's own data in its code-spectrum writes during a
+window and expects OKAY. Sign-off runs at most twelve bench runs, so each
+second-revision test runs in the same simulation after a first-revision test
+or another second-revision test (``+test=NAME,NAME``), each starting from a
+reset of both domains. The run that holds ``workload`` and ``eco_write_burst``
+prints ``FIGURE window_cycles`` once, for the longest window of the two.
 
 The first revision's testbench sees the second revision differently in two
 places, and gives the same words and N everywhere else (``FIGURE
