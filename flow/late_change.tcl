@@ -77,6 +77,10 @@ exec python3 $::env(ECO_CONES) --start $work/start.v --new $::env(ECO_NETLIST) -
   --room-reach $::env(ECO_ROOM_REACH) --leaf-reach $::env(ECO_LEAF_REACH) --leaf-sinks $::env(CTS_CLUSTER_SIZE) \
   >@ stdout 2>@ stderr
 
+set handle [open $work/patch_summary.txt]
+puts -nonewline $summary [read $handle]
+close $handle
+
 set edits {}
 set handle [open $work/patch.txt]
 while {[gets $handle line] >= 0} {
@@ -247,21 +251,30 @@ foreach name [dict keys $touched] {
 }
 report "routing: $rerouted nets to route again"
 
-set congestion $::env(REPORTS_DIR)/congestion.rpt
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  foreach {all tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
-    incr overflow $tracks
+# The database keeps the congestion markers of the first revision's first global route, which the router
+# would report again as this route's own. Drop them, so that the report holds only what this route overflows.
+proc route_global_end {} {
+  set category [$::block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
   }
+  set congestion $::env(REPORTS_DIR)/congestion.rpt
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    foreach {all tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
+      incr overflow $tracks
+    }
+    close $handle
+  }
+  set handle [open $::env(REPORTS_DIR)/route_overflow.txt w]
+  puts $handle "overflow $overflow"
   close $handle
+  return $overflow
 }
-set handle [open $::env(REPORTS_DIR)/route_overflow.txt w]
-puts $handle "overflow $overflow"
-close $handle
-report "routing: global routing overflow $overflow tracks"
+report "routing: global routing overflow [route_global_end] tracks"
 
 proc route_detail {} {
   set drc $::env(REPORTS_DIR)/late_change_drc.rpt
@@ -399,8 +412,15 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     incr rerouted
   }
   set removed_by_repair [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
-  report "repair: $repair_added cells added, $repair_resized resized, $removed_by_repair removed, $rerouted nets to route again"
-  global_route -end_incremental
+  set moved_by_repair 0
+  dict for {name state} $cells_before {
+    if {[dict exists $cells_after $name] && [lrange [dict get $cells_after $name] 1 2] ne [lrange $state 1 2]} {
+      incr moved_by_repair
+    }
+  }
+  report "repair: $repair_added cells added, $repair_resized resized, $moved_by_repair moved, $removed_by_repair removed,\
+    $rerouted nets to route again"
+  report "repair: global routing overflow [route_global_end] tracks"
   set violations [route_detail]
   report "repair: detailed routing leaves $violations DRC violations"
   for {set round 1} {$round <= 4} {incr round} {

@@ -25,8 +25,13 @@ class EcoError(Exception):
     pass
 
 
+SUMMARY = []
+
+
 def say(message):
     print(f"eco_cones: {message}", flush=True)
+    if not message.startswith(" "):
+        SUMMARY.append(message)
 
 
 def register_key(name):
@@ -1255,9 +1260,18 @@ def clock_leaves(patch):
             distance = patch.distance(driver, here)
             if best is None or distance < best[0]:
                 best = (distance, net, driver)
-        if best is None or best[0] > patch.settings.leaf_reach:
-            raise EcoError(f"no clock leaf of {source} within {patch.settings.leaf_reach:.0f} um of {name}")
+        if best is None:
+            raise EcoError(f"no clock leaf of {source} has room for {name}")
         distance, net, driver = best
+
+        # Where the nearest leaf lies beyond reach, the flop moves towards it, so that the tree stays as built.
+        if distance > patch.settings.leaf_reach:
+            (x, y), (leaf_x, leaf_y) = here, patch.positions[driver]
+            scale = 0.8 * patch.settings.leaf_reach / distance
+            patch.places[name] = (leaf_x + (x - leaf_x) * scale, leaf_y + (y - leaf_y) * scale)
+            patch.positions[name] = patch.places[name]
+            say(f"clock: {name} moves {distance - 0.8 * patch.settings.leaf_reach:.0f} um towards leaf {driver}")
+            distance = 0.8 * patch.settings.leaf_reach
         added_to[net] = added_to.get(net, 0) + 1
         patch.connect(name, "CLK", net)
         say(f"clock: {name} joins leaf {driver} ({distance:.0f} um)")
@@ -1435,6 +1449,8 @@ def write(patch, path):
     cells = len(patch.new_cells)
     say(f"patch: {cells} cells added, {len(patch.removed)} removed, {len(patch.new_nets)} nets added, "
         f"{len(patch.connections)} connections; wrote {path}")
+    with open(os.path.splitext(path)[0] + "_summary.txt", "w") as handle:
+        handle.write("".join(f"cones: {line}\n" for line in SUMMARY))
 
 
 if __name__ == "__main__":
