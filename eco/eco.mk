@@ -47,7 +47,7 @@ $(ECO_SOURCE_RECORD): FORCE
 	  sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r --parents design.json $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/ && \
 	  for patch in $(ECO_PATCHES); do \
 	    echo "eco_source: applying $$patch"; \
-	    patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -r - -d $(ECO_SOURCE) -i $(CURDIR)/$$patch || \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_SOURCE) -i $(CURDIR)/$$patch || \
 	      { echo "eco_source: $$patch does not apply"; exit 1; }; \
 	  done && \
 	  { sha256sum /dev/null $(ECO_PATCHES) | sed 1d; } > $@'
@@ -86,5 +86,42 @@ eco-layout: $(ECO_ROUTED) $(ECO_DESIGN_JSON)
 
 handoff-eco: eco-layout
 	@$(ECO_MAKE) handoff
+
+# Sign-off rebuilds the second revision's folder, then runs the sign-off command and the project's own checks
+# on its final netlist and layout. It fails unless every one of them passes.
+ECO_SIGNOFF_FLAGS ?=
+ECO_SUMMARY = $(ECO_BUILD)/signoff_summary.txt
+ECO_LOGS = $(ECO_BUILD)/logs
+
+# eco_check(target, variables)
+define eco_check
+	@if $(ECO_MAKE) $(1) $(2) > $(ECO_LOGS)/$(1).log 2>&1; \
+	then echo "$(1) PASS" >> $(ECO_SUMMARY); else echo "$(1) FAIL" >> $(ECO_SUMMARY); fi; \
+	tail -3 $(ECO_LOGS)/$(1).log
+
+endef
+
+signoff-eco:
+	rm -rf $(ECO_BUILD)
+	$(MAKE) signoff-eco-checks
+
+signoff-eco-checks:
+	@mkdir -p $(ECO_LOGS)
+	@rm -f $(ECO_SUMMARY)
+	@if $(MAKE) handoff-eco; then echo "build PASS" >> $(ECO_SUMMARY); \
+	else echo "build FAIL" >> $(ECO_SUMMARY); fi
+	@echo "signoff-eco: signoff run signoff/$(ECO_DESIGN).toml -D start=$(ECO_BASE) $(ECO_SIGNOFF_FLAGS), log in $(ECO_LOGS)/signoff.log"
+	@signoff run signoff/$(ECO_DESIGN).toml -D start=$(ECO_BASE) $(ECO_SIGNOFF_FLAGS) > $(ECO_LOGS)/signoff.log 2>&1; \
+	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(ECO_LOGS)/signoff.log | tail -1); \
+	echo "signoff $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS.*/PASS/' >> $(ECO_SUMMARY); \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) " $(ECO_LOGS)/signoff.log || true
+	$(call eco_check,check-overflow,)
+	$(call eco_check,scan-flush,NETLIST=$(ECO_FINAL_NETLIST))
+	$(call eco_check,xcheck,NETLIST=$(ECO_FINAL_NETLIST))
+	$(call eco_check,check-floorplan,CHECK_DEF=$(ECO_FINAL_DEF))
+	$(call eco_check,check-clocks,CLOCK_REPORT_INPUTS=)
+	@echo "signoff-eco: summary"; cat $(ECO_SUMMARY)
+	@! grep -v " PASS$$" $(ECO_SUMMARY) > /dev/null || { echo "signoff-eco: not signed off"; exit 1; }
+	@echo "signoff-eco: signed off"
 
 endif
