@@ -424,9 +424,13 @@ define own_check
 endef
 
 .PHONY: signoff signoff-checks
+# Both revisions: the first from an empty folder, then the late change on its layout. Each runs to its end
+# even where the other fails, and the target fails if either does.
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) signoff-checks
+	rm -rf $(BUILD) $(ECO_BUILD)
+	@status=0; $(MAKE) signoff-checks || status=1; $(MAKE) signoff-eco-checks || status=1; \
+	echo "signoff: first revision"; cat $(SIGNOFF_SUMMARY); echo "signoff: second revision"; cat $(ECO_SUMMARY); \
+	exit $$status
 
 signoff-checks:
 	@mkdir -p $(LOG_DIR)
