@@ -63,9 +63,11 @@ as planned.
      - The despreader feeds Doppler stage 1 directly, for 12,416 issue cycles
        and N = 12,450. The 9-cycle write round trip bounds the stalls at 130,
        so N stays at or below 12,580.
-     - ``workload`` (``window_cycles`` against the model), the late change's
-       workload with a full code-spectrum rewrite through windows (planned),
-       ``bench_window_cycles`` in both revisions' sign-off
+     - ``workload`` (``window_cycles`` against the model),
+       ``eco_write_burst`` in the second revision's workload run (the
+       workload's windows with the whole code spectrum rewritten back to back
+       through each product pass), ``bench_window_cycles`` in both revisions'
+       sign-off
    * - DR-4 Late change's status bit without storage
      - A bit that is constant in the first revision loses its queue and
        output flops in synthesis, and the change must add flops at the result
@@ -163,8 +165,9 @@ as planned.
        selects and ``issue`` low, the slot held and a bubble sent down the
        write pipeline. The specification must give it as a second cause in
        the hazard rule, and the hazard proof must take it as a free input.
-     - ``make formal-hazard`` with the write's stall as an input (planned),
-       ``eco_product_write`` (planned)
+     - ``make formal-hazard-eco`` (the write's stall as a free input of the
+       hazard unit), ``eco_product_write`` and ``eco_macro_select`` (N and
+       every word of each window with a stalled slot against the model)
    * - R3-2 Hold without a bound
      - Read literally, the plan holds a write until the engine leaves the
        macro. A write to ``u_code_spectrum0`` that arrives in engine cycle
@@ -179,8 +182,9 @@ as planned.
        ``clk_core`` cycle (at most 12), and OKAY comes only after the write
        is performed. The decision stays in ``clk_core`` and adds no
        crossing.
-     - ``eco_bus_hold`` (planned), wait states of writes in each pass
-       against a register write, with another slave's transfer queued behind
+     - ``eco_bus_hold``, wait states of writes in each pass and between
+       windows against a register write, with another slave's transfer queued
+       behind
    * - R3-3 Held write and a fabric reset
      - A fabric reset clears the core half of the bridge within three
        ``clk_core`` edges, but not a write held in a core flop of its own
@@ -204,9 +208,10 @@ as planned.
        write whose request reached the registers in the cycle in which the
        fabric reset clears the core half still lands one cycle later, with
        its stall, long before the release, and its completion is dropped.
-     - ``eco_reset_hold`` (planned), each reset alone and both together at
-       every core cycle from the request to the acknowledge of a write in
-       the product pass, with the code spectrum read back and N checked
+     - ``eco_reset_hold``, each reset alone and both together at twelve
+       core cycles from one before the request toggle leaves to after the
+       acknowledge of a write in the product pass, with the word read back,
+       N checked and the next access's own answer checked
    * - R3-4 Core reset in the write's cycle
      - A core reset asserted in the cycle in which the write holds port 0
        clears ``host_spectrum0`` or ``host_spectrum1`` at any point of the
@@ -222,8 +227,8 @@ as planned.
        power-up, so software writes it again before it sets ENABLE. This is
        an exception to the rule that an access ending with ERROR has no
        effect, in both revisions.
-     - ``eco_reset_hold`` (planned) for the outcome at the ports. The race
-       inside the macro is not simulated.
+     - ``eco_reset_hold`` for the outcome at the ports. The race inside the
+       macro is not simulated.
    * - R3-5 Which write cycles stall
      - The engine reads ``u_code_spectrum0`` in engine cycles 5,123 to
        5,634 and ``u_code_spectrum1`` in 5,635 to 6,146, with no cycle
@@ -241,9 +246,9 @@ as planned.
        same macro (bit 9 of the slot's position equal to bit 11 of the
        address). A write to the other macro, or in any cycle without a
        product slot, goes through without a stall.
-     - ``eco_macro_select`` (planned), writes to both macros in each half of
-       the product pass and at engine cycles 5,122, 5,634, 5,635, 6,146 and
-       6,147, with N against the model
+     - ``eco_macro_select``, writes to both macros in each half of the
+       product pass and steered to engine cycles 5,122, 5,123, 5,634, 5,635,
+       6,146 and 6,147, with N against the model
    * - R3-6 Write and hazard stall together
      - A write and a hazard stall in the same cycle hold the slot once, so N
        grows by one. A write in the cycle before a hazard stall adds a bubble
@@ -256,7 +261,9 @@ as planned.
        either cause as one stall cycle, so that N is the count without
        stalls plus the stall cycles, and the write takes port 0 in a
        hazard-stall cycle as in any other.
-     - ``make formal-hazard`` with the write's stall as an input (planned)
+     - ``make formal-hazard-eco``, and the model's self-check of a write that
+       lands in a hazard-stall cycle. No bench test reaches it, because the
+       hazard stall never fires from the ports (DR-5).
    * - R3-7 Stall bound at the bridge's fastest rate
      - In the RTL a write's request reaches the core at least 16
        ``clk_core`` cycles after the previous one. The span is 2 core cycles
@@ -272,10 +279,10 @@ as planned.
        12,580 cycles keeps 220 cycles to the limit of 12,800. The interface's
        overrun figures (P of 13 or more, or 12 without detection) still hold
        at 12,580 and 11,411 cycles.
-     - ``eco_write_burst`` (planned), back-to-back writes from before the
-       product pass to after it in a detected window, with N against the
-       model and ``FIGURE window_cycles``, ``bench_window_cycles`` in the
-       second revision's sign-off (planned)
+     - ``eco_write_burst``, back-to-back writes from before the product pass
+       to after it in each workload window, with N against the model and
+       ``FIGURE window_cycles``, ``bench_window_cycles`` from the bench check
+       of the second revision's sign-off configuration
    * - R3-8 code_changed on the wrong window
      - The plan flags the window in which a write lands. By the first
        revision's flag rule, a write performed in engine cycle N is reported
@@ -288,8 +295,8 @@ as planned.
        about the window in which the write lands. The first result with
        code_changed clear after the last write is then the first computed
        with the new spectrum throughout.
-     - ``eco_code_changed`` (planned), writes performed in the product
-       pass, after it, in engine cycles N - 1 and N, and with a full queue
+     - ``eco_code_changed``, writes performed in the product pass, after
+       it, in engine cycles N - 1 and N, and with a full queue
    * - R3-9 Landing cycle of a write unknown to the model
      - A write takes port 0 in the ``clk_core`` cycle that starts 93 to
        107 ns after the edge that takes its address phase, one of two cycles
@@ -304,8 +311,9 @@ as planned.
        checks a window exactly when no write's span straddles the read of its
        word or a product-pass end, and otherwise checks N within the span and
        the flag only.
-     - ``eco_product_write`` (planned), writes ahead of the engine's read
-       position, behind it and at the word being read
+     - ``eco_product_write``, writes ahead of the engine's read position,
+       behind it, at the word being read and one cycle after it, and every
+       code-spectrum landing of every run, checked against its address phase
    * - R3-10 Code switch with the code chips
      - Code-chip writes still end with ERROR in a window and do not set
        code_changed. Rewriting 1,024 spectrum words takes at least 16,384
@@ -320,7 +328,7 @@ as planned.
        expectation of ``code_changed``), or software writes the chips with
        ENABLE clear and the engine idle and the first result after ENABLE is
        set again is the first with the new code.
-     - ``eco_code_switch`` (planned), a full switch of spectrum and chips
+     - ``eco_code_switch``, a full switch of spectrum and chips
        through running windows with every result's flags and words against
        the model
    * - R3-11 Timing of the write's stall
@@ -336,7 +344,7 @@ as planned.
        only the compare of R3-5 between it and the stall net. The second
        revision must meet the stall path's budget at sign-off.
      - Sign-off timing and the equivalence check of the second revision
-       (planned), ``eco_product_write`` (planned)
+       (planned), ``eco_product_write``
    * - R3-12 First revision's bench on the second revision
      - ``memories`` writes the code spectrum at engine cycles 20, 2,600,
        5,400, 8,000 and 11,350 and expects ERROR. In the second revision
@@ -350,8 +358,9 @@ as planned.
        12,450 in ``workload``. The second revision's RTL departs from this:
        ID[7:0] reads 0x02, so the identity check that opens every run
        changes as well.
-     - ``eco_memories`` (planned), the first revision's runs on the second
-       revision (planned)
+     - ``memories`` and ``eco_memories``, and the first revision's other
+       runs in the second revision's bench, which takes the revision from
+       ID[7:0] and passes on both
    * - R3-13 New flops, clock leaves and scan chains
      - Flops placed beside the registers at the west end sit next to the
        ``clk_fabric`` flops of chain 7, and a ``clk_core`` flop stitched into
