@@ -1172,6 +1172,14 @@ or another second-revision test (``+test=NAME,NAME``), each starting from a
 reset of both domains. The run that holds ``workload`` and ``eco_write_burst``
 prints ``FIGURE window_cycles`` once, for the longest window of the two.
 
+Sign-off's bench, coverage and mutant checks on the second revision's
+configuration pass. All twelve runs pass with ``bench_window_cycles`` 12,517
+(67 write stalls), the runs reach 99.4% of the lines and 98.0% of the
+branches, and they catch 26 of 30 mutants over all modules and 19 of 20 in
+control logic. The five survivors are the first revision's known weaknesses
+listed in section Verification, which no port-level test reaches. Sign-off's
+gate simulation of the second revision has not been run yet.
+
 The first revision's testbench sees the second revision differently in two
 places, and gives the same words and N everywhere else (``FIGURE
 window_cycles`` 12,450 in ``workload`` included):
