@@ -73,8 +73,9 @@ close $handle
 
 # compute the patch from the two netlists
 exec python3 $::env(ECO_CONES) --start $work/start.v --new $::env(ECO_NETLIST) --old $::env(ECO_BASE_NETLIST) \
-  --liberty {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS) --places $work/places.txt --patch $work/patch.txt --work $work \
-  --room-reach $::env(ECO_ROOM_REACH) --leaf-reach $::env(ECO_LEAF_REACH) --leaf-sinks $::env(CTS_CLUSTER_SIZE) \
+  --liberty {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS) --places $work/places.txt --patch $work/patch.txt \
+  --work $work --room-reach $::env(ECO_ROOM_REACH) --leaf-reach $::env(ECO_LEAF_REACH) \
+  --leaf-sinks $::env(CTS_CLUSTER_SIZE) \
   >@ stdout 2>@ stderr
 
 set handle [open $work/patch_summary.txt]
@@ -175,7 +176,8 @@ foreach inst $added {
   lassign [dict get $targets [$inst getName]] x y
   set master [$inst getMaster]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
 }
 set locked {}
@@ -411,15 +413,17 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     }
     incr rerouted
   }
-  set removed_by_repair [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
+  set removed_by_repair 0
   set moved_by_repair 0
   dict for {name state} $cells_before {
-    if {[dict exists $cells_after $name] && [lrange [dict get $cells_after $name] 1 2] ne [lrange $state 1 2]} {
+    if {![dict exists $cells_after $name]} {
+      incr removed_by_repair
+    } elseif {[lrange [dict get $cells_after $name] 1 2] ne [lrange $state 1 2]} {
       incr moved_by_repair
     }
   }
-  report "repair: $repair_added cells added, $repair_resized resized, $moved_by_repair moved, $removed_by_repair removed,\
-    $rerouted nets to route again"
+  report "repair: $repair_added cells added, $repair_resized resized, $moved_by_repair moved,\
+    $removed_by_repair removed, $rerouted nets to route again"
   report "repair: global routing overflow [route_global_end] tracks"
   set violations [route_detail]
   report "repair: detailed routing leaves $violations DRC violations"

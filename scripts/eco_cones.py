@@ -1063,7 +1063,7 @@ def build_substitutions(patch):
     roots = []
     for suspect, source, inverted, count in patch.substitutions:
         near = patch.positions.get(start.driver[suspect][0])
-        if inverted or new.source_key(source) is not None:
+        if inverted:
             roots.append((source, near))
         else:
             roots.extend((net, near) for net in new.inputs[new.driver[source][0]].values())
@@ -1078,11 +1078,6 @@ def build_substitutions(patch):
             patch.connect(inverter, "A", patch.realize(source, near))
             patch.connect(inverter, "Y", suspect)
             patch.figures["copied"] += 1
-        elif new.source_key(source) is not None:
-            net = patch.source_net(source and new.source_key(source))
-            for name, load in list(start.loads.get(suspect, [])):
-                if name is not None:
-                    patch.connect(name, load, net)
         else:
             patch.copy_gate(source, near, output=suspect)
         say(f"  substitution of {suspect}: {patch.figures['copied'] - copied} gates copied")
@@ -1175,7 +1170,8 @@ def scan_path(patch, loads, net):
 
 
 def unstitch(patch):
-    drivers, loads = patch.connectivity()
+    """Close each chain over the flops that the new netlist no longer has."""
+    _, loads = patch.connectivity()
     for key in patch.gone:
         name = patch.start_registers[key]
         scan_in = patch.pin_net.get((name, "SCD"))
@@ -1192,7 +1188,7 @@ def unstitch(patch):
 def stitch(patch):
     """Put each new flop into the chain of the nearest scan flop of its clock, right after it."""
     start, new = patch.start, patch.new
-    drivers, loads = patch.connectivity()
+    _, loads = patch.connectivity()
     roots = {}
     for name, cell in start.cells.items():
         if netlist.SCAN_FLOP.search(cell.name) and name not in patch.removed and (name, "SCD") in patch.pin_net:
@@ -1214,7 +1210,7 @@ def stitch(patch):
             patch.connect(name, "SCE", patch.pin_net[(other, "SCE")])
             patch.connect(*successor, patch.pin_net[(name, "Q")])
             taken.add(other)
-            drivers, loads = patch.connectivity()
+            _, loads = patch.connectivity()
             say(f"scan: {name} follows {other} ({distance:.0f} um) in its chain")
             break
         else:
@@ -1388,8 +1384,9 @@ def place(patch):
             say(f"  flop {name} at ({x:.0f}, {y:.0f}), {gap:.0f} um from room {room}")
         patch.places[name] = (x, y)
         patch.positions[name] = (x, y)
+    rooms = patch.rooms.values()
     in_rooms = sum(1 for x, y in patch.places.values()
-                   if any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in patch.rooms.values()))
+                   if any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in rooms))
     say(f"places: {len(patch.places)} new cells, {in_rooms} of them in the rooms kept for the change")
 
 
@@ -1450,7 +1447,7 @@ def write(patch, path):
     say(f"patch: {cells} cells added, {len(patch.removed)} removed, {len(patch.new_nets)} nets added, "
         f"{len(patch.connections)} connections; wrote {path}")
     with open(os.path.splitext(path)[0] + "_summary.txt", "w") as handle:
-        handle.write("".join(f"cones: {line}\n" for line in SUMMARY))
+        handle.write("".join(f"{line}\n" for line in SUMMARY))
 
 
 if __name__ == "__main__":
