@@ -14,7 +14,6 @@ ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) \
 ECO_BASE ?= build/dolomite_acq
 ECO_START = $(ECO_BASE)/layout/eco.odb
 ECO_BASE_NETLIST = $(ECO_BASE)/synth/$(DESIGN_NAME).v
-ECO_BASE_CHAINS = $(ECO_BASE)/layout/scan_chains.txt
 ECO_BASE_DEF = $(ECO_BASE)/final/$(DESIGN_NAME).def
 
 # The flow's own rules build the second revision in its folder. The change itself writes routed.odb, which
