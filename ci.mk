@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/dolomite_acq.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist
+.PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco
 
 # run the bench in the four-state simulator, then with its coverage and mutants through sign-off
 ci-function: bench-four-state
@@ -22,5 +22,13 @@ ci-layout: ci-flow equivalence early check-floorplan check-floorplan-fails check
 # flush the chains and check for unknown control outputs
 ci-netlist: scan-flush scan-flush-bad xcheck xcheck-rtl xcheck-bad
 
-ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist
+# The second revision: its patches applied to a copy, its hazard proof, its bench with coverage and mutants
+# through its own sign-off configuration, and the early checks on its synthesized netlist. Its layout is
+# built only by make signoff, since the change runs on the first revision's routed database.
+ECO_CONFIG = signoff/dolomite_acq_eco.toml
+ci-eco: eco-design eco-synth formal-hazard-eco
+	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-eco
+	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST) --out build/signoff/ci-eco-early
+
+ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco
 	@echo "ci: every check passed"
