@@ -312,8 +312,10 @@ as planned.
        word or a product-pass end, and otherwise checks N within the span and
        the flag only.
      - ``eco_product_write``, writes ahead of the engine's read position,
-       behind it, at the word being read and one cycle after it, and every
-       code-spectrum landing of every run, checked against its address phase
+       behind it, at the word being read and one cycle after it. Every
+       code-spectrum write of every run lands in the cycle that the bench
+       computes from its address phase, and N and the result words are
+       checked against the model's row for that cycle
    * - R3-10 Code switch with the code chips
      - Code-chip writes still end with ERROR in a window and do not set
        code_changed. Rewriting 1,024 spectrum words takes at least 16,384

@@ -1126,20 +1126,41 @@ cycle or fewer than 9 cycles apart, and flags a window with more than 130
 write stalls. ``acq_model.py window CASE BLOCK --write LANDING:WORD:VALUE``
 runs one window with such writes.
 
-The testbench measures each landing cycle from the SRAM model of the written
-macro. A probe bound into the model reports every port-0 write, whose
-registered select and write enable are both active during cycle L + 1, so L
-is the cycle before. Only the two code-spectrum instances report, found by
-their instance name, which the RTL and a netlist share. The testbench pairs
-each landing with the AHB write that asked for it and checks that it lands in
-the cycle that section Landing cycle gives from the address phase, that a
-write ending OKAY was performed once and that one ending with ERROR was not,
-unless a reset came during it. Note that the probe reaches inside the design,
-at the SRAM model, which the testbench otherwise never does.
+The testbench never reaches inside the design. It computes each write's
+landing cycle by the rule of section Landing cycle, from the ``clk_fabric``
+edge at which it drove the address phase and the ``clk_core`` edges that it
+generates, and counts the write's stall and read in that cycle. A write that
+the design lands in another cycle therefore shows up as a wrong N or wrong
+result words against the model. Each write must end OKAY when the rule lands
+it and with ERROR when the rule drops it, unless a reset came during it.
+
+When a ``clk_core`` edge falls exactly 40 ns after the address phase, the
+rule gives two landing cycles. Steered writes never meet this case, because
+their address phase is chosen strictly inside the span of one landing cycle.
+For any other write the testbench accepts either cycle when both give the same
+stall, read and code_changed, and fails the run otherwise. None of the twelve
+runs meets the case.
+
+A reset during a write is taken as section Resets during a write gives. The
+write lands when the fabric reset comes after ``req`` has risen, and is
+dropped when the reset reaches the core half (at most three ``clk_core``
+edges) before ``req``. Between the two, and under a core reset, the outcome is
+open, and the testbench requires that such a write changes neither N nor a
+word of the window in the engine. ``eco_reset_hold`` therefore writes, at the
+first six fabric-reset offsets, which include those that can fall in this
+span, a word of the macro already read in the second half of the product
+pass, and reads every written word after the window to see which writes
+landed. A write taken within 12
+``clk_fabric`` cycles of a reset release lands only if it ends OKAY.
+
+The testbench cannot see a write that the macro performs after a core reset,
+or with another address or data, until it reads the code spectrum back. A
+landing after a core reset is not checked at all, because the specification
+leaves the code spectrum undefined after such a reset.
 
 The testbench cannot run the model during a simulation, so
 ``model/make_eco_cases.py`` writes the model's outcomes beforehand, and the
-testbench takes the one that the measured landing cycles select. Every
+testbench takes the one that the computed landing cycles select. Every
 window's N and every result word are thus checked exactly:
 
 * N is the window's N without stalls plus its write stalls. The testbench
@@ -1155,8 +1176,8 @@ window's N and every result word are thus checked exactly:
   outside a plan is read.
 * Writes of new data follow the plans of the cases ``eco_product`` and
   ``eco_switch``. Each planned write has a span of landing cycles within which
-  the model's outcome stays the same, and the testbench checks that it lands
-  inside it. A write steered to the first cycle of its word's slot has one
+  the model's outcome stays the same, and the testbench checks that the
+  computed landing cycle lies inside it. A write steered to the first cycle of its word's slot has one
   row for each outcome, read new or read old, and its landing picks the row.
 
 To steer a write, the testbench chooses the ``clk_fabric`` edge of its address
