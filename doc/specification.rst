@@ -1141,6 +1141,12 @@ For any other write the testbench accepts either cycle when both give the same
 stall, read and code_changed, and fails the run otherwise. None of the twelve
 runs meets the case.
 
+The computed landing was seen to catch a write in the wrong cycle. With the
+testbench's rule moved one cycle later, as a design that lands every write one
+cycle early would appear, four runs fail: ``eco_write_burst`` and
+``eco_macro_select`` on N, ``eco_product_write`` on a result word and
+``eco_code_changed`` on code_changed. The other eight runs still pass.
+
 A reset during a write is taken as section Resets during a write gives. The
 write lands when the fabric reset comes after ``req`` has risen, and is
 dropped when the reset reaches the core half (at most three ``clk_core``
