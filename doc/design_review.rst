@@ -17,8 +17,7 @@ wires and their distances from the placed cells. Bench tests are run as
 ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
 the covering test or run. Its results stand in runs/ and in the sign-off
-reports, not here. Runs of the late change that do not exist yet are marked
-as planned.
+reports, not here.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +75,8 @@ as planned.
      - code_changed is defined in the first revision as a code-spectrum
        write since the previous result. The change adds only the hold, the
        stall and one set term.
-     - ``code_changed``, the late change's added-cell count in its frozen
-       check (planned)
+     - ``code_changed``, ``eco_code_changed``, and the second revision's
+       sign-off: 112 cells added against the goal of 150 (runs, Late change)
    * - DR-5 Hazard stall unreachable in natural order
      - Every read comes at least 55 cycles after the write it needs, so the
        stall never fires and the top-level bench can reach neither its
@@ -346,7 +345,9 @@ as planned.
        only the compare of R3-5 between it and the stall net. The second
        revision must meet the stall path's budget at sign-off.
      - Sign-off timing and the equivalence check of the second revision
-       (planned), ``eco_product_write``
+       (runs, Late change: setup +1.268 ns, every register proved),
+       ``eco_product_write``. The two flops stand 80 um from their fan-in on
+       an ungated leaf, not in the room (R4-2).
    * - R3-12 First revision's bench on the second revision
      - ``memories`` writes the code spectrum at engine cycles 20, 2,600,
        5,400, 8,000 and 11,350 and expects ERROR. In the second revision
@@ -374,7 +375,8 @@ as planned.
        slot. The scan flush and reset-state checks take the new chain
        lengths.
      - ``make scan-flush`` and ``make xcheck`` on the second revision's
-       netlist (planned)
+       netlist in ``make signoff`` (runs, Late change): the two flops are in
+       chain 2, on a ``clk_core`` leaf
    * - R4-1 Stall path outside the cluster
      - The 190 flops that start the stall path (161 in ``u_hazard`` and the
        read positions in ``u_address_gen``) are placed at x = 569 to 876 um,
@@ -410,7 +412,8 @@ as planned.
        the room have headroom (10 to 14 of 30 registers within 45 um), but
        the two nearest are leaves of a gated clock, so the new flop must take
        the ungated ``clk_core`` leaf 45 um away (R3-13).
-     - Sign-off timing of the second revision (planned). Nothing checks the
+     - Sign-off timing of the second revision (runs, Late change). The flops
+       went beside their fan-in, not into the room. Nothing checks the
        room's place against the logic.
    * - R4-3 Half the room for the code-spectrum port mux in a channel
      - The room ``eco_room_code_spectrum_mux`` is centred on the west edge of

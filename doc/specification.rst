@@ -779,7 +779,7 @@ a mouth needed more, and those channels were widened until it routed.
      - 42
      - 53
      - as its twin at the west
-      * - East end, south
+   * - East end, south
      - buffer port 1 controls (6) and their nets on to the band (16 in all)
      - 10
      - 10
