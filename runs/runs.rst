@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the committed RTL. Timing is at the slow corner (ss, 1.60 V, 100 C)
+Each row is one run of the flow on the committed RTL, or for the late change on the patched RTL. Timing is at the slow corner (ss, 1.60 V, 100 C)
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
 macros come from their typical-only Liberty and are estimates.
@@ -21,6 +21,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `attempt_a45`_      global route  -1.94 ns (3)        n/a                -0.07   stopped     not routed  43.3% placed
 `attempt_b`_        global route  -1.21 ns (3)        n/a                -0.18   stopped     not routed  40.9% placed
 `closure`_          sign-off      +1.267 ns (4)       0 / 0 ns           +0.089  6 (6)       0           306,982 um2 (5)
+`late_change`_      sign-off      +1.268 ns (4)       0 / 0 ns           +0.089  0 (7)       0           307,616 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -31,6 +32,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
     at ff. DRC is the kit's deck on the GDS.
 (5) Standard-cell area without taps, decap and fill, as sign-off counts it.
 (6) Tracks over the adjusted capacity. None of them is over the physical tracks in these two runs.
+(7) The second revision, by the late change on the closure run's layout: the change's own incremental routes.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -46,4 +48,5 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _attempt_a45: closure.rst
 .. _attempt_b: closure.rst
 .. _closure: closure.rst
+.. _late_change: late_change.rst
 .. _bench_mutants: bench_mutants.rst
