@@ -102,9 +102,12 @@ reports, not here.
      - The core length comes from the row and six channels of 40 to 60 um
        (3.45 to 3.6 mm). The outline is the larger of that and 45%
        utilization, channels are kept free of cells, and the write flops sit
-       at the channel mouths.
-     - ``make check-floorplan``, zero global-route overflow recorded in
-       runs/
+       at the channel mouths. The outline was later redrawn with the twiddle
+       macro turned, which shortens the row to 3,130 um of macros, and each
+       channel sized from its pins and widened at the mouths where global
+       routing showed it (R4 rows).
+     - ``make check-floorplan``, no global-route overflow over the physical
+       tracks (runs, Closure at the new outline)
    * - DR-8 Locked cell figure twice the plan
      - ``cells = 72000`` lets sign-off pass a netlist far above the planned
        36,000 cells.
