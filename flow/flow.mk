@@ -213,6 +213,26 @@ check-floorplan-fails: $(FLOORPLAN_SETTINGS)
 	  echo "check-floorplan-fails: FAIL, no utilization figure"; exit 1; \
 	fi
 
+# Wire census of the band: the nets across vertical cuts every 50 um and across the channel mouths, by layer
+# and by the units at their two ends, on the routed layout or on the global routes.
+.PHONY: census census-global census-fails
+census:
+	python3 scripts/band_census.py $(FINAL_DEF) $(CHECK_LEFS)
+
+census-global:
+	python3 scripts/band_census.py $(RESULTS_DIR)/route_global.def --guides $(RESULTS_DIR)/route_global.guide $(CHECK_LEFS)
+
+# The census must fail on a DEF excerpt with a wire point that has one coordinate.
+census-fails:
+	@mkdir -p $(LOG_DIR)
+	@python3 scripts/band_census.py tests/cases/census_bad_wire/excerpt.def $(CHECK_LEFS) \
+	  > $(LOG_DIR)/census_fails.log 2>&1; status=$$?; grep FAIL $(LOG_DIR)/census_fails.log; \
+	if [ $$status -ne 0 ] && grep -q "unreadable point in a wire of net2" $(LOG_DIR)/census_fails.log; then \
+	  echo "census-fails: the census failed on the bad wire, as it must"; \
+	else \
+	  echo "census-fails: FAIL, the census did not catch the bad wire"; exit 1; \
+	fi
+
 # sign-off's early checks of the constraints and taps on the placed DEF
 EARLY_DIR = $(BUILD)/signoff_early
 .PHONY: early

@@ -91,3 +91,4 @@ report_design_area
 
 save_stage route_global
 write_def $::env(RESULTS_DIR)/route_global.def
+write_guides $::env(RESULTS_DIR)/route_global.guide
