@@ -102,11 +102,21 @@ foreach wrapper $row(north) gap [lrange $channels(north) 0 end-1] {
   set place($wrapper) [list $x [expr {$core_top - $outer_channel($wrapper) - $height}]]
   set x [expr {$x + $width}]
 }
-set x $core_right
-foreach wrapper [lreverse $row(south)] gap [lreverse [lrange $channels(south) 1 end]] {
-  lassign $size($wrapper) width height
-  set x [expr {floor(($x - $gap - $width) / $site_width) * $site_width}]
-  set place($wrapper) [list $x [snap_up [expr {$core_y + $outer_channel($wrapper)}]]]
+if {$::env(SOUTH_ROOM) eq "west"} {
+  set x $core_right
+  foreach wrapper [lreverse $row(south)] gap [lreverse [lrange $channels(south) 1 end]] {
+    lassign $size($wrapper) width height
+    set x [expr {floor(($x - $gap - $width) / $site_width) * $site_width}]
+    set place($wrapper) [list $x [snap_up [expr {$core_y + $outer_channel($wrapper)}]]]
+  }
+} else {
+  set x $core_x
+  foreach wrapper $row(south) gap [lrange $channels(south) 0 end-1] {
+    lassign $size($wrapper) width height
+    set x [snap [expr {$x + $gap}] $site_width]
+    set place($wrapper) [list $x [snap_up [expr {$core_y + $outer_channel($wrapper)}]]]
+    set x [expr {$x + $width}]
+  }
 }
 
 foreach wrapper [concat $row(north) $row(south)] {
@@ -164,7 +174,8 @@ foreach side {north south} {
     }
     set reaches [concat $previous_reach $reach]
     set deepest [expr {$side eq "north" ? [tcl::mathfunc::min {*}$reaches] : [tcl::mathfunc::max {*}$reaches]}]
-    if {$channel_right > $previous_edge && $previous_turned} {
+    set next_turned [expr {$wrapper ne {} && $side eq "north" && $orient($wrapper) eq "MYR90"}]
+    if {$channel_right > $previous_edge && ($previous_turned || $next_turned)} {
       set middle_left [expr {$previous_edge + $halo}]
       set middle_right [expr {$channel_right - $halo}]
       foreach box [list [list $previous_edge $deepest $middle_left $core_top] \
@@ -193,15 +204,23 @@ foreach side {north south} {
   }
 }
 
-# The south row's west end stays open for logic, so the channel west of its first macro is kept only
-# beside that macro's halo.
-set first [lindex $row(south) 0]
-lassign $bbox($first) left bottom right top
-set west_end [expr {$left - $halo}]
+# The south row's open end stays free for logic, so the channel beyond its end macro is kept only beside
+# that macro's halo.
+if {$::env(SOUTH_ROOM) eq "west"} {
+  lassign $bbox([lindex $row(south) 0]) left bottom right top
+  set room_left $core_x
+  set room_right [expr {$left - $halo}]
+} else {
+  lassign $bbox([lindex $row(south) end]) left bottom right top
+  set room_left [expr {$right + $halo}]
+  set room_right $core_right
+}
 set kept [lmap box $kept {
   lassign $box box_left box_bottom box_right box_top
-  if {$box_bottom == $core_y && $box_left == $core_x && $box_right == $left} {
-    list $west_end $core_y $left $box_top
+  if {$box_bottom == $core_y && $box_left == $core_x && $box_right == $left && $::env(SOUTH_ROOM) eq "west"} {
+    list $room_right $core_y $left $box_top
+  } elseif {$box_bottom == $core_y && $box_left == $right && $box_right == $core_right && $::env(SOUTH_ROOM) eq "east"} {
+    list $right $core_y $room_left $box_top
   } else {
     set box
   }
@@ -229,41 +248,55 @@ set centre [expr {([lindex $bbox(u_work_bank0) 2] + [lindex $bbox(u_work_bank1) 
 puts [format "floorplan: band %.2f um high at the cluster, its centre channel at x = %.2f" \
   [expr {$band_top_cluster - $band_bottom}] $centre]
 
-# Leave room in the band for the later change: the bridge's response logic at the west end, the
-# code-spectrum port mux below the first code-spectrum macro's port-0 controls, and the sequencer's stall at
-# the cluster's centre.
+# Leave room in the band for the later change's code-spectrum port mux, beside the port-0 controls of the
+# first code-spectrum macro. The rooms for the bridge's response and the sequencer's stall are placed
+# beside those units once the first placement shows where they lie.
 set eco_width $::env(ECO_ROOM_WIDTH)
 set eco_height $::env(ECO_ROOM_HEIGHT)
 lassign $bbox(u_code_spectrum0) spectrum_west spectrum_south spectrum_east
-set spectrum_controls [expr {$orient(u_code_spectrum0) in {MY R180} ? $spectrum_east : $spectrum_west}]
-set spectrum_controls [expr {max($core_x, min($spectrum_controls, $core_right - $eco_width))}]
-foreach {name x y} [list \
-    bridge [expr {$core_x + 60}] [snap_down $band_middle] \
-    code_spectrum_mux $spectrum_controls [expr {$band_top_cluster - $eco_height}] \
-    sequencer_stall [expr {$centre - $eco_width / 2.0}] [snap_down [expr {$band_middle - $eco_height / 2.0}]]] {
-  set room [list $x $y [expr {$x + $eco_width}] [expr {$y + $eco_height}]]
-  create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
-  odb::dbStringProperty_create $::block eco_room_$name $room
-  puts [format "floorplan: room for the later change (%s) at (%.2f, %.2f)" $name $x $y]
+if {$orient(u_code_spectrum0) in {MY R180}} {
+  set x [expr {max($core_x, $spectrum_east - $eco_width)}]
+} else {
+  set x [expr {min($spectrum_west, $core_right - $eco_width)}]
 }
+set y [expr {$band_top_cluster - $eco_height}]
+set room [list $x $y [expr {$x + $eco_width}] [expr {$y + $eco_height}]]
+create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
+odb::dbStringProperty_create $::block eco_room_code_spectrum_mux $room
+puts [format "floorplan: room for the later change (code_spectrum_mux) at (%.2f, %.2f)" $x $y]
 
 # Put taps at most 14 um apart along every row. Rows already end a halo away from the macros, and the tap
 # cell's own halo is kept small, because with the full halo the buffer rows beside the turned macro got none.
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 1 -halo_width_y 1
 
-# Pins by edge: samples on the south edge below the open west end, results over the cluster's centre
-# channel, and AHB, interrupt, clocks, resets and scan on the west edge below the first north macro.
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] { get_name $port }]
-}
-set sample_end [expr {$west_end - $halo}]
-set_io_pin_constraint -pin_names [port_names {smp_*}] -region bottom:[expr {$core_x + 20}]-$sample_end
-set_io_pin_constraint -pin_names [port_names {res_*}] \
-  -region top:[expr {$centre - $::env(RESULT_PIN_SPAN) / 2.0}]-[expr {$centre + $::env(RESULT_PIN_SPAN) / 2.0}]
+# Pins by edge, each edge's pins as one group in the order of the first release, which the chip top is
+# drawn to: samples on the south edge below the open end of the south row, results over the cluster's
+# centre channel within the middle third of the north edge, and AHB, interrupt, clocks, resets and scan on the west edge below the first north macro.
+# The pin placer then slides each group along its span to its logic.
 set west_top [expr {[lindex $bbox([lindex $row(north) 0]) 1] - $halo}]
-set_io_pin_constraint -pin_names [port_names {ahb_* irq clk_* *_rst_n scan_* test_mode}] \
-  -region left:[expr {$core_y + 20}]-$west_top
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20 \
-  -min_distance 2 -min_distance_in_tracks
+set span(west) left:[expr {$core_y + 20}]-$west_top
+set span(south) bottom:[expr {max($room_left + $halo, $core_x + 20)}]-[expr {min($room_right - $halo, $core_right - 20)}]
+set result_first [expr {max($centre - $::env(RESULT_PIN_SPAN) / 2.0, $die_width / 3.0 + 5)}]
+set span(north) top:$result_first-[expr {min($result_first + $::env(RESULT_PIN_SPAN), $die_width * 2.0 / 3.0 - 5)}]
+
+set handle [open $::env(PIN_ORDER_FILE)]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  lassign $line edge order name
+  lappend order_of($edge) $name
+}
+close $handle
+set ordered 0
+foreach edge [array names order_of] {
+  if {![info exists span($edge)]} {
+    error "floorplan: no span for pins on the $edge edge"
+  }
+  set_io_pin_constraint -pin_names $order_of($edge) -region $span($edge) -group -order
+  incr ordered [llength $order_of($edge)]
+}
+if {$ordered != [llength [get_ports *]]} {
+  error "floorplan: the pin order lists $ordered pins, the design has [llength [get_ports *]] ports"
+}
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 save_stage floorplan

@@ -42,11 +42,17 @@ LOG_DIR = $(BUILD)/logs
 # floorplan
 # Macro rows west to east as WRAPPER:ORIENTATION, with the outer channel in um where it differs, and the
 # channel west of each macro and at the row's east end (um), each sized in the specification from the pins
-# on the edges beside it. The sample buffers' port 1 faces the south edge, with rows below it for buffers.
-export NORTH_ROW = u_twiddle:R90 u_code_spectrum0:R0 u_work_bank0:MX u_work_bank1:R180 u_code_spectrum1:R0
-export NORTH_CHANNELS = 10 40 52 45 53 10
-export SOUTH_ROW = u_sample_buffer0:MX:35 u_work_bank2:R0 u_work_bank3:MY u_sample_buffer1:MX:35
-export SOUTH_CHANNELS = 0 55 45 53 10
+# on the edges beside it. The work-bank cluster sits beside the twiddle macro's read port at the west end,
+# and both code-spectrum macros and both sample buffers lie east of it, so that the buses that change every
+# cycle stay at the cluster and the buses to the sample pins, the AHB side and the despreader do not cross
+# it (runs, Area recovery). The code-spectrum macros face their port-0 controls into one channel, and their
+# tied port 1 into the channels beside. The sample buffers' port 1 faces the south edge, with rows below it
+# for buffers. The south row leaves its open end (SOUTH_ROOM) under the twiddle macro.
+export NORTH_ROW = u_twiddle:R90:0 u_work_bank0:MX u_work_bank1:R180 u_code_spectrum0:MY u_code_spectrum1:R0
+export NORTH_CHANNELS = 10 36 26 26 20 10
+export SOUTH_ROW = u_work_bank2:R0 u_work_bank3:MY u_sample_buffer0:MX:35 u_sample_buffer1:MX:35
+export SOUTH_CHANNELS = 0 26 40 22 10
+export SOUTH_ROOM = west
 export NORTH_OUTER_CHANNEL = 15
 export SOUTH_OUTER_CHANNEL = 15
 export CORE_MARGIN = 10
@@ -55,9 +61,9 @@ export RESULT_PIN_SPAN = 120
 export ECO_ROOM_WIDTH = 80
 export ECO_ROOM_HEIGHT = 27.2
 export ECO_ROOM_DENSITY = 20
+export ECO_ROOM_UNITS = bridge u_bridge sequencer_stall u_hazard
 export OUTER_ROW_DENSITY = 2
-export IO_PLACER_H = met3
-export IO_PLACER_V = met2
+export PIN_ORDER_FILE = flow/pin_order.txt
 
 # signals on met1 to met4, the grid on met4 and met5
 export MIN_ROUTING_LAYER = met1
@@ -67,7 +73,7 @@ export MAX_ROUTING_LAYER = met4
 # The band carries its east-west wires on met1 and met3 alone, and at 0.60 global routing overflowed
 # across the work-bank cluster, so the cells spread wider.
 export PLACE_DENSITY = 0.35
-export PLACE_SEED = 1
+export PLACE_SEED = 2
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export SETUP_MARGIN = 0.1
@@ -79,8 +85,8 @@ export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 
 STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
-  SOUTH_ROW SOUTH_CHANNELS NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY OUTER_ROW_DENSITY \
-  IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+  SOUTH_ROW SOUTH_CHANNELS SOUTH_ROOM NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY ECO_ROOM_UNITS OUTER_ROW_DENSITY \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
@@ -119,7 +125,7 @@ endef
 
 floorplan: $(RESULTS_DIR)/floorplan.odb
 $(RESULTS_DIR)/floorplan.odb: $(NETLIST) FORCE
-	$(call layout_stage,floorplan,$@,$(NETLIST))
+	$(call layout_stage,floorplan,$@,$(NETLIST) $(PIN_ORDER_FILE))
 
 pdn: $(RESULTS_DIR)/pdn.odb
 $(RESULTS_DIR)/pdn.odb: $(RESULTS_DIR)/floorplan.odb FORCE
@@ -171,7 +177,7 @@ UTILIZATION_TARGET = 45
 UTILIZATION_MIN = 44
 UTILIZATION_MAX = 46
 SIGNAL_TOP_LAYER = met4
-CLUSTER_OFFSET_MAX = 400
+CLUSTER_OFFSET_MAX = 520
 CLUSTER_COLUMN_OFFSET_MAX = 20
 PENDING = signoff/pending
 CHECK_DEF ?= $(RESULTS_DIR)/placed.def
@@ -279,6 +285,7 @@ ROUTE_SETTINGS = MIN_CLOCK_LAYER ROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN 
 export RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 30
 
 # decap and fill
 export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
@@ -312,7 +319,7 @@ $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
 # timing repair on the extracted wires, where the routed layout misses
 eco: $(RESULTS_DIR)/eco.odb
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
-	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN)
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN)
 
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE

@@ -14,6 +14,42 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
 # spread the cells by timing and wire, with room for routes
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Keep rows nearly free for the later change beside the units that it touches, where this placement put
+# them: the bridge's response logic and the hazard unit, which takes the sequencer's new stall. Each room is
+# centred on the median place of the unit's registers, and the cells are placed again around the rooms.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set width $::env(ECO_ROOM_WIDTH)
+set height $::env(ECO_ROOM_HEIGHT)
+foreach {name unit} $::env(ECO_ROOM_UNITS) {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match "$unit.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+  }
+  if {[llength $xs] == 0} {
+    error "place: no registers of $unit for the room $name"
+  }
+  set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+  set left [expr {min(max($x - $width / 2.0, $core_x), $core_right - $width)}]
+  set bottom [expr {$core_y + round(($y - $height / 2.0 - $core_y) / $row_height) * $row_height}]
+  set room [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+  create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
+  odb::dbStringProperty_create $block eco_room_$name $room
+  puts [format "place: room for the later change (%s) at (%.2f, %.2f), beside %s at (%.1f, %.1f)" \
+    $name $left $bottom $unit $x $y]
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
