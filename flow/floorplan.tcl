@@ -248,23 +248,6 @@ set centre [expr {([lindex $bbox(u_work_bank0) 2] + [lindex $bbox(u_work_bank1) 
 puts [format "floorplan: band %.2f um high at the cluster, its centre channel at x = %.2f" \
   [expr {$band_top_cluster - $band_bottom}] $centre]
 
-# Leave room in the band for the later change's code-spectrum port mux, beside the port-0 controls of the
-# first code-spectrum macro. The rooms for the bridge's response and the sequencer's stall are placed
-# beside those units once the first placement shows where they lie.
-set eco_width $::env(ECO_ROOM_WIDTH)
-set eco_height $::env(ECO_ROOM_HEIGHT)
-lassign $bbox(u_code_spectrum0) spectrum_west spectrum_south spectrum_east
-if {$orient(u_code_spectrum0) in {MY R180}} {
-  set x [expr {max($core_x, $spectrum_east - $eco_width)}]
-} else {
-  set x [expr {min($spectrum_west, $core_right - $eco_width)}]
-}
-set y [expr {$band_top_cluster - $eco_height}]
-set room [list $x $y [expr {$x + $eco_width}] [expr {$y + $eco_height}]]
-create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
-odb::dbStringProperty_create $::block eco_room_code_spectrum_mux $room
-puts [format "floorplan: room for the later change (code_spectrum_mux) at (%.2f, %.2f)" $x $y]
-
 # Put taps at most 14 um apart along every row. Rows already end a halo away from the macros, and the tap
 # cell's own halo is kept small, because with the full halo the buffer rows beside the turned macro got none.
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 1 -halo_width_y 1

@@ -61,7 +61,7 @@ export RESULT_PIN_SPAN = 120
 export ECO_ROOM_WIDTH = 80
 export ECO_ROOM_HEIGHT = 27.2
 export ECO_ROOM_DENSITY = 20
-export ECO_ROOM_UNITS = bridge u_bridge sequencer_stall u_hazard
+export ECO_ROOM_UNITS = bridge u_bridge sequencer_stall u_hazard code_spectrum_mux u_code_spectrum0.u_macro/csb0
 export OUTER_ROW_DENSITY = 2
 export PIN_ORDER_FILE = flow/pin_order.txt
 

@@ -255,6 +255,15 @@ report "routing: $rerouted nets to route again"
 
 # The database keeps the congestion markers of the first revision's first global route, which the router
 # would report again as this route's own. Drop them, so that the report holds only what this route overflows.
+# As in the first revision's global route, an edge counts as overflow beyond the share of met1 or met2 that
+# is held back from the router, which is over the physical tracks. Both figures are reported.
+proc held_back {direction width} {
+  set layer [expr {$direction eq "Horizontal" ? "met1" : "met2"}]
+  set adjustment [lindex $::env(ROUTE_ADJUSTMENTS) [expr {$direction eq "Horizontal" ? 0 : 1}]]
+  set pitch [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double([$::block getDbUnitsPerMicron])}]
+  return [expr {int(floor($adjustment * $width / $pitch))}]
+}
+
 proc route_global_end {} {
   set category [$::block findMarkerCategory "Global route"]
   if {$category ne "NULL"} {
@@ -264,19 +273,23 @@ proc route_global_end {} {
   file delete $congestion
   global_route -end_incremental -congestion_report_file $congestion
   set overflow 0
+  set over_share 0
   if {[file exists $congestion]} {
     set handle [open $congestion]
-    foreach {all tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
-      incr overflow $tracks
+    set pattern {type: (Horizontal|Vertical) congestion\s*\n[^\n]*\n[^\n]*congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+    foreach {all direction tracks left bottom right top} [regexp -all -inline $pattern [read $handle]] {
+      incr over_share $tracks
+      incr overflow [expr {max(0, $tracks - [held_back $direction [expr {$right - $left}]])}]
     }
     close $handle
   }
   set handle [open $::env(REPORTS_DIR)/route_overflow.txt w]
   puts $handle "overflow $overflow"
+  puts $handle "over_adjusted $over_share"
   close $handle
-  return $overflow
+  return "$overflow tracks over the physical tracks, $over_share over the adjusted capacity"
 }
-report "routing: global routing overflow [route_global_end] tracks"
+report "routing: global routing overflow [route_global_end]"
 
 proc route_detail {} {
   set drc $::env(REPORTS_DIR)/late_change_drc.rpt
@@ -424,7 +437,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
   }
   report "repair: $repair_added cells added, $repair_resized resized, $moved_by_repair moved,\
     $removed_by_repair removed, $rerouted nets to route again"
-  report "repair: global routing overflow [route_global_end] tracks"
+  report "repair: global routing overflow [route_global_end]"
   set violations [route_detail]
   report "repair: detailed routing leaves $violations DRC violations"
   for {set round 1} {$round <= 4} {incr round} {

@@ -14,9 +14,11 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
 # spread the cells by timing and wire, with room for routes
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
-# Keep rows nearly free for the later change beside the units that it touches, where this placement put
-# them: the bridge's response logic and the hazard unit, which takes the sequencer's new stall. Each room is
-# centred on the median place of the unit's registers, and the cells are placed again around the rooms.
+# Keep rows nearly free for the later change beside the logic that it touches, where this placement put
+# it: the bridge's response logic, the hazard unit, which takes the sequencer's new stall, and the gates
+# that drive the first code-spectrum macro's port-0 select. Each room is centred on the median place of the
+# unit's registers, or on the gate, and moved north or south by its own height while it overlaps another.
+# The cells are then placed again around the rooms.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -26,22 +28,47 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set width $::env(ECO_ROOM_WIDTH)
 set height $::env(ECO_ROOM_HEIGHT)
+set rooms {}
 foreach {name unit} $::env(ECO_ROOM_UNITS) {
   set xs {}
   set ys {}
-  foreach inst [$block getInsts] {
-    if {![string match "$unit.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-    lassign [$inst getLocation] x y
-    lappend xs [expr {$x / double($dbu)}]
-    lappend ys [expr {$y / double($dbu)}]
+  if {[string match */* $unit]} {
+    set pin [$block findITerm $unit]
+    if {$pin eq "NULL"} {
+      error "place: no pin $unit for the room $name"
+    }
+    foreach term [[$pin getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+      }
+    }
+  } else {
+    foreach inst [$block getInsts] {
+      if {![string match "$unit.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      lassign [$inst getLocation] x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
   }
   if {[llength $xs] == 0} {
-    error "place: no registers of $unit for the room $name"
+    error "place: nothing of $unit to put the room $name beside"
   }
   set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
   set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
   set left [expr {min(max($x - $width / 2.0, $core_x), $core_right - $width)}]
   set bottom [expr {$core_y + round(($y - $height / 2.0 - $core_y) / $row_height) * $row_height}]
+  set step $height
+  set tries 0
+  while {[lsearch -exact [lmap room $rooms {
+      lassign $room room_left room_bottom
+      expr {abs($room_left - $left) < $width && abs($room_bottom - $bottom) < $height}
+    }] 1] >= 0} {
+    incr tries
+    set bottom [expr {$bottom + ($tries % 2 ? 1 : -1) * $tries * $step}]
+  }
+  lappend rooms [list $left $bottom]
   set room [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
   create_blockage -region $room -max_density $::env(ECO_ROOM_DENSITY)
   odb::dbStringProperty_create $block eco_room_$name $room
