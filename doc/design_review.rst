@@ -10,9 +10,11 @@ R2-4 from the second. The R3 rows come from a review of the late change's plan
 before its RTL was written, worked from the frozen RTL and the plan by reading
 without simulation. Their fixes are rules that the second revision must
 follow, and a few rows record a case that the plan survives but the bench must
-still cover. The R4 rows come from a review of the floorplan at the new
-outline, measured on the placed and routed layout of the current settings and
-on the earlier floorplan trials. Their wire counts are taken from the routed
+still cover. The R4 rows come from a review of release 1.0's floorplan,
+measured on the placed and routed layout of its settings and on the earlier
+floorplan trials. The R5 rows come from a review of release 1.1's floorplan,
+measured on the routed layout of trial f2, which has the final arrangement and
+channels, and on the late change run on trial f1 (runs, Area recovery). Their wire counts are taken from the routed
 wires and their distances from the placed cells. Bench tests are run as
 ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
@@ -414,10 +416,11 @@ reports, not here.
        that the room and the stall meet at the centre. The clock leaves by
        the room have headroom (10 to 14 of 30 registers within 45 um), but
        the two nearest are leaves of a gated clock, so the new flop must take
-       the ungated ``clk_core`` leaf 45 um away (R3-13).
-     - Sign-off timing of the second revision (runs, Late change). The flops
-       went beside their fan-in, not into the room. Nothing checks the
-       room's place against the logic.
+       the ungated ``clk_core`` leaf 45 um away (R3-13). From release 1.1
+       the room is placed after a first global placement beside the hazard
+       unit as placed, and the stall stays at the cluster (R5-3).
+     - Sign-off timing of the second revision (runs, Late change; runs,
+       Area recovery). Nothing checks the room's place against the logic.
    * - R4-3 Half the room for the code-spectrum port mux in a channel
      - The room ``eco_room_code_spectrum_mux`` is centred on the west edge of
        ``u_code_spectrum0`` and spans x = 418.2 to 498.2 um at the top of the
@@ -504,3 +507,108 @@ reports, not here.
        which the table already says.
      - ``make check-floorplan`` for widths and utilization. Nothing checks
        the specification's figures.
+   * - R5-1 Clock spread over the project's limit
+     - ``clk_core`` latency at ss ran from 4.026 to 4.426 ns, a spread of
+       0.401 ns, against the 0.3 ns of ``make check-clocks`` (0.203 ns in
+       release 1.0 with the same tree settings). Trials with the same
+       channels gave 0.249 to 0.400 ns.
+     - High
+     - The early end is the SRAM clock pins and the ingress registers beside
+       the sample buffers (4.03 to 4.12 ns), the late end the result queue
+       (4.43 ns). The final placement, after the code-spectrum mux's room
+       moved, gives 0.255 ns. The tree settings are unchanged, and the
+       spread still moves with the placement.
+     - ``make check-clocks`` in ``make signoff`` for both revisions.
+   * - R5-2 Late change over the router's capacity
+     - On trial f1 the late change left 5 tracks over the adjusted capacity
+       along the south edge of the stall room, and its overflow report
+       counted every track over the adjusted capacity, so the second
+       revision's overflow check failed.
+     - High
+     - The late change now counts overflow as the first revision's global
+       route does, beyond the share of met1 and met2 held back. On the final
+       layout it leaves 0 tracks over the physical tracks and 15 over the
+       adjusted capacity, and detailed routing ends with no violation.
+     - ``make check-overflow`` of the second revision.
+   * - R5-3 Room for the code-spectrum port mux far from the mux
+     - The room lay beside ``u_code_spectrum0``'s port 0 pins at
+       x = 2,476 um, while the gates that drive its ``csb0``, ``web0`` and
+       ``addr0`` were placed at x = 1,531 to 1,570 um beside the address
+       generator. The late change put none of its cells in it.
+     - Medium
+     - The room is now placed after the first global placement beside the
+       gate that drives ``csb0``, like the bridge's and the stall rooms. The
+       second placement still moves the gate, and the final late change again
+       put no cell in this room (14 in the bridge's, 18 in the stall room).
+     - The late change's room report. Nothing checks a room's place.
+   * - R5-4 Centre channel at its tracks
+     - The channel between ``u_work_bank0`` and ``u_work_bank1`` is 26.2 um
+       wide, with 83 met2 and met4 tracks after the strap. 86 nets cross it
+       (64 result nets, 13 port 1 controls, 9 write data), and the router
+       fitted met4 off the grid. Release 1.0 overflowed here at 36 um.
+     - Medium
+     - None at this outline. The channel routes with no violation, and a
+       30 um channel on four seeds gave no less overflow at its mouth. The
+       specification says that it has no track to spare.
+     - The census of the mouths and the global-route overflow in runs/.
+   * - R5-5 Butterfly east of the cluster
+     - The butterfly's registers lie at x = 1,611 to 2,562 um, east of the
+       cluster's centre channel. The work banks' read data runs about 1 mm
+       and their write data up to 3 mm. Sign-off of trial f1 read 0.80 ns
+       of slew at ``u_work_bank1.u_macro/din0[13]``.
+     - Medium
+     - The repair on extracted wires targets a 30% slew margin, and the pin
+       passes sign-off. The butterfly is not held at the cluster, because
+       every fence tried stopped global routing.
+     - Sign-off's electrical check.
+   * - R5-6 Sample pins far from their port registers
+     - The sample pins sit at x = 403 to 418 um below the open end, and the
+       port registers in ingress at x = 1,611 to 2,015 um beside the sample
+       buffers, with 4 to 7 buffers on 1.7 to 2.3 mm of wire.
+     - Medium
+     - None in this release. The port budget of 5.3 ns is met, and moving the
+       pins changes the placement, whose two modes this release had to close.
+       Listed as open.
+     - Sign-off's slack check on ``smp_*``.
+   * - R5-7 Result pins off the centre of the north edge
+     - The result pins sit at x = 1,099 to 1,159 um, 481 to 541 um west of
+       the die's centre and about 740 um west of release 1.0's.
+     - Medium
+     - They stay over the cluster's centre channel, inside the middle third
+       that ``make check-floorplan`` holds them to. The integration notes give
+       the new span for the chip top.
+     - ``make check-floorplan``.
+   * - R5-8 Twiddle macro's north edge without a channel
+     - With no outer channel above it, the twiddle macro's ``csb1`` and
+       ``addr1[3:1]`` on its north edge, and ``clk1`` and ``addr1[0]``, run in
+       the 10.9 um between the core and the die edge, over 80 to 420 um.
+     - Low
+     - The specification gives it as the one edge without a channel. DRC and
+       LVS are clean, and the abstract covers the whole die. Tying these pins
+       in the wrapper would take the wires away (R4-6) and was not done.
+     - Sign-off's DRC, LVS and routing checks.
+   * - R5-9 Two channels below their pin count
+     - The twiddle channel (36.3 um for 51 um of pins) holds every gcell of
+       trial f2 over the adjusted capacity, and the channel between the
+       sample buffers (22.1 um for 27 um) uses 63 of its 70 tracks at the
+       mouth.
+     - Low
+     - The specification's table gives each channel's set width beside its
+       pin count and its measured mouth. Both route with no track over the
+       physical capacity.
+     - The global-route overflow in runs/.
+   * - R5-10 Cluster offset limit raised
+     - ``make check-floorplan`` held the cluster within 400 um of the core's
+       centre, and the new cluster lies 490 um from it.
+     - Low
+     - The limit is now 520 um, because the cluster is placed beside the
+       twiddle macro's read port at the west end, which the census gives as
+       the reason. The specification states the offset.
+     - ``make check-floorplan``.
+   * - R5-11 Stale records
+     - The pending row gave 34.0%, the flow settings cited a run record that
+       did not exist yet, and the specification and this table described
+       release 1.0.
+     - Low
+     - Updated with release 1.1.
+     - None.

@@ -8,8 +8,8 @@ tell you what the chip top must provide and what it receives. The ports and
 their behaviour are given in the Dolomite-ACQ interface, and the block's own
 design in the Dolomite-ACQ specification.
 
-Two revisions are handed over with the same outline, pins, grid and clock
-structure: ``dolomite_acq`` and ``dolomite_acq_eco`` (the late change, which
+Two revisions are handed over, in each release, with the same outline, pins,
+grid and clock structure: ``dolomite_acq`` and ``dolomite_acq_eco`` (the late change, which
 lets software rewrite the code spectrum during a window). You place either
 one in the same slot.
 
@@ -17,28 +17,37 @@ Outline and pins
 ================
 
 The outline is 3:1 and lies east to west, between the down-converter on the
-south side and the demodulator on the north side. The die is 3,361.68 x
-1,117.92 um in both revisions (runs, Closure at the new outline), and the LEF
+south side and the demodulator on the north side. From release 1.1 the die is
+3,279.34 x 1,090.72 um in both revisions (runs, Area recovery), and the LEF
 view gives the exact pin shapes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 56 30
 
    * - Edge
      - Pins
+     - Span in release 1.1 (um)
    * - South
-     - ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``, toward the west end
-       beside the sample buffer
+     - ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``, below the open west end
+       of the south macro row
+     - x = 403.2 to 417.9
    * - North
-     - ``res_valid``, ``res_data[63:0]``, ``res_ready``, near the middle of
-       the edge
+     - ``res_valid``, ``res_data[63:0]``, ``res_ready``, over the channel
+       between the two north work banks
+     - x = 1,098.7 to 1,158.5
    * - West
      - ``clk_core``, ``clk_fabric``, ``core_rst_n``, ``fabric_rst_n``, the
        AHB-Lite ports ``ahb_*``, ``irq``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - y = 436.9 to 589.2
    * - East
      - None
+     -
+
+The pins keep the edge and the order along it that release 1.0 gave them, so
+the pin-order view lists the same pins in the same sequence. Their positions
+along each edge have moved.
 
 Signal pins use met1 to met4, the layers that the block routes signals on.
 The LEF view gives each pin's layer and position. The block uses every layer
@@ -151,6 +160,26 @@ and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
 ``spef`` and ``sdc``, beside the pin order. The second revision's views take
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
+
+What changes from release 1.0
+=============================
+
+Release 1.1 is the same RTL in both revisions on a smaller floorplan. For the
+top it differs from release 1.0 in these points:
+
+* The die is 3,279.34 x 1,090.72 um (3.577 mm2), against 3,361.68 x
+  1,117.92 um. The slot shrinks by 82.3 um east to west and 27.2 um north to
+  south.
+* The pins keep their edges and order. The sample pins moved 17.5 um west,
+  the result pins about 740 um west (they follow the work-bank cluster, which
+  now sits beside the twiddle macro at the west end), and the west-edge pins
+  are packed between y = 436.9 and 589.2 um instead of being spread from
+  y = 31.6 um.
+* The met5 power pins keep their width, pairing and 27.2 um pitch, with a new
+  offset from the south edge. Take their positions from the new LEF view.
+* The abstract, Liberty, SPEF and netlist are those of the new layout, so the
+  top's floorplan and timing must be run again with the release 1.1 views.
+  The port budgets and the clocks are unchanged.
 
 What changes with the second revision
 =====================================

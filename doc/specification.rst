@@ -697,18 +697,20 @@ Outline
 
 The outline is 3:1 and lies east to west between the down-converter (south)
 and the demodulator (north). Two rows of macros stand at the north and south
-core edges, and the logic lies in the band between them and in the room that
-the shorter south row leaves at its west end.
+core edges, and the logic lies in the band between them and in the open end
+that the shorter south row leaves at its west end, under the twiddle macro.
 
 The twiddle macro is turned a quarter (R90), so it takes 397.5 um of the
 north row instead of 479.8 um. The north row is then 4 x 683.1 + 397.5 =
-3,130 um of macros and 210 um of channels, which sets the core length at
-3,341.4 um on the site grid. The die is 3,361.7 x 1,117.9 um (3.76 mm2, against
-the specification's 3,850,000 um2), with core margins of 10 um. The height
-holds two rows of 416.5 um, two outer channels of 15 um, halos of 10 um and a
-band of 209.4 um at the work-bank cluster. The sample buffers stand on outer
-channels of 35 um, which keep rows for the buffers of their read data. The turned twiddle macro is
-479.8 um tall and reaches 63 um further into the band at the west end.
+3,129.9 um of macros and 128 um of channels, which sets the core length at
+3,259.1 um on the site grid. The die is 3,279.3 x 1,090.7 um (3.577 mm2,
+against the specification's 3,850,000 um2), with core margins of 10 um. The
+height holds two rows of 416.5 um, outer channels of 15 um, halos of 10 um
+and a band of 182.2 um at the work-bank cluster. The turned twiddle macro is
+479.8 um tall, so it stands on the north core edge with no outer channel and
+still reaches 48 um further into the band than the other north macros. The
+sample buffers stand on outer channels of 35 um, which keep rows for the
+buffers of their read data.
 
 Each channel is sized from the pins on the macro edges beside it and the
 wires that pass through it to an outer channel. A 512-word macro has 72 pins
@@ -717,136 +719,145 @@ its west edge (port 0 address, selects and clock), 35 on its north edge
 (port 1 data, two address bits and clock) and 6 on its east edge (port 1
 address and select). Wires leave a channel north to south on met2 and met4,
 about 3 tracks per um once the grid's met4 straps are taken out, and a
-channel needs 10 um besides for access to the pins. Global routing then showed where
-a mouth needed more, and those channels were widened until it routed.
+channel needs 10 um besides for access to the pins. The channels were then
+cut at global route from the wire census of their mouths until one
+overflowed (runs, Area recovery).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 36 12 12 14
+   :widths: 26 38 12 10 14
 
    * - Channel
      - Wires through it
      - From pins
      - Set
-     - Reason for the difference
+     - Nets at the mouth
    * - West end, north
-     - twiddle port 1 clock and tie (2)
+     - none at the mouth (the twiddle macro's port 1 clock and ties run in
+       the core margin, see below)
      - 10
      - 10
-     -
-   * - ``u_twiddle`` | ``u_code_spectrum0``
-     - twiddle port 0, turned to face east (74), code spectrum port 0
-       controls (10)
-     - 40
-     - 40
-     -
-   * - ``u_code_spectrum0`` | ``u_work_bank0``
-     - port 1 ties (6), bank port 0 controls (10), bank write port to the
-       outer channel (40)
-     - 29
-     - 52
-     - overflow at the mouth at 27 um
+     - 0
+   * - ``u_twiddle`` | ``u_work_bank0``
+     - twiddle port 0, turned to face east (74), bank port 0 controls (10),
+       bank write port to the outer channel (40)
+     - 51
+     - 36
+     - 93 of 117 tracks
    * - ``u_work_bank0`` | ``u_work_bank1``
      - port 1 controls of both banks (12), result pins (66)
      - 36
-     - 45
-     - overflow in the channel at 36 um
-   * - ``u_work_bank1`` | ``u_code_spectrum1``
-     - bank port 0 controls (10), write port (40), code spectrum port 0
-       controls (10)
-     - 30
-     - 53
-     - overflow at the mouth at 29 um
+     - 26
+     - 85 of 85 tracks
+   * - ``u_work_bank1`` | ``u_code_spectrum0``
+     - bank port 0 controls (10), write port (40), code spectrum port 1
+       ties (6)
+     - 29
+     - 26
+     - 54 of 85 tracks
+   * - ``u_code_spectrum0`` | ``u_code_spectrum1``
+     - port 0 controls of both code-spectrum macros (20)
+     - 17
+     - 20
+     - 21 of 64 tracks
    * - East end, north
      - port 1 ties (6)
      - 10
      - 10
-     -
-   * - ``u_sample_buffer0`` | ``u_work_bank2``
-     - buffer port 1 controls (6) and read data from the outer channel (35),
-       bank port 0 controls (10) and write port (40)
-     - 40
-     - 55
-     - overflow at the mouth at 41 um
+     - 7
    * - ``u_work_bank2`` | ``u_work_bank3``
      - port 1 controls of both banks (12)
-     - 10
-     - 45
-     - kept under the north centre channel for the stall path
-   * - ``u_work_bank3`` | ``u_sample_buffer1``
-     - bank port 0 controls (10) and write port (40), buffer port 0 controls
-       (10) and read data (35)
-     - 42
-     - 53
-     - as its twin at the west
+     - 14
+     - 26
+     - 24 of 85 tracks
+   * - ``u_work_bank3`` | ``u_sample_buffer0``
+     - bank port 0 controls (10) and write port (40), buffer port 0
+       controls (10)
+     - 30
+     - 40
+     - 72 of 129 tracks
+   * - ``u_sample_buffer0`` | ``u_sample_buffer1``
+     - port 1 controls (6) and read data (35) of the first buffer, port 0
+       controls of the second (10)
+     - 27
+     - 22
+     - 65 of 70 tracks
    * - East end, south
-     - buffer port 1 controls (6) and their nets on to the band (16 in all)
+     - buffer port 1 controls (6) and their nets on to the band
      - 10
      - 10
-     -
+     - 19
+
+Four channels are set below what their pins give, because global routing
+showed the mouths routing there with no track over the physical capacity.
+The centre channel has no track to spare for a later change. The south
+channel of the cluster is held at the width of the north one, so that the
+banks stand in columns.
 
 The outer channels carry the work banks' write ports and the sample buffers'
 port 1, which face the core edges, east to west on met1 and met3, and the
-port 1 clocks and ties of the code-spectrum and twiddle macros. With 15 um
-everywhere, at most 35 routed nets crossed any point of the north channel
-and 32 of the south one, against about 44 tracks (design review, R4-5). The
-channel beside the turned twiddle macro and the outer channels below the
-sample buffers keep rows, placed to 2%, for the buffers that repair puts at
-the SRAM outputs. An SRAM output drives at most about 28 fF, and without
-these rows 89 read-data pins were over it.
+port 1 clocks and ties of the code-spectrum macros. Because the twiddle
+macro stands on the core edge, its port 1 clock and ties (``clk1``,
+``csb1``, ``addr1[3:0]``) run east to west in the 10.9 um between the core
+and the die edge, over 80 to 420 um. This is the one macro edge with pins
+and no channel. The channel beside the turned twiddle macro and the outer
+channels below the sample buffers keep rows, placed to 2%, for the buffers
+that repair puts at the SRAM outputs. An SRAM output drives at most about
+28 fF.
 
 Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
 halos and the routing channels kept free of cells. The specification holds it
-at 45% on the placed design. This outline gives 34.0% (299,606 um2 of cells
-and taps over 880,100 um2, runs, Closure at the new outline), and the miss
-stands in the pending list. The band is what limits it. Every east-west wire
-of the band has only met1 and met3, and the read data of four work banks, the
-twiddle and code-spectrum buses and the write ports all meet at the cluster.
-With the band at 158 to 169 um (43.5% and 41.6%), global routing overflowed
-there by 4,803 and 524 tracks. It routed only with the band at about 190 um
-or more. A thinner band and a second arrangement, with the twiddle macro
-beside the cluster, are recorded with their overflow in the same run record.
-``make check-floorplan`` holds the placed design to the macro rows,
-orientations, channel widths, outer channels, utilization (44 to 46%, or a
-pending miss), pin sides and routing layers.
+at 45% on the placed design. This outline gives 38.0% (292,977 um2 of cells
+and taps over 771,717 um2, runs, Area recovery), and the miss stands in the
+pending list. The row of five macros takes 3,129.9 um of the core length and
+the 3:1 outline sets the height from the length, so 45% needs a die about
+3,223 um long, whose six channels would share 73 um, less than two halos for
+each inner channel. ``make check-floorplan`` holds the placed design to the
+macro rows, orientations, channel widths, outer channels, utilization (44 to
+46%, or a pending miss), pin sides and routing layers.
 
 Macro placement
 ---------------
 
-West to east, the north row holds ``u_twiddle`` (turned R90), ``u_code_spectrum0``,
-``u_work_bank0``, ``u_work_bank1`` and ``u_code_spectrum1``, and the south row
-holds ``u_sample_buffer0``, ``u_work_bank2``, ``u_work_bank3`` and
-``u_sample_buffer1``. The south row is laid from the east, so that its work
-banks come within 15 um of the columns of the north banks.
+West to east, the north row holds ``u_twiddle`` (turned R90),
+``u_work_bank0``, ``u_work_bank1``, ``u_code_spectrum0`` and
+``u_code_spectrum1``, and the south row holds ``u_work_bank2``,
+``u_work_bank3``, ``u_sample_buffer0`` and ``u_sample_buffer1``. The south
+row is laid from the east, so that its work banks come within 16 um of the
+columns of the north banks. The arrangement follows the wire census of the
+first release, in which about 126 nets at every cut of the cluster ran
+between a macro on one side of it and its reader or writer on the other.
 
-* The four work banks form a 2x2 cluster across the logic band, with their
-  read ports (port 1) facing the band and their port 1 controls facing the
-  centre channel. The butterfly sits in the band between them. The hazard
-  unit and the address generator, which also drive the code-spectrum and
-  twiddle addresses, are placed near ``u_code_spectrum0``, so the stall path
-  runs 1.2 to 1.6 mm to the four port 1 selects and meets its period with
-  about 4 ns to spare. Held in a 600 um region at the cluster instead, they
-  crowded global routing to 175% of what detailed routing can fill (design
-  review, R4-1).
+* The four work banks form a 2x2 cluster beside the twiddle macro's read
+  port, with their read ports (port 1) facing the band and their port 1
+  controls facing the centre channel. The cluster's centre lies 490 um west
+  of the core's centre. The hazard unit and the read address registers sit
+  in the band at the cluster, 65 to 260 um from the port 1 selects.
 * The write ports of the work banks face the outer edges and are reached
-  through the channels beside the banks. The write registers sit in the band
-  at the mouths of those channels.
-* The sample buffers sit in the south row beside the cluster, with port 0
-  facing the band and port 1 reached through the south outer channel.
-* The code-spectrum macros sit in the north row outboard of the cluster with
-  port 0 facing the band. The turned twiddle macro at the west end faces its
-  port 0 east into the channel beside the first code-spectrum macro. Their
-  reads are known in advance and are fetched a cycle early, so their wires
-  can be long.
-* Ingress, the code chips and the despreader sit in the room at the west end
-  of the south row beside the sample pins, the AHB slave, bridge and
-  registers at the west end of the band, and the result link below the north
-  pins.
-* A macro edge with a used or tied pin has a channel.
-* Free rows and clock-leaf headroom are left near the bridge's response
-  logic, the code-spectrum port multiplexer and the sequencer's stall for the
-  late change.
+  through the channels beside the banks.
+* The code-spectrum macros and both sample buffers lie east of the cluster,
+  so the sample buffers' reads into the differential product and the
+  despreader, the ingress writes and the product's code-spectrum reads do
+  not cross it. The code-spectrum macros face their port 0 controls into
+  the channel between them. The AHB side's writes and reads of the code
+  spectrum now run from the west end across the cluster.
+* The turned twiddle macro at the west end faces its port 0 east into the
+  channel beside ``u_work_bank0``.
+* The code chips, the despreader, the registers, the bridge and the AHB
+  slave lie in the open end of the south row beside the AHB pins. Ingress
+  lies beside the sample buffers, with most of its port registers 1.5 to
+  1.7 mm from the sample pins, which stay below the open end.
+* The butterfly's registers lie at x = 1,542 to 2,543 um (10 to 90%), east
+  of the centre channel, between the cluster and the macros that feed its
+  multipliers, and the result link below the result
+  pins over the centre channel.
+* A macro edge with a used or tied pin has a channel, except the north edge
+  of the twiddle macro.
+* Rooms with free rows for the late change are placed after a first global
+  placement beside the bridge's registers, the hazard unit and the gate that
+  drives the first code-spectrum macro's port 0 select, and the cells are
+  then placed again around them.
 
 Signals use met1 to met4. The macros block met1 to met4, so no signal crosses
 a macro.
