@@ -29,22 +29,28 @@ puts [format "eco: routed slack %.3f ns setup, %.3f ns hold, %d pins over a limi
 report_checks -path_delay min_max -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repair what misses on the extracted wires, and route again only the nets that the repair touched. Sign-off's
+# Repair on the extracted wires, and route again only the nets that the repair touched. Sign-off's
 # extraction reads up to 40% more slew than this one at the far end of a long wire, and once read 0.80 ns at
-# an SRAM data pin that this stage passed, so slew is repaired to a wider margin here.
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt
-extract_corners
-puts [format "eco: repaired slack %.3f ns setup, %.3f ns hold, %d pins over a limit" [worst_slack -max] \
-  [worst_slack -min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]]
+# an SRAM data pin that this stage passed, so the first revision is always repaired to a wider slew margin.
+# The late change repairs its own nets and must stay within its cell budget, so on its layout this stage
+# repairs only what misses.
+if {$::env(ROUTED_REPAIR) eq "always" || $setup < 0 || $hold < 0 || $limits > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt
+  extract_corners
+  puts [format "eco: repaired slack %.3f ns setup, %.3f ns hold, %d pins over a limit" [worst_slack -max] \
+    [worst_slack -min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]]
+} else {
+  puts "eco: nothing misses, the layout stays as routed"
+}
 
 save_stage eco

@@ -286,6 +286,7 @@ export RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.m
 export RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 30
+export ROUTED_REPAIR = always
 
 # decap and fill
 export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
@@ -319,7 +320,7 @@ $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
 # timing repair on the extracted wires, where the routed layout misses
 eco: $(RESULTS_DIR)/eco.odb
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
-	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN)
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTED_REPAIR)
 
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE
