@@ -612,3 +612,13 @@ reports, not here.
      - Low
      - Updated with release 1.1.
      - None.
+   * - R5-12 Stall room beside gated leaves only
+     - The three clock leaves nearest the stall room (35 to 37 um) are leaves
+       of a gated clock, so the late change's two ``spectrum_claim`` flops,
+       which must run on the ungated clock, move 36 um and join
+       ``clkbuf_leaf_7_clk_core`` 80 um away (45 um in release 1.0).
+     - Low
+     - None. The flops are on an existing ungated leaf and in scan chain 4
+       beside the hazard unit's registers, as the change requires, and the
+       second revision meets timing.
+     - Sign-off's frozen clock-tree check and timing of the second revision.

@@ -1086,8 +1086,10 @@ joins the hazard compare in ``acq_hazard`` as a second cause. The first
 revision's port-0 multiplexer already gives the port to a claim before the
 engine's read, so it needs no change.
 
-The two flops are on the ungated ``clk_core`` leaf, placed in the rows kept
-free beside the sequencer's stall, and are stitched into scan chains 0 to 6.
+The two flops are on an ungated ``clk_core`` leaf and are stitched into scan
+chains 0 to 6. In release 1.1 they sit 27 to 35 um south of the rows kept
+free beside the hazard unit, moved towards the nearest ungated leaf, because
+the leaves beside those rows are gated.
 They are cleared by the core reset and are set only in a landing cycle.
 
 code_changed

@@ -22,6 +22,11 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `attempt_b`_        global route  -1.21 ns (3)        n/a                -0.18   stopped     not routed  40.9% placed
 `closure`_          sign-off      +1.267 ns (4)       0 / 0 ns           +0.089  6 (6)       0           306,982 um2 (5)
 `late_change`_      sign-off      +1.268 ns (4)       0 / 0 ns           +0.089  0 (7)       0           307,616 um2 (5)
+`area_e1`_          global route  +1.13 ns (3)        n/a                +0.11   945 (8)     not routed  37.2% placed
+`area_e2`_          global route  +0.75 ns (3)        n/a                +0.10   19 (8)      not routed  36.2% placed
+`area_v1`_          global route  -0.12 ns (3)        n/a                +0.10   2,327 (8)   not routed  38.6% placed
+`area_recovery`_    sign-off      +0.439 ns (4)       0 / 0 ns           +0.093  8 (6)       0           300,934 um2 (5)
+`late_change_1_1`_  sign-off      +0.438 ns (4)       0 / 0 ns           +0.093  0 (7)       0           301,670 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -32,7 +37,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
     at ff. DRC is the kit's deck on the GDS.
 (5) Standard-cell area without taps, decap and fill, as sign-off counts it.
 (6) Tracks over the adjusted capacity. None of them is over the physical tracks in these two runs.
-(7) The second revision, by the late change on the closure run's layout: the change's own incremental routes.
+(7) The second revision, by the late change on the first revision's layout: the change's own incremental routes.
+(8) Tracks over the adjusted capacity; area_e1 has 1 and area_v1 68 over the physical tracks, area_e2 none.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -49,4 +55,9 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _attempt_b: closure.rst
 .. _closure: closure.rst
 .. _late_change: late_change.rst
+.. _area_e1: area_recovery.rst
+.. _area_e2: area_recovery.rst
+.. _area_v1: area_recovery.rst
+.. _area_recovery: area_recovery.rst
+.. _late_change_1_1: area_recovery.rst
 .. _bench_mutants: bench_mutants.rst
