@@ -239,6 +239,33 @@ census-fails:
 	  echo "census-fails: FAIL, the census did not catch the bad wire"; exit 1; \
 	fi
 
+# The pins must keep the first release's edges and order. The check compares the placed design's pin order
+# with the first release's, and must fail on a copy of it with two result pins swapped.
+PIN_ORDER_REFERENCE ?= $(PIN_ORDER_FILE)
+.PHONY: check-pin-order check-pin-order-fails
+check-pin-order:
+	@test -f $(CHECK_DEF) || { echo "check-pin-order: $(CHECK_DEF) is missing; run make place"; exit 1; }
+	@mkdir -p $(REPORTS_DIR)
+	@python3 scripts/pin_order.py $(CHECK_DEF) $(REPORTS_DIR)/pin_order_placed.txt
+	@awk '!/^#/ { print $$1, $$2, $$3, $$4, $$5 }' $(PIN_ORDER_REFERENCE) > $(REPORTS_DIR)/pin_order_reference.txt
+	@awk '!/^#/ { print $$1, $$2, $$3, $$4, $$5 }' $(REPORTS_DIR)/pin_order_placed.txt > $(REPORTS_DIR)/pin_order_now.txt
+	@test -s $(REPORTS_DIR)/pin_order_reference.txt || { echo "check-pin-order: FAIL, no pins in $(PIN_ORDER_REFERENCE)"; exit 1; }
+	@if diff $(REPORTS_DIR)/pin_order_reference.txt $(REPORTS_DIR)/pin_order_now.txt > $(REPORTS_DIR)/pin_order_diff.txt; then \
+	  echo "check-pin-order: $$(wc -l < $(REPORTS_DIR)/pin_order_now.txt) pins on the first release's edges, in its order"; \
+	else \
+	  echo "check-pin-order: FAIL, pins differ from $(PIN_ORDER_REFERENCE):"; head -6 $(REPORTS_DIR)/pin_order_diff.txt; exit 1; \
+	fi
+
+check-pin-order-fails:
+	@if $(MAKE) --no-print-directory check-pin-order PIN_ORDER_REFERENCE=tests/cases/pin_order_swapped/pin_order.txt \
+	  > $(LOG_DIR)/check_pin_order_fails.log 2>&1; then \
+	  echo "check-pin-order-fails: FAIL, the check passed two swapped pins"; exit 1; \
+	elif grep -q "res_data\[7\]" $(LOG_DIR)/check_pin_order_fails.log; then \
+	  echo "check-pin-order-fails: the check failed on the swapped pins, as it must"; \
+	else \
+	  echo "check-pin-order-fails: FAIL, the check failed for another reason"; cat $(LOG_DIR)/check_pin_order_fails.log; exit 1; \
+	fi
+
 # sign-off's early checks of the constraints and taps on the placed DEF
 EARLY_DIR = $(BUILD)/signoff_early
 .PHONY: early
