@@ -209,6 +209,12 @@ figure at ss after repair on the global routes.
      - 37.4 to 38.0%
      - 0 / 0 / 5 / 3 physical
      - no better than w
+   * - y7, y8
+     - final settings with the channels of e7 and e8
+     - 3,275.7 and 3,273.4, 182.2
+     - 38.0%, 38.1%
+     - 189 and 100 adjusted / 0
+     - +0.72, +0.75
    * - final
      - w2 with the code-spectrum mux room beside its gate
      - 3,279.3, 182.2
@@ -244,6 +250,13 @@ edge (outer channel 0) widens that mouth by 15 um, and with it no seed put
 the result link in the open end (w1 to w4). Two seeds still left 2 and 5
 physical tracks at the centre channel's mouth, and widening that channel to
 30 um did not change this (x1 to x4). The flow uses seed 2.
+
+With the final settings, the channels of e7 and e8 also routed at global
+route with no track over the physical capacity (y7 and y8, 2.3 and 6.0 um
+shorter). Their repair added more cells than the final run's, so the placed
+utilization rose by 0.1 point at most, and they were not taken to sign-off.
+The outline signed off is therefore the smallest carried to sign-off, not a
+proven minimum.
 
 ``e7`` routed with -0.02 ns on ``u_registers.cs1_capture[28]``, which captures
 the read data of ``u_code_spectrum1`` about 2.5 mm from the macro, at x = 271
