@@ -334,6 +334,9 @@ this run against them::
    second revision: check-overflow, scan-flush, xcheck, check-floorplan, check-clocks PASS
    goals: cells_added 128 (at most 150), cells_moved 4 (at most 400), die 3.5768e+06 (at most 3.85e+06)
 
+``signoff run --release`` on the same build then gave ``SIGNOFF PASS`` for
+both configurations (30 and 31 checks).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
