@@ -7,8 +7,8 @@ placed design, against the specification's 45%. This record measures the
 band's wire demand on that layout, changes the floorplan where the census
 shows the demand comes from, and closes both revisions at 3,279.3 x 1,090.7 um
 (3.577 mm2, 4.8% less die) with 38.0% on the placed design. The 45% is not
-reached, and the geometry below shows why no arrangement of these macros at
-3:1 reaches it.
+reached, and the geometry below shows why two rows of these macros at 3:1,
+with a channel for every macro edge that has pins, cannot reach it.
 
 All runs are on the frozen RTL, 6 threads for the full flow and 3 to 6 for
 the trials to global route, which repeat exactly at a fixed seed. The census
