@@ -25,6 +25,11 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `area_e1`_          global route  +1.13 ns (3)        n/a                +0.11   945 (8)     not routed  37.2% placed
 `area_e2`_          global route  +0.75 ns (3)        n/a                +0.10   19 (8)      not routed  36.2% placed
 `area_v1`_          global route  -0.12 ns (3)        n/a                +0.10   2,327 (8)   not routed  38.6% placed
+`area_e4`_          global route  -0.24 ns (3)        n/a                +0.09   1,755 (8)   not routed  38.8% placed
+`area_e5`_          global route  n/a                 n/a                n/a     stopped     not routed  39.2% placed
+`area_m1`_          global route  -0.32 ns (3)        n/a                +0.10   1,919 (8)   not routed  38.3% placed
+`area_fence`_       global route  n/a                 n/a                n/a     stopped     not routed  42.7% placed
+`area_w1`_          global route  +0.75 ns (3)        n/a                +0.10   449 (8)     not routed  37.9% placed
 `area_recovery`_    sign-off      +0.439 ns (4)       0 / 0 ns           +0.093  8 (6)       0           300,934 um2 (5)
 `late_change_1_1`_  sign-off      +0.438 ns (4)       0 / 0 ns           +0.093  0 (7)       0           301,670 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
@@ -38,7 +43,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (5) Standard-cell area without taps, decap and fill, as sign-off counts it.
 (6) Tracks over the adjusted capacity. None of them is over the physical tracks in these two runs.
 (7) The second revision, by the late change on the first revision's layout: the change's own incremental routes.
-(8) Tracks over the adjusted capacity; area_e1 has 1 and area_v1 68 over the physical tracks, area_e2 none.
+(8) Tracks over the adjusted capacity; over the physical tracks area_e1 has 1, area_v1 68, area_e4 72, area_m1 13,
+    area_w1 2, area_e2 none. area_fence is the worst of the three fenced runs (router stopped in each).
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -59,5 +65,10 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _area_e2: area_recovery.rst
 .. _area_v1: area_recovery.rst
 .. _area_recovery: area_recovery.rst
+.. _area_e4: area_recovery.rst
+.. _area_e5: area_recovery.rst
+.. _area_m1: area_recovery.rst
+.. _area_fence: area_recovery.rst
+.. _area_w1: area_recovery.rst
 .. _late_change_1_1: area_recovery.rst
 .. _bench_mutants: bench_mutants.rst
