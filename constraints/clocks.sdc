@@ -1,5 +1,13 @@
 # Dolomite-ACQ clocks
 
+# clk_core's period in operation is the speed grade's: 13.333 ns at 75 MHz, 11.111 ns at 90 MHz, given as
+# CORE_PERIOD by the flow and by each sign-off configuration. A mode file that leaves core_period empty runs
+# clk_core at that period; the scan modes set their own.
+set grade_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 13.333}]
+if {$core_period eq {}} {
+  set core_period $grade_period
+}
+
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 

@@ -47,17 +47,20 @@ set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_edge -max $fabric_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
 
+# Crossings and the resets are held to one clk_core period of the speed grade in every mode (11.1 ns at
+# 90 MHz, 13.3 ns at 75 MHz), rounded down to 0.1 ns.
+set crossing_bound [expr {floor($grade_period * 10) / 10.0}]
 # Each reset is asserted asynchronously and released through its own synchronizer, or reaches the flops
 # straight in test mode. Its path is held to one clk_core period and has no hold check.
-set_max_delay 13.3 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # The bridge toggles cross through two-flop synchronizers, and its address, data and response buses are held
 # stable until the toggle that qualifies them has crossed. Each crossing is held to one clk_core period.
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Same bound from the AHB side into the core.
-set_max_delay 13.3 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Same for the reverse direction.

@@ -1,6 +1,7 @@
 # Dolomite-ACQ constraints for repair after the clock tree
 
-set core_period 13.333
+# clk_core at the speed grade's period (clocks.sdc)
+set core_period {}
 set fabric_period 20.0
 set constraints [file dirname [info script]]
 source [file join $constraints clocks.sdc]
