@@ -46,17 +46,26 @@ proc arrival {pin} {
   }
   return $time
 }
+# The timer counts the SRAMs' clock pins among the registers, so the macros are told apart by their master
+# in the database, which is a block, and counted apart.
+proc on_macro {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  return [[$inst getMaster] isBlock]
+}
 foreach clock {clk_core clk_fabric} {
   set times {}
+  set macro_pins 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[on_macro $pin]} {
+      incr macro_pins
+      continue
+    }
     lappend times [arrival $pin]
   }
   set first [tcl::mathfunc::min {*}$times]
   set last [tcl::mathfunc::max {*}$times]
-  puts $report [format "clock %s registers %d latency %.3f %.3f skew %.3f" $clock [llength $times] \
-    $first $last [expr {$last - $first}]]
+  puts $report [format "clock %s registers %d macro_pins %d latency %.3f %.3f skew %.3f" $clock [llength $times] \
+    $macro_pins $first $last [expr {$last - $first}]]
 }
 
 # Each SRAM clock pin against the registers that drive its inputs and capture its outputs.
@@ -68,7 +77,7 @@ foreach macro [get_cells *u_macro] {
   set registers {}
   foreach cell [concat [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
       [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
-    if {[get_property $cell is_macro]} continue
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {[llength $clock_pin]} {
       dict set registers [get_full_name $cell] [arrival $clock_pin]

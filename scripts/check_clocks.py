@@ -13,7 +13,7 @@ parser.add_argument("--macro-limit", type=float, required=True,
 parser.add_argument("--clocks", default="clk_core clk_fabric")
 arguments = parser.parse_args()
 
-CLOCK = re.compile(r"^clock (\S+) registers (\d+) latency (-?[\d.]+) (-?[\d.]+) skew (-?[\d.]+)$")
+CLOCK = re.compile(r"^clock (\S+) registers (\d+) macro_pins (\d+) latency (-?[\d.]+) (-?[\d.]+) skew (-?[\d.]+)$")
 MACRO = re.compile(r"^macro (\S+) (clk\d) latency (-?[\d.]+) registers (\d+) mean (-?[\d.]+) offset ([-+]?[\d.]+)$")
 SLACK = re.compile(r"^slack (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+)$")
 CLOCK_SLACK = re.compile(r"^slack (setup|hold) (\S+) wns (-?[\d.]+)$")
@@ -38,15 +38,17 @@ for path in arguments.reports:
         continue
     corner = lines[0].split()[1]
     clocks = {}
+    macro_pins = {}
     macros = 0
     for line in lines[1:]:
         clock = CLOCK.match(line)
         macro = MACRO.match(line)
         if clock:
-            name, registers, first, last, skew = clock.groups()
+            name, registers, excluded, first, last, skew = clock.groups()
             clocks[name] = float(skew)
+            macro_pins[name] = int(excluded)
             print(f"check_clocks: {corner} {name}: {registers} registers, latency {first} to {last} ns, "
-                  f"skew {skew} ns")
+                  f"skew {skew} ns, {excluded} SRAM clock pins left out")
             if float(skew) > arguments.skew_limit:
                 fail(f"{corner} {name}: skew {skew} ns over {arguments.skew_limit} ns")
         elif macro:
@@ -70,6 +72,13 @@ for path in arguments.reports:
         fail(f"{corner}: no SRAM clock pin measured")
     else:
         print(f"check_clocks: {corner} {macros} SRAM clock pins measured")
+    # Every SRAM clock pin is on clk_core and is measured apart, so the registers' spread must leave each out.
+    if macro_pins.get("clk_core") != macros:
+        fail(f"{corner} clk_core: {macro_pins.get('clk_core')} SRAM clock pins left out of the registers' spread, "
+             f"where {macros} are measured: the SRAM clock pins are counted as registers")
+    for name, count in macro_pins.items():
+        if name != "clk_core" and count:
+            fail(f"{corner} {name}: {count} SRAM clock pins, where none is on this clock")
 
 if failures:
     print(f"check_clocks: {len(failures)} failures")
