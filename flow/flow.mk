@@ -7,6 +7,9 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 MODE_SDC = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 SDC_SOURCES = constraints/clocks.sdc constraints/interfaces.sdc
 export SDC_FILE = constraints/func.sdc
+# clk_core's period (ns) at the speed grade that the layout is built for, which the constraints read as
+# CORE_PERIOD: the layout is built at the 90 MHz grade and signed off at 90 and at 75 MHz.
+export CORE_PERIOD ?= 11.111
 
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
@@ -84,7 +87,7 @@ export SCAN_COLUMN_WIDTH = 40
 export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 
 STAGE = scripts/run_stage.sh
-FLOW_SETTINGS = $(foreach name,DESIGN_NAME BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
+FLOW_SETTINGS = $(foreach name,DESIGN_NAME CORE_PERIOD BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
   SOUTH_ROW SOUTH_CHANNELS SOUTH_ROOM NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY ECO_ROOM_UNITS OUTER_ROW_DENSITY \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
@@ -442,14 +445,24 @@ CLOCK_REPORT_INPUTS ?= $(CLOCK_REPORTS)
 check-clocks: $(CLOCK_REPORT_INPUTS)
 	$(CHECK_CLOCKS) $(CLOCK_REPORTS)
 
-# The check must fail on a report whose clk_core registers spread too far.
+# The check must fail on a report whose clk_core registers spread too far, and on one whose registers' spread
+# takes in the SRAM clock pins.
 check-clocks-fails:
+	@mkdir -p $(LOG_DIR)
 	@$(CHECK_CLOCKS) tests/cases/clock_skew_over/clocks_ss_100C_1v60.txt > $(LOG_DIR)/check_clocks_fails.log 2>&1; \
 	status=$$?; grep FAIL $(LOG_DIR)/check_clocks_fails.log; \
 	if [ $$status -ne 0 ] && grep -q "clk_core: skew" $(LOG_DIR)/check_clocks_fails.log; then \
 	  echo "check-clocks-fails: the check failed on the bad report, as it must"; \
 	else \
 	  echo "check-clocks-fails: FAIL, the check did not catch the skew"; exit 1; \
+	fi
+	@$(CHECK_CLOCKS) tests/cases/clock_macro_counted/clocks_ss_100C_1v60.txt > $(LOG_DIR)/check_clocks_macro.log 2>&1; \
+	status=$$?; grep FAIL $(LOG_DIR)/check_clocks_macro.log; \
+	if [ $$status -ne 0 ] && grep -q "the SRAM clock pins are counted as registers" $(LOG_DIR)/check_clocks_macro.log && \
+	   ! grep -q "clk_core: skew" $(LOG_DIR)/check_clocks_macro.log; then \
+	  echo "check-clocks-fails: the check failed on the SRAM clock pins among the registers, as it must"; \
+	else \
+	  echo "check-clocks-fails: FAIL, the check did not catch the SRAM clock pins among the registers"; exit 1; \
 	fi
 
 # pictures of the global routes with their overflow and of the final layout
@@ -520,3 +533,20 @@ check-overflow-fails:
 	@if $(MAKE) --no-print-directory check-overflow ROUTE_OVERFLOW=tests/cases/route_overflow/route_overflow.txt; then \
 	  echo "check-overflow-fails: FAIL, the check passed a route with overflow"; exit 1; \
 	else echo "check-overflow-fails: the check failed on the bad report, as it must"; fi
+
+# Setup paths by endpoint and by class for the run records: every endpoint under REPORT_SLACK ns at the slow
+# corner, on the routed layout with its SPEF, or on an earlier stage's database with estimated wires.
+REPORT_STAGE ?= final
+REPORT_WIRES ?= spef
+REPORT_SLACK ?= 0.0
+REPORT_PERIOD ?= $(CORE_PERIOD)
+SLACK_CLASSES = $(REPORTS_DIR)/slack_classes_$(REPORT_STAGE)_$(REPORT_PERIOD).tsv
+.PHONY: slack-classes
+slack-classes:
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@env REPORT_DB=$(RESULTS_DIR)/$(REPORT_STAGE).odb REPORT_WIRES=$(REPORT_WIRES) REPORT_SLACK=$(REPORT_SLACK) \
+	  REPORT_PROPAGATED=$(if $(filter floorplan pdn scan global stitched placed,$(REPORT_STAGE)),0,1) \
+	  REPORT_FILE=$(SLACK_CLASSES) SPEF_FILE=$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef \
+	  SDC_FILE=constraints/func.sdc CORE_PERIOD=$(REPORT_PERIOD) \
+	  sh -c '$(LAYOUT) flow/slack_classes.tcl > $(LOG_DIR)/slack_classes.log 2>&1 || { tail -20 $(LOG_DIR)/slack_classes.log; exit 1; }'
+	@python3 scripts/slack_classes.py $(SLACK_CLASSES)
