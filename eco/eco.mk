@@ -109,16 +109,14 @@ signoff-eco-checks:
 	@rm -f $(ECO_SUMMARY)
 	@if $(MAKE) handoff-eco; then echo "build PASS" >> $(ECO_SUMMARY); \
 	else echo "build FAIL" >> $(ECO_SUMMARY); fi
-	@echo "signoff-eco: signoff run signoff/$(ECO_DESIGN).toml -D start=$(ECO_BASE) $(ECO_SIGNOFF_FLAGS), log in $(ECO_LOGS)/signoff.log"
-	@signoff run signoff/$(ECO_DESIGN).toml -D start=$(ECO_BASE) $(ECO_SIGNOFF_FLAGS) > $(ECO_LOGS)/signoff.log 2>&1; \
-	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(ECO_LOGS)/signoff.log | tail -1); \
-	echo "signoff $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS.*/PASS/' >> $(ECO_SUMMARY); \
-	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) " $(ECO_LOGS)/signoff.log || true
+	$(call signoff_config,$(ECO_DESIGN),$(ECO_LOGS),$(ECO_SUMMARY),-D start=$(ECO_BASE) $(ECO_SIGNOFF_FLAGS))
+	$(call signoff_config,$(ECO_DESIGN)_90mhz,$(ECO_LOGS),$(ECO_SUMMARY),-D start=$(ECO_BASE) $(ECO_SIGNOFF_FLAGS))
 	$(call eco_check,check-overflow,)
 	$(call eco_check,scan-flush,NETLIST=$(ECO_FINAL_NETLIST))
 	$(call eco_check,xcheck,NETLIST=$(ECO_FINAL_NETLIST))
 	$(call eco_check,check-floorplan,CHECK_DEF=$(ECO_FINAL_DEF))
 	$(call eco_check,check-clocks,CLOCK_REPORT_INPUTS=)
+	$(call eco_check,check-pin-order,CHECK_DEF=$(ECO_FINAL_DEF))
 	@echo "signoff-eco: summary"; cat $(ECO_SUMMARY)
 	@! grep -v " PASS$$" $(ECO_SUMMARY) > /dev/null || { echo "signoff-eco: not signed off"; exit 1; }
 	@echo "signoff-eco: signed off"

@@ -38,8 +38,12 @@ if {$::env(ROUTED_REPAIR) eq "always" || $setup < 0 || $hold < 0 || $limits > 0}
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(MAX_WIRE_LENGTH)
-  repair_timing -setup -setup_margin 0
+  # Sign-off's extraction read up to 0.09 ns more setup than this stage's on the despreader's long paths, so
+  # setup is repaired to a margin, with the repair's higher effort.
+  set_effort $::env(ECO_EFFORT)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_effort normal
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

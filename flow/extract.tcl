@@ -57,7 +57,10 @@ foreach clock {clk_core clk_fabric} {
   set macro_pins 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[on_macro $pin]} {
-      incr macro_pins
+      # a clock pin that the wrapper ties low takes no clock and is not counted
+      if {[llength [get_property $pin clocks]] > 0} {
+        incr macro_pins
+      }
       continue
     }
     lappend times [arrival $pin]
@@ -88,7 +91,14 @@ foreach macro [get_cells *u_macro] {
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
   foreach port {clk0 clk1} {
-    set time [arrival [get_pins $name/$port]]
+    # a port that the wrapper never selects has its clock tied low, and takes no branch of the tree
+    set clock_pin [get_pins $name/$port]
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {[llength $net] == 0 || [llength [get_property $clock_pin clocks]] == 0} {
+      puts $report [format "macro %s %s unclocked" $name $port]
+      continue
+    }
+    set time [arrival $clock_pin]
     puts $report [format "macro %s %s latency %.3f registers %d mean %.3f offset %+.3f" $name $port $time \
       [dict size $registers] $mean [expr {$time - $mean}]]
   }

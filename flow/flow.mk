@@ -77,6 +77,9 @@ export MAX_ROUTING_LAYER = met4
 # across the work-bank cluster, so the cells spread wider.
 export PLACE_DENSITY = 0.35
 export PLACE_SEED = 2
+export OPEN_END_UNITS ?=
+export OPEN_END_SHARE ?= 0.5
+export OPEN_END_FENCE ?= INCLUSIVE
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export SETUP_MARGIN = 0.1
@@ -89,7 +92,7 @@ export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME CORE_PERIOD BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
   SOUTH_ROW SOUTH_CHANNELS SOUTH_ROOM NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY ECO_ROOM_UNITS OUTER_ROW_DENSITY \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED OPEN_END_UNITS OPEN_END_SHARE OPEN_END_FENCE \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
@@ -298,8 +301,10 @@ export HOLD_MARGIN = 0.1
 # Sign-off read 0.97 ns of slew at the end of a 1.7 mm wire from an SRAM output where the flow's own
 # extraction read 0.71 ns, so repair cuts every signal wire longer than this (um) instead of trusting slew.
 export MAX_WIRE_LENGTH = 600
+export CTS_OPTIONS ?=
+export CTS_EVEN_ROUNDS ?= 0
 CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-  HOLD_MARGIN MAX_WIRE_LENGTH
+  CTS_OPTIONS CTS_EVEN_ROUNDS HOLD_MARGIN MAX_WIRE_LENGTH
 
 # Routing. ROUTE_ADJUSTMENTS is the share of met1 to met4 held back from global routing, which placement
 # sees too. met3 and met4 hold no cell pins, and the router counts the grid's vias on them as blockages,
@@ -316,6 +321,8 @@ export RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.m
 export RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 30
+export ECO_SETUP_MARGIN ?= 0.15
+export ECO_EFFORT ?= high
 export ROUTED_REPAIR = always
 
 # decap and fill
@@ -350,7 +357,7 @@ $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
 # timing repair on the extracted wires, where the routed layout misses
 eco: $(RESULTS_DIR)/eco.odb
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
-	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTED_REPAIR)
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ROUTED_REPAIR)
 
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE
@@ -376,17 +383,23 @@ RCX_ff_n40C_1v95 = $(RCX_FAST)
 HANDOFF_DIR = $(BUILD)/handoff
 MODEL_SDC_DIR = $(BUILD)/model_sdc
 SPEF_FILES = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_$(corner).spef)
-LIBERTY_FILES = $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(corner).lib)
-HANDOFF_SDC = $(foreach mode,func shift capture,$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$(mode).sdc)
+# The layout is handed over at both speed grades: a timing model at each corner and the constraints of each
+# mode for each grade, with clk_core at the grade's period.
+GRADES = 90mhz 75mhz
+PERIOD_90mhz = 11.111
+PERIOD_75mhz = 13.333
+LIBERTY_FILES = $(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(grade)_$(corner).lib))
+HANDOFF_SDC = $(foreach grade,$(GRADES),$(foreach mode,func shift capture,$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$(grade)_$(mode).sdc))
 ABSTRACT = $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
 CLOCK_REPORTS = $(foreach corner,$(CORNERS),$(REPORTS_DIR)/clocks_$(corner).txt)
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
-# corner_session(name, output, inputs, corner, variables)
+# corner_session(name, output, inputs, corner, variables, grade): a grade's view records its period too
 define corner_session
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	@$(STAGE) $(1)_$(notdir $(basename $(2))) $(2) -- $(3) $(RESULTS_DIR)/final.odb flow/load.tcl flow/$(1).tcl \
+	@STAGE_SETTINGS="$(STAGE_SETTINGS) $(if $(6),PERIOD_$(6)=$(PERIOD_$(6)))" \
+	  $(STAGE) $(1)_$(notdir $(basename $(2))) $(2) -- $(3) $(RESULTS_DIR)/final.odb flow/load.tcl flow/$(1).tcl \
 	  $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib -- env LIB_FILES=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib CORNER=$(4) $(5) \
 	  sh -c '$(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log 2>&1 || \
 	  { tail -20 $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log; exit 1; }'
@@ -408,20 +421,26 @@ $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-liberty: $(LIBERTY_FILES)
-$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef \
+# grade_views(grade): the timing model at each corner and the constraints of each mode, at the grade's period
+define grade_views
+$(HANDOFF_DIR)/lib/$(DESIGN_NAME)_$(1)_%.lib: $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef \
     $(MODEL_SDC_DIR)/func.sdc $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_SOURCES))) FORCE
-	$(call corner_session,timing_model,$@,$< $(MODEL_SDC_DIR)/func.sdc $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_SOURCES))),$*,\
-	  MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc SPEF_FILE=$< MODEL_FILE=$@)
+	$$(call corner_session,timing_model,$$@,$$< $(MODEL_SDC_DIR)/func.sdc $(addprefix $(MODEL_SDC_DIR)/,$(notdir $(SDC_SOURCES))),$$*,\
+	  CORE_PERIOD=$(PERIOD_$(1)) MODEL_SDC=$(MODEL_SDC_DIR)/func.sdc SPEF_FILE=$$< MODEL_FILE=$$@,$(1))
+
+$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_$(1)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef FORCE
+	$$(call corner_session,write_sdc,$$@,$$< $(SDC_SOURCES),ss_100C_1v60,\
+	  CORE_PERIOD=$(PERIOD_$(1)) MODE_SDC=$$< MODE_OUTPUT=$$@ SPEF_FILE=$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef,$(1))
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
+
+liberty: $(LIBERTY_FILES)
 
 lef: $(ABSTRACT)
 $(ABSTRACT): $(FINAL_DEF) FORCE
 	$(call corner_session,abstract,$@,,ss_100C_1v60,ABSTRACT_FILE=$@)
 
 sdc: $(HANDOFF_SDC)
-$(HANDOFF_DIR)/sdc/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef FORCE
-	$(call corner_session,write_sdc,$@,$< $(SDC_SOURCES),ss_100C_1v60,\
-	  MODE_SDC=$< MODE_OUTPUT=$@ SPEF_FILE=$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef)
 
 # pins by edge, in order along each, for the chip top
 PIN_ORDER = $(HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.txt
@@ -491,6 +510,17 @@ define own_check
 
 endef
 
+# signoff_config(configuration, log folder, summary, options): one whole run of the sign-off command, one
+# configuration at a time
+define signoff_config
+	@echo "signoff: signoff run signoff/$(1).toml $(4), log in $(2)/signoff_$(1).log"
+	@signoff run signoff/$(1).toml $(4) > $(2)/signoff_$(1).log 2>&1; \
+	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(2)/signoff_$(1).log | tail -1); \
+	echo "signoff $(1) $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS.*/PASS/' >> $(3); \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) " $(2)/signoff_$(1).log || true
+
+endef
+
 .PHONY: signoff signoff-checks
 # Both revisions: the first from an empty folder, then the late change on its layout. Each runs to its end
 # even where the other fails, and the target fails if either does.
@@ -505,16 +535,14 @@ signoff-checks:
 	@rm -f $(SIGNOFF_SUMMARY)
 	@if $(MAKE) handoff; then echo "build PASS" >> $(SIGNOFF_SUMMARY); \
 	else echo "build FAIL" >> $(SIGNOFF_SUMMARY); fi
-	@echo "signoff: signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS), log in $(LOG_DIR)/signoff.log"
-	@signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1; \
-	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(LOG_DIR)/signoff.log | tail -1); \
-	echo "signoff $${verdict:-SIGNOFF ERROR (no verdict)}" | sed 's/SIGNOFF PASS.*/PASS/' >> $(SIGNOFF_SUMMARY); \
-	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) " $(LOG_DIR)/signoff.log || true
+	$(call signoff_config,$(DESIGN_NAME),$(LOG_DIR),$(SIGNOFF_SUMMARY),$(SIGNOFF_FLAGS))
+	$(call signoff_config,$(DESIGN_NAME)_90mhz,$(LOG_DIR),$(SIGNOFF_SUMMARY),$(SIGNOFF_FLAGS))
 	$(call own_check,check-overflow,)
 	$(call own_check,scan-flush,NETLIST=$(FINAL_NETLIST))
 	$(call own_check,xcheck,NETLIST=$(FINAL_NETLIST))
 	$(call own_check,check-floorplan,CHECK_DEF=$(FINAL_DEF))
 	$(call own_check,check-clocks,CLOCK_REPORT_INPUTS=)
+	$(call own_check,check-pin-order,CHECK_DEF=$(FINAL_DEF))
 	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -v " PASS$$" $(SIGNOFF_SUMMARY) > /dev/null || { echo "signoff: not signed off"; exit 1; }
 	@echo "signoff: signed off"
@@ -549,4 +577,5 @@ slack-classes:
 	  REPORT_FILE=$(SLACK_CLASSES) SPEF_FILE=$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef \
 	  SDC_FILE=constraints/func.sdc CORE_PERIOD=$(REPORT_PERIOD) \
 	  sh -c '$(LAYOUT) flow/slack_classes.tcl > $(LOG_DIR)/slack_classes.log 2>&1 || { tail -20 $(LOG_DIR)/slack_classes.log; exit 1; }'
+	@grep "^slack_classes:" $(LOG_DIR)/slack_classes.log
 	@python3 scripts/slack_classes.py $(SLACK_CLASSES)

@@ -11,6 +11,45 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The south row's open end is the largest free area beside the west pins, and the first placement fills it
+# with whichever cluster of logic its start puts there: the code-chip store in most draws, but in others the
+# result queue, the sequencer and the peak detector, whose pins and partners lie in the band (runs, Speed
+# grade). OPEN_END_UNITS fences the registers of the units named into the lower OPEN_END_SHARE of the open
+# end. It is off: with the code-chip store fenced there, its 1,024 outputs to a read multiplexer that the
+# fence kept out overflowed global routing at the fence's edge, as an EXCLUSIVE and as an INCLUSIVE region.
+if {[llength $::env(OPEN_END_UNITS)] > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set first_south [$block findInst "[lindex [split [lindex $::env(SOUTH_ROW) 0] :] 0].u_macro"]
+  if {$first_south eq "NULL" || $::env(SOUTH_ROOM) ne "west"} {
+    error "place: the open end needs the south row's west end free"
+  }
+  set macro_box [$first_south getBBox]
+  set left [$core xMin]
+  set bottom [$core yMin]
+  set right [expr {[$macro_box xMin] - round($::env(MACRO_HALO) * $dbu)}]
+  set top [expr {$bottom + round(([$macro_box yMax] - $bottom) * $::env(OPEN_END_SHARE))}]
+  set region [odb::dbRegion_create $block open_end]
+  $region setRegionType $::env(OPEN_END_FENCE)
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region open_end]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach unit $::env(OPEN_END_UNITS) {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $group addInst $inst
+        incr fenced
+        break
+      }
+    }
+  }
+  puts [format "place: %d registers of %s fenced into the open end, (%.1f, %.1f) to (%.1f, %.1f)" $fenced \
+    $::env(OPEN_END_UNITS) [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+}
+
 # spread the cells by timing and wire, with room for routes
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 

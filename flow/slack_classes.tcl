@@ -27,7 +27,7 @@ proc location {pin} {
 }
 
 set handle [open $::env(REPORT_FILE) w]
-puts $handle [join {slack start end start_x start_y end_x end_y depth run_um launch_ns capture_ns arrival_ns required_ns} \t]
+puts $handle [join {slack start_clock end_clock start end start_x start_y end_x end_y depth run_um launch_ns capture_ns arrival_ns required_ns} \t]
 set count 0
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $::env(REPORT_SLACK)] {
@@ -58,10 +58,30 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   set launch [get_property [lindex $points 0] arrival]
   set capture_pin [get_property $path endpoint_clock_pin]
   set capture [expr {$capture_pin eq "" || $capture_pin eq "NULL" ? "nan" : [get_property $capture_pin arrival_max_rise]}]
-  puts $handle [join [list [format %.3f [get_property $path slack]] [get_full_name $start] [get_full_name $end] \
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  set start_clock [expr {$start_clock eq "" || $start_clock eq "NULL" ? "none" : [get_name $start_clock]}]
+  set end_clock [expr {$end_clock eq "" || $end_clock eq "NULL" ? "none" : [get_name $end_clock]}]
+  puts $handle [join [list [format %.3f [get_property $path slack]] $start_clock $end_clock \
+    [get_full_name $start] [get_full_name $end] \
     [format %.1f $sx] [format %.1f $sy] [format %.1f $ex] [format %.1f $ey] $depth [format %.0f $run] \
     $launch $capture [format %.3f [get_property $path arrival]] [format %.3f [get_property $path required]]] \t]
   incr count
 }
 close $handle
+
+# clk_core's insertion delay and spread over its registers, SRAM clock pins left out, without derates
+if {$::clock_tree_built} {
+  unset_timing_derate
+  set times {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  set first [tcl::mathfunc::min {*}$times]
+  set last [tcl::mathfunc::max {*}$times]
+  puts [format "slack_classes: clk_core insertion %.3f to %.3f ns, spread %.3f ns over %d registers" \
+    $first $last [expr {$last - $first}] [llength $times]]
+}
 puts "slack_classes: $count endpoints under $::env(REPORT_SLACK) ns in $::env(REPORT_FILE)"

@@ -8,5 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(SPEF_FILE)
 
 file mkdir [file dirname $::env(MODEL_FILE)]
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $::env(MODEL_FILE)
+# the library is named after its file: design, speed grade and corner
+write_timing_model -library_name [file rootname [file tail $::env(MODEL_FILE)]] $::env(MODEL_FILE)
 puts "timing_model: wrote $::env(MODEL_FILE)"

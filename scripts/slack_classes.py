@@ -19,22 +19,20 @@ CLASSES = [
     ("other", "other core paths"),
 ]
 
-FABRIC_UNITS = ("u_ahb_slave", "u_bridge", "u_registers", "u_fabric_reset_sync")
-
-
 def unit(name):
     return name.split(".")[0].split("/")[0]
 
 
-def classify(start, end):
-    """Class of one path, by the cells or ports at its two ends."""
+def classify(row):
+    """Class of one path, by its clocks and by the cells or ports at its two ends."""
+    start, end = row["start"], row["end"]
     start_unit, end_unit = unit(start), unit(end)
+    if "clk_fabric" in (row["start_clock"], row["end_clock"]):
+        return "fabric"
     if "/" not in start or "/" not in end:
         return "ports"
     if ".u_macro/" in start:
         return "sram_read"
-    if start_unit in FABRIC_UNITS or end_unit in FABRIC_UNITS:
-        return "fabric"
     if re.search(r"u_work_bank\d\.u_macro/csb1$", end):
         return "stall"
     if ".u_macro/" in end:
@@ -62,7 +60,7 @@ try:
             except (TypeError, ValueError, KeyError):
                 sys.exit(f"slack_classes: FAIL, unreadable row in {arguments.table}: {row}")
             total += 1
-            rows.setdefault(classify(row["start"], row["end"]), []).append(row)
+            rows.setdefault(classify(row), []).append(row)
 except OSError as error:
     sys.exit(f"slack_classes: FAIL, {error}")
 
