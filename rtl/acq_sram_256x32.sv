@@ -1,6 +1,10 @@
 // 256x32 SRAM wrapper
 
-module acq_sram_256x32 (
+module acq_sram_256x32 #(
+  // A wrapper whose read port is never selected ties that port's clock low, so that the port takes no
+  // branch of the clock tree (design review R4-6, R5-8).
+  parameter bit PORT1_USED = 1'b1
+) (
   input  logic        clk,
   input  logic        p0_cs,
   input  logic        p0_we,
@@ -30,7 +34,7 @@ module acq_sram_256x32 (
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (p0_rdata),
-    .clk1   (clk),
+    .clk1   (PORT1_USED ? clk : 1'b0),
     .csb1   (p1_csb),
     .addr1  (p1_addr),
     .dout1  (p1_rdata)

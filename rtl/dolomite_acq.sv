@@ -476,7 +476,7 @@ module dolomite_acq #(
     .p1_rdata (bank3_rdata)
   );
 
-  acq_sram_512x32 u_code_spectrum0 (
+  acq_sram_512x32 #(.PORT1_USED(1'b0)) u_code_spectrum0 (
     .clk      (clk_core),
     .p0_cs    (cs0_p0_cs),
     .p0_we    (cs0_p0_we),
@@ -489,7 +489,7 @@ module dolomite_acq #(
     .p1_rdata (cs0_p1_rdata)
   );
 
-  acq_sram_512x32 u_code_spectrum1 (
+  acq_sram_512x32 #(.PORT1_USED(1'b0)) u_code_spectrum1 (
     .clk      (clk_core),
     .p0_cs    (cs1_p0_cs),
     .p0_we    (cs1_p0_we),
@@ -502,7 +502,7 @@ module dolomite_acq #(
     .p1_rdata (cs1_p1_rdata)
   );
 
-  acq_sram_256x32 u_twiddle (
+  acq_sram_256x32 #(.PORT1_USED(1'b0)) u_twiddle (
     .clk      (clk_core),
     .p0_cs    (tw_p0_cs),
     .p0_we    (tw_p0_we),
