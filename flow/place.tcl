@@ -116,6 +116,54 @@ foreach {name unit} $::env(ECO_ROOM_UNITS) {
 }
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# An SRAM's read data leaves the macro after the falling edge, so its capture flop gets half a period for the
+# wire. The placer puts a capture flop anywhere between the macro's pin and the logic that reads the flop,
+# as far as wire length goes, and put the AHB side's captures of the code-spectrum data 2.6 mm from their
+# macro (runs, Speed grade). Each flop whose data input hangs straight on a macro's read data pin is moved
+# beside that pin, just outside the macro's halo on the pin's edge, one row further out for each flop on the
+# same pin, and the long wire is left to the flop's output, which has the whole period. It is off: with the
+# captures moved, the AHB read multiplexer behind the code-spectrum captures and the butterfly's operand
+# select behind the work-bank captures missed instead, by up to 0.26 ns.
+if {$::env(CAPTURE_BESIDE_PINS)} {
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach term [$macro getITerms] {
+      if {![$term isOutputSignal] || ![string match dout* [[$term getMTerm] getName]]} continue
+      set net [$term getNet]
+      if {$net eq "NULL"} continue
+      lassign [$term getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      # the edge of the macro nearest the pin, and the way out of the macro from it
+      set distances [list [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}] \
+        [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}]]
+      set edge [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      set step 0
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || ![$load isInputSignal] || ![[$inst getMaster] isSequential]} continue
+        if {[[$load getMTerm] getName] ne "D"} continue
+        set out [expr {($::env(MACRO_HALO) + (0.5 + $step) * $row_height) * $dbu}]
+        switch $edge {
+          0 { set x $pin_x; set y [expr {[$box yMin] - $out}] }
+          1 { set x $pin_x; set y [expr {[$box yMax] + $out}] }
+          2 { set x [expr {[$box xMin] - $out}]; set y $pin_y }
+          3 { set x [expr {[$box xMax] + $out}]; set y $pin_y }
+        }
+        set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]))}]
+        set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]))}]
+        $inst setLocation $x $y
+        incr step
+        incr moved
+      }
+    }
+  }
+  puts "place: $moved SRAM read capture flops moved beside their macros' read data pins"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
