@@ -17,7 +17,7 @@ ci-model: model-test model-cases
 ci-formal: formal-hazard formal-hazard-mutant
 
 # place, prove and check the layout through global placement
-ci-layout: ci-flow equivalence early check-floorplan check-floorplan-fails check-clocks-fails check-overflow-fails \
+ci-layout: ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails check-clocks-fails check-overflow-fails \
   census-fails check-pin-order check-pin-order-fails
 
 # flush the chains and check for unknown control outputs

@@ -23,11 +23,40 @@ foreach line [split $warnings \n] {
 }
 puts "checks: read $sdc"
 
-# every endpoint constrained
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks }
-if {[string trim $unconstrained] ne ""} {
+# Every endpoint constrained and every register clocked. The one exception is the clock pin of an SRAM read
+# port that its wrapper never selects, which the wrapper ties low (acq_sram_*, PORT1_USED): such a pin is
+# let pass only if it is a macro's clk1 and its net is driven by a tie cell.
+proc tied_macro_clock {name} {
+  if {![string match *u_macro/clk1 $name]} {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {![string match sky130_fd_sc_hd__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+set tied 0
+set report {}
+foreach line [split $unconstrained \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are * unclocked register/latch pins." $line]} continue
+  if {[tied_macro_clock $line]} {
+    incr tied
+  } else {
+    lappend report $line
+  }
+}
+if {[llength $report] > 0 || ([string trim $unconstrained] ne "" && $tied == 0)} {
   fail "$sdc: [string trim $unconstrained]"
 }
+puts "checks: $tied SRAM read-port clock pins tied low by their wrappers"
 puts "checks: check_setup with $sdc"
 
 # macros placed, on the manufacturing grid, inside the core and apart

@@ -180,6 +180,18 @@ ci-flow: $(RESULTS_DIR)/stitched.odb
 	done
 	@echo "ci-flow: passed"
 
+# The database checks must fail on constraints that leave the clk_fabric registers without a clock.
+.PHONY: ci-flow-fails
+ci-flow-fails: $(RESULTS_DIR)/stitched.odb
+	@CHECK_DB=$(RESULTS_DIR)/stitched.odb CHECK_LEGALIZED=0 CHECK_SDC=tests/cases/unclocked_fabric/func.sdc \
+	  MACRO_COUNT=$(MACRO_COUNT) $(LAYOUT) flow/checks.tcl > $(LOG_DIR)/checks_unclocked.log 2>&1; \
+	status=$$?; grep "^checks: FAIL" $(LOG_DIR)/checks_unclocked.log | cut -c1-160 | head -3; \
+	if [ $$status -ne 0 ] && grep -q "unclocked register" $(LOG_DIR)/checks_unclocked.log && grep -q "^ *u_bridge\." $(LOG_DIR)/checks_unclocked.log; then \
+	  echo "ci-flow-fails: the checks failed on the unclocked fabric registers, as they must"; \
+	else \
+	  echo "ci-flow-fails: FAIL, the checks passed constraints without clk_fabric"; exit 1; \
+	fi
+
 # floorplan and scan check of a placed DEF, against the flow's settings. The specification holds the placed
 # design at 45% utilization within one point; a miss listed in the pending file passes as open.
 UTILIZATION_TARGET = 45
