@@ -14,6 +14,7 @@ parser.add_argument("--clocks", default="clk_core clk_fabric")
 arguments = parser.parse_args()
 
 CLOCK = re.compile(r"^clock (\S+) registers (\d+) macro_pins (\d+) latency (-?[\d.]+) (-?[\d.]+) skew (-?[\d.]+)$")
+UNCLOCKED = re.compile(r"^macro (\S+) (clk\d) unclocked$")
 MACRO = re.compile(r"^macro (\S+) (clk\d) latency (-?[\d.]+) registers (\d+) mean (-?[\d.]+) offset ([-+]?[\d.]+)$")
 SLACK = re.compile(r"^slack (setup|hold) wns (-?[\d.]+) tns (-?[\d.]+)$")
 CLOCK_SLACK = re.compile(r"^slack (setup|hold) (\S+) wns (-?[\d.]+)$")
@@ -57,6 +58,9 @@ for path in arguments.reports:
             if abs(float(offset)) > arguments.macro_limit:
                 fail(f"{corner} {name}/{pin}: {offset} ns from the mean of its {registers} registers, "
                      f"over {arguments.macro_limit} ns")
+        elif UNCLOCKED.match(line):
+            name, pin = UNCLOCKED.match(line).groups()
+            print(f"check_clocks: {corner} {name}/{pin} is tied off and takes no clock")
         elif SLACK.match(line):
             check, worst, total = SLACK.match(line).groups()
             print(f"check_clocks: {corner} {check} slack {worst} ns, TNS {total} ns")

@@ -5,6 +5,7 @@ include = ["signoff/dolomite_acq.limits.toml", "signoff/common/block.toml"]
 # the flow's build folder; another layout of the same RTL is judged with -D build=FOLDER
 build = "build/dolomite_acq"
 sources = "."
+description = "design.json"
 core_period = "13.333"
 
 # scan ports in operation and capture: a quarter of clk_core's period at each end

@@ -8,6 +8,7 @@ include = ["signoff/dolomite_acq_eco.limits.toml", "signoff/common/block.toml",
 build = "build/dolomite_acq_eco"
 start = "build/dolomite_acq"
 sources = "build/dolomite_acq_eco/src"
+description = "build/dolomite_acq_eco/design.json"
 core_period = "13.333"
 
 # scan ports in operation and capture: a quarter of clk_core's period at each end

@@ -8,6 +8,7 @@ include = ["signoff/dolomite_acq_eco_90mhz.limits.toml", "signoff/common/block.t
 build = "build/dolomite_acq_eco"
 start = "build/dolomite_acq"
 sources = "build/dolomite_acq_eco/src"
+description = "build/dolomite_acq_eco/design.json"
 core_period = "11.111"
 
 # scan ports in operation and capture: a quarter of clk_core's period at each end
@@ -16,3 +17,7 @@ name = "scan_*"
 modes = ["func", "capture"]
 input_ns = [0.0, 2.777]
 output_ns = [0.0, 2.777]
+
+# the bench's workload with clk_core at the grade's period, for the power figure
+[power]
+workload = "test=workload +period_ns=11.111"

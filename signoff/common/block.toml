@@ -1,8 +1,8 @@
 # Dolomite-ACQ, both revisions at both speed grades: the sign-off setup that follows the implementation.
 # Each configuration includes its locked limits, this file, and for the second revision late_change.toml,
 # and sets the variables: build (the layout's folder), sources (the folder of the sources that it was built
-# from) and core_period (clk_core's period at the grade, in ns).
-design = "$sources/design.json"
+# from), description (its design description) and core_period (clk_core's period at the grade, in ns).
+design = "$description"
 
 [files]
 synth = "$build/synth/dolomite_acq.v"
