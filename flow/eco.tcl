@@ -34,7 +34,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # an SRAM data pin that this stage passed, so the first revision is always repaired to a wider slew margin.
 # The late change repairs its own nets and must stay within its cell budget, so on its layout this stage
 # repairs only what misses.
-if {$::env(ROUTED_REPAIR) eq "always" || $setup < 0 || $hold < 0 || $limits > 0} {
+proc limit_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+# A round that leaves a miss is followed by another, up to ECO_ROUNDS: the reroute of a round's repairs can
+# leave a few long wires over the slew limit (4 pins on one trial at 90 MHz).
+set round 0
+while {$round < $::env(ECO_ROUNDS) && (($round == 0 && $::env(ROUTED_REPAIR) eq "always") || $setup < 0 \
+    || $hold < 0 || $limits > 0)} {
+  incr round
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(MAX_WIRE_LENGTH)
@@ -50,11 +59,15 @@ if {$::env(ROUTED_REPAIR) eq "always" || $setup < 0 || $hold < 0 || $limits > 0}
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/antenna_eco.rpt
   extract_corners
-  puts [format "eco: repaired slack %.3f ns setup, %.3f ns hold, %d pins over a limit" [worst_slack -max] \
-    [worst_slack -min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]]
-} else {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set limits [limit_count]
+  puts [format "eco: round %d repaired slack %.3f ns setup, %.3f ns hold, %d pins over a limit" $round $setup \
+    $hold $limits]
+}
+if {$round == 0} {
   puts "eco: nothing misses, the layout stays as routed"
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage eco

@@ -81,6 +81,7 @@ export OPEN_END_UNITS ?=
 export OPEN_END_SHARE ?= 0.5
 export OPEN_END_FENCE ?= INCLUSIVE
 export CAPTURE_BESIDE_PINS ?= 0
+export PORT_REGISTERS ?= smp_*
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 # Repair before routing aims setup 0.5 ns above the period: the estimates on the global routes read 0.6 to
@@ -95,7 +96,7 @@ export SCAN_OUT_BUFFER = sky130_fd_sc_hd__buf_1
 STAGE = scripts/run_stage.sh
 FLOW_SETTINGS = $(foreach name,DESIGN_NAME CORE_PERIOD BUTTERFLY_WIDTH PLATFORM_DIR DONT_USE_CELLS CORE_MARGIN NORTH_ROW NORTH_CHANNELS \
   SOUTH_ROW SOUTH_CHANNELS SOUTH_ROOM NORTH_OUTER_CHANNEL SOUTH_OUTER_CHANNEL MACRO_HALO RESULT_PIN_SPAN ECO_ROOM_WIDTH ECO_ROOM_HEIGHT ECO_ROOM_DENSITY ECO_ROOM_UNITS OUTER_ROW_DENSITY \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED OPEN_END_UNITS OPEN_END_SHARE OPEN_END_FENCE CAPTURE_BESIDE_PINS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED OPEN_END_UNITS OPEN_END_SHARE OPEN_END_FENCE CAPTURE_BESIDE_PINS PORT_REGISTERS \
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
@@ -104,10 +105,16 @@ LAYOUT_INPUTS = flow/load.tcl $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(AD
 .PHONY: FORCE synth floorplan pdn scan place stitch placed ci-flow picture widths
 
 # The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy
-# without it and the SDC holds those pins to its own limit.
-$(LIB_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+# without it. Sign-off's extraction read up to 40% more slew than the flow's at SRAM inputs at the end of
+# long wires (0.80 ns against 0.57 ns at u_work_bank0's din0[14], runs, Speed grade), so the copy holds every
+# SRAM input to the library's own default of SRAM_INPUT_SLEW (ns) instead, and repair buffers those nets to
+# it, while sign-off holds them to the SDC's 0.75 ns.
+SRAM_INPUT_SLEW = 0.5
+$(LIB_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib FORCE
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	@sed -e '/max_transition *: *0\.04 *;/d' \
+	  -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : $(SRAM_INPUT_SLEW) ;/' $< > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 # The SRAM LEFs give their inputs no gate area, so antenna repair would take every net into a macro as
 # harmless. The flow and sign-off read a copy in which each input counts as a small gate.
@@ -338,7 +345,10 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 30
 export ECO_SETUP_MARGIN ?= 0.15
 export ECO_EFFORT ?= high
-export ROUTED_REPAIR = always
+export ECO_ROUNDS ?= 3
+# The routed layout is repaired only where it misses: an unconditional repair with the slew margin cost 0.1
+# to 0.7 ns of setup on every trial at 90 MHz (runs, Speed grade).
+export ROUTED_REPAIR ?= misses
 
 # decap and fill
 export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
@@ -372,7 +382,7 @@ $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
 # timing repair on the extracted wires, where the routed layout misses
 eco: $(RESULTS_DIR)/eco.odb
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
-	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ROUTED_REPAIR)
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ECO_ROUNDS ROUTED_REPAIR)
 
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE

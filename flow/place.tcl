@@ -164,6 +164,74 @@ if {$::env(CAPTURE_BESIDE_PINS)} {
   puts "place: $moved SRAM read capture flops moved beside their macros' read data pins"
 }
 
+# A sample pin's budget counts from the port registers' clock, and the placer put those registers beside the
+# sample buffers, 1.6 mm from their pins below the open end (runs, Speed grade). Each flop whose data input
+# hangs on an input port named in PORT_REGISTERS, straight or behind the port's input buffer, is moved
+# beside its pin, a row further in for each
+# flop on the same pin; the long wire is then the flop's output, which has the whole period.
+if {[llength $::env(PORT_REGISTERS)] > 0} {
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach port [$block getBTerms] {
+    set matched 0
+    foreach pattern $::env(PORT_REGISTERS) {
+      if {[string match $pattern [$port getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$port getIoType] ne "INPUT"} continue
+    set pin_box [$port getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # The flops on the port's net, or behind the buffers and inverters that timing-driven placement put on it:
+    # those cells go beside the pin too.
+    set loads {}
+    set chain {}
+    set nets [list [$port getNet]]
+    for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+      set next_nets {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$inst getMaster] isSequential]} {
+            lappend loads $load
+          } elseif {[regexp {__(clk)?(buf|inv)_\d+$} $master] && [$load isInputSignal]} {
+            lappend chain $inst
+            foreach term [$inst getITerms] {
+              if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lappend next_nets [$term getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next_nets
+    }
+    set step 0
+    foreach inst $chain {
+      set inward [expr {round((1 + $step) * $row_height * $dbu)}]
+      set x [expr {min(max($pin_x, [$core xMin] + $inward), [$core xMax] - $inward - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin] + $inward), [$core yMax] - $inward - [[$inst getMaster] getHeight])}]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      incr step
+    }
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] ne "D"} continue
+      # the nearest point of the core, then inward by rows
+      set inward [expr {round((1 + $step) * $row_height * $dbu)}]
+      set x [expr {min(max($pin_x, [$core xMin] + $inward), [$core xMax] - $inward - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($pin_y, [$core yMin] + $inward), [$core yMax] - $inward - [[$inst getMaster] getHeight])}]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      incr step
+      incr moved
+    }
+  }
+  puts "place: $moved port registers moved beside their pins"
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
