@@ -33,8 +33,9 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_
 # and each new flop on a clock leaf within this reach of it.
 ECO_ROOM_REACH = 100
 ECO_LEAF_REACH = 100
+LATE_SETUP_MARGIN = 0.15
 ECO_SETTINGS = ECO_ROOM_REACH ECO_LEAF_REACH CTS_CLUSTER_SIZE MIN_CLOCK_LAYER ROUTE_ITERATIONS ANTENNA_DIODE \
-  ANTENNA_MARGIN SCAN_CHAINS ECO_HOLD_MARGIN MAX_WIRE_LENGTH
+  ANTENNA_MARGIN SCAN_CHAINS ECO_HOLD_MARGIN MAX_WIRE_LENGTH ECO_EFFORT LATE_SETUP_MARGIN
 
 # The rules below call the flow in the second revision's folder, so they exist only outside it.
 ifneq ($(BUILD),$(ECO_BUILD))

@@ -71,6 +71,12 @@ foreach property [odb::dbProperty_getProperties $block] {
 }
 close $handle
 
+# the start's nets, so that limits are judged on the change's own nets and on those its repair adds
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+
 # compute the patch from the two netlists
 exec python3 $::env(ECO_CONES) --start $work/start.v --new $::env(ECO_NETLIST) --old $::env(ECO_BASE_NETLIST) \
   --liberty {*}$::env(LIB_FILES) {*}$::env(ADDITIONAL_LIBS) --places $work/places.txt --patch $work/patch.txt \
@@ -336,6 +342,30 @@ proc limit_count {} {
     + [sta::max_fanout_violation_count]}]
 }
 
+# Pins over a slew, load or fanout limit on the change's nets: those whose pins it changed and those that
+# its repair made. The first revision's other nets stand as it signed them off, and the repair may not
+# touch them, so a pin there that the flow's stricter SRAM input limit names is not the change's to mend.
+proc change_limit_count {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set count 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line all name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      error "late_change: no net for the pin $name over a limit"
+    }
+    set net_name [get_full_name $net]
+    if {[dict exists $::touched $net_name] || ![dict exists $::start_nets $net_name]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc layout_state {} {
   set cells [dict create]
   foreach inst [$::block getInsts] {
@@ -353,7 +383,7 @@ proc layout_state {} {
 extract_corners
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set limits [limit_count]
+set limits [change_limit_count]
 report [format "timing: routed change, setup %.3f ns, hold %.3f ns, %d pins over a slew, load or fanout limit" \
   $setup $hold $limits]
 report_checks -path_delay max -group_path_count 3 -format end
@@ -373,8 +403,12 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(MAX_WIRE_LENGTH)
-  repair_timing -setup -setup_margin 0
+  # at 90 MHz the change's paths into the AHB read data miss by a few tens of ps after buffering, which the
+  # repair's higher effort closes by sizing rather than by more cells
+  set_effort $::env(ECO_EFFORT)
+  repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_effort normal
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -456,10 +490,12 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set limits [limit_count]
-report [format "timing: setup %.3f ns, hold %.3f ns, %d pins over a slew, load or fanout limit" $setup $hold $limits]
+set limits [change_limit_count]
+report [format "timing: setup %.3f ns, hold %.3f ns, %d pins of the change over a slew, load or fanout limit, %d in all" \
+  $setup $hold $limits [limit_count]]
 report_checks -path_delay min_max -group_path_count 3 -format end
 if {$setup < 0 || $hold < 0 || $limits > 0} {
+  report_checks -path_delay max -format full -fields {fanout cap slew} -digits 3
   error "late_change: the change misses timing after its repair"
 }
 

@@ -1335,14 +1335,16 @@ def place(patch):
     """Put each new cell at the mean of what it connects to on one side, and in a room where one is near."""
     drivers, loads = patch.connectivity()
     neighbours = {name: [] for name in patch.new_cells}
-    # A new gate goes next to its fan-in, so that only its output wire is long, and a new flop next to the logic
-    # that it drives, which holds the late path of the change.
+    # A new gate goes next to its fan-in, so that only its output wire is long, and so does a new flop: at
+    # 90 MHz the change's late path runs from the AHB side's address decode into the new flops, while what
+    # they drive, the stall into the read selects, has 3.5 ns to spare (runs, Speed grade). Up to release 1.1
+    # a new flop went next to the logic that it drives.
     for (name, bit), net in patch.pin_net.items():
-        if name not in patch.new_cells or bit in ("CLK", "SCD", "SCE"):
+        if name not in patch.new_cells or bit in ("CLK", "SCD", "SCE", "RESET_B", "SET_B"):
             continue
         cell = patch.cell_of(name)
         output = cell.pins[re.sub(r"\[\d+\]$", "", bit)].direction == "output"
-        if cell.sequential != output:
+        if output:
             continue
         others = [drivers.get(net)] + loads.get(net, [])
         for other in others:
