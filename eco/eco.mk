@@ -25,7 +25,7 @@ ECO_FINAL_NETLIST = $(ECO_BUILD)/final/$(DESIGN_NAME).v
 ECO_LEFS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lef/$(sram).lef)
 ECO_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-  CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_REPAIR=misses -o $(ECO_ROUTED)
+  CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_REPAIR=timing -o $(ECO_ROUTED)
 
 .PHONY: eco-source eco-design eco-synth eco-layout handoff-eco signoff-eco signoff-eco-checks
 

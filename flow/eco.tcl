@@ -41,8 +41,10 @@ proc limit_count {} {
 # A round that leaves a miss is followed by another, up to ECO_ROUNDS: the reroute of a round's repairs can
 # leave a few long wires over the slew limit (4 pins on one trial at 90 MHz).
 set round 0
+# ROUTED_REPAIR is always, misses (setup, hold or a limit), or timing (setup or hold alone: the late change
+# judges the limits on its own nets, and the first revision's nets stand as signed off).
 while {$round < $::env(ECO_ROUNDS) && (($round == 0 && $::env(ROUTED_REPAIR) eq "always") || $setup < 0 \
-    || $hold < 0 || $limits > 0)} {
+    || $hold < 0 || ($limits > 0 && $::env(ROUTED_REPAIR) ne "timing"))} {
   incr round
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
