@@ -5,8 +5,9 @@ comma = ,
 # synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# placement and routing, one Tcl script a stage
+# placement and routing, one Tcl script a stage, with the tool's hooks
 LAYOUT = laypnr -exit
+export TOOL_HOOKS = tools/hooks.tcl
 
 # equivalence of the flow's last netlist with the RTL
 REFERENCE = gatesyn ref
