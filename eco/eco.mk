@@ -66,7 +66,7 @@ $(ECO_NETLIST): $(ECO_SOURCE_RECORD) FORCE
 
 # the change on the first revision's routed layout, through detailed routing and antenna repair
 ECO_STAGE_INPUTS = $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_NETLIST) scripts/eco_cones.py scripts/netlist.py \
-  flow/late_change.tcl flow/load.tcl $(LAYOUT_SDC) $(SDC_SOURCES) $(LIB_FILES) $(FAST_LIB_FILES) $(ECO_LIBS) \
+  flow/late_change.tcl flow/load.tcl $(TOOL_HOOKS) $(LAYOUT_SDC) $(SDC_SOURCES) $(LIB_FILES) $(FAST_LIB_FILES) $(ECO_LIBS) \
   $(ECO_LEFS) $(RCX_SLOW) $(RCX_FAST)
 $(ECO_ROUTED): $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_DEF) FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports

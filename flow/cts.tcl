@@ -14,10 +14,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr full {*}$::env(CTS_OPTIONS)
-# even the trees out against their skew limit, without trading skew for data paths
-if {$::env(CTS_EVEN_ROUNDS) > 0} {
-  repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -no_timing -rounds $::env(CTS_EVEN_ROUNDS)
-}
 report_cts
 
 # time the built tree, with the port budgets now counted from the registers' mean arrival

@@ -51,10 +51,10 @@ while {$round < $::env(ECO_ROUNDS) && (($round == 0 && $::env(ROUTED_REPAIR) eq 
     -max_wire_length $::env(MAX_WIRE_LENGTH)
   # Sign-off's extraction read up to 0.09 ns more setup than this stage's on the despreader's long paths, so
   # setup is repaired to a margin, with the repair's higher effort.
-  set_effort $::env(ECO_EFFORT)
+  repair_effort_begin
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set_effort normal
+  repair_effort_end
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

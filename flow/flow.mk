@@ -100,7 +100,7 @@ FLOW_SETTINGS = $(foreach name,DESIGN_NAME CORE_PERIOD BUTTERFLY_WIDTH PLATFORM_
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
-LAYOUT_INPUTS = flow/load.tcl $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+LAYOUT_INPUTS = flow/load.tcl $(TOOL_HOOKS) $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 
 .PHONY: FORCE synth floorplan pdn scan place stitch placed ci-flow picture widths
 
@@ -324,9 +324,8 @@ export HOLD_MARGIN = 0.1
 # extraction read 0.71 ns, so repair cuts every signal wire longer than this (um) instead of trusting slew.
 export MAX_WIRE_LENGTH = 600
 export CTS_OPTIONS ?=
-export CTS_EVEN_ROUNDS ?= 0
 CTS_SETTINGS = MIN_CLOCK_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-  CTS_OPTIONS CTS_EVEN_ROUNDS HOLD_MARGIN MAX_WIRE_LENGTH
+  CTS_OPTIONS HOLD_MARGIN MAX_WIRE_LENGTH
 
 # Routing. ROUTE_ADJUSTMENTS is the share of met1 to met4 held back from global routing, which placement
 # sees too. met3 and met4 hold no cell pins, and the router counts the grid's vias on them as blockages,
@@ -424,7 +423,7 @@ SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 define corner_session
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@STAGE_SETTINGS="$(STAGE_SETTINGS) $(if $(6),PERIOD_$(6)=$(PERIOD_$(6)))" \
-	  $(STAGE) $(1)_$(notdir $(basename $(2))) $(2) -- $(3) $(RESULTS_DIR)/final.odb flow/load.tcl flow/$(1).tcl \
+	  $(STAGE) $(1)_$(notdir $(basename $(2))) $(2) -- $(3) $(RESULTS_DIR)/final.odb flow/load.tcl $(TOOL_HOOKS) flow/$(1).tcl \
 	  $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib -- env LIB_FILES=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib CORNER=$(4) $(5) \
 	  sh -c '$(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log 2>&1 || \
 	  { tail -20 $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log; exit 1; }'

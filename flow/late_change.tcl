@@ -405,10 +405,10 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     -max_wire_length $::env(MAX_WIRE_LENGTH)
   # at 90 MHz the change's paths into the AHB read data miss by a few tens of ps after buffering, which the
   # repair's higher effort closes by sizing rather than by more cells
-  set_effort $::env(ECO_EFFORT)
+  repair_effort_begin
   repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set_effort normal
+  repair_effort_end
   foreach net $held {
     $net setDoNotTouch 0
   }

@@ -1,6 +1,7 @@
 # Libraries and constraints for every stage
 
 set_thread_count $::env(NUM_CORES)
+source $::env(TOOL_HOOKS)
 
 # read technology, cells and macros
 read_lef $::env(TECH_LEF)
