@@ -18,6 +18,7 @@ modes = ["func", "capture"]
 input_ns = [0.0, 2.777]
 output_ns = [0.0, 2.777]
 
-# the bench's workload with clk_core at the grade's period, for the power figure
+# the bench's workload with clk_core at the grade's period, for the power figure; the second revision's
+# bench names its workload run after the write burst that the change adds to it
 [power]
-workload = "test=workload +period_ns=11.111"
+workload = "test=workload,eco_write_burst +period_ns=11.111"
