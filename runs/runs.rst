@@ -32,6 +32,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `area_w1`_          global route  +0.75 ns (3)        n/a                +0.10   449 (8)     not routed  37.9% placed
 `area_recovery`_    sign-off      +0.439 ns (4)       0 / 0 ns           +0.093  8 (6)       0           300,934 um2 (5)
 `late_change_1_1`_  sign-off      +0.438 ns (4)       0 / 0 ns           +0.093  0 (7)       0           301,670 um2 (5)
+`speed_base`_       sign-off      -1.783 ns (9)       -213.9 ns (9)      +0.093  n/a         not run     release 1.1
+`speed_a1`_         sign-off      +0.482 ns (9)       0 ns (9)           +0.096  24 (6)      not run     flow at 90 MHz
+`speed_c3m`_        sign-off      +0.105 ns (9)       0 ns (9)           +0.092  20 (6)      not run     38.6% placed
+`speed_q1`_         sign-off      +0.186 ns (9)       0 ns (9)           +0.092  41 (6)      not run     38.7% placed
+`speed_grade`_      sign-off      +0.186 ns (10)      0 / 0 ns           +0.092  41 (6)      0           311,920 um2 (5)
+`late_change_1_2`_  sign-off      +0.195 ns (10)      0 / 0 ns           +0.092  8 (7)       0           312,721 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -41,10 +47,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (4) Worst of both clocks and of the three modes, by sign-off on its own extraction, setup at ss and hold
     at ff. DRC is the kit's deck on the GDS.
 (5) Standard-cell area without taps, decap and fill, as sign-off counts it.
-(6) Tracks over the adjusted capacity. None of them is over the physical tracks in these two runs.
+(6) Tracks over the adjusted capacity. None of them is over the physical tracks in these runs.
 (7) The second revision, by the late change on the first revision's layout: the change's own incremental routes.
 (8) Tracks over the adjusted capacity; over the physical tracks area_e1 has 1, area_v1 68, area_e4 72, area_m1 13,
     area_w1 2, area_e2 none. area_fence is the worst of the three fenced runs (router stopped in each).
+(9) Sign-off's timing group alone at 90 MHz (``--only timing``), on its own extraction.
+(10) At 90 MHz; at 75 MHz the same layouts give +1.297 and +1.306 ns. Every check of both grades.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -71,4 +79,10 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _area_fence: area_recovery.rst
 .. _area_w1: area_recovery.rst
 .. _late_change_1_1: area_recovery.rst
+.. _speed_base: speed_grade.rst
+.. _speed_a1: speed_grade.rst
+.. _speed_c3m: speed_grade.rst
+.. _speed_q1: speed_grade.rst
+.. _speed_grade: speed_grade.rst
+.. _late_change_1_2: speed_grade.rst
 .. _bench_mutants: bench_mutants.rst
