@@ -14,7 +14,10 @@ still cover. The R4 rows come from a review of release 1.0's floorplan,
 measured on the placed and routed layout of its settings and on the earlier
 floorplan trials. The R5 rows come from a review of release 1.1's floorplan,
 measured on the routed layout of trial f2, which has the final arrangement and
-channels, and on the late change run on trial f1 (runs, Area recovery). Their wire counts are taken from the routed
+channels, and on the late change run on trial f1 (runs, Area recovery). The R6
+rows come from the 90 MHz speed grade of release 1.2: the timing of release
+1.1 at 90 MHz, the trials that followed, and the open R5 rows taken up again,
+measured on the trials and the final layout (runs, Speed grade). Their wire counts are taken from the routed
 wires and their distances from the placed cells. Bench tests are run as
 ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
@@ -622,3 +625,112 @@ reports, not here.
        beside the hazard unit's registers, as the change requires, and the
        second revision meets timing.
      - Sign-off's frozen clock-tree check and timing of the second revision.
+   * - R6-1 Flow aimed at 75 MHz
+     - Release 1.1's routed layout timed at 90 MHz missed setup by 1.783 ns
+       at 308 endpoints: twiddle multiply (-1.93 ns), other butterfly stages
+       (-1.90), the differential product (-1.79), the result link (-1.41) and
+       the AHB side's code-spectrum captures (-0.65).
+     - High
+     - Every stage now aims at the grade's period (``CORE_PERIOD`` =
+       11.111 ns) and repair before routing at 0.5 ns above it; the same
+       floorplan then meets 90 MHz. Sign-off runs both grades on each layout.
+     - Sign-off of ``dolomite_acq_90mhz`` and ``dolomite_acq_eco_90mhz``.
+   * - R6-2 Routed repair cost setup
+     - The repair on extracted wires buffered every net to a 30% slew margin
+       and lost 0.1 to 0.7 ns of setup on every trial at 90 MHz, while
+       sign-off still read 0.80 ns at two ``u_work_bank0`` write-data pins
+       that the flow read under 0.58 ns on trial ``p1``.
+     - High
+     - The flow's copy of the SRAM Liberty holds every SRAM input to 0.5 ns,
+       the library's default, so each repair buffers those nets, and the
+       routed layout is repaired only where the flow's extraction misses, in
+       up to three rounds.
+     - Sign-off's electrical and slack checks at both grades.
+   * - R6-3 SRAM clock pins counted as registers
+     - The clock report filtered macros by a property that the timer leaves
+       unset, so the 18 SRAM clock pins set the low end of ``clk_core``'s
+       register spread (R5-1).
+     - Medium
+     - Macros are told by their master; the report gives the count left
+       out, and the check fails unless every measured SRAM clock pin is left
+       out. The spread is 0.225 ns at ss on the final layout, registers only.
+     - ``make check-clocks`` and ``check-clocks-fails``
+       (tests/cases/clock_macro_counted).
+   * - R6-4 Unused read ports on the clock tree
+     - Port 1 of ``u_twiddle``, ``u_code_spectrum0`` and ``u_code_spectrum1``
+       is never selected, yet each ``clk1`` took a branch of ``clk_core``'s
+       tree, and the twiddle macro's ran in the core margin (R4-6, R5-8).
+     - Low
+     - The wrappers take ``PORT1_USED`` and tie ``clk1`` low where it is 0.
+       The flow's database checks let only such tied ``clk1`` pins pass as
+       unclocked. The tie nets still run in the core margin.
+     - The locked bench, coverage and mutants unchanged; ``ci-flow`` and
+       ``ci-flow-fails``; sign-off's structure, equivalence and RTL checks.
+   * - R6-5 Placement mode of the open end
+     - At release 1.1's flow retargeted to 90 MHz, seed 4 gave the south row's
+       open end to the result queue and the sequencer and overflowed by 23
+       physical tracks at the centre channel's mouth.
+     - Medium
+     - Fencing the code-chip store into the open end stopped global routing
+       (its 1,024 outputs could not leave the fence). At the final settings
+       all four seeds route with no physical overflow and every class at
+       +0.5 ns or more by the estimate; the cause, a large free area that the
+       first placement hands to whichever cluster its start puts there,
+       stands.
+     - The four draws in runs/. Nothing in CI.
+   * - R6-6 Long single-cycle paths across the band
+     - At 90 MHz the paths that bind run 2.4 to 2.6 mm along the band: the
+       despreader's chip-sign registers, with the code-chip store in the open
+       end, into the despreader's adders; the AHB side's captures of the
+       code-spectrum data and their read multiplexer; and the butterfly's
+       operand select. Moving the capture flops to their macros moved the
+       miss behind them (up to -0.26 ns).
+     - Medium
+     - None beyond repair. The floorplan puts the AHB side and the code chips
+       at the west end and the code-spectrum macros and the despreader at the
+       east end, and each of these paths has logic on both sides of its
+       registers. Listed as open.
+     - Sign-off's slack check at 90 MHz.
+   * - R6-7 Clock insertion delay
+     - ``clk_core``'s insertion at ss is 4.2 to 4.6 ns on the trials at 90 MHz
+       (4.03 to 4.29 ns in release 1.1): the builder puts the three gates at
+       the leaves of the top tree and pads the ungated registers with chains
+       of clock buffers to the gated branches' latency.
+     - Low
+     - Three designed trees were tried (tighter skew aim with evening out,
+       copied gates, a root at the port with a tree behind each gate); none
+       brought the insertion down without a spread over 0.3 ns, and none is
+       kept. The spread is within the project's 0.3 ns.
+     - ``make check-clocks``; sign-off's clock and port-skew checks.
+   * - R6-8 Sample pins far from their port registers (R5-6)
+     - The flops behind the sample pins lay 1.6 mm from their pins beside the
+       sample buffers, and the sample class had +0.19 ns at 90 MHz.
+     - Medium
+     - Placement moves each flop behind a sample pin, with the buffers and
+       inverters before it, beside its pin. The pins stay where release 1.1
+       put them.
+     - Sign-off's slack check on ``smp_*``.
+   * - R6-9 Result pins and centre channel (R5-4, R5-7)
+     - The result pins stay 481 to 541 um west of the north edge's centre,
+       and the centre channel carries 88 nets on its 85 met2 and met4 tracks
+       after the strap (62 result nets).
+     - Medium
+     - None. The result class meets 90 MHz on the final layout (+0.709 ns
+       for ``res_ready``, +1.588 ns for the outputs, by the flow's
+       extraction), so the pins keep release 1.1's places and the chip top
+       sees no pin move. The channel routes with no violation.
+     - ``make check-pin-order``; sign-off's routing and DRC checks.
+   * - R6-10 Late change's flops and rooms (R5-3, R5-12)
+     - At 90 MHz the change's late path runs from the AHB side's address
+       decode into the two ``spectrum_claim`` flops, which went beside the
+       stall logic that they drive: it missed by 0.02 to 0.07 ns, with 149 to
+       161 cells against the budget of 150. The room for the code-spectrum
+       port mux takes no cell.
+     - Medium
+     - New flops go beside their fan-in, like new gates. They now join
+       ``clk_core`` leaves 13 and 27 um away (80 um in release 1.1), and the
+       change meets 90 MHz with 147 cells added and 3 moved. The port mux's
+       room stays empty: the gates that drive ``csb0`` are placed after the
+       room, elsewhere. Listed as open.
+     - Sign-off's frozen and goals checks and timing of the second revision
+       at both grades; the late change's room report.

@@ -11,7 +11,9 @@ design in the Dolomite-ACQ specification.
 Two revisions are handed over, in each release, with the same outline, pins,
 grid and clock structure: ``dolomite_acq`` and ``dolomite_acq_eco`` (the late change, which
 lets software rewrite the code spectrum during a window). You place either
-one in the same slot.
+one in the same slot. From release 1.2 each layout is signed off at two
+speed grades, ``clk_core`` at 75 MHz and at 90 MHz, and comes with timing
+views and constraints for both.
 
 Outline and pins
 ================
@@ -27,7 +29,7 @@ view gives the exact pin shapes.
 
    * - Edge
      - Pins
-     - Span in release 1.1 (um)
+     - Span in releases 1.1 and 1.2 (um)
    * - South
      - ``smp_valid``, ``smp_i[7:0]``, ``smp_q[7:0]``, below the open west end
        of the south macro row
@@ -81,14 +83,16 @@ Clocks
      - Frequency
      - Use
    * - ``clk_core``
-     - 75 MHz
+     - 75 MHz, or 90 MHz at the faster grade
      - Samples, engine, memories, registers, result link
    * - ``clk_fabric``
      - 50 MHz
      - AHB-Lite slave and ``irq``
 
 The two clocks are asynchronous, and the top needs no phase relation between
-them. All crossings are inside the block. In scan shift and capture, both
+them. The 90 MHz grade changes ``clk_core``'s period alone: the port budgets
+stay in nanoseconds (samples 5.3 ns in, results 6.0 ns, AHB 10 and 11 ns,
+``irq`` 8 ns), ``clk_fabric`` stays at 50 MHz and scan at 25 MHz. All crossings are inside the block. In scan shift and capture, both
 clocks run at 25 MHz (40 ns). The SDC names the clocks ``clk_core`` and
 ``clk_fabric`` in all modes, and the top's constraints should use the same
 names. The sample and result ports are timed to ``clk_core`` at the port, the
@@ -136,8 +140,9 @@ Hand-off views
      - Abstract: outline, pins, obstructions
      - ``make lef``
    * - Liberty
-     - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-       written with only its own corner loaded
+     - Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 for each
+       speed grade (``dolomite_acq_90mhz_ss_100C_1v60.lib`` and so on), each
+       written in a session with only its own corner loaded
      - ``make liberty``
    * - Netlist
      - Routed Verilog netlist with scan stitched
@@ -146,7 +151,8 @@ Hand-off views
      - Extracted parasitics of the routed block, one file for each corner
      - ``make spef``
    * - SDC
-     - Constraints for func, shift and capture
+     - Constraints for func, shift and capture for each speed grade
+       (``dolomite_acq_75mhz_func.sdc`` and so on)
      - ``make sdc``
    * - Pin order
      - Every signal pin by edge, in order along it, with its layer and
@@ -154,12 +160,39 @@ Hand-off views
      - ``make pin-order``
 
 ``make handoff`` builds all seven for the first revision, and ``make
-handoff-eco`` for the second. The first revision's GDS, final netlist and DEF
+handoff-eco`` for the second. The constraints read ``clk_core``'s period as
+``CORE_PERIOD`` (13.333 ns unless given), so the top can also read
+constraints/func.sdc with ``CORE_PERIOD`` set to the grade it runs. The first revision's GDS, final netlist and DEF
 are written to ``build/dolomite_acq/final/``, and its abstract, Liberty, SPEF
 and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
 ``spef`` and ``sdc``, beside the pin order. The second revision's views take
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
+
+What changes from release 1.1
+=============================
+
+Release 1.2 is the same floorplan and outline, built and signed off at the
+90 MHz grade, with one RTL change. For the top:
+
+* The outline, the pins and their positions are release 1.1's: all 196
+  signal pins sit at the same places on the same layers, and the abstract
+  has the same size, pins and obstructions. Only the antenna figures of the
+  pins differ, since the wires inside changed.
+* The met5 power pins and the grid are unchanged.
+* The Liberty views, SPEF, netlist and GDS are those of the new layout, and
+  come for both grades. Run the top's timing again with them; a top that
+  runs ``clk_core`` at 90 MHz takes the ``90mhz`` views and constraints.
+* ``clk_core``'s insertion delay in the block at ss is about 4.4 to 4.6 ns,
+  against 4.0 to 4.3 ns in release 1.1 (see the timing views for each
+  corner).
+* The clocks of the three SRAM read ports that are never used are tied low
+  inside the block, so the clock pin sees three fewer macro clock loads.
+* The block's power at the typical corner, by sign-off's run of the
+  workload, is given for both grades in the README, with each SRAM at an
+  assumed 5 mW.
+* Nothing changes in the ports' behaviour or in the second revision's
+  difference from the first.
 
 What changes from release 1.0
 =============================

@@ -536,7 +536,7 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - 13.333 ns (75 MHz)
+     - 13.333 ns (75 MHz grade) or 11.111 ns (90 MHz grade)
      - 40 ns
      - 0.4 ns
      - 0.05 ns
@@ -548,6 +548,15 @@ Clocks
 
 The two clocks are asynchronous and keep these names in all modes. The
 clock gates are ``acq_clock_gate`` cells with ``scan_en`` as their test enable.
+
+From release 1.2 the block has two speed grades, which differ in
+``clk_core``'s functional period alone: 75 MHz, as specified, and 90 MHz
+(11.111 ns). Every other limit holds at both: the uncertainties, the port
+budgets in nanoseconds, ``clk_fabric`` at 50 MHz, scan at 25 MHz, at most
+12,800 cycles a window. The constraints take the period as ``CORE_PERIOD``
+(13.333 ns unless given) and hold the clock-domain crossings and the resets
+to one period of the grade in every mode (13.3 or 11.1 ns). The layout is
+built at 90 MHz and signed off at both grades.
 
 Modes
 -----
@@ -683,11 +692,12 @@ Clock-domain crossings
        the fabric half
      - ``acq_sync`` in the receiving clock, used as a synchronous clear
 
-Each crossing path is constrained to at most one ``clk_core`` period,
-13.3 ns. A toggle needs at least one full period of the receiving clock to
-pass its two flops, and the shorter period is 13.333 ns, so a held bus whose
-every bit arrives within 13.3 ns is settled before the toggle that qualifies
-it is used.
+Each crossing path is constrained to at most one ``clk_core`` period of the
+speed grade, rounded down: 13.3 ns at 75 MHz and 11.1 ns at 90 MHz. A toggle
+needs at least one full period of the receiving clock to pass its two flops,
+and the shorter period is ``clk_core``'s, so a held bus whose every bit
+arrives within the bound is settled before the toggle that qualifies it is
+used.
 
 Floorplan and clocking
 ======================
@@ -733,8 +743,8 @@ overflowed (runs, Area recovery).
      - Set
      - Nets at the mouth
    * - West end, north
-     - none at the mouth (the twiddle macro's port 1 clock and ties run in
-       the core margin, see below)
+     - none at the mouth (the twiddle macro's port 1 ties, its clock among
+       them, run in the core margin, see below)
      - 10
      - 10
      - 0
@@ -796,11 +806,13 @@ banks stand in columns.
 
 The outer channels carry the work banks' write ports and the sample buffers'
 port 1, which face the core edges, east to west on met1 and met3, and the
-port 1 clocks and ties of the code-spectrum macros. Because the twiddle
-macro stands on the core edge, its port 1 clock and ties (``clk1``,
-``csb1``, ``addr1[3:0]``) run east to west in the 10.9 um between the core
-and the die edge, over 80 to 420 um. This is the one macro edge with pins
-and no channel. The channel beside the turned twiddle macro and the outer
+port 1 ties of the code-spectrum macros. Because the twiddle macro stands on
+the core edge, its port 1 ties (``clk1``, ``csb1``, ``addr1[3:0]``) run east
+to west in the 10.9 um between the core and the die edge, over 80 to
+420 um. This is the one macro edge with pins and no channel. From release
+1.2 the wrappers of the three macros whose port 1 is never selected tie
+``clk1`` low as well (``PORT1_USED``), so no branch of the clock tree runs
+there. The channel beside the turned twiddle macro and the outer
 channels below the sample buffers keep rows, placed to 2%, for the buffers
 that repair puts at the SRAM outputs. An SRAM output drives at most about
 28 fF.
@@ -808,8 +820,9 @@ that repair puts at the SRAM outputs. An SRAM output drives at most about
 Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
 halos and the routing channels kept free of cells. The specification holds it
-at 45% on the placed design. This outline gives 38.0% (292,977 um2 of cells
-and taps over 771,717 um2, runs, Area recovery), and the miss stands in the
+at 45% on the placed design. This outline gives 38.6% on release 1.2's
+placed design (298,077 um2 of cells and taps over 771,717 um2; 42.1% routed;
+38.0% in release 1.1, runs, Area recovery), and the miss stands in the
 pending list. The row of five macros takes 3,129.9 um of the core length and
 the 3:1 outline sets the height from the length, so 45% needs a die about
 3,223 um long, whose six channels would share 73 um, less than two halos for
@@ -846,12 +859,14 @@ between a macro on one side of it and its reader or writer on the other.
   channel beside ``u_work_bank0``.
 * The code chips, the despreader, the registers, the bridge and the AHB
   slave lie in the open end of the south row beside the AHB pins. Ingress
-  lies beside the sample buffers, with most of its port registers 1.5 to
-  1.7 mm from the sample pins, which stay below the open end.
-* The butterfly's registers lie at x = 1,542 to 2,543 um (10 to 90%), east
-  of the centre channel, between the cluster and the macros that feed its
-  multipliers, and the result link below the result
-  pins over the centre channel.
+  lies beside the sample buffers. From release 1.2 the flops behind the
+  sample pins, which stay below the open end, are moved beside the pins after
+  placement, with the buffers and inverters before them, so that the long
+  wire is the one that has the whole period.
+* The butterfly's registers lie at x = 1,519 to 2,569 um (10 to 90%, release
+  1.2), east of the centre channel, between the cluster and the macros that
+  feed its multipliers, and the result link below the result pins over the
+  centre channel, its registers at x = 606 to 1,043 um.
 * A macro edge with a used or tied pin has a channel, except the north edge
   of the twiddle macro.
 * Rooms with free rows for the late change are placed after a first global
@@ -879,48 +894,81 @@ drop is an estimate.
 Clock tree
 ----------
 
-The ``clk_core`` tree reaches about 5,000 flops, the nine SRAM clock pins and
-the clock gates. The SRAM clock pins are balanced against the flops that
-drive their addresses and capture their read data, because the read data
-leaves the macro after the falling edge and must reach the capture flop
-within the same period. Port registers stay within sign-off's port skew bound
-of the mean clock arrival. ``clk_fabric`` is a small tree at the west end.
+The ``clk_core`` tree reaches 4,184 flops, 15 SRAM clock pins and three
+clock gates (``u_datapath_gate``, ``u_despread_gate``, ``u_peak_gate``). The
+clock of each SRAM read port that is never selected (``u_twiddle``,
+``u_code_spectrum0`` and ``u_code_spectrum1``) is tied low in its wrapper.
+The SRAM clock pins are balanced against the flops that drive their
+addresses and capture their read data, because the read data leaves the
+macro after the falling edge and must reach the capture flop within the
+same period. Port registers stay within sign-off's port skew bound of the
+mean clock arrival. ``clk_fabric`` is a small tree at the west end.
+
+The tree is built from ``clkbuf_8`` and ``clkbuf_16`` with a root
+``clkbuf_16`` at the port on the west edge, leaves of at most 20 registers
+within 60 um, and a skew aim of 0.15 ns. The builder puts the three gates at
+the leaves of the top tree, 1.2 to 1.8 ns from the port at ss in the trials,
+builds a tree of five or six levels behind each, and pads the ungated
+registers to the same latency with chains of clock buffers. On
+release 1.2's layout the registers' latency at ss is 4.185 to 4.342 ns
+(0.157 ns spread, SRAM clock pins left out), at tt 2.296 to 2.369 ns and at
+ff 1.519 to 1.581 ns. ``make check-clocks`` holds the spread at every corner
+to 0.3 ns and each SRAM clock pin to 0.4 ns of the mean of its registers.
+Three designed trees were tried and not kept (runs, Speed grade): a tighter
+skew aim with rounds of evening out changed nothing, copies of the gates
+came to one, and a root at the port with a tree behind each gate left the
+branches 0.9 ns apart.
 
 Timing budgets
 ==============
 
 Budgets hold at ss, 1.60 V, 100 C with 5% OCV. The ports are driven by
-sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
+sky130_fd_sc_hd__buf_4 and loaded with 20 fF. Port budgets count from the
+mean clock arrival at the port registers, so the clock tree's insertion
+delay is not spent from them. The right column gives the 90 MHz grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 36 30
 
    * - Path
-     - Budget
+     - Budget at 75 MHz
+     - At 90 MHz
    * - SRAM read data to its capture flop
-     - Data is valid near 7.2 ns (an estimate) and must arrive by
-       13.333 - 0.4 = 12.9 ns, leaving about half a period for the wire
+     - Data leaves the macro after the falling edge, near 7.2 ns (an
+       estimate), and must arrive by 13.333 - 0.4 = 12.9 ns, leaving about
+       half a period for the wire
+     - After 5.556 ns, by 10.7 ns: 1.1 ns less for the wire and the skew
+       between macro and flop
    * - Read counter, hazard compare, stall, read select of four banks
      - One period, 13.333 - 0.4 = 12.9 ns, including the wires across the
        cluster
+     - 10.7 ns; +2.8 ns to spare on release 1.1's layout
    * - Complex twiddle multiply
      - Split over pipeline stages within the 7-cycle write latency
+     - The same stages; each stage one period
    * - Samples in
      - 13.333 - 5.3 - 0.4 = 7.6 ns, less the setup of the port flop
+     - 5.41 ns
    * - Results out
      - 13.333 - 6.0 - 0.4 = 6.9 ns from the clock at the output flop
+     - 4.71 ns
    * - ``res_ready`` in
      - 13.333 - 6.0 - 0.4 = 6.9 ns to the load enables of the output flops
+     - 4.71 ns
    * - AHB in
      - 20 - 10 - 0.6 = 9.4 ns, including the address decode that drives the
        next ``ahb_hreadyout`` and ``ahb_hresp``
+     - The same
    * - AHB out
      - 20 - 11 - 0.6 = 8.4 ns
+     - The same
    * - ``irq`` out
      - 20 - 8 - 0.6 = 11.4 ns
+     - The same
    * - Clock-domain crossings
      - 13.3 ns each (section Clock-domain crossings)
+     - 11.1 ns each
 
 Every path through an SRAM rests on the typical-only Liberty of the macros,
 so its slack is an estimate at the slow and fast corners. The constraints
@@ -975,7 +1023,10 @@ RTL freeze
 The RTL is frozen at commit f6549af, on which the first complete sign-off
 passed (runs, Fourth sign-off). After it, every change to ``rtl/`` needs a
 reason from a report, a review or a failing test, given in its commit
-message.
+message. Release 1.2 made one such change, cycle-exact: the SRAM wrappers
+take ``PORT1_USED``, and the three whose read port is never selected tie
+its clock low (design review, R4-6, R5-8 and R6-4). The locked bench,
+coverage and mutants pass unchanged.
 
 The late change
 ===============
@@ -1241,4 +1292,7 @@ leaves and scan chains 0 to 6. The first revision already stores and reports
 code_changed, set by writes between windows, so the ECO adds the stall flops,
 the compare, the second stall cause and the changed ERROR decode. The ECO
 netlist is proved equivalent to the changed RTL and signed off with the same
-limits as the first revision.
+limits as the first revision, at both speed grades. New gates and, from
+release 1.2, new flops are placed beside their fan-in, since at 90 MHz the
+change's late path runs from the AHB side's address decode into the stall
+flops; what the flops drive has 3.4 ns to spare.
