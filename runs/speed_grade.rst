@@ -44,7 +44,7 @@ Checked on the baseline below:
 * Samples in: 11.111 - 5.3 - 0.4 = 5.41 ns from the same reference.
 * The stall path, from the read positions through the hazard compare to the
   work banks' port-1 selects, had +2.81 ns at 90 MHz on the baseline
-  (+5.03 ns at 75 MHz), as the issue's budget foretold.
+  (+5.03 ns at 75 MHz), as scaling the 75 MHz figure foretold.
 
 Baseline: release 1.1 at 90 MHz
 ===============================
@@ -133,8 +133,8 @@ One cause stands behind all five classes that missed: the flow aimed at
 13.333 ns. Synthesis mapped for 75 MHz (963 full-adder cells), and every
 repair stopped once 75 MHz was met with 0.1 ns in hand, so nothing shortened
 a path that met 75 MHz. Retargeted, the same floorplan and placement
-settings met 90 MHz (run ``a1`` below), so the placement ideas of the issue
-were judged against that, not against the baseline.
+settings met 90 MHz (run ``a1`` below), so every later change was judged
+against that run, not against the baseline.
 
 Trials
 ======
