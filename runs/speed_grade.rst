@@ -412,8 +412,9 @@ the flow's extraction, and the tree's insertion ranged from 4.2 to 5.2 ns.
 Final layout
 ============
 
-``make signoff`` of commit 2a33082 rebuilt both revisions from empty build
-folders; the first revision's layout is run ``q1``'s. The verdicts, check
+``make signoff`` of commit abb84c0 rebuilt both revisions from empty build
+folders; the first revision's layout is run ``q1``'s, and an earlier ``make
+signoff`` at commit 2a33082 gave the same figures. The verdicts, check
 lines and figures of the four configurations are in
 ``speed_grade_signoff.txt`` beside this record, and the layout picture in
 ``speed_grade.png``. Sign-off gave SIGNOFF
@@ -529,11 +530,11 @@ higher effort with a 0.15 ns margin. On the final layout:
   the adjusted. Setup +0.157 ns and hold +0.099 ns by the flow's extraction,
   with no pin of the change over a limit. Its routed repair runs on setup
   and hold alone, and found nothing to repair.
-* Sign-off: ``dolomite_acq_eco`` SIGNOFF PASS (30 checks) in ``make
-  signoff`` at commit 2a33082, setup +1.306 ns at 75 MHz, hold +0.092 ns,
-  103.6 mW; ``dolomite_acq_eco_90mhz`` SIGNOFF PASS (30 checks) on the same
-  build at commit 4fe5364, setup +0.195 ns, hold +0.092 ns, 114.7 mW. Its
-  first run in ``make signoff`` passed every check but power and IR drop,
-  which stopped on the name of the second revision's workload run. Frozen
-  ports, pins, pin order, outline, clock tree and met5: 0 changes. Window
-  cycles 12,517 (67 write stalls). Every own check passed on its layout.
+* Sign-off in ``make signoff`` at commit abb84c0: ``dolomite_acq_eco`` SIGNOFF
+  PASS (30 checks), setup +1.306 ns at 75 MHz, hold +0.092 ns, 103.6 mW;
+  ``dolomite_acq_eco_90mhz`` SIGNOFF PASS (30 checks), setup +0.195 ns,
+  hold +0.092 ns, 114.7 mW. At commit 2a33082 the latter had passed every
+  check but power and IR drop, which stopped on the name of the second
+  revision's workload run (commit 4fe5364 gives it). Frozen ports, pins,
+  pin order, outline, clock tree and met5: 0 changes. Window cycles 12,517
+  (67 write stalls). Every own check passed on its layout.
