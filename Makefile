@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/spares.mk
 include eco/eco.mk
 include ci.mk
 -include model/model.mk

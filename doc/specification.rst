@@ -919,6 +919,157 @@ skew aim with rounds of evening out changed nothing, copies of the gates
 came to one, and a root at the port with a tree behind each gate left the
 branches 0.9 ns apart.
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a fix found after the base masks
+are made, in function or in timing, can be wired in metal alone. The spares
+are grouped into spare modules, all of one mix. Each module has its own tie
+cell (``conb_1``), and every spare input is tied to it through met1 or met2,
+so that a cut frees the input for a new connection. Spare outputs are left
+open. The gates are kept from repair by dont-touch, and so are their tie
+nets. The spare flops are left free for the clock tree builder, which puts
+them on leaves of their own clock, and are kept from repair once the tree is
+built. Their resets are held inactive (``RESET_B`` tied high), D is tied
+low, and each is stitched into its clock's scan chains, so that a spare put
+to use stays in its chain and the scan flush covers every spare. No chain
+ends on a spare flop without reset, because its output is unknown until the
+first clock edge.
+
+The mix follows the control logic that a later change is most likely to
+touch. ``scripts/spare_mix.py`` follows the registers of the AHB side, the
+register file, the sequencer, the hazard unit, the address generator, the
+peak detector and the result queue back through their fan-in in the
+synthesized netlist. On the frozen RTL it finds 1,771 registers and 5,153
+gates. Inverters (10.2%), 2-input NOR (8.5%) and NAND (7.6%) gates are the
+commonest simple gates, then XOR and XNOR (5.3%), OAI21 (5.2%) and AOI21
+(3.1%). AND and OR gates are rare (1.2% and 0.7%), and the 2:1 selects are
+built from AND-OR gates (``a22o``, ``o22ai``, ``a22oi``: 17.6%), for which a
+spare ``mux2`` stands in. Of the registers, 397 have an asynchronous reset
+and 1,374 have none, most of them data words of the result queue. A change
+adds state bits with a reset far more often than data words, so each module
+holds one flop of each kind. Each module also carries a ``buf_2`` and a
+``buf_8``, the second strong enough for a metal-only timing fix on a long
+net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Cell
+     - Per module
+     - Use
+   * - sky130_fd_sc_hd__inv_2
+     - 2
+     - inversion, or a buffer as an inverter pair
+   * - sky130_fd_sc_hd__buf_2
+     - 1
+     - buffer
+   * - sky130_fd_sc_hd__buf_8
+     - 1
+     - strong buffer for a long net
+   * - sky130_fd_sc_hd__nand2_2
+     - 2
+     - 2-input NAND, or any 2-input function with the inverters
+   * - sky130_fd_sc_hd__nor2_2
+     - 2
+     - 2-input NOR
+   * - sky130_fd_sc_hd__and2_2
+     - 1
+     - 2-input AND
+   * - sky130_fd_sc_hd__or2_2
+     - 1
+     - 2-input OR
+   * - sky130_fd_sc_hd__xor2_1
+     - 1
+     - compare, parity, or XNOR with an inverter
+   * - sky130_fd_sc_hd__a21oi_2
+     - 1
+     - AND-OR-invert
+   * - sky130_fd_sc_hd__o21ai_2
+     - 1
+     - OR-AND-invert
+   * - sky130_fd_sc_hd__mux2_2
+     - 1
+     - 2:1 select
+   * - sky130_fd_sc_hd__sdfrtp_1
+     - 1
+     - scan flop with asynchronous reset
+   * - sky130_fd_sc_hd__sdfxtp_1
+     - 1
+     - scan flop without reset
+   * - sky130_fd_sc_hd__conb_1
+     - 1
+     - tie cell of the module, not a spare
+
+A module holds 14 gates and 2 flops in about 173 um2 and 64 um of row. Its
+flops take the module's clock, which is ``clk_fabric`` for the modules placed
+among the AHB side's ``clk_fabric`` registers and ``clk_core`` for the rest.
+Release 1.3 has 52 modules: 832 spare cells, 2.8% of the 29,942 standard
+cells of the design's own (fill, decap, tap and tie cells not counted), with
+98 ``clk_core`` and 6 ``clk_fabric`` spare flops. The late change, done in
+metal, would take its 106 gates from about eight modules, and seven or eight
+modules lie within 300 um of each of the units that it touched (the bridge,
+the register file, the sequencer and the hazard unit). A change that adds
+more than two flops in one place takes them from modules up to 300 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Modules
+     - Count
+     - Spare flops
+   * - ``clk_core``
+     - 49
+     - at least 24
+   * - ``clk_fabric``
+     - 3
+     - at least 4
+
+Modules are placed after the first global placement, where the logic then
+lies, by a greedy cover of the placed cells of the synthesized netlist
+(``scripts/spare_sites.py``). First the ``clk_fabric`` registers are covered
+within 100 um, and those modules take ``clk_fabric``. Then the registers of
+the units where a change is most likely to land are covered within 120 um:
+the AHB side and register file (``u_ahb_slave``, ``u_bridge``,
+``u_registers``), the sequencer and the stall logic (``u_sequencer``,
+``u_hazard``), and the peak detector and result queue (``u_peak``,
+``u_result``). Last, every cell is covered within 140 um, and a site of this
+last cover that the others make redundant is dropped. Each step takes the
+place that covers the most cells still uncovered until none is left. A cell
+that global placement leaves over a macro, its halo or an area kept free of
+cells is counted at the nearest free place, where the legalizer will put it.
+No site lies within 80 um of the mouth of a channel between two macros,
+where global routing is fullest. The reach of 140 um leaves 10 um for the
+legalizer and the later repairs under the distances that the design keeps:
+
+* No cell of the synthesized netlist lies more than 150 um (Manhattan) from
+  the centre of a module. Cells in the rows of a channel between two macros,
+  or between a macro and the core edge, are not counted. Repair puts its
+  buffers at the macro pins there, and it moves a few drivers of those pins
+  there as well (three inverters in the twiddle macro's channel on release
+  1.3's layout).
+* No ``clk_core`` register lies more than 300 um from a ``clk_core`` spare
+  flop.
+* Every ``clk_fabric`` module lies within 100 um of a ``clk_fabric``
+  register.
+
+The modules follow the floorplan: two staggered lines along the band and a
+cluster over the open end under the twiddle macro, none in the channels.
+The spacing is closest at the west end of the band, where the AHB side, the
+register file, the sequencer, the hazard unit, the peak detector and the
+result queue lie: 34 of the 52 modules stand west of the middle of the
+second north work bank. The three ``clk_fabric`` modules stand among the AHB
+side's registers at the west edge.
+
+The spares are not counted toward the utilization target, which is met by
+the design's own cells. ``make spare-list`` writes the hand-off list of the
+spares (instance, cell, module, place, clock leaf, scan chain), and ``make
+check-spares`` checks the counts in the tables above, the two distances,
+the ties, open outputs, clock leaves and chains, and, for the second
+revision, that the late change moved or removed no spare.
+
 Timing budgets
 ==============
 

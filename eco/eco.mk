@@ -118,6 +118,7 @@ signoff-eco-checks:
 	$(call eco_check,check-floorplan,CHECK_DEF=$(ECO_FINAL_DEF))
 	$(call eco_check,check-clocks,CLOCK_REPORT_INPUTS=)
 	$(call eco_check,check-pin-order,CHECK_DEF=$(ECO_FINAL_DEF))
+	$(call eco_check,check-spares,SPARE_RECORD=$(ECO_BASE)/layout/spares.txt SPARE_START_DEF=$(ECO_BASE_DEF))
 	@echo "signoff-eco: summary"; cat $(ECO_SUMMARY)
 	@! grep -v " PASS$$" $(ECO_SUMMARY) > /dev/null || { echo "signoff-eco: not signed off"; exit 1; }
 	@echo "signoff-eco: signed off"

@@ -13,8 +13,19 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # build both trees from clock buffers alone
 set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+# The tree builder can't connect a dont_touch flop, so the spare flops are freed for it and kept again after.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_m* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr full {*}$::env(CTS_OPTIONS)
 report_cts
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # time the built tree, with the port budgets now counted from the registers' mean arrival
 set ::clock_tree_built 1

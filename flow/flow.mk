@@ -102,7 +102,7 @@ export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
 LAYOUT_INPUTS = flow/load.tcl $(TOOL_HOOKS) $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 
-.PHONY: FORCE synth floorplan pdn scan place stitch placed ci-flow picture widths
+.PHONY: FORCE synth floorplan pdn scan place spares stitch placed ci-flow picture widths
 
 # The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy
 # without it. Sign-off's extraction read up to 40% more slew than the flow's at SRAM inputs at the end of
@@ -159,8 +159,35 @@ $(REPORTS_DIR)/placed_timing.txt: $(RESULTS_DIR)/placed.odb FORCE
 $(RESULTS_DIR)/global.odb: $(RESULTS_DIR)/scan.odb FORCE
 	$(call layout_stage,place,$@,$<)
 
+# Spare modules after the first global placement, each of the specification's mix with its own tie cell
+# (section Spare cells). A module's site is chosen by a greedy cover of the placed cells: the clk_fabric
+# registers within SPARE_FABRIC_REACH, the registers of the units named in SPARE_NEAR_UNITS within
+# SPARE_NEAR_REACH, and every cell within SPARE_REACH (um, Manhattan), which leaves room for the legalizer
+# under the 150 um that the specification allows.
+export SPARE_MIX = inv_2 2 buf_2 1 buf_8 1 nand2_2 2 nor2_2 2 and2_2 1 or2_2 1 xor2_1 1 a21oi_2 1 o21ai_2 1 \
+  mux2_2 1 sdfrtp_1 1 sdfxtp_1 1
+export SPARE_FABRIC_REACH = 100
+export SPARE_NEAR_REACH = 120
+export SPARE_NEAR_UNITS = u_ahb_slave u_bridge u_registers u_sequencer u_hazard u_peak u_result
+export SPARE_REACH = 140
+export SPARE_ROW_WIDTH = 34
+# Global routing is fullest where the band's wires turn into the channels between macros, and with a module
+# 50 um from the mouth of the twiddle macro's channel one seed overflowed there by a track, so no module stands
+# within SPARE_MOUTH_CLEARANCE (um) of a mouth.
+export SPARE_MOUTH_CLEARANCE = 80
+SPARE_SETTINGS = SPARE_MIX SPARE_FABRIC_REACH SPARE_NEAR_REACH SPARE_NEAR_UNITS SPARE_REACH SPARE_ROW_WIDTH \
+  SPARE_MOUTH_CLEARANCE
+
+spares: $(RESULTS_DIR)/spares.odb
+$(RESULTS_DIR)/spares.odb: $(RESULTS_DIR)/global.odb FORCE
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@STAGE_SETTINGS="$(FLOW_SETTINGS) $(foreach name,$(SPARE_SETTINGS),$(name)=$($(name)))" \
+	  $(STAGE) spares $@ -- $< $(NETLIST) $(LAYOUT_INPUTS) flow/spares.tcl scripts/spare_sites.py -- \
+	  sh -c '$(LAYOUT) flow/spares.tcl > $(LOG_DIR)/spares.log 2>&1 || { tail -40 $(LOG_DIR)/spares.log; exit 1; }'
+	@grep -E "^spare" $(LOG_DIR)/spares.log
+
 stitch: $(RESULTS_DIR)/stitched.odb
-$(RESULTS_DIR)/stitched.odb: $(RESULTS_DIR)/global.odb FORCE
+$(RESULTS_DIR)/stitched.odb: $(RESULTS_DIR)/spares.odb FORCE
 	$(call layout_stage,scan_stitch,$@,$<)
 
 placed: $(RESULTS_DIR)/placed.odb
@@ -473,9 +500,9 @@ $(PIN_ORDER): $(FINAL_DEF) scripts/pin_order.py FORCE
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $(FINAL_DEF) $@
 
-handoff: gds lef liberty netlist spef sdc pin-order
+handoff: gds lef liberty netlist spef sdc pin-order spare-list
 	@echo "handoff: views of $(DESIGN_NAME)"
-	@ls -1 $(FINAL_GDS) $(FINAL_NETLIST) $(ABSTRACT) $(LIBERTY_FILES) $(SPEF_FILES) $(HANDOFF_SDC) $(PIN_ORDER)
+	@ls -1 $(FINAL_GDS) $(FINAL_NETLIST) $(ABSTRACT) $(LIBERTY_FILES) $(SPEF_FILES) $(HANDOFF_SDC) $(PIN_ORDER) $(SPARE_LIST)
 
 # clock skew and SRAM clock balance at every corner, on the extracted layout
 CLOCK_SKEW_LIMIT = 0.3
@@ -567,6 +594,7 @@ signoff-checks:
 	$(call own_check,check-floorplan,CHECK_DEF=$(FINAL_DEF))
 	$(call own_check,check-clocks,CLOCK_REPORT_INPUTS=)
 	$(call own_check,check-pin-order,CHECK_DEF=$(FINAL_DEF))
+	$(call own_check,check-spares,)
 	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -v " PASS$$" $(SIGNOFF_SUMMARY) > /dev/null || { echo "signoff: not signed off"; exit 1; }
 	@echo "signoff: signed off"

@@ -6,6 +6,13 @@ load_design $::env(RESULTS_DIR)/stitched.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# keep the spare flops, now in their chains, from repair
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_m* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Give every port that switches a buffer of its own, between the pin and the logic. Later repairs remove
 # a buffer that costs time, and once left a reset port on its synchronizer's flops, so the input buffers
 # are kept. Output buffers stay free to grow for the board's load.

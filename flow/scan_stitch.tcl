@@ -1,7 +1,7 @@
 # Scan chains stitched by location
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(RESULTS_DIR)/global.odb
+load_design $::env(RESULTS_DIR)/spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -66,9 +66,11 @@ proc snake_order {flops} {
   return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 3 }]
 }
 
-# A chain must not end on the first stage of a synchronizer, whose output may then feed only its second stage.
-proc first_stage {inst} {
-  return [string match *first_stage* [$inst getName]]
+# A chain must not end on the first stage of a synchronizer, whose output may then feed only its second stage,
+# nor on a spare flop without reset, whose output is unknown until the first clock edge.
+proc poor_end {inst} {
+  return [expr {[string match *first_stage* [$inst getName]] ||
+    ([string match spare_m* [$inst getName]] && [$inst findITerm RESET_B] eq "NULL")}]
 }
 
 proc split_chains {flops count} {
@@ -132,11 +134,11 @@ foreach chain $chains {
   if {[llength $chain] == 0} {
     error "scan_stitch: chain $index is empty"
   }
-  if {[first_stage [lindex $chain end]]} {
+  if {[poor_end [lindex $chain end]]} {
     set last [lindex $chain end]
     set chain [linsert [lrange $chain 0 end-1] end-1 $last]
   }
-  if {[first_stage [lindex $chain end]]} {
+  if {[poor_end [lindex $chain end]]} {
     error "scan_stitch: chain $index still ends on [[lindex $chain end] getName]"
   }
 

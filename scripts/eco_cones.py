@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 WIDTH = 8192
+SPARE_PREFIX = "spare_m"
 MASK = (1 << WIDTH) - 1
 SUBSTITUTION_TRIALS = 4
 INVERTER = "sky130_fd_sc_hd__inv_1"
@@ -773,7 +774,7 @@ class Patch:
 def registers_of(design):
     found = {}
     for name, cell in design.cells.items():
-        if cell.sequential:
+        if cell.sequential and not name.startswith(SPARE_PREFIX):
             key = register_key(name)
             if key in found:
                 raise EcoError(f"{design.path}: registers {found[key]} and {name} share the name {key}")
@@ -1191,7 +1192,8 @@ def stitch(patch):
     _, loads = patch.connectivity()
     roots = {}
     for name, cell in start.cells.items():
-        if netlist.SCAN_FLOP.search(cell.name) and name not in patch.removed and (name, "SCD") in patch.pin_net:
+        if netlist.SCAN_FLOP.search(cell.name) and name not in patch.removed and (name, "SCD") in patch.pin_net \
+                and not name.startswith(SPARE_PREFIX):
             roots[name] = clock_root(start, clock_source(start, start.inputs[name].get("CLK")))
     taken = set()
     for key in patch.added:
@@ -1299,7 +1301,8 @@ def sweep(patch):
     removed = 0
     while pending:
         name = pending.pop()
-        if name in patch.removed or name in patch.new_cells:
+        # Spare cells stay in the base layers for a metal-only change, so the sweep leaves them.
+        if name in patch.removed or name in patch.new_cells or name.startswith(SPARE_PREFIX):
             continue
         cell = start.cells[name]
         if (cell.sequential and name not in gone) or not cell.outputs():

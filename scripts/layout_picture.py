@@ -15,6 +15,7 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--marks", help="congestion or DRC report whose boxes are drawn on top")
 parser.add_argument("--hide", help="regular expression of cells left out, such as fill")
+parser.add_argument("--spares", help="record of the spare modules (module NAME CLOCK X Y), each drawn as a ring")
 arguments = parser.parse_args()
 
 # Read the DEF with the LEF views of the cells and macros. KLayout takes a relative LEF path from the
@@ -68,6 +69,35 @@ if arguments.marks:
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
     print(f"layout_picture: {count} boxes from {arguments.marks}")
+
+# ring each spare module's site, clk_core in yellow and clk_fabric in cyan
+if arguments.spares:
+    layout = view.active_cellview().layout()
+    cell = view.active_cellview().cell
+    rings = {"clk_core": layout.layer(db.LayerInfo(254, 0, "spares_core")),
+             "clk_fabric": layout.layer(db.LayerInfo(254, 1, "spares_fabric"))}
+    count = 0
+    with open(arguments.spares) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] != "module":
+                continue
+            if len(fields) != 5 or fields[2] not in rings:
+                sys.exit(f"layout_picture: unreadable spare module line: {line.strip()}")
+            x, y = float(fields[3]), float(fields[4])
+            outer = db.DPolygon(db.DBox(x - 30, y - 30, x + 30, y + 30))
+            inner = db.DPolygon(db.DBox(x - 22, y - 22, x + 22, y + 22))
+            ring = db.Region(outer.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu))
+            cell.shapes(rings[fields[2]]).insert(ring)
+            count += 1
+    for layer_index, color in ((0, 0xffff00), (1, 0x00ffff)):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"254/{layer_index}@1"
+        properties.fill_color = color
+        properties.frame_color = color
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    print(f"layout_picture: {count} spare modules from {arguments.spares}")
 
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box.enlarged(box.width() * 0.01, box.width() * 0.01))

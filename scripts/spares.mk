@@ -1,0 +1,47 @@
+# Spare cells: the hand-off list and the check
+
+# The reaches (um) are those of the specification, section Spare cells.
+SPARE_CELL_LIMIT = 150
+SPARE_REGISTER_LIMIT = 300
+SPARE_FABRIC_LIMIT = 100
+SPARE_RECORD ?= $(RESULTS_DIR)/spares.txt
+SPARE_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
+SPARE_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
+SPARE_SPEC ?= doc/specification.rst
+SPARE_DEF ?= $(FINAL_DEF)
+# The second revision is checked against the first revision's final DEF, which this names.
+SPARE_START_DEF ?=
+SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
+
+SPARES_CHECK = python3 scripts/spares.py check --cell-reach $(SPARE_CELL_LIMIT) \
+  --register-reach $(SPARE_REGISTER_LIMIT) --fabric-reach $(SPARE_FABRIC_LIMIT)
+
+.PHONY: spare-list check-spares check-spares-fails
+
+spare-list: $(SPARE_LIST)
+$(SPARE_LIST): $(FINAL_DEF) scripts/spares.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/spares.py list $(FINAL_DEF) $(CHECK_LEFS) --chains $(SPARE_CHAINS) --output $@
+
+check-spares:
+	@test -f $(SPARE_DEF) || { echo "check-spares: $(SPARE_DEF) is missing; run make"; exit 1; }
+	$(SPARES_CHECK) $(SPARE_DEF) $(CHECK_LEFS) --record $(SPARE_RECORD) --chains $(SPARE_CHAINS) \
+	  --netlist $(SPARE_NETLIST) --spec $(SPARE_SPEC) $(if $(strip $(SPARE_START_DEF)),--start $(SPARE_START_DEF))
+
+# The check must fail on a two-module excerpt whose clk_fabric chain ends on a spare flop without reset, and
+# for that alone.
+SPARE_CASE = tests/cases/spares_chain_end
+check-spares-fails:
+	@mkdir -p $(LOG_DIR)
+	@$(SPARES_CHECK) $(SPARE_CASE)/excerpt.def --lef $(SC_LEF) --record $(SPARE_CASE)/spares.txt \
+	  --chains $(SPARE_CASE)/scan_chains.txt --netlist $(SPARE_CASE)/netlist.v --spec $(SPARE_CASE)/specification.rst \
+	  > $(LOG_DIR)/check_spares_fails.log 2>&1; \
+	status=$$?; grep FAIL $(LOG_DIR)/check_spares_fails.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL chain 1 ends on spare_m01_sdfxtp_0, a spare flop without reset" \
+	     $(LOG_DIR)/check_spares_fails.log && \
+	   [ $$(grep -c "FAIL " $(LOG_DIR)/check_spares_fails.log) -eq 1 ]; then \
+	  echo "check-spares-fails: the check failed on the chain that ends on a flop without reset, as it must"; \
+	else \
+	  echo "check-spares-fails: FAIL, the check did not catch the chain end alone (see $(LOG_DIR)/check_spares_fails.log)"; \
+	  exit 1; \
+	fi
