@@ -63,6 +63,17 @@ if {$overflow > 0} {
   puts "route_global: $overflow tracks over after the repair, routing every net again"
   file delete $report
   global_route -congestion_iterations 100 -congestion_report_file $report -verbose
+
+  # The full route can take a net round another channel where the channels beside the north work banks are
+  # full, such as one to u_work_bank0's write data through the twiddle macro's channel (2.4 mm of wire and
+  # 1.56 ns of slew at sign-off, runs, Spare cells), so the slews are repaired again on the final routes.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+  detailed_placement
+  check_placement -verbose
+  file delete $report
+  global_route -end_incremental -congestion_report_file $report
 }
 set overflow 0
 set over_share 0
