@@ -8,6 +8,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/spares.mk
 include eco/eco.mk
+include flow/metal.mk
 include ci.mk
 -include model/model.mk
 -include tb/bench.mk

@@ -1,0 +1,19 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN metal_splice_via3 ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+COMPONENTS 3 ;
+    - spare_inv sky130_fd_sc_hd__inv_2 + PLACED ( 4600 5440 ) N ;
+    - load_nand sky130_fd_sc_hd__nand2_2 + PLACED ( 9200 5440 ) N ;
+    - driver_buf sky130_fd_sc_hd__buf_2 + PLACED ( 13800 5440 ) N ;
+END COMPONENTS
+NETS 2 ;
+    - spare_out ( spare_inv Y ) ( load_nand A ) + USE SIGNAL ;
+    - held_net ( driver_buf X ) ( load_nand B ) + USE SIGNAL
+      + ROUTED met1 ( 9665 6630 ) ( 15030 * )
+      NEW li1 ( 9665 6630 ) L1M1_PR
+      NEW li1 ( 15030 6630 ) L1M1_PR ;
+END NETS
+END DESIGN
