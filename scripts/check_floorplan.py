@@ -293,19 +293,28 @@ def check_utilization(design, boxes, hard, sizes, settings, pending):
     kept = [(max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
             for box in kept]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(kept)
+    # Spare cells and their tie cells do not count toward the target, which the design's own cells must meet.
     cell_area = 0.0
+    spare_area = 0.0
     cells = 0
+    spares = 0
     for name, entry in design["components"].items():
         master = entry["master"]
         if name.endswith(".u_macro") or master not in sizes or master.startswith(EXCLUDED_CELLS):
             continue
         width, height = sizes[master]
+        if name.startswith("spare_m"):
+            spare_area += width * height
+            spares += 1
+            continue
         cell_area += width * height
         cells += 1
     utilization = 100.0 * cell_area / free if free > 0 else 0.0
+    padded = 100.0 * (cell_area + spare_area) / free if free > 0 else 0.0
     low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
     note(f"{cells} cells, {cell_area:.0f} um2 over {free:.0f} um2 free of macros, halos and channels")
     note(f"utilization {utilization:.1f}% (target {settings['UTILIZATION_TARGET']}%, band {low:g} to {high:g}%)")
+    note(f"{spares} spare and spare tie cells, {spare_area:.0f} um2, left out; {padded:.1f}% with them")
 
     if low <= utilization <= high:
         return

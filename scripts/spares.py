@@ -746,7 +746,7 @@ def check(arguments, masters):
         f"{macros} macros left out, {missing} not in the layout, {len(channel_cells)} in the rows of channels left out"
         + (f" ({', '.join(channel_cells[:6])}{' ...' if len(channel_cells) > 6 else ''})" if channel_cells else ""))
     if not blocks:
-        checker.fail("no macro found to tell the channels by")
+        say("no macro in the layout, so no cell lies in a channel")
     if not design_cells:
         checker.fail("no cell of the synthesized netlist is in the layout")
     checker.distances(design_cells, arguments.cell_reach, arguments.register_reach, arguments.fabric_reach)
