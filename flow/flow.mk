@@ -573,13 +573,14 @@ define signoff_config
 endef
 
 .PHONY: signoff signoff-checks
-# Both revisions: the first from an empty folder, then the late change on its layout. Each runs to its end
-# even where the other fails, and the target fails if either does.
+# Both revisions: the first from an empty folder, then the late change on its layout, then the metal-only
+# trial on the second. Each runs to its end even where another fails, and the target fails if any does.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(METAL_BUILD)
 	@status=0; $(MAKE) signoff-checks || status=1; $(MAKE) signoff-eco-checks || status=1; \
+	$(MAKE) signoff-metal-checks || status=1; \
 	echo "signoff: first revision"; cat $(SIGNOFF_SUMMARY); echo "signoff: second revision"; cat $(ECO_SUMMARY); \
-	exit $$status
+	echo "signoff: metal-only trial"; cat $(METAL_SUMMARY); exit $$status
 
 signoff-checks:
 	@mkdir -p $(LOG_DIR)

@@ -116,4 +116,21 @@ metal-layout: metal-synth $(METAL_FINAL_DEF)
 ifneq ($(BUILD),$(METAL_BUILD))
 metal-trial:
 	@$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) metal-layout
+
+# Sign-off of the trial at both grades, after the second revision's. It fails unless both pass.
+METAL_SIGNOFF_FLAGS ?=
+METAL_SUMMARY = $(METAL_BUILD)/signoff_summary.txt
+METAL_LOGS = $(METAL_BUILD)/logs
+
+.PHONY: signoff-metal-checks
+signoff-metal-checks:
+	@mkdir -p $(METAL_LOGS)
+	@rm -f $(METAL_SUMMARY)
+	@if $(MAKE) metal-trial; then echo "build PASS" >> $(METAL_SUMMARY); \
+	else echo "build FAIL" >> $(METAL_SUMMARY); fi
+	$(call signoff_config,$(METAL_DESIGN),$(METAL_LOGS),$(METAL_SUMMARY),$(METAL_SIGNOFF_FLAGS))
+	$(call signoff_config,$(METAL_DESIGN)_90mhz,$(METAL_LOGS),$(METAL_SUMMARY),$(METAL_SIGNOFF_FLAGS))
+	@echo "signoff-metal: summary"; cat $(METAL_SUMMARY)
+	@! grep -v " PASS$$" $(METAL_SUMMARY) > /dev/null || { echo "signoff-metal: not signed off"; exit 1; }
+	@echo "signoff-metal: signed off"
 endif
