@@ -928,9 +928,16 @@ are grouped into spare modules, all of one mix. Each module has its own tie
 cell (``conb_1``), and every spare input is tied to it through met1 or met2,
 so that a cut frees the input for a new connection. Spare outputs are left
 open. The gates are kept from repair by dont-touch, and so are their tie
-nets. The spare flops are left free for the clock tree builder, which puts
-them on leaves of their own clock, and are kept from repair once the tree is
-built. Their resets are held inactive (``RESET_B`` tied high), D is tied
+nets. A module's flops take the clock net of the nearest register of the
+module's clock, the ungated ``clk_core`` or the output of one of its clock
+gates, so that a spare flop runs on the clock of the logic around it and the
+tree builder puts it on a leaf beside that logic. On the ungated net alone,
+the spare flops gave that branch of the tree sinks all along the band, and
+``clk_core``'s insertion delay at ss rose by 0.9 ns (runs, Spare cells). The
+flops are left free for the tree builder and kept from repair once the tree
+is built. A spare flop serves a change in its own clock domain. A change
+that needs another domain's clock there moves its clock pin to a leaf of
+that domain, which changes the clock tree's sinks. Their resets are held inactive (``RESET_B`` tied high), D is tied
 low, and each is stitched into its clock's scan chains, so that a spare put
 to use stays in its chain and the scan flush covers every spare. No chain
 ends on a spare flop without reset, because its output is unknown until the

@@ -66,9 +66,10 @@ metal-route-fails:
 
 # The trial of a metal-only change, on the second revision's routed layout, in a folder of its own. It clones
 # a register of many loads onto a spare flop and puts a spare buffer into a long net (specification, section
-# Spare cells). The clone's register is a plain scan flop, with or without reset, on the ungated clk_core with at least
-# METAL_CLONE_FANOUT functional loads and a spare flop within METAL_REACH um. The long net is at least
-# METAL_LONG_NET um across its pins, with METAL_SLACK ns of setup slack at every load.
+# Spare cells). The clone's register is a plain clk_core scan flop, with or without reset, with at least
+# METAL_CLONE_FANOUT functional loads and a spare flop of its kind and clock source within METAL_REACH um.
+# The long net is at least METAL_LONG_NET um across its pins, with METAL_SLACK ns of setup slack at every
+# load.
 METAL_DESIGN = dolomite_acq_metal
 METAL_BUILD = build/$(METAL_DESIGN)
 METAL_BASE ?= build/dolomite_acq_eco

@@ -65,8 +65,8 @@ proc slack_of {iterm} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 
-# Follow a clock pin back through clock buffers and inverters alone to its port.
-proc ungated_clock {inst} {
+# Follow a clock pin back through clock buffers and inverters to the port or the clock gate that feeds them.
+proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -76,7 +76,7 @@ proc ungated_clock {inst} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         if {![regexp {__clk(buf|inv)_} [[[$term getInst] getMaster] getName]]} {
-          return ""
+          return [[$term getInst] getName]
         }
         set next [[[$term getInst] findITerm A] getNet]
       }
@@ -105,8 +105,8 @@ while {[gets $handle line] >= 0} {
 close $handle
 report "[dict size $modules] spare modules in $::env(SPARE_RECORD)"
 
-# Pick the register to clone: a plain scan flop on the ungated clk_core, whose output drives the most
-# functional loads, with a clk_core spare flop of the same kind near it, and none of the nets that the clone
+# Pick the register to clone: a plain scan flop of clk_core whose output drives the most functional loads,
+# with a spare flop of the same kind and the same clock source near it, and none of the nets that the clone
 # touches on a held layer.
 set best {}
 foreach inst [$block getInsts] {
@@ -117,13 +117,14 @@ foreach inst [$block getInsts] {
   if {$q eq "NULL" || $d eq "NULL"} continue
   set loads [llength [functional_loads $q]]
   if {$loads < $::env(METAL_CLONE_FANOUT) || ($best ne "" && $loads <= [lindex $best 1])} continue
-  if {[ungated_clock $inst] ne "clk_core" || [on_held_layers $q] || [on_held_layers $d]} continue
+  set source [clock_source $inst]
+  if {$source eq "" || $source eq "clk_fabric" || [on_held_layers $q] || [on_held_layers $d]} continue
   if {$kind eq "r" && [on_held_layers [[$inst findITerm RESET_B] getNet]]} continue
   set spare ""
   foreach candidate [$block getInsts] {
     set module [join [lrange [split [$candidate getName] _] 0 1] _]
     if {![string match spare_m*_sdf${kind}tp_* [$candidate getName]] || [dict get $modules $module] ne "clk_core"} continue
-    if {[distance $candidate $inst] > $::env(METAL_REACH)} continue
+    if {[distance $candidate $inst] > $::env(METAL_REACH) || [clock_source $candidate] ne $source} continue
     set ties [list [[$candidate findITerm Q] getNet] [[$candidate findITerm D] getNet]]
     if {$kind eq "r"} {
       lappend ties [[$candidate findITerm RESET_B] getNet]

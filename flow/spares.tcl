@@ -84,9 +84,30 @@ if {$status} {
 
 # nets that every module's flops join
 set scan_enable [$block findNet [get_name [get_nets -of_objects [get_ports scan_en]]]]
-set clock_nets {}
-foreach clock {clk_core clk_fabric} {
-  dict set clock_nets $clock [[$block findBTerm $clock] getNet]
+
+# Each module's flops take the clock net of the nearest register of the module's clock, gated or not. On the
+# port's own net, spare flops spread over the whole band gave the ungated tree 98 far sinks, and clk_core's
+# insertion delay at ss rose from 4.0-4.2 ns to 4.9-5.2 ns (runs, Spare cells).
+set registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend registers [list $x $y [clock_of $inst] [[$inst findITerm CLK] getNet]]
+}
+proc nearest_clock {x y clock} {
+  set best {}
+  foreach register $::registers {
+    lassign $register register_x register_y register_clock net
+    if {$register_clock ne $clock} continue
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq {}} {
+    error "spares: no register of $clock to take a clock from"
+  }
+  return [lindex $best 1]
 }
 
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -105,6 +126,8 @@ while {[gets $handle line] >= 0} {
     error "spares: unreadable site line: $line"
   }
   puts $record $line
+
+  set clock_net [nearest_clock [expr {round($site_x * $dbu)}] [expr {round($site_y * $dbu)}] $clock]
 
   # tie cell and its nets
   set tie [odb::dbInst_create $block $tie_master ${module}_tie]
@@ -132,7 +155,7 @@ while {[gets $handle line] >= 0} {
           RESET_B { $term connect $high }
           SCE { $term connect $scan_enable }
           SCD { }
-          CLK { $term connect [dict get $clock_nets $clock] }
+          CLK { $term connect $clock_net }
           default { $term connect $low }
         }
       }

@@ -399,10 +399,10 @@ def clock_leaf(layout, name):
             or through_repeaters(layout.cells[drivers[0][0]].master, drivers[0][1]) is None:
         return leaf, None, None, f"CLK is on {leaf}, which no clock buffer clkbuf_* drives"
     buffer = drivers[0][0]
-    source, inverted = layout.source(leaf, through_repeaters)
+    source, inverted = layout.source(leaf, through_clock_cells)
     if source is None or source[0] != "PIN":
         stop = f"stops at {' '.join(source)}" if source else "has no single driver on the way"
-        return leaf, buffer, None, f"the leaf {leaf} {stop}, not at a clock port through buffers"
+        return leaf, buffer, None, f"the leaf {leaf} {stop}, not at a clock port through buffers and clock gates"
     if inverted:
         return leaf, buffer, source[1], f"the leaf {leaf} is inverted from {source[1]}"
     return leaf, buffer, source[1], None
