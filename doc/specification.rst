@@ -952,8 +952,8 @@ gates. Inverters (10.2%), 2-input NOR (8.5%) and NAND (7.6%) gates are the
 commonest simple gates, then XOR and XNOR (5.3%), OAI21 (5.2%) and AOI21
 (3.1%). AND and OR gates are rare (1.2% and 0.7%), and the 2:1 selects are
 built from AND-OR gates (``a22o``, ``o22ai``, ``a22oi``: 17.6%), for which a
-spare ``mux2`` stands in. Of the registers, 397 have an asynchronous reset
-and 1,374 have none, most of them data words of the result queue. A change
+spare ``mux2`` stands in. Of the registers, 398 have an asynchronous reset
+or set and 1,373 have neither, most of them data words of the result queue. A change
 adds state bits with a reset far more often than data words, so each module
 holds one flop of each kind. Each module also carries a ``buf_2`` and a
 ``buf_8``, the second strong enough for a metal-only timing fix on a long

@@ -41,8 +41,7 @@ GROUPS = [
 def group_of(cell):
     function = netlist.function_of(cell)
     if netlist.FLOP.search(cell):
-        return "flop with reset" if "r" in function.split("df")[-1][:2] or "sdfr" in function or "dfr" in function \
-            else "flop without reset"
+        return "flop with reset" if re.search(r"df[rbs]", function) else "flop without reset"
     for name, functions in GROUPS:
         if function in functions:
             return name
