@@ -55,18 +55,28 @@ global_route -end_incremental -congestion_report_file $report
 # The incremental router gives up on the last few edges around the repair's new buffers, where a full
 # route of the repaired netlist clears most of them. It then stops with edges over the adjusted capacity only
 # where physical tracks are free, so an edge counts as overflow beyond what is held back there.
-set overflow 0
-foreach box [overflow_boxes $report] {
-  incr overflow [lindex $box 0]
+proc overflow_counts {report} {
+  set over_share 0
+  set overflow 0
+  foreach box [overflow_boxes $report] {
+    lassign $box tracks direction left bottom right top
+    incr over_share $tracks
+    incr overflow [expr {max(0, $tracks - [held_back $direction [expr {$right - $left}]])}]
+  }
+  return [list $over_share $overflow]
 }
-if {$overflow > 0} {
-  puts "route_global: $overflow tracks over after the repair, routing every net again"
+lassign [overflow_counts $report] over_share overflow
+set round 0
+while {$over_share > 0 && $round < 3} {
+  incr round
+  puts "route_global: $over_share tracks over after the repair, routing every net again"
   file delete $report
   global_route -congestion_iterations 100 -congestion_report_file $report -verbose
 
   # The full route can take a net round another channel where the channels beside the north work banks are
   # full, such as one to u_work_bank0's write data through the twiddle macro's channel (2.4 mm of wire and
   # 1.56 ns of slew at sign-off, runs, Spare cells), so the slews are repaired again on the final routes.
+  # Where that repair's buffers leave edges over the physical tracks, every net is routed again.
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
@@ -74,13 +84,10 @@ if {$overflow > 0} {
   check_placement -verbose
   file delete $report
   global_route -end_incremental -congestion_report_file $report
-}
-set overflow 0
-set over_share 0
-foreach box [overflow_boxes $report] {
-  lassign $box tracks direction left bottom right top
-  incr over_share $tracks
-  incr overflow [expr {max(0, $tracks - [held_back $direction [expr {$right - $left}]])}]
+  lassign [overflow_counts $report] over_share overflow
+  if {$overflow == 0} {
+    break
+  }
 }
 puts "route_global: $over_share tracks over the adjusted capacity, $overflow over the physical tracks"
 set handle [open $::env(REPORTS_DIR)/route_overflow.txt w]
