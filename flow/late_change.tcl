@@ -176,6 +176,20 @@ foreach name [dict keys $touched] {
 }
 report "patch: $dropped nets left without pins removed"
 
+# Give the patch's gates of the smallest drives a drive of 2. They come from a synthesis that took their
+# wires as short, and drive wires to the rooms and across them.
+set upsized 0
+foreach inst $added {
+  set master [$inst getMaster]
+  if {[$master isSequential] || ![regexp {^(.*)_[01]$} [$master getName] -> base]} continue
+  set stronger [$db findMaster ${base}_2]
+  if {$stronger eq "NULL"} continue
+  if {[lsort [lmap term [$master getMTerms] { $term getName }]] ne [lsort [lmap term [$stronger getMTerms] { $term getName }]]} continue
+  $inst swapMaster $stronger
+  incr upsized
+}
+report "patch: $upsized gates of drive 0 or 1 given drive 2"
+
 # Place the new cells where the patch puts them, then legalize them with every other cell locked, so that
 # only the new cells move.
 foreach inst $added {
