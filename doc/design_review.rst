@@ -17,7 +17,10 @@ measured on the routed layout of trial f2, which has the final arrangement and
 channels, and on the late change run on trial f1 (runs, Area recovery). The R6
 rows come from the 90 MHz speed grade of release 1.2: the timing of release
 1.1 at 90 MHz, the trials that followed, and the open R5 rows taken up again,
-measured on the trials and the final layout (runs, Speed grade). Their wire counts are taken from the routed
+measured on the trials and the final layout (runs, Speed grade). The R7 rows
+come from the spare cells of release 1.3 and from the open R6 rows taken up
+again, measured on the trials of the spare stage, the final layouts and the
+metal-only trial (runs, Spare cells). Their wire counts are taken from the routed
 wires and their distances from the placed cells. Bench tests are run as
 ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
@@ -734,3 +737,137 @@ reports, not here.
        room, elsewhere. Listed as open.
      - Sign-off's frozen and goals checks and timing of the second revision
        at both grades; the late change's room report.
+   * - R7-1 No spare cells in the base layers
+     - Release 1.2's base layers hold no spare cell, so a fix found after the
+       base masks are made needs every mask again. The late change so far was
+       an all-layer change of 147 cells.
+     - High
+     - 52 spare modules of one mix (14 gates, two scan flops, a tie cell) are
+       placed after the first global placement, 832 cells in all, 2.8% of
+       the design's own. Every input is tied, every output open, the gates
+       are kept from repair, and the flops are clocked and in the chains.
+     - ``make check-spares`` on both revisions, and its bad case in CI; scan
+       flush and four-state reset check.
+   * - R7-2 Where the cover counts cells
+     - A cover of every placed cell counted the placer's 7,371 timing buffers
+       and wanted 129 modules; cells that global placement leaves over macros
+       put three sites on macros.
+     - Medium
+     - Only the synthesized netlist's cells are covered, each one over a
+       macro, halo or kept area at the nearest free place.
+     - Trials ``c1`` to ``c3``; ``make check-spares``.
+   * - R7-3 Module at a channel mouth
+     - With a module 50 um below the mouth of the twiddle macro's channel,
+       seed 4 overflowed global routing by one track there.
+     - Medium
+     - No site within 80 um of a channel's mouth.
+     - Global-route overflow of seeds 1 to 4.
+   * - R7-4 Repair moves pin drivers into channel rows
+     - Repair moved four inverters that drive the twiddle macro's write data
+       180 to 335 um up its channel, and in another draw one inverter into
+       the rows under ``u_sample_buffer0``, 544 um from the nearest module.
+       Covering those rows took two to five modules from the rows kept for
+       repair's buffers and still missed the next move.
+     - Low
+     - Cells in the rows of a channel between two macros or between a macro
+       and the core edge are left out of the 150 um rule, as repair's own
+       buffers are. The check names them. Listed as a limit of the rule.
+     - ``make check-spares``.
+   * - R7-5 Long detour after the last full route (R6-9)
+     - The channels beside the north work banks have no track to spare. On
+       trial ``c7`` the full route after repair took the net to
+       ``u_work_bank0/din0[28]`` 2.4 mm round through the twiddle macro's
+       channel, and sign-off read 1.559 ns of slew there.
+     - High
+     - Global routing repairs slews once more on its final routes, and
+       routes every net again where that leaves physical overflow, up to
+       three rounds. No pin of the routed layout is over a limit by the
+       flow's extraction, which also closes release 1.2's three
+       ``u_work_bank0`` write-data pins over the flow's own 0.5 ns limit.
+     - Sign-off's electrical check at both grades; the routed repair's
+       report.
+   * - R7-6 Spare flops on the port's clock net
+     - With every spare flop on ``clk_core``'s port net, the ungated branch
+       had sinks all along the band, and the insertion delay at ss rose from
+       4.03-4.20 ns (the same spares without flops) to 4.91-5.19 ns, with a
+       0.280 ns spread.
+     - Medium
+     - A module's flops take the clock net of the nearest register of its
+       clock, gated or not: 4.51 to 4.68 ns, 0.172 ns spread. A spare flop
+       then serves changes in its own clock domain, which the specification
+       states.
+     - ``make check-clocks``; ``make check-spares`` (leaf traced through
+       clock gates to its port).
+   * - R7-7 Router moves held wires
+     - In a plain session the router gave a neighbour net a met4 segment and
+       routed a changed net on met4, and at met1 to met3 alone it stopped
+       (GRT-0029) on single-pin nets to SRAM pins on met4.
+     - High
+     - The metal-only stage holds every other net as special wiring, routes
+       the changed nets on met1 to met3 and splices their wires into the
+       layout. It fails if held wiring or cells change, and the splice fails
+       on a wire above met3.
+     - Sign-off's frozen check of the trial; ``make metal-splice-fails`` and
+       ``make metal-route-fails`` in CI.
+   * - R7-8 A clone is not logic-neutral to the frozen check
+     - Sign-off's frozen ``logic`` item took the spare flop that becomes a
+       clone as a changed register, and its loads' logic as changed.
+     - Low
+     - ``logic`` is not kept for the trial; equiv proves the trial equal to
+       the second revision's netlist register by register.
+     - Sign-off's equiv and frozen checks of the trial.
+   * - R7-9 Spacing to clock nets in the metal-only routing
+     - Held clock nets lose their non-default spacing in the router's eyes,
+       so a changed net can pass closer to a clock wire than the tree's rule
+       asks (645 to 660 nm against 705 nm on a development run).
+     - Low
+     - None. The kit's rules hold, which sign-off's DRC checks, and the stage
+       reports each such pair. Listed.
+     - The metal-only stage's report; sign-off's DRC.
+   * - R7-10 Thin 90 MHz margin (R6-6)
+     - Release 1.3's first revision meets 90 MHz by sign-off with +0.170 ns
+       (+0.186 ns in release 1.2). By the flow's extraction the butterfly's
+       operand select has +0.083 ns, the despreader's operands from the open
+       end to the east end of the band (2.7 mm) +0.159 ns and the AHB side's
+       capture of the code-spectrum data (2.0 mm) +0.288 ns.
+     - Medium
+     - None in this release. The spares leave the band's long paths as they
+       were, and shortening them needs the AHB side's captures and the
+       despreader's operands placed or pipelined at the east end, a change
+       of placement or RTL outside a metal-fix base. Listed as open.
+     - Sign-off's slack check at 90 MHz; ``make slack-classes``.
+   * - R7-11 Clock insertion delay (R6-7)
+     - ``clk_core``'s registers see 4.51 to 4.68 ns at ss, against 4.38 to
+       4.60 ns in release 1.2. The same spares without flops gave 4.03 to
+       4.20 ns, so the 98 spare flops on the tree cost about 0.5 ns.
+     - Low
+     - R7-6 took back 0.4 ns of the spare flops' cost. The spread is
+       0.172 ns, within the 0.3 ns limit, and both grades meet timing.
+       Listed as open.
+     - ``make check-clocks``.
+   * - R7-12 Placement mode of the open end (R6-5)
+     - The open end still takes whichever cluster the placement's start puts
+       there. The spare stage follows the placement, so every draw covers
+       its own open end.
+     - Low
+     - None in this release. Listed as open.
+     - Seeds 1 to 4 (runs, Spare cells).
+   * - R7-13 Result pins, centre channel and the mux room (R6-9, R5-3)
+     - The result pins stay where release 1.1 put them, 481 to 541 um west of
+       the north edge's centre, and the two channels beside the north work
+       banks carry their 64 wires with no track to spare, which caused R7-5.
+       The late change's room for the code-spectrum port mux takes none of
+       its cells.
+     - Low
+     - The pins stay, since the release keeps release 1.2's pins (0 moved).
+       R7-5 keeps the full channels from costing slew. Listed as open.
+     - ``make check-pin-order``; the late change's room report.
+   * - R7-14 Late change over its cell budget
+     - On release 1.3's first revision the patch copied 110 gates, most of
+       drive 0 or 1 from a synthesis that took their wires as short, and the
+       repair buffered their wires to the rooms with 42 cells: 153 added
+       against the budget of 150.
+     - High
+     - The patch's gates of drive 0 or 1 take drive 2 before they are
+       placed. The repair then adds 34 cells, 144 in all by sign-off's count.
+     - Sign-off's goals check of the second revision.

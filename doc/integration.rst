@@ -158,16 +158,46 @@ Hand-off views
      - Every signal pin by edge, in order along it, with its layer and
        position
      - ``make pin-order``
+   * - Spare list
+     - Every spare cell with its cell, module, place, and for a flop its
+       clock leaf and scan chain position
+     - ``make spare-list``
 
-``make handoff`` builds all seven for the first revision, and ``make
+``make handoff`` builds all eight for the first revision, and ``make
 handoff-eco`` for the second. The constraints read ``clk_core``'s period as
 ``CORE_PERIOD`` (13.333 ns unless given), so the top can also read
 constraints/func.sdc with ``CORE_PERIOD`` set to the grade it runs. The first revision's GDS, final netlist and DEF
 are written to ``build/dolomite_acq/final/``, and its abstract, Liberty, SPEF
 and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
-``spef`` and ``sdc``, beside the pin order. The second revision's views take
+``spef`` and ``sdc``, beside the pin order and the spare list. The second revision's views take
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
+
+What changes from release 1.2
+=============================
+
+Release 1.3 adds spare cells to the base layers of both revisions, on
+release 1.2's floorplan and outline, with the same RTL. For the top:
+
+* The outline, the pins and their order are release 1.2's, and the abstract
+  has the same size, pins and obstructions. Only the antenna figures of the
+  pins differ.
+* The met5 power pins and the grid are unchanged.
+* The Liberty views, SPEF, netlist and GDS are those of the new layout, for
+  both grades. Run the top's timing again with them. ``clk_core``'s
+  insertion delay in the block at ss is 4.51 to 4.68 ns, against 4.38 to
+  4.60 ns in release 1.2.
+* The hand-off gains the spare list, ``dolomite_acq_spares.txt``, for each
+  revision: every spare cell with its cell, module, place, and for a flop its
+  clock leaf and its place in a scan chain. A metal-only fix inside the block
+  starts from it (specification, section Spare cells).
+* The scan chains are 104 flops longer in all: 98 spare flops in chains 0 to
+  6 and 6 in chain 7. Scan patterns must be generated again from the new
+  netlist.
+* The block's power at the typical corner is within 1% of release 1.2's
+  (README).
+* Nothing changes in the ports' behaviour or in the second revision's
+  difference from the first.
 
 What changes from release 1.1
 =============================

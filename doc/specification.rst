@@ -819,11 +819,12 @@ that repair puts at the SRAM outputs. An SRAM output drives at most about
 
 Utilization is the standard-cell area (taps, buffers and the clock tree
 included, fill and decap excluded) over the core area less the macros, their
-halos and the routing channels kept free of cells. The specification holds it
-at 45% on the placed design. This outline gives 38.6% on release 1.2's
-placed design (298,077 um2 of cells and taps over 771,717 um2; 42.1% routed;
-38.0% in release 1.1, runs, Area recovery), and the miss stands in the
-pending list. The row of five macros takes 3,129.9 um of the core length and
+halos and the routing channels kept free of cells. Spare cells and their tie
+cells are not counted. The specification holds it at 45% on the placed
+design. This outline gives 38.9% on release 1.3's placed design (300,135 um2
+of cells and taps over 771,717 um2; 42.6% routed; 40.0% and 43.7% with the
+spares; 38.0% in release 1.1, runs, Area recovery), and the miss stands in
+the pending list. The row of five macros takes 3,129.9 um of the core length and
 the 3:1 outline sets the height from the length, so 45% needs a die about
 3,223 um long, whose six channels would share 73 um, less than two halos for
 each inner channel. ``make check-floorplan`` holds the placed design to the
@@ -894,8 +895,8 @@ drop is an estimate.
 Clock tree
 ----------
 
-The ``clk_core`` tree reaches 4,184 flops, 15 SRAM clock pins and three
-clock gates (``u_datapath_gate``, ``u_despread_gate``, ``u_peak_gate``). The
+The ``clk_core`` tree reaches 4,282 flops (98 of them spares), 15 SRAM clock
+pins and three clock gates (``u_datapath_gate``, ``u_despread_gate``, ``u_peak_gate``). The
 clock of each SRAM read port that is never selected (``u_twiddle``,
 ``u_code_spectrum0`` and ``u_code_spectrum1``) is tied low in its wrapper.
 The SRAM clock pins are balanced against the flops that drive their
@@ -910,9 +911,9 @@ within 60 um, and a skew aim of 0.15 ns. The builder puts the three gates at
 the leaves of the top tree, 1.2 to 1.8 ns from the port at ss in the trials,
 builds a tree of five or six levels behind each, and pads the ungated
 registers to the same latency with chains of clock buffers. On
-release 1.2's layout the registers' latency at ss is 4.185 to 4.342 ns
-(0.157 ns spread, SRAM clock pins left out), at tt 2.296 to 2.369 ns and at
-ff 1.519 to 1.581 ns. ``make check-clocks`` holds the spread at every corner
+release 1.3's layout the registers' latency at ss is 4.511 to 4.683 ns
+(0.172 ns spread, SRAM clock pins left out), at tt 2.470 to 2.589 ns and at
+ff 1.632 to 1.726 ns. ``make check-clocks`` holds the spread at every corner
 to 0.3 ns and each SRAM clock pin to 0.4 ns of the mean of its registers.
 Three designed trees were tried and not kept (runs, Speed grade): a tighter
 skew aim with rounds of evening out changed nothing, copies of the gates
@@ -1014,7 +1015,9 @@ flops take the module's clock, which is ``clk_fabric`` for the modules placed
 among the AHB side's ``clk_fabric`` registers and ``clk_core`` for the rest.
 Release 1.3 has 52 modules: 832 spare cells, 2.8% of the 29,942 standard
 cells of the design's own (fill, decap, tap and tie cells not counted), with
-98 ``clk_core`` and 6 ``clk_fabric`` spare flops. The late change, done in
+98 ``clk_core`` and 6 ``clk_fabric`` spare flops. Of the ``clk_core`` spare
+flops, 46 run on the ungated clock, 42 behind ``u_datapath_gate``, 8 behind
+``u_peak_gate`` and 2 behind ``u_despread_gate``. The late change, done in
 metal, would take its 106 gates from about eight modules, and seven or eight
 modules lie within 300 um of each of the units that it touched (the bridge,
 the register file, the sequencer and the hazard unit). A change that adds
@@ -1055,7 +1058,7 @@ legalizer and the later repairs under the distances that the design keeps:
   the centre of a module. Cells in the rows of a channel between two macros,
   or between a macro and the core edge, are not counted. Repair puts its
   buffers at the macro pins there, and it moves a few drivers of those pins
-  there as well (three inverters in the twiddle macro's channel on release
+  there as well (five inverters in the twiddle macro's channel on release
   1.3's layout).
 * No ``clk_core`` register lies more than 300 um from a ``clk_core`` spare
   flop.
@@ -1066,16 +1069,28 @@ The modules follow the floorplan: two staggered lines along the band and a
 cluster over the open end under the twiddle macro, none in the channels.
 The spacing is closest at the west end of the band, where the AHB side, the
 register file, the sequencer, the hazard unit, the peak detector and the
-result queue lie: 34 of the 52 modules stand west of the middle of the
+result queue lie: 35 of the 52 modules stand west of the middle of the
 second north work bank. The three ``clk_fabric`` modules stand among the AHB
 side's registers at the west edge.
 
-The spares are not counted toward the utilization target, which is met by
-the design's own cells. ``make spare-list`` writes the hand-off list of the
-spares (instance, cell, module, place, clock leaf, scan chain), and ``make
-check-spares`` checks the counts in the tables above, the two distances,
-the ties, open outputs, clock leaves and chains, and, for the second
-revision, that the late change moved or removed no spare.
+The spares are not counted toward the utilization target, against which
+the design's own cells are judged. ``make spare-list`` writes the hand-off
+list of the spares (instance, cell, module, place, clock leaf, scan chain),
+and ``make check-spares`` checks the counts in the tables above, the three
+distances, the ties, open outputs, clock leaves and chains, and, for the
+second revision, that the late change moved or removed no spare.
+
+A metal-only change starts from the second revision's routed layout. It
+cuts the ties of the spares that it uses, connects them, and routes the
+nets whose pins changed on met1 to met3 with every other wire held as it
+was, so that the cells, the base layers, the clock tree, met4, via4 and met5
+stay unchanged. ``make metal-trial`` runs such a change that leaves the
+logic as it was: a spare flop becomes a clone of a register of many loads
+(D from the register's D, Q taking half of its loads, clock leaf and chain
+as they were), and a spare ``buf_8`` goes into a long net. Sign-off's
+configurations ``dolomite_acq_metal`` and ``dolomite_acq_metal_90mhz`` judge
+it against the second revision's layout, and the next functional metal
+change starts from its scripts.
 
 Timing budgets
 ==============

@@ -38,6 +38,15 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `speed_q1`_         sign-off      +0.186 ns (9)       0 ns (9)           +0.092  41 (6)      not run     38.7% placed
 `speed_grade`_      sign-off      +0.186 ns (10)      0 / 0 ns           +0.092  41 (6)      0           311,920 um2 (5)
 `late_change_1_2`_  sign-off      +0.195 ns (10)      0 / 0 ns           +0.092  8 (7)       0           312,721 um2 (5)
+`spare_c3`_         sign-off      +0.503 ns (11)      0 ns (11)          +0.092  n/a         not run     53 modules
+`spare_c5`_         sign-off      -0.008 ns (11)      -0.008 ns (11)     +0.093  18 (6)      not run     57 modules
+`spare_c6`_         sign-off      +0.444 ns (11)      0 ns (11)          +0.092  35 (6)      not run     54 modules
+`spare_c7`_         sign-off      +0.345 ns (11)      0 ns (11)          +0.095  28 (6)      not run     52 modules
+`spare_c8`_         sign-off      +0.178 ns (11)      0 ns (11)          +0.096  121 (6)     not run     52 modules
+`spare_c10`_        sign-off      +0.170 ns (11)      0 ns (11)          +0.095  149 (6)     not run     52 modules
+`spare_cells`_      sign-off      +0.170 ns (12)      0 / 0 ns           +0.095  149 (6)     0           323,903 um2 (5)
+`late_change_1_3`_  sign-off      +0.126 ns (12)      0 / 0 ns           +0.095  7 (7)       0           324,985 um2 (5)
+`metal_trial`_      sign-off      +0.126 ns (12)      0 / 0 ns           +0.095  n/a (13)    0           324,985 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -53,6 +62,11 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
     area_w1 2, area_e2 none. area_fence is the worst of the three fenced runs (router stopped in each).
 (9) Sign-off's timing group alone at 90 MHz (``--only timing``), on its own extraction.
 (10) At 90 MHz; at 75 MHz the same layouts give +1.297 and +1.306 ns. Every check of both grades.
+(11) Sign-off's slack and electrical checks alone at 90 MHz (``--only slack,electrical``), on its own
+     extraction. spare_c7 failed the electrical check at one pin (1.559 ns of slew).
+(12) At 90 MHz; at 75 MHz the same layouts give +1.549, +1.557 and +1.557 ns. Every check of both grades.
+(13) The metal-only trial routes its changed nets on met1 to met3 with every other wire held, and runs no
+     global routing of the whole layout.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -85,4 +99,13 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _speed_q1: speed_grade.rst
 .. _speed_grade: speed_grade.rst
 .. _late_change_1_2: speed_grade.rst
+.. _spare_c3: spare_cells.rst
+.. _spare_c5: spare_cells.rst
+.. _spare_c6: spare_cells.rst
+.. _spare_c7: spare_cells.rst
+.. _spare_c8: spare_cells.rst
+.. _spare_c10: spare_cells.rst
+.. _spare_cells: spare_cells.rst
+.. _late_change_1_3: spare_cells.rst
+.. _metal_trial: spare_cells.rst
 .. _bench_mutants: bench_mutants.rst
