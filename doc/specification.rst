@@ -938,11 +938,12 @@ the spare flops gave that branch of the tree sinks all along the band, and
 flops are left free for the tree builder and kept from repair once the tree
 is built. A spare flop serves a change in its own clock domain. A change
 that needs another domain's clock there moves its clock pin to a leaf of
-that domain, which changes the clock tree's sinks. Their resets are held inactive (``RESET_B`` tied high), D is tied
-low, and each is stitched into its clock's scan chains, so that a spare put
-to use stays in its chain and the scan flush covers every spare. No chain
-ends on a spare flop without reset, because its output is unknown until the
-first clock edge.
+that domain, which changes the clock tree's sinks. The spare flops' resets
+are held inactive (``RESET_B`` tied high), D is tied low, and each is
+stitched into its clock's scan chains, so that a spare put to use stays in
+its chain and the scan flush covers every spare. No chain ends on a spare
+flop without reset, because its output is unknown until the first clock
+edge.
 
 The mix follows the control logic that a later change is most likely to
 touch. ``scripts/spare_mix.py`` follows the registers of the AHB side, the
@@ -954,11 +955,11 @@ commonest simple gates, then XOR and XNOR (5.3%), OAI21 (5.2%) and AOI21
 (3.1%). AND and OR gates are rare (1.2% and 0.7%), and the 2:1 selects are
 built from AND-OR gates (``a22o``, ``o22ai``, ``a22oi``: 17.6%), for which a
 spare ``mux2`` stands in. Of the registers, 398 have an asynchronous reset
-or set and 1,373 have neither, most of them data words of the result queue. A change
-adds state bits with a reset far more often than data words, so each module
-holds one flop of each kind. Each module also carries a ``buf_2`` and a
-``buf_8``, the second strong enough for a metal-only timing fix on a long
-net.
+or set and 1,373 have neither, most of them data words of the result queue.
+A change adds state bits with a reset far more often than data words, so
+each module holds one flop of each kind. Each module also carries a
+``buf_2`` and a ``buf_8``, the second strong enough for a metal-only timing
+fix on a long net.
 
 .. list-table::
    :header-rows: 1
