@@ -39,10 +39,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `speed_grade`_      sign-off      +0.186 ns (10)      0 / 0 ns           +0.092  41 (6)      0           311,920 um2 (5)
 `late_change_1_2`_  sign-off      +0.195 ns (10)      0 / 0 ns           +0.092  8 (7)       0           312,721 um2 (5)
 `spare_c3`_         sign-off      +0.503 ns (11)      0 ns (11)          +0.092  n/a         not run     53 modules
+`spare_c4`_         global route  n/a                 n/a                n/a     33 (14)     not routed  52 modules
 `spare_c5`_         sign-off      -0.008 ns (11)      -0.008 ns (11)     +0.093  18 (6)      not run     57 modules
 `spare_c6`_         sign-off      +0.444 ns (11)      0 ns (11)          +0.092  35 (6)      not run     54 modules
 `spare_c7`_         sign-off      +0.345 ns (11)      0 ns (11)          +0.095  28 (6)      not run     52 modules
 `spare_c8`_         sign-off      +0.178 ns (11)      0 ns (11)          +0.096  121 (6)     not run     52 modules
+`spare_c9`_         routed        n/a (15)            n/a                n/a     89 (6)      not run     52 modules
 `spare_c10`_        sign-off      +0.170 ns (11)      0 ns (11)          +0.095  149 (6)     not run     52 modules
 `spare_cells`_      sign-off      +0.170 ns (12)      0 / 0 ns           +0.095  149 (6)     0           323,903 um2 (5)
 `late_change_1_3`_  sign-off      +0.126 ns (12)      0 / 0 ns           +0.095  7 (7)       0           324,985 um2 (5)
@@ -67,6 +69,9 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (12) At 90 MHz; at 75 MHz the same layouts give +1.549, +1.557 and +1.557 ns. Every check of both grades.
 (13) The metal-only trial routes its changed nets on met1 to met3 with every other wire held, and runs no
      global routing of the whole layout.
+(14) Seed 2; seed 4 of the same settings overflowed by 1 track over the physical capacity at the mouth of
+     the twiddle macro's channel.
+(15) The spares without their flops, run for the clock tree's insertion delay alone (4.025 to 4.201 ns at ss).
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -100,10 +105,12 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _speed_grade: speed_grade.rst
 .. _late_change_1_2: speed_grade.rst
 .. _spare_c3: spare_cells.rst
+.. _spare_c4: spare_cells.rst
 .. _spare_c5: spare_cells.rst
 .. _spare_c6: spare_cells.rst
 .. _spare_c7: spare_cells.rst
 .. _spare_c8: spare_cells.rst
+.. _spare_c9: spare_cells.rst
 .. _spare_c10: spare_cells.rst
 .. _spare_cells: spare_cells.rst
 .. _late_change_1_3: spare_cells.rst
