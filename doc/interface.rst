@@ -607,3 +607,85 @@ The first revision's testbench, run on the second revision, differs in its
 identity check (ID[7:0]) in every run and in the ``memories`` checks that
 write the code spectrum during a window. Every other result word and N are the
 same.
+
+Metal stepping 1
+================
+
+From release 1.4 each revision also comes as a metal stepping, built from its
+base layers with new metal on met1 to met3 alone. ``dolomite_acq_m1`` is the
+first revision's stepping and ``dolomite_acq_eco_m1`` the second's. A stepping
+has the ports, map, result words and timing of its base revision, and adds
+one interrupt source, DETECTED, which tells software that a window found a
+burst without reading the result link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Base revisions
+     - ``dolomite_acq_m1``
+     - ``dolomite_acq_eco_m1``
+   * - ID reset value and read value
+     - 0xAC01_1001 (first), 0xAC01_1002 (second)
+     - 0xAC01_1011
+     - 0xAC01_1012
+   * - ID[7:4], metal stepping
+     - 0
+     - 1
+     - 1
+   * - ID[3:0], base revision
+     - 1 (first), 2 (second)
+     - 1
+     - 2
+   * - IRQ_ENABLE
+     - [0] RESULT, [1] OVERRUN, [2] DROPPED
+     - [0] RESULT, [1] OVERRUN, [2] DROPPED, [3] DETECTED
+     - as ``dolomite_acq_m1``
+   * - IRQ_STATUS
+     - [0] RESULT, [1] OVERRUN, [2] DROPPED
+     - [0] RESULT, [1] OVERRUN, [2] DROPPED, [3] DETECTED
+     - as ``dolomite_acq_m1``
+
+Software tells the four apart by ID[7:0] and should test ID[7:4] before it
+uses bit 3 of either interrupt register. In a base revision that bit reads 0
+and ignores writes.
+
+DETECTED
+--------
+
+IRQ_STATUS.DETECTED is set when a result whose word A has detected = 1 enters
+the result queue. It is set at the rising edge of ``clk_core`` that ends the
+push cycle N, the same edge that sets RESULT, so a read of IRQ_STATUS never
+sees DETECTED without RESULT for that result. A result without detection
+leaves it as it is. IRQ_ENABLE.DETECTED and IRQ_STATUS.DETECTED share every
+other rule of bits 0 to 2: both reset to 0 on the core reset, IRQ_ENABLE[3]
+is written and read back, IRQ_STATUS[3] is cleared by writing 1 to it, and
+``irq`` is high while both are set, through the same flop, synchronizer and
+output flop, so ``irq`` follows within four ``clk_fabric`` cycles. Bits 31:4
+of both registers read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - A detected result enters the queue in the cycle of a W1C write that
+       clears DETECTED
+     - DETECTED stays set, as for bits 0 to 2.
+   * - A detected result is dropped because fewer than 2 words are free in
+       the push cycle
+     - DETECTED is not set. DROPPED is set, and the next result that enters
+       the queue carries the dropped flag. A word leaving the queue in the
+       push cycle does not make room, so a detected result pushed into a
+       full queue never sets DETECTED, even while a word is taken.
+   * - A detected result and a core reset
+     - The core reset clears DETECTED and IRQ_ENABLE.DETECTED with the rest
+       of the registers. A result pushed before the reset has no trace after
+       it. ``irq`` falls within four ``clk_fabric`` cycles of the assertion.
+   * - An undetected result that enters the queue
+     - RESULT is set and DETECTED is left as it was.
+   * - DETECTED set while IRQ_ENABLE.DETECTED is 0
+     - ``irq`` does not rise for it. Setting IRQ_ENABLE.DETECTED later raises
+       ``irq`` while DETECTED is still set.
