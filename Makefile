@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/spares.mk
 include eco/eco.mk
 include flow/metal.mk
+include flow/stepping.mk
 include ci.mk
 -include model/model.mk
 -include tb/bench.mk

@@ -1470,3 +1470,158 @@ limits as the first revision, at both speed grades. New gates and, from
 release 1.2, new flops are placed beside their fan-in, since at 90 MHz the
 change's late path runs from the AHB side's address decode into the stall
 flops; what the flops drive has 3.4 ns to spare.
+
+Metal stepping 1
+================
+
+Metal stepping 1 adds the DETECTED interrupt (IRQ_ENABLE[3] and
+IRQ_STATUS[3]) and the stepping number in ID[7:4] to both revisions, without a
+new base mask. The interface, section Metal stepping 1, gives what software
+sees. The same change is made on each revision's own final layout:
+``dolomite_acq_m1`` on the first revision's and ``dolomite_acq_eco_m1`` on the
+second's. Every cell that it uses is a spare cell of the base layers (section
+Spare cells), and every new wire and via lies on met1 to met3. No cell is
+added, moved, resized or removed, and met4, met5 and the clock tree are the
+revision's.
+
+The RTL change is ``eco/m1/rtl.patch``, which applies unchanged to the first
+revision's RTL and to the second's after its own patches. The result queue
+gives a detected event, ``result_event & word_a[53]``, in the push cycle. The
+register file widens its interrupt registers to four bits and sets bit 3 from
+that event under the rules of bits 0 to 2, and a read of ID puts the stepping
+(1) into bits 7:4. Resynthesized, it is what sign-off proves the stepping's
+netlist equal to.
+
+Logic on the spares
+-------------------
+
+The change reads six functions that the base netlist already forms, and the
+stepping's stage finds their nets by simulation rather than by name: the
+write strobes of IRQ_ENABLE and IRQ_STATUS, the read decodes of both, the read
+strobe of a register (``req & ~req_write``), the ID read and the result
+queue's push with room (``result_event``). Write data bit 3,
+``u_sequencer.result_detected`` and the core reset are read from their
+registers' nets. For each function the stage takes the net, of either
+polarity, whose driver lies nearest to the gate that reads it and whose wire
+has no shape on met4 or above. The proof of equivalence, not the search,
+establishes that each net is the function that it was taken for.
+
+The mix has no AND-OR or OR-AND gate beyond AOI21 and OAI21, so the next
+states are built as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Next state
+     - Gates
+     - Reason
+   * - IRQ_ENABLE[3]
+     - ``mux2`` (S: write strobe, A1: write data 3, A0: its own output)
+     - A load enable is a 2:1 select
+   * - IRQ_STATUS[3]
+     - ``o21ai`` (kept: write data 3 inverted or no write, and the bit),
+       ``nand2`` (detected and ``result_event``), ``nand2`` of the two
+     - OR of AND terms from NAND gates, with the inverted write strobe and
+       write data that the base netlist already has
+   * - ``irq_level``
+     - ``a21oi`` (bit 3 of both registers, the old next state), ``inv``
+     - Adds the fourth enabled bit to the old three-bit OR
+   * - ``done_rdata[3]``
+     - ``and2`` (IRQ_ENABLE decode, enable bit), ``mux2`` (S: IRQ_STATUS
+       decode, A1: status bit), ``and2`` (register read strobe), ``or2``
+       with the old next state
+     - The two decodes never hold together, so a select stands in for an
+       AND-OR; on any other read the new term is 0
+   * - ``done_rdata[4]``
+     - ``or2`` of the ID read strobe and the old next state
+     - ID[4] is 1 in the stepping
+
+The new flops take spare ``sdfrtp`` flops, since both bits have the core
+reset, on leaves of the ungated ``clk_core``. A spare behind a clock gate
+would stop with the unit that the gate serves, and the register file runs on
+the ungated clock. Their ``RESET_B`` moves from the module's tie to the
+nearest net of the core reset tree, and their scan input and output stay in
+their chains as they are, so the scan flush covers them. A net whose driver
+lies more than 250 um from the new gate gets a spare ``buf_2`` from the
+module nearest the middle of the way (``make`` variable
+``STEPPING_LONG_NET``).
+
+The stage picks the nearest free spare of each kind to the cell that it
+serves. Both revisions take the same cells, since the second revision's
+change moved none of the register file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 24 18
+
+   * - Use
+     - Instance
+     - Cell
+     - Clock leaf
+     - Scan chain
+   * - IRQ_STATUS[3]
+     - ``spare_m11_sdfrtp_0``
+     - ``sdfrtp_1``
+     - ``clknet_leaf_171_clk_core``
+     - 1
+   * - IRQ_ENABLE[3]
+     - ``spare_m06_sdfrtp_0``
+     - ``sdfrtp_1``
+     - ``clknet_leaf_135_clk_core``
+     - 0
+   * - IRQ_ENABLE[3] load
+     - ``spare_m06_mux2_0``
+     - ``mux2_2``
+     -
+     -
+   * - IRQ_STATUS[3] next state
+     - ``spare_m11_o21ai_0``, ``spare_m11_nand2_0``, ``spare_m11_nand2_1``
+     - ``o21ai_2``, ``nand2_2``
+     -
+     -
+   * - ``result_detected`` to the register file (404 um)
+     - ``spare_m18_buf_0``
+     - ``buf_2``
+     -
+     -
+   * - ``irq_level`` next state
+     - ``spare_m11_a21oi_0``, ``spare_m11_inv_0``
+     - ``a21oi_2``, ``inv_2``
+     -
+     -
+   * - Read of bit 3
+     - ``spare_m11_and2_0``, ``spare_m11_mux2_0``, ``spare_m15_and2_0``,
+       ``spare_m11_or2_0``
+     - ``and2_2``, ``mux2_2``, ``or2_2``
+     -
+     -
+   * - ID read strobe (270 um), read of bit 4
+     - ``spare_m11_buf_0``, ``spare_m15_or2_0``
+     - ``buf_2``, ``or2_2``
+     -
+     -
+
+The change takes 15 of the 832 spare cells, in five modules. Module
+``spare_m11``, whose flop lies 57 um from the interrupt registers, gives ten
+of them and keeps its second inverter, its ``buf_8``, both NOR gates, its XOR
+and its ``sdfxtp``. After the stepping, the nearest free NAND, AOI21, OAI21,
+``mux2``, AND and OR gates lie 170 to 210 um from the interrupt registers
+(``spare_m15``, ``spare_m16`` and ``spare_m07``), and the nearest free
+``sdfrtp`` on an ungated leaf 181 um away (``spare_m15``; that of
+``spare_m16`` is behind ``u_peak_gate``). A next change in the register file
+would take its gates from that distance, with its long nets buffered.
+
+Stepping flow
+-------------
+
+``make dolomite_acq_m1-layout`` and ``make dolomite_acq_eco_m1-layout`` build
+each stepping in its own folder: its sources (the revision's, with the
+patches of ``eco/m1``), their synthesis, the plan
+(``scripts/stepping_plan.py``), the change (``flow/stepping.tcl``), the
+routing of the changed nets with every other wire held
+(``flow/metal_route.tcl``), the splice into the revision's DEF
+(``scripts/metal_splice.py``), which refuses any wire or via above met3, and
+the hand-off views. The plan and the change stop with an error where a
+function has no net off met4 and met5, where no spare of a kind is free or
+where a changed net has wiring on met4 or above.

@@ -85,6 +85,9 @@ METAL_CHANGE_SETTINGS = METAL_CLONE_FANOUT METAL_REACH METAL_BUFFER METAL_LONG_N
 
 .PHONY: metal-change metal-layout metal-trial
 
+# The trial's own rules exist only in its folder.
+ifeq ($(BUILD),$(METAL_BUILD))
+
 # the change itself: new connections, and the changed nets without wires
 metal-change: $(METAL_PATCHED_DEF)
 $(METAL_PATCHED_DEF): $(METAL_START) $(METAL_SPEF) $(METAL_SPARES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS) FORCE
@@ -113,6 +116,7 @@ metal-layout: metal-synth $(METAL_FINAL_DEF)
 	@mkdir -p $(FINAL_DIR)
 	@cmp -s $(METAL_FINAL_DEF) $(FINAL_DEF) || cp $(METAL_FINAL_DEF) $(FINAL_DEF)
 	@$(MAKE) --no-print-directory -o $(FINAL_DEF) gds
+endif
 
 ifneq ($(BUILD),$(METAL_BUILD))
 metal-trial:

@@ -1,0 +1,105 @@
+# Metal stepping 1 of both revisions
+
+# Each stepping copies its revision's sources, applies the stepping's patches, resynthesizes the changed RTL
+# for sign-off's equivalence, and wires the change on the spare cells of its revision's final layout, with
+# new metal on met1 to met3 alone.
+STEPPING_PATCHES = $(sort $(wildcard eco/m1/*.patch))
+STEPPING_SOURCE_DIRS = rtl tb model sim doc formal tests/cases
+STEPPING_SPARES = build/dolomite_acq/layout/spares.txt
+# A net whose driver lies farther than this (um) from the new gate that it feeds gets a spare buffer.
+export STEPPING_LONG_NET = 250
+STEPPING_SETTINGS = STEPPING_LONG_NET METAL_WIRE_LAYERS
+
+# The stage's own variables, set by the calls below: the base layout's folder.
+STEPPING_BASE ?=
+STEPPING_PLAN = $(METAL_DIR)/plan.txt
+STEPPING_RECORD = $(REPORTS_DIR)/stepping.txt
+
+.PHONY: stepping-plan stepping-change stepping-final stepping-layout
+
+# The stage's rules exist only in a stepping's folder.
+ifneq ($(STEPPING_BASE),)
+
+# Find the nets that the change reads in the base netlist and pick the spares, nearest first.
+stepping-plan: $(STEPPING_PLAN)
+$(STEPPING_PLAN): $(STEPPING_BASE)/final/$(DESIGN_NAME).v $(STEPPING_BASE)/final/$(DESIGN_NAME).def \
+    $(STEPPING_SPARES) FORCE
+	@mkdir -p $(LOG_DIR) $(@D)
+	@STAGE_SETTINGS="$(foreach name,$(STEPPING_SETTINGS),$(name)=$($(name)))" \
+	  $(STAGE) stepping_plan $@ -- $(filter-out FORCE,$^) $(LIB_FILES) scripts/stepping_plan.py scripts/netlist.py -- \
+	  sh -c 'python3 scripts/stepping_plan.py $(STEPPING_BASE)/final/$(DESIGN_NAME).v \
+	  $(STEPPING_BASE)/final/$(DESIGN_NAME).def --liberty $(LIB_FILES) --spares $(STEPPING_SPARES) \
+	  --long-net $(STEPPING_LONG_NET) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
+	  status=$$?; cat $(LOG_DIR)/stepping_plan.log; exit $$status'
+
+# Wire the plan on the base layout and drop the changed nets' wires.
+STEPPING_START = $(STEPPING_BASE)/layout/final.odb
+STEPPING_SPEF = $(STEPPING_BASE)/handoff/spef/$(DESIGN_NAME)_ss_100C_1v60.spef
+stepping-change: $(METAL_PATCHED_DEF)
+$(METAL_PATCHED_DEF): $(STEPPING_PLAN) $(STEPPING_START) $(STEPPING_SPEF) FORCE
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@STAGE_SETTINGS="$(FLOW_SETTINGS) $(foreach name,$(STEPPING_SETTINGS),$(name)=$($(name)))" \
+	  $(STAGE) stepping $@ -- $(STEPPING_PLAN) $(STEPPING_START) $(STEPPING_SPEF) $(LAYOUT_INPUTS) $(LAYOUT_SDC) \
+	  flow/stepping.tcl -- \
+	  env STEPPING_START=$(STEPPING_START) STEPPING_PLAN=$(STEPPING_PLAN) SPEF_FILE=$(STEPPING_SPEF) \
+	  SDC_FILE=$(LAYOUT_SDC) METAL_PATCHED_DEF=$@ METAL_CHANGED_NETS=$(METAL_CHANGED_NETS) \
+	  STEPPING_RECORD=$(STEPPING_RECORD) \
+	  sh -c '$(LAYOUT) flow/stepping.tcl > $(LOG_DIR)/stepping.log 2>&1 || { tail -40 $(LOG_DIR)/stepping.log; exit 1; }'
+	@grep "^stepping:" $(LOG_DIR)/stepping.log
+
+$(METAL_CHANGED_NETS): $(METAL_PATCHED_DEF)
+	@test -f $@
+
+# The routed and spliced DEF is the final layout as it stands. The database and netlist for the views are
+# read from it.
+stepping-final: $(RESULTS_DIR)/final.odb
+$(RESULTS_DIR)/final.odb: $(METAL_FINAL_DEF) FORCE
+	@mkdir -p $(FINAL_DIR) $(RESULTS_DIR)
+	@cmp -s $(METAL_FINAL_DEF) $(FINAL_DEF) || cp $(METAL_FINAL_DEF) $(FINAL_DEF)
+	@$(STAGE) stepping_final $@ -- $(FINAL_DEF) $(ADDITIONAL_LEFS) flow/stepping_final.tcl -- \
+	  env STEPPING_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) \
+	  sh -c '$(LAYOUT) flow/stepping_final.tcl > $(LOG_DIR)/stepping_final.log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/stepping_final.log; exit 1; }'
+
+# everything that the stepping hands over
+stepping-layout: $(RESULTS_DIR)/final.odb
+	@$(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(RESULTS_DIR)/final.odb handoff \
+	  SPARE_CHAINS=build/dolomite_acq/layout/scan_chains.txt
+endif
+
+# stepping(name, base build, base sources, base record): the rules that call the flow in one stepping's folder
+define stepping
+$(1)_BUILD = build/$(1)
+$(1)_SOURCE = build/$(1)/src
+$(1)_RTL = $$(sort $$(wildcard build/$(1)/src/rtl/*_pkg.sv)) $$(filter-out %_pkg.sv,$$(sort $$(wildcard build/$(1)/src/rtl/*.sv)))
+$(1)_MAKE = $$(MAKE) --no-print-directory BUILD=build/$(1) RTL_FILES="$$($(1)_RTL)" STEPPING_BASE=$(2) \
+  CHECKS_DIR=build/$(1)/checks
+
+.PHONY: $(1)-source $(1)-design $(1)-synth $(1)-layout
+$(1)-source: build/$(1)/src/patches.txt
+build/$(1)/src/patches.txt: $(4) FORCE
+	@STAGE_SETTINGS="$$(STEPPING_SOURCE_DIRS) $$(STEPPING_PATCHES)" $$(STAGE) stepping_source $$@ -- \
+	  $$(if $$(filter .,$(3)),$$(ECO_SOURCE_FILES),$(4)) $$(STEPPING_PATCHES) -- \
+	  sh -c 'rm -rf build/$(1)/src && mkdir -p build/$(1)/src && \
+	  (cd $(3) && cp -r --parents design.json $$(STEPPING_SOURCE_DIRS) $$(CURDIR)/build/$(1)/src/) && \
+	  for patch in $$(STEPPING_PATCHES); do \
+	    echo "stepping_source: applying $$$$patch"; \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -r - -d build/$(1)/src -i $$(CURDIR)/$$$$patch || \
+	      { echo "stepping_source: $$$$patch does not apply"; exit 1; }; \
+	  done && \
+	  { sha256sum /dev/null $$(STEPPING_PATCHES) | sed 1d; } > $$@'
+
+$(1)-design: build/$(1)/design.json
+build/$(1)/design.json: build/$(1)/src/patches.txt scripts/eco_design.py FORCE
+	@python3 scripts/eco_design.py build/$(1)/src $$@
+
+$(1)-synth: build/$(1)/src/patches.txt
+	@$$($(1)_MAKE) build/$(1)/synth/$$(DESIGN_NAME).v
+
+$(1)-layout: $(1)-synth $(1)-design
+	@$$($(1)_MAKE) stepping-layout
+endef
+
+# The second revision's sources come from its own patched copy, which its record stands for.
+$(eval $(call stepping,dolomite_acq_m1,build/dolomite_acq,.,))
+$(eval $(call stepping,dolomite_acq_eco_m1,build/dolomite_acq_eco,build/dolomite_acq_eco/src,$(ECO_SOURCE_RECORD)))
