@@ -21,7 +21,10 @@ measured on the trials and the final layout (runs, Speed grade). The R7 rows
 come from the spare cells of release 1.3 and from the open R6 rows taken up
 again, measured on the trials of the spare stage, the final layouts and the
 metal-only trial (runs, Spare cells). Their wire counts are taken from the routed
-wires and their distances from the placed cells. Bench tests are run as
+wires and their distances from the placed cells. The R8 rows come from a review
+of metal stepping 1's plan, worked from the requirements, the plan and the
+first revision's final layout, on the plan of the stepping's first build, and
+from that build's sign-off (runs, Metal stepping). Bench tests are run as
 ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
 the covering test or run. Its results stand in runs/ and in the sign-off
@@ -871,3 +874,119 @@ reports, not here.
      - The patch's gates of drive 0 or 1 take drive 2 before they are
        placed. The repair then adds 34 cells, 144 in all by sign-off's count.
      - Sign-off's goals check of the second revision.
+   * - R8-1 ID read strobe taken from a read mux node
+     - The net that the first plan took for the ID read strobe is a node of
+       the bit-12 read mux: it is also 1 on a read of a code-chip word whose
+       bit 12 is 1, so such a word would read back with bit 4 set. It matched
+       the strobe on 16,384 patterns of one seed that never read such a word.
+     - High
+     - A net stands for a function only where it matches on the patterns of
+       two seeds, and the ID strobe, which no net then matches, is built from
+       the register read strobe and the ID decode with a spare NOR. Sign-off's
+       equiv and the project's proof both named ``done_rdata[4]`` on the first
+       build.
+     - Sign-off's equiv and ``make equivalence-final`` on both steppings.
+   * - R8-2 Tie-high nets of the reused flops
+     - The two spare flops' ``RESET_B`` leave their module's tie-high net,
+       which then keeps only its driver. If its wire stayed, it would short
+       the tie to the core reset tree.
+     - High
+     - The change destroys every changed net's wire, and a net left with its
+       driver alone keeps none and is not routed again. The tie-high of
+       ``spare_m11`` now feeds the XOR that inverts write data 3 and is routed
+       again.
+     - Sign-off's LVS (11 of 11 items on the first build) and frozen checks.
+   * - R8-3 Weak drivers on long new wires
+     - The first plan measured reach from the served register, not from the
+       reading gate, and let an X1 NOR drive 215 um to a spare ``mux2``. At
+       ss it reached 1.88 ns of slew against 0.75 ns, and the spare flop's own
+       X1 output, driven 268 um, reached 1.00 ns.
+     - High
+     - Reach is measured to each reading gate. A driver may take 100 um of
+       new wire for each unit of drive strength, and a net that must reach
+       farther gets the spare buffer nearest its driver that reaches the
+       gate. The enable flop is chosen nearest to the status flop, so that
+       its loads lie within reach of one buffer.
+     - Sign-off's electrical check (slew, capacitance, fanout) on both
+       steppings at both grades.
+   * - R8-4 DETECTED at the push, dropped and full-queue cases
+     - A detected push sets RESULT and DETECTED at the same edge. A push
+       with 7 words in the queue is dropped and sets neither, even with a
+       word leaving in the push cycle. One with 6 words and a pop is taken.
+     - None
+     - The plan holds.
+     - The stepping bench's DETECTED tests, with the queue full and with
+       room, on RTL and both steppings' netlists.
+   * - R8-5 W1C against the event
+     - A clearing write in the push cycle of a detected result leaves the
+       bit set. One a cycle before clears it before the push sets it, one a
+       cycle after clears it. A write of 0 to IRQ_ENABLE[3] clears the enable.
+     - None
+     - The plan holds.
+     - The stepping bench's same-cycle test and the bench's interrupt model in
+       every run.
+   * - R8-6 Bound of ``irq`` for bit 3
+     - ``irq`` follows ``irq_level`` within four ``clk_fabric`` cycles, but
+       ``irq_level`` is formed one ``clk_core`` cycle after the status bit, so
+       from the status bit's edge the bound is up to 93.3 ns at 75 MHz.
+     - Low
+     - The interface states the bound from ``irq_level``, with the extra
+       ``clk_core`` cycle from the register edge, as for bits 0 to 2.
+     - The stepping bench's ``irq`` test, which measures from the ports.
+   * - R8-7 Reset of the new flops
+     - Both flops' ``RESET_B`` take nets of the reset tree that serves the
+       interrupt registers (through the ``test_mode`` mux after
+       ``u_core_reset_sync``), so they reset as the register file does.
+       Write data 3 has no reset, but after reset the strobes that select it
+       are 0.
+     - None
+     - The plan holds.
+     - ``make xcheck`` on both steppings' final netlists (``irq`` among the
+       control outputs); sign-off's crossings check of the reset.
+   * - R8-8 Scan through the used spares
+     - The two flops stay between their neighbours in chain 1; shift is
+       unchanged and capture now takes functional data.
+     - None
+     - The plan holds.
+     - ``make scan-flush`` on both steppings' final netlists.
+   * - R8-9 Met1 to met3 room and the clock spacing (R7-9)
+     - Near the register file met1 to met3 are 24%, 28% and 45% used. Near
+       ``u_sequencer.result_detected`` met3 is 83% used, so its buffered
+       branch leaves on met2. 14 to 16 changed nets pass closer than the
+       clock rule's spacing to ``clknet_0_clk_core`` and two branch nets.
+     - Medium
+     - Routing room holds, with 0 violations. The clock spacing stays open as
+       R7-9 for the trial; timing sign-off has no crosstalk analysis.
+     - The router's summary in the stepping's run record; listed as open.
+   * - R8-10 Timing of the new paths at 90 MHz
+     - Before the change, ``done_rdata[3]`` and ``done_rdata[4]`` have 1.413
+       and 1.542 ns of setup slack at 90 MHz in the first revision and 0.762
+       and 0.909 ns in the second. The new OR and its wires take 0.3 to
+       0.5 ns.
+     - Medium
+     - Measured at sign-off and named in the run record.
+     - Sign-off's slack check of both steppings at both grades.
+   * - R8-11 Masks that the stepping changes
+     - New wires reach cell pins through ``mcon``, so the stepping changes the
+       met1 to met3 masks and the ``mcon``, ``via`` and ``via2`` cuts, and no
+       other. The splice refuses a wire on any layer other than met1 to met3,
+       li1 included.
+     - None
+     - The integration notes list the masks.
+     - Sign-off's frozen check (base layers, met4, via4, met5) and
+       ``make metal-splice-fails``.
+   * - R8-12 Base software on a stepping
+     - A driver for a base revision that writes 0xFFFF_FFFF to IRQ_ENABLE and
+       clears IRQ_STATUS with 0x7 leaves DETECTED set and ``irq`` high on a
+       stepping.
+     - Medium
+     - The interface and the integration notes tell software to write only
+       the bits that it serves, and to clear with the bits that it read.
+     - The stepping bench's test of bits 31:4 and bit 3 of both registers.
+   * - R8-13 What the change leaves near the register file
+     - After the stepping, ``spare_m11`` has only its ``sdfxtp`` left, and the
+       nearest free gates of each kind lie 170 to 210 um from the interrupt
+       registers.
+     - Low
+     - Stated in the specification, section Metal stepping 1.
+     - ``make spare-list`` of each stepping, which marks the used spares.

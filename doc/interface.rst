@@ -661,9 +661,16 @@ sees DETECTED without RESULT for that result. A result without detection
 leaves it as it is. IRQ_ENABLE.DETECTED and IRQ_STATUS.DETECTED share every
 other rule of bits 0 to 2: both reset to 0 on the core reset, IRQ_ENABLE[3]
 is written and read back, IRQ_STATUS[3] is cleared by writing 1 to it, and
-``irq`` is high while both are set, through the same flop, synchronizer and
-output flop, so ``irq`` follows within four ``clk_fabric`` cycles. Bits 31:4
-of both registers read 0 and ignore writes.
+``irq`` is high while both are set. The level is formed in the same
+``clk_core`` flop, one cycle after the register edge, and ``irq`` follows that
+flop within four ``clk_fabric`` cycles, as for bits 0 to 2. Bits 31:4 of both
+registers read 0 and ignore writes.
+
+Software written for a base revision can run on a stepping if it writes to
+IRQ_ENABLE only the bits that it serves. A driver that writes 0xFFFF_FFFF to
+IRQ_ENABLE and clears IRQ_STATUS with 0x7 leaves DETECTED set and ``irq``
+high after the first detected result, so clear IRQ_STATUS with the value that
+you read from it.
 
 .. list-table::
    :header-rows: 1

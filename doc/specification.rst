@@ -1495,23 +1495,29 @@ netlist equal to.
 Logic on the spares
 -------------------
 
-The change reads six functions that the base netlist already forms, and the
-stepping's stage finds their nets by simulation rather than by name: the
-write strobes of IRQ_ENABLE and IRQ_STATUS, the read decodes of both, the read
-strobe of a register (``req & ~req_write``), the ID read and the result
-queue's push with room (``result_event``). Write data bit 3,
-``u_sequencer.result_detected`` and the core reset are read from their
-registers' nets. For each function the stage takes the net, of either
-polarity, whose driver lies nearest to the gate that reads it and whose wire
-has no shape on met4 or above. The proof of equivalence, not the search,
-establishes that each net is the function that it was taken for.
+The change reads eight functions that the base netlist already forms: the
+write strobe of IRQ_ENABLE, the inverted write strobe of IRQ_STATUS, the
+address decodes of IRQ_ENABLE, IRQ_STATUS and ID, the register read strobe
+(``req & ~req_write``), write data bit 3 (both polarities) and the result
+queue's push with room (``result_event``). ``u_sequencer.result_detected``
+and the core reset tree are read as they are. The stage finds each
+function's nets by simulating the base netlist on 16,384 random patterns,
+with the request address steered into the register map for most of them,
+and keeps a net only where it matches on the patterns of two seeds. Of the
+matching nets, of either polarity, it takes the one whose driver lies nearest
+to the gate that reads it and whose wire has no shape on met4 or above. The
+search only proposes: equivalence proves each net to be the function that it
+was taken for. In the stepping's first build, one seed's patterns proposed a
+net for the ID read strobe that is not that function, and both sign-off's
+equiv and the project's own proof named ``done_rdata[4]`` as the one register
+that differs (runs, Metal stepping).
 
 The mix has no AND-OR or OR-AND gate beyond AOI21 and OAI21, so the next
 states are built as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 26 44 30
 
    * - Next state
      - Gates
@@ -1520,97 +1526,102 @@ states are built as follows:
      - ``mux2`` (S: write strobe, A1: write data 3, A0: its own output)
      - A load enable is a 2:1 select
    * - IRQ_STATUS[3]
-     - ``o21ai`` (kept: write data 3 inverted or no write, and the bit),
-       ``nand2`` (detected and ``result_event``), ``nand2`` of the two
-     - OR of AND terms from NAND gates, with the inverted write strobe and
-       write data that the base netlist already has
+     - ``o21ai`` (write data 3 inverted or no write, and the bit), ``nand2``
+       (detected and ``result_event``), ``nand2`` of the two
+     - The bit kept or set, from NAND gates and the inverted strobe and data
+       that the base netlist has
    * - ``irq_level``
      - ``a21oi`` (bit 3 of both registers, the old next state), ``inv``
      - Adds the fourth enabled bit to the old three-bit OR
    * - ``done_rdata[3]``
-     - ``and2`` (IRQ_ENABLE decode, enable bit), ``mux2`` (S: IRQ_STATUS
-       decode, A1: status bit), ``and2`` (register read strobe), ``or2``
-       with the old next state
-     - The two decodes never hold together, so a select stands in for an
-       AND-OR; on any other read the new term is 0
+     - ``and2`` (IRQ_ENABLE decode, enable bit), ``a21oi`` (IRQ_STATUS
+       decode, status bit, the first), ``inv`` of the read strobe, ``nor2``
+       of the two, ``or2`` with the old next state
+     - Bit 3 of a register read, 0 on any other access
    * - ``done_rdata[4]``
-     - ``or2`` of the ID read strobe and the old next state
+     - ``nor2`` (inverted read strobe, inverted ID decode), ``or2`` with the
+       old next state
      - ID[4] is 1 in the stepping
+   * - Write data 3
+     - ``xor2`` of the inverted data net with the module's tie-high
+     - The nearest positive net lies beyond its driver's reach, and the
+       module's inverters serve the read strobe and ``irq_level``
 
 The new flops take spare ``sdfrtp`` flops, since both bits have the core
 reset, on leaves of the ungated ``clk_core``. A spare behind a clock gate
 would stop with the unit that the gate serves, and the register file runs on
 the ungated clock. Their ``RESET_B`` moves from the module's tie to the
 nearest net of the core reset tree, and their scan input and output stay in
-their chains as they are, so the scan flush covers them. A net whose driver
-lies more than 250 um from the new gate gets a spare ``buf_2`` from the
-module nearest the middle of the way (``make`` variable
-``STEPPING_LONG_NET``).
+their chains as they are, so the scan flush covers them.
 
-The stage picks the nearest free spare of each kind to the cell that it
-serves. Both revisions take the same cells, since the second revision's
-change moved none of the register file:
+The drivers that the change reads are small gates (``nor2_1``, ``and2_1``,
+``inv_1``) and the spare flops' own ``sdfrtp_1``. In the first build a
+``nor2_1`` that drove a new wire of 215 um to a spare ``mux2`` reached 1.88 ns
+of slew against the limit of 0.75 ns, and two other nets broke it too. The
+stage therefore lets a driver take a new wire only 100 um for each unit of its
+drive strength (``make`` variable ``STEPPING_REACH``), and puts a spare buffer
+near any driver whose net must reach farther, the ``buf_2`` or ``buf_8`` that
+lies nearest to the driver and reaches the gate.
+
+The status flop is the nearest spare ``sdfrtp`` on an ungated leaf to
+``u_registers.irq_status[0]``, and its module, ``spare_m11``, lies among the
+drivers that the change reads. The enable flop is the nearest such flop to
+the first, and the gates go to these two modules, the weak drivers' loads to
+``spare_m11``. Both revisions take the same cells, since the second
+revision's change moved none of the register file:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 12 24 18
+   :widths: 34 30 16 20
 
    * - Use
      - Instance
      - Cell
-     - Clock leaf
-     - Scan chain
+     - Clock leaf, chain
    * - IRQ_STATUS[3]
      - ``spare_m11_sdfrtp_0``
      - ``sdfrtp_1``
-     - ``clknet_leaf_171_clk_core``
-     - 1
+     - ``clknet_leaf_171_clk_core``, 1
    * - IRQ_ENABLE[3]
-     - ``spare_m06_sdfrtp_0``
+     - ``spare_m15_sdfrtp_0``
      - ``sdfrtp_1``
-     - ``clknet_leaf_135_clk_core``
-     - 0
-   * - IRQ_ENABLE[3] load
-     - ``spare_m06_mux2_0``
-     - ``mux2_2``
-     -
+     - ``clknet_leaf_176_clk_core``, 1
+   * - IRQ_ENABLE[3] load and write data 3
+     - ``spare_m11_mux2_0``, ``spare_m11_xor2_0``
+     - ``mux2_2``, ``xor2_1``
      -
    * - IRQ_STATUS[3] next state
      - ``spare_m11_o21ai_0``, ``spare_m11_nand2_0``, ``spare_m11_nand2_1``
      - ``o21ai_2``, ``nand2_2``
      -
-     -
-   * - ``result_detected`` to the register file (404 um)
-     - ``spare_m18_buf_0``
-     - ``buf_2``
-     -
-     -
    * - ``irq_level`` next state
-     - ``spare_m11_a21oi_0``, ``spare_m11_inv_0``
+     - ``spare_m11_a21oi_0``, ``spare_m11_inv_1``
      - ``a21oi_2``, ``inv_2``
      -
-     -
    * - Read of bit 3
-     - ``spare_m11_and2_0``, ``spare_m11_mux2_0``, ``spare_m15_and2_0``,
-       ``spare_m11_or2_0``
-     - ``and2_2``, ``mux2_2``, ``or2_2``
+     - ``spare_m11_and2_0``, ``spare_m15_a21oi_0``, ``spare_m11_inv_0``,
+       ``spare_m11_nor2_0``, ``spare_m11_or2_0``
+     - ``and2_2``, ``a21oi_2``, ``inv_2``, ``nor2_2``, ``or2_2``
      -
+   * - Read of bit 4
+     - ``spare_m11_nor2_1``, ``spare_m15_or2_0``
+     - ``nor2_2``, ``or2_2``
      -
-   * - ID read strobe (270 um), read of bit 4
-     - ``spare_m11_buf_0``, ``spare_m15_or2_0``
-     - ``buf_2``, ``or2_2``
-     -
+   * - Buffers: ``result_detected`` (404 um), IRQ_ENABLE[3] (120 um),
+       IRQ_STATUS[3] (147 um), IRQ_STATUS decode (145 um)
+     - ``spare_m21_buf_1``, ``spare_m15_buf_1``, ``spare_m11_buf_0``,
+       ``spare_m11_buf_1``
+     - ``buf_8``, ``buf_8``, ``buf_2``, ``buf_8``
      -
 
-The change takes 15 of the 832 spare cells, in five modules. Module
-``spare_m11``, whose flop lies 57 um from the interrupt registers, gives ten
-of them and keeps its second inverter, its ``buf_8``, both NOR gates, its XOR
-and its ``sdfxtp``. After the stepping, the nearest free NAND, AOI21, OAI21,
-``mux2``, AND and OR gates lie 170 to 210 um from the interrupt registers
-(``spare_m15``, ``spare_m16`` and ``spare_m07``), and the nearest free
-``sdfrtp`` on an ungated leaf 181 um away (``spare_m15``; that of
-``spare_m16`` is behind ``u_peak_gate``). A next change in the register file
-would take its gates from that distance, with its long nets buffered.
+The change takes 20 of the 832 spare cells, in three modules, and every cell
+of ``spare_m11`` but its ``sdfxtp``. After the stepping, the nearest free
+NAND, AOI21, OAI21, ``mux2``, AND and OR gates lie 170 to 210 um from the
+interrupt registers (``spare_m16``, ``spare_m15`` and ``spare_m07``), and the
+nearest free ``sdfrtp`` on an ungated leaf lies in ``spare_m07``, 200 um away
+(that of ``spare_m16`` is behind ``u_peak_gate``). A next change in the
+register file would take its gates from that distance and buffer most of the
+nets that it reads.
 
 Stepping flow
 -------------

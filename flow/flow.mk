@@ -573,14 +573,16 @@ define signoff_config
 endef
 
 .PHONY: signoff signoff-checks
-# Both revisions: the first from an empty folder, then the late change on its layout, then the metal-only
-# trial on the second. Each runs to its end even where another fails, and the target fails if any does.
+# Both revisions and their metal steppings: the first revision from an empty folder, the late change on its
+# layout, then each revision's stepping on its own layout. Each runs to its end even where another fails, and
+# the target fails if any does.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(METAL_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) build/dolomite_acq_m1 build/dolomite_acq_eco_m1
 	@status=0; $(MAKE) signoff-checks || status=1; $(MAKE) signoff-eco-checks || status=1; \
-	$(MAKE) signoff-metal-checks || status=1; \
+	$(MAKE) signoff-dolomite_acq_m1-checks || status=1; $(MAKE) signoff-dolomite_acq_eco_m1-checks || status=1; \
 	echo "signoff: first revision"; cat $(SIGNOFF_SUMMARY); echo "signoff: second revision"; cat $(ECO_SUMMARY); \
-	echo "signoff: metal-only trial"; cat $(METAL_SUMMARY); exit $$status
+	echo "signoff: first revision's stepping"; cat build/dolomite_acq_m1/signoff_summary.txt; \
+	echo "signoff: second revision's stepping"; cat build/dolomite_acq_eco_m1/signoff_summary.txt; exit $$status
 
 signoff-checks:
 	@mkdir -p $(LOG_DIR)

@@ -64,7 +64,8 @@ metal-route-fails:
 	  echo "metal-route-fails: FAIL, the stage did not catch the short to the held wiring"; exit 1; \
 	fi
 
-# The trial of a metal-only change, on the second revision's routed layout, in a folder of its own. It clones
+# The trial of a metal-only change, on the second revision's routed layout, in a folder of its own. Release
+# 1.3 signed it off; metal stepping 1 takes every step that it took, so it is no longer signed off. It clones
 # a register of many loads onto a spare flop and puts a spare buffer into a long net (specification, section
 # Spare cells). The clone's register is a plain clk_core scan flop, with or without reset, with at least
 # METAL_CLONE_FANOUT functional loads and a spare flop of its kind and clock source within METAL_REACH um.
@@ -121,21 +122,4 @@ endif
 ifneq ($(BUILD),$(METAL_BUILD))
 metal-trial:
 	@$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) metal-layout
-
-# Sign-off of the trial at both grades, after the second revision's. It fails unless both pass.
-METAL_SIGNOFF_FLAGS ?=
-METAL_SUMMARY = $(METAL_BUILD)/signoff_summary.txt
-METAL_LOGS = $(METAL_BUILD)/logs
-
-.PHONY: signoff-metal-checks
-signoff-metal-checks:
-	@mkdir -p $(METAL_LOGS)
-	@rm -f $(METAL_SUMMARY)
-	@if $(MAKE) metal-trial; then echo "build PASS" >> $(METAL_SUMMARY); \
-	else echo "build FAIL" >> $(METAL_SUMMARY); fi
-	$(call signoff_config,$(METAL_DESIGN),$(METAL_LOGS),$(METAL_SUMMARY),$(METAL_SIGNOFF_FLAGS))
-	$(call signoff_config,$(METAL_DESIGN)_90mhz,$(METAL_LOGS),$(METAL_SUMMARY),$(METAL_SIGNOFF_FLAGS))
-	@echo "signoff-metal: summary"; cat $(METAL_SUMMARY)
-	@! grep -v " PASS$$" $(METAL_SUMMARY) > /dev/null || { echo "signoff-metal: not signed off"; exit 1; }
-	@echo "signoff-metal: signed off"
 endif

@@ -6,9 +6,11 @@
 STEPPING_PATCHES = $(sort $(wildcard eco/m1/*.patch))
 STEPPING_SOURCE_DIRS = rtl tb model sim doc formal tests/cases
 STEPPING_SPARES = build/dolomite_acq/layout/spares.txt
-# A net whose driver lies farther than this (um) from the new gate that it feeds gets a spare buffer.
-export STEPPING_LONG_NET = 250
-STEPPING_SETTINGS = STEPPING_LONG_NET METAL_WIRE_LAYERS
+# A driver may take a new wire this far (um) for each unit of its drive strength (an X1 cell 100 um, an X2
+# 200 um). A net that must reach farther gets a spare buffer near its driver. An X1 NOR driving 215 um broke
+# the 0.75 ns slew limit at 1.88 ns (runs, Metal stepping).
+export STEPPING_REACH = 100
+STEPPING_SETTINGS = STEPPING_REACH METAL_WIRE_LAYERS
 
 # The stage's own variables, set by the calls below: the base layout's folder.
 STEPPING_BASE ?=
@@ -29,7 +31,7 @@ $(STEPPING_PLAN): $(STEPPING_BASE)/final/$(DESIGN_NAME).v $(STEPPING_BASE)/final
 	  $(STAGE) stepping_plan $@ -- $(filter-out FORCE,$^) $(LIB_FILES) scripts/stepping_plan.py scripts/netlist.py -- \
 	  sh -c 'python3 scripts/stepping_plan.py $(STEPPING_BASE)/final/$(DESIGN_NAME).v \
 	  $(STEPPING_BASE)/final/$(DESIGN_NAME).def --liberty $(LIB_FILES) --spares $(STEPPING_SPARES) \
-	  --long-net $(STEPPING_LONG_NET) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
+	  --reach $(STEPPING_REACH) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
 	  status=$$?; cat $(LOG_DIR)/stepping_plan.log; exit $$status'
 
 # Wire the plan on the base layout and drop the changed nets' wires.
@@ -64,7 +66,7 @@ $(RESULTS_DIR)/final.odb: $(METAL_FINAL_DEF) FORCE
 # everything that the stepping hands over
 stepping-layout: $(RESULTS_DIR)/final.odb
 	@$(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(RESULTS_DIR)/final.odb handoff \
-	  SPARE_CHAINS=build/dolomite_acq/layout/scan_chains.txt
+	  SPARE_CHAINS=$(STEPPING_BASE)/layout/scan_chains.txt SPARE_USED=$(STEPPING_PLAN)
 endif
 
 # stepping(name, base build, base sources, base record): the rules that call the flow in one stepping's folder
@@ -103,3 +105,42 @@ endef
 # The second revision's sources come from its own patched copy, which its record stands for.
 $(eval $(call stepping,dolomite_acq_m1,build/dolomite_acq,.,))
 $(eval $(call stepping,dolomite_acq_eco_m1,build/dolomite_acq_eco,build/dolomite_acq_eco/src,$(ECO_SOURCE_RECORD)))
+
+# Sign-off of a stepping rebuilds its folder from the revision's layout, then runs the sign-off command at
+# both grades and the project's own checks on its final netlist and layout. It fails unless every one passes.
+SIGNOFF_STEPPING_FLAGS ?=
+
+# stepping_check(name, base build, target, variables)
+define stepping_check
+	@if $$($(1)_MAKE) $(3) $(4) > build/$(1)/logs/$(3).log 2>&1; \
+	then echo "$(3) PASS" >> build/$(1)/signoff_summary.txt; else echo "$(3) FAIL" >> build/$(1)/signoff_summary.txt; fi; \
+	tail -3 build/$(1)/logs/$(3).log
+
+endef
+
+# stepping_signoff(name, base build)
+define stepping_signoff
+.PHONY: signoff-$(1)-checks
+signoff-$(1)-checks:
+	@mkdir -p build/$(1)/logs
+	@rm -f build/$(1)/signoff_summary.txt
+	@if $$(MAKE) --no-print-directory $(1)-layout; then echo "build PASS" >> build/$(1)/signoff_summary.txt; \
+	else echo "build FAIL" >> build/$(1)/signoff_summary.txt; fi
+	$$(call signoff_config,$(1),build/$(1)/logs,build/$(1)/signoff_summary.txt,$$(SIGNOFF_STEPPING_FLAGS))
+	$$(call signoff_config,$(1)_90mhz,build/$(1)/logs,build/$(1)/signoff_summary.txt,$$(SIGNOFF_STEPPING_FLAGS))
+	$(call stepping_check,$(1),$(2),equivalence-final,)
+	$(call stepping_check,$(1),$(2),scan-flush,NETLIST=build/$(1)/final/$$(DESIGN_NAME).v CHAIN_REPORT=$(2)/layout/scan_chains.txt)
+	$(call stepping_check,$(1),$(2),xcheck,NETLIST=build/$(1)/final/$$(DESIGN_NAME).v)
+	$(call stepping_check,$(1),$(2),check-floorplan,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
+	$(call stepping_check,$(1),$(2),check-clocks,CLOCK_REPORT_INPUTS=)
+	$(call stepping_check,$(1),$(2),check-pin-order,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
+	$(call stepping_check,$(1),$(2),check-spares,SPARE_RECORD=$$(STEPPING_SPARES) SPARE_CHAINS=$(2)/layout/scan_chains.txt \
+	  SPARE_NETLIST=$(2)/synth/$$(DESIGN_NAME).v SPARE_START_DEF=$(2)/final/$$(DESIGN_NAME).def \
+	  SPARE_USED=build/$(1)/metal/plan.txt)
+	@echo "signoff-$(1): summary"; cat build/$(1)/signoff_summary.txt
+	@! grep -v " PASS$$$$" build/$(1)/signoff_summary.txt > /dev/null || { echo "signoff-$(1): not signed off"; exit 1; }
+	@echo "signoff-$(1): signed off"
+endef
+
+$(eval $(call stepping_signoff,dolomite_acq_m1,build/dolomite_acq))
+$(eval $(call stepping_signoff,dolomite_acq_eco_m1,build/dolomite_acq_eco))

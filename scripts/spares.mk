@@ -11,6 +11,8 @@ SPARE_SPEC ?= doc/specification.rst
 SPARE_DEF ?= $(FINAL_DEF)
 # The second revision is checked against the first revision's final DEF, which this names.
 SPARE_START_DEF ?=
+# A metal change names the spare cells that it uses in its plan.
+SPARE_USED ?=
 SPARE_LIST = $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 
 SPARES_CHECK = python3 scripts/spares.py check --cell-reach $(SPARE_CELL_LIMIT) \
@@ -21,12 +23,14 @@ SPARES_CHECK = python3 scripts/spares.py check --cell-reach $(SPARE_CELL_LIMIT) 
 spare-list: $(SPARE_LIST)
 $(SPARE_LIST): $(FINAL_DEF) scripts/spares.py FORCE
 	@mkdir -p $(@D)
-	python3 scripts/spares.py list $(FINAL_DEF) $(CHECK_LEFS) --chains $(SPARE_CHAINS) --output $@
+	python3 scripts/spares.py list $(FINAL_DEF) $(CHECK_LEFS) --chains $(SPARE_CHAINS) --output $@ \
+	  $(if $(strip $(SPARE_USED)),--used $(SPARE_USED))
 
 check-spares:
 	@test -f $(SPARE_DEF) || { echo "check-spares: $(SPARE_DEF) is missing; run make"; exit 1; }
 	$(SPARES_CHECK) $(SPARE_DEF) $(CHECK_LEFS) --record $(SPARE_RECORD) --chains $(SPARE_CHAINS) \
-	  --netlist $(SPARE_NETLIST) --spec $(SPARE_SPEC) $(if $(strip $(SPARE_START_DEF)),--start $(SPARE_START_DEF))
+	  --netlist $(SPARE_NETLIST) --spec $(SPARE_SPEC) $(if $(strip $(SPARE_START_DEF)),--start $(SPARE_START_DEF)) \
+	  $(if $(strip $(SPARE_USED)),--used $(SPARE_USED))
 
 # The check must fail on a two-module excerpt whose clk_fabric chain ends on a spare flop without reset, and
 # for that alone.

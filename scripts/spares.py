@@ -408,7 +408,23 @@ def clock_leaf(layout, name):
     return leaf, buffer, source[1], None
 
 
-def write_list(layout, chains_path, output):
+def read_used(path):
+    """The spare cells that a metal change puts to use, from its plan."""
+    used = set()
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields[:1] == ["gate"] and len(fields) > 1:
+                    used.add(fields[1])
+                elif fields[:1] == ["register"] and len(fields) > 2:
+                    used.add(fields[2])
+        if not used:
+            raise SpareError(f"{path} names no spare cell in use")
+    return used
+
+
+def write_list(layout, chains_path, output, used=frozenset()):
     """The hand-off list: one row a spare cell, the tie cells included."""
     _, places = read_chains(chains_path)
     findings = []
@@ -426,20 +442,23 @@ def write_list(layout, chains_path, output):
                 else:
                     chain, position = places[name][0], places[name][1]
             rows.append((name, cell.master, module, f"{cell.centre[0]:.3f}", f"{cell.centre[1]:.3f}",
-                         leaf or "-", buffer or "-", str(chain), str(position)))
+                         leaf or "-", buffer or "-", str(chain), str(position), "used" if name in used else "free"))
+    missing = sorted(used - {row[0] for row in rows})
+    if missing:
+        findings.append(f"the change names cells that are no spares: {', '.join(missing)}")
     for finding in findings:
         say(f"FAIL {finding}")
     if not rows or findings:
         say(f"FAIL, no list written: {len(findings)} finding{'s' if len(findings) != 1 else ''} on {len(rows)} cells")
         return 1
-    header = ("# instance", "cell", "module", "x_um", "y_um", "clock_leaf", "leaf_buffer", "chain", "position")
+    header = ("# instance", "cell", "module", "x_um", "y_um", "clock_leaf", "leaf_buffer", "chain", "position", "use")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
     with open(output, "w") as handle:
         for row in [header] + rows:
             handle.write(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
     flops = sum(1 for row in rows if row[7] != "-")
-    say(f"{len(rows)} cells of {len(modules)} modules, {flops} of them flops, written to {output}")
+    say(f"{len(rows)} cells of {len(modules)} modules, {flops} of them flops, {len(used)} in use, written to {output}")
     return 0
 
 
@@ -571,8 +590,9 @@ class Check:
             say(f"clk_fabric modules: the farthest, {worst[1]}, lies {worst[0]:.1f} um from {worst[2]} "
                 f"(limit {fabric_reach} um)")
 
-    def ties(self):
-        """Inputs on the module's tie nets, outputs open, and the tie nets holding nothing else."""
+    def ties(self, used=frozenset()):
+        """Inputs on the module's tie nets, outputs open, and the tie nets holding nothing else. A cell in use
+        may hold any of its pins on a tie net."""
         layout = self.layout
         inputs_seen = outputs_seen = 0
         for module, cells in sorted(self.modules.items()):
@@ -585,7 +605,7 @@ class Check:
                         self.fail(f"{tie} {pin} is on {layout.net_of.get((tie, pin))}, not {net}")
             expected = {low: set(), high: set()}
             for name, cell in sorted(cells.items()):
-                if name == tie:
+                if name == tie or name in used:
                     continue
                 inputs = layout.pins_of(name, "INPUT")
                 if is_flop(cell.master):
@@ -611,13 +631,15 @@ class Check:
                                       + ", ".join(" ".join(entry) for entry in others[:4]))
             for net, pins in expected.items():
                 extra = [entry for entry in layout.nets.get(net, []) if entry not in pins and entry != (tie, "LO")
-                         and entry != (tie, "HI") and not (entry[0] != "PIN" and layout.is_diode(entry[0]))]
+                         and entry != (tie, "HI") and entry[0] not in used
+                         and not (entry[0] != "PIN" and layout.is_diode(entry[0]))]
                 if extra:
                     self.fail(f"{net} also reaches " + ", ".join(" ".join(entry) for entry in extra[:4]))
         say(f"ties: {inputs_seen} tied inputs and {outputs_seen} open outputs checked in {len(self.modules)} modules")
 
-    def flops(self, chains, places):
-        """Each spare flop on a leaf of its module's clock, in its chain, and on the scan enable."""
+    def flops(self, chains, places, used=frozenset()):
+        """Each spare flop on a leaf of its module's clock, in its chain, and on the scan enable. A flop in use
+        keeps its chain and may drive more."""
         layout = self.layout
         count = 0
         for module, cells in sorted(self.modules.items()):
@@ -654,15 +676,16 @@ class Check:
                 sinks = sorted((inst, pin) for inst, pin, _ in layout.sinks(output)) if output else []
                 last = position == len(chain) - 1
                 following = ("PIN", f"scan_out[{index}]") if last else (chain[position + 1], "SCD")
-                if sinks != [following]:
+                if (sinks != [following] and name not in used) or following not in sinks:
                     reached = ", ".join(" ".join(entry) for entry in sinks[:4]) or "nothing"
                     self.fail(f"{name} Q reaches {reached}, not {' '.join(following)} alone")
                 if last and "RESET_B" not in layout.pins_of(name, "INPUT"):
                     self.fail(f"chain {index} ends on {name}, a spare flop without reset")
         say(f"flops: {count} spare flops checked for their clock leaf, scan enable and chain")
 
-    def start(self, start_layout):
-        """Every spare of the start layout, in its place and with its connections."""
+    def start(self, start_layout, used=frozenset()):
+        """Every spare of the start layout, in its place, and with its connections unless it is in use. A cell
+        in use must have changed."""
         layout = self.layout
         count = 0
         for name, cell in sorted(start_layout.cells.items()):
@@ -679,13 +702,18 @@ class Check:
                 self.fail(f"{name} was {' '.join(map(str, before))}, now {' '.join(map(str, after))}")
                 continue
             outputs = layout.pins_of(name, "OUTPUT")
+            if name in used:
+                if all(start_layout.net_of.get((name, pin)) == layout.net_of.get((name, pin))
+                       for pin in layout.pins_of(name, "INPUT") + outputs):
+                    self.fail(f"{name} is named in use but keeps every connection of the start layout")
+                continue
             for pin in layout.pins_of(name, "INPUT") + outputs:
                 net_before, net_after = start_layout.net_of.get((name, pin)), layout.net_of.get((name, pin))
                 if net_before != net_after:
                     self.fail(f"{name} {pin} was on {net_before}, now on {net_after}")
                 elif pin in outputs and not is_flop(cell.master) and net_before is not None:
-                    loads_before = sorted(start_layout.loads(net_before))
-                    loads_after = sorted(layout.loads(net_after))
+                    loads_before = sorted(entry for entry in start_layout.loads(net_before) if entry[0] not in used)
+                    loads_after = sorted(entry for entry in layout.loads(net_after) if entry[0] not in used)
                     if loads_before != loads_after:
                         self.fail(f"{name} {pin}'s net {net_after} reached {len(loads_before)} inputs, "
                                   f"now {len(loads_after)}")
@@ -751,10 +779,18 @@ def check(arguments, masters):
         checker.fail("no cell of the synthesized netlist is in the layout")
     checker.distances(design_cells, arguments.cell_reach, arguments.register_reach, arguments.fabric_reach)
 
-    checker.ties()
-    checker.flops(chains, places)
+    used = read_used(arguments.used)
+    unknown = sorted(name for name in used if not any(name in cells for cells in modules.values()))
+    if unknown:
+        checker.fail(f"the change names cells that are no spares: {', '.join(unknown)}")
+    if used:
+        say(f"{len(used)} spare cells in use: {', '.join(sorted(used))}")
+        if not arguments.start:
+            checker.fail("cells in use are checked against a start layout, and none is given")
+    checker.ties(used)
+    checker.flops(chains, places, used)
     if arguments.start:
-        checker.start(Layout(arguments.start, masters))
+        checker.start(Layout(arguments.start, masters), used)
 
     if findings:
         say(f"FAIL, {len(findings)} finding{'s' if len(findings) > 1 else ''} on {total} spare cells")
@@ -773,10 +809,12 @@ def main():
         command.add_argument("--lef", action="append", required=True)
         command.add_argument("--chains", required=True, help="the scan stitch's chain record")
     listing.add_argument("--output", required=True)
+    listing.add_argument("--used", help="the plan of a metal change, which names the spare cells that it uses")
     checking.add_argument("--record", required=True, help="the spare stage's record of modules and cells")
     checking.add_argument("--netlist", required=True, help="the synthesized netlist")
     checking.add_argument("--spec", required=True, help="the specification, with its section Spare cells")
     checking.add_argument("--start", help="the first revision's DEF, for a layout built on it")
+    checking.add_argument("--used", help="the plan of a metal change, which names the spare cells that it uses")
     checking.add_argument("--cell-reach", type=float, required=True, help="um from a synthesized cell to a module")
     checking.add_argument("--register-reach", type=float, required=True,
                           help="um from a clk_core register to a clk_core spare flop")
@@ -789,7 +827,8 @@ def main():
             raise SpareError(f"no LEF {path}")
     masters = read_lefs(arguments.lef)
     if arguments.command == "list":
-        return write_list(Layout(arguments.def_file, masters), arguments.chains, arguments.output)
+        return write_list(Layout(arguments.def_file, masters), arguments.chains, arguments.output,
+                          read_used(arguments.used))
     return check(arguments, masters)
 
 

@@ -65,7 +65,7 @@ class Simulation:
                     driven[netlist.canonical(instance.pins[pin][0])] = instance
 
         # free inputs: every net that no simulated gate drives
-        for net in set(netlist.drivers) | set(netlist.loads):
+        for net in sorted(set(netlist.drivers) | set(netlist.loads)):
             if net not in driven and net not in self.values:
                 self.values[net] = generator.integers(0, 2 ** 64, WORDS, dtype=numpy.uint64)
         for net, value in forced.items():
@@ -145,6 +145,38 @@ def held(layer_names):
     return any(re.match(r"met[45]$|M3M4|M4M5|via[34]", name) for name in layer_names)
 
 
+def targets_of(value, net_of, flop_named, reset_net):
+    """The functions that the change reads, from the RTL of the register file and the result queue."""
+    def signal(name):
+        return value[net_of(name)]
+
+    def address_is(word):
+        result = numpy.full(WORDS, ALL_ONES, dtype=numpy.uint64)
+        for bit in range(2, 16):
+            level = signal(f"u_bridge.req_addr[{bit}]")
+            result &= level if (word >> bit) & 1 else ~level
+        return result
+
+    request = signal("u_bridge.req")
+    write = signal("u_bridge.req_write")
+    queue_words = [signal(f"u_result.queue_words[{bit}]") for bit in range(4)]
+    room = ~(queue_words[3] | (queue_words[2] & queue_words[1] & queue_words[0]))
+    aligned = ~signal("u_bridge.req_addr[0]") & ~signal("u_bridge.req_addr[1]")
+    return {
+        "write_irq_enable": request & write & aligned & address_is(0x10),
+        "write_irq_status": request & write & aligned & address_is(0x14),
+        "hit_irq_enable": address_is(0x10),
+        "hit_irq_status": address_is(0x14),
+        "hit_id": address_is(0x00),
+        "request_read": request & ~write,
+        "read_id": request & ~write & address_is(0x00),
+        "core_reset": value[reset_net],
+        "write_data_3": signal("u_bridge.req_wdata[3]"),
+        "result_event": signal("u_sequencer.push") & room,
+        "detected": signal("u_sequencer.result_detected"),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -152,7 +184,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--spares", required=True, help="spare record of the base layers")
     parser.add_argument("--clock", default="clk_core", help="port of the spare flops' ungated clock")
-    parser.add_argument("--long-net", type=float, default=250.0, help="um from driver to load that takes a buffer")
+    parser.add_argument("--reach", type=float, default=100.0, help="um of new wire per unit of drive strength")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -190,45 +222,21 @@ def main():
     forced = {}
     for bit in range(16):
         forced[net_of(f"u_bridge.req_addr[{bit}]")] = pack((address >> bit) & 1)
-    simulation = Simulation(netlist, functions, forced, arguments.seed)
-    value = simulation.values
-
-    def signal(name):
-        return value[net_of(name)]
-
-    def address_is(word):
-        result = numpy.full(WORDS, ALL_ONES, dtype=numpy.uint64)
-        for bit in range(2, 16):
-            level = signal(f"u_bridge.req_addr[{bit}]")
-            result &= level if (word >> bit) & 1 else ~level
-        return result
-
-    request = signal("u_bridge.req")
-    write = signal("u_bridge.req_write")
-    queue_words = [signal(f"u_result.queue_words[{bit}]") for bit in range(4)]
-    room = ~(queue_words[3] | (queue_words[2] & queue_words[1] & queue_words[0]))
-    aligned = ~signal("u_bridge.req_addr[0]") & ~signal("u_bridge.req_addr[1]")
-
-    # functions that the change reads, from the RTL of the register file and the result queue
-    targets = {
-        "write_irq_enable": request & write & aligned & address_is(0x10),
-        "write_irq_status": request & write & aligned & address_is(0x14),
-        "hit_irq_enable": address_is(0x10),
-        "hit_irq_status": address_is(0x14),
-        "request_read": request & ~write,
-        "read_id": request & ~write & address_is(0x00),
-        "core_reset": value[netlist.net(flop_named("u_registers.irq_status[0]"), "RESET_B")],
-        "write_data_3": signal("u_bridge.req_wdata[3]"),
-        "result_event": signal("u_sequencer.push") & room,
-        "detected": signal("u_sequencer.result_detected"),
-    }
+    # A net stands for a function only where it matches on the patterns of two seeds.
+    reset_net = netlist.net(flop_named("u_registers.irq_status[0]"), "RESET_B")
     found = {}
-    for name, function in targets.items():
-        if not function.any() or (function == ALL_ONES).all():
-            fail(f"{name} is constant on every pattern, so the patterns can't tell its nets")
-        true, inverted = simulation.matches(function)
-        found[name] = ([(net, False) for net in true] + [(net, True) for net in inverted])
-        print(f"stepping_plan: {name}: {len(true)} nets, {len(inverted)} of its complement")
+    for seed in (arguments.seed, arguments.seed + 100):
+        simulation = Simulation(netlist, functions, forced, seed)
+        for name, function in targets_of(simulation.values, net_of, flop_named, reset_net).items():
+            if not function.any() or (function == ALL_ONES).all():
+                fail(f"{name} is constant on every pattern, so the patterns can't tell its nets")
+            true, inverted = simulation.matches(function)
+            candidates = {(net, False) for net in true} | {(net, True) for net in inverted}
+            found[name] = candidates if name not in found else found[name] & candidates
+    for name in found:
+        found[name] = sorted(found[name])
+        print(f"stepping_plan: {name}: {sum(1 for _, inverted in found[name] if not inverted)} nets, "
+              f"{sum(1 for _, inverted in found[name] if inverted)} of its complement")
 
     # registers whose inputs change
     level_flop = flop_named("u_registers.irq_level")
@@ -281,10 +289,10 @@ def main():
 
     used = set()
 
-    def take(kind, anchor, ungated=False):
+    def take(kind, anchor, ungated=False, module_name=None):
         best = None
         for name, (cell, module) in spares.items():
-            if name in used or not cell.endswith("__" + kind):
+            if name in used or not cell.endswith("__" + kind) or module_name not in (None, module):
                 continue
             if ungated and (modules[module] != arguments.clock
                             or clock_root(netlist.instances[name]) != arguments.clock):
@@ -293,7 +301,8 @@ def main():
             if best is None or gap < best[0]:
                 best = (gap, name)
         if best is None:
-            fail(f"no free spare {kind}{' on an ungated ' + arguments.clock + ' leaf' if ungated else ''}")
+            fail(f"no free spare {kind}{' on an ungated ' + arguments.clock + ' leaf' if ungated else ''}"
+                 f"{' in ' + module_name if module_name else ''}")
         used.add(best[1])
         return best[1]
 
@@ -316,11 +325,15 @@ def main():
     def connect(instance, pin, net):
         operations.append(f"connect {instance} {pin} {net}")
 
-    def gate(kind, anchor, pins, output, why):
-        name = take(kind, anchor)
+    new_drivers = {}
+    buffers = {}
+
+    def gate(kind, module_name, pins, output, why):
+        name = take(kind, module_places[module_name], module_name=module_name)
         for pin, net in pins.items():
-            connect(name, pin, net)
+            connect(name, pin, within_reach(net, place_of(name)))
         connect(name, "Y" if kind.startswith(("nand", "nor", "inv", "a21oi", "o21ai")) else "X", output)
+        new_drivers[output] = name
         record.append(f"gate {name} {why}")
         return name
 
@@ -328,11 +341,50 @@ def main():
         operations.append(f"net {name}")
         return name
 
+    def driver_of(net):
+        if net in new_drivers:
+            return new_drivers[net], spares[new_drivers[net]][0]
+        drivers = netlist.drivers.get(net, [])
+        return drivers[0][0].name, drivers[0][0].cell
+
+    def reach_of(cell):
+        """How far (um) a cell may drive a new wire: the reach per unit of drive times its drive strength."""
+        strength = re.search(r"_(\d+)$", cell)
+        return arguments.reach * max(1, int(strength.group(1)) if strength else 1)
+
+    # A net that must reach a new gate beyond its driver's reach gets a spare buffer near the driver. A second
+    # gate far from the same driver shares that buffer where the buffer reaches it.
+    def within_reach(net, here):
+        driver, cell = driver_of(net)
+        start = place_of(driver)
+        if distance(start, here) <= reach_of(cell):
+            return net
+        for buffer, output in buffers.get(net, []):
+            if distance(place_of(buffer), here) <= reach_of(spares[buffer][0]):
+                return output
+        output = new_net(f"stepping_buffer_{len(new_drivers)}")
+        candidates = sorted((distance(start, place_of(name)), name) for name, (kind, _) in spares.items()
+                            if name not in used and re.search(r"__buf_[28]$", kind)
+                            and distance(place_of(name), here) <= reach_of(kind))
+        if not candidates or candidates[0][0] > reach_of(cell):
+            fail(f"no free spare buffer within {reach_of(cell):.0f} um of the driver of {net} that reaches "
+                 f"{here}")
+        buffer = candidates[0][1]
+        used.add(buffer)
+        connect(buffer, "A", net)
+        connect(buffer, "X", output)
+        new_drivers[output] = buffer
+        buffers.setdefault(net, []).append((buffer, output))
+        record.append(f"gate {buffer} buffer of {net} ({cell.split('__')[-1]}), "
+                      f"{distance(start, place_of(buffer)):.0f} um from its driver and "
+                      f"{distance(place_of(buffer), here):.0f} um from the gate")
+        return output
+
     # the two new registers, on spare flops with a reset on ungated leaves beside the interrupt registers
     status_place = place_of(status_0.name)
     enable_place = place_of(enable_0.name)
     status_flop = take("sdfrtp_1", status_place, ungated=True)
-    enable_flop = take("sdfrtp_1", enable_place, ungated=True)
+    enable_flop = take("sdfrtp_1", place_of(status_flop), ungated=True)
     status = netlist.net(netlist.instances[status_flop], "Q")
     enable = netlist.net(netlist.instances[enable_flop], "Q")
     record.append(f"register u_registers.irq_status[3] {status_flop} {place_of(status_flop)} "
@@ -351,77 +403,74 @@ def main():
         net = need(name, anchor, inverted)
         if net is None:
             fail(f"no net of {'~' if inverted else ''}{name} off met4 and met5")
-        return buffered(net, anchor, name)
+        return net
 
-    # Put a spare buffer, from the module nearest the middle, into a net that reaches far from its driver.
-    def buffered(net, anchor, name):
-        start = driver_place(net)
-        if distance(start, anchor) <= arguments.long_net:
-            return net
-        middle = ((start[0] + anchor[0]) / 2, (start[1] + anchor[1]) / 2)
-        output = new_net(f"stepping_{name}_buffered")
-        gate("buf_2", middle, {"A": net}, output, f"{name} buffered, {distance(start, anchor):.0f} um from its driver")
-        return output
+    # The register file's change takes its gates from the status flop's module, which lies among the
+    # drivers that the change reads, and from the enable flop's, with a buffer wherever a net would reach
+    # beyond its driver.
+    first = spares[status_flop][1]
+    second = spares[enable_flop][1]
+    module_places = {module: place_of(f"{module}_sdfrtp_0") for module in (first, second)}
+    here = module_places[first]
+    there = module_places[second]
 
     # core reset, from the nearest net of the reset tree that stays off met4 and met5
     for flop in (status_flop, enable_flop):
-        connect(flop, "RESET_B", require("core_reset", place_of(flop)))
+        connect(flop, "RESET_B", within_reach(require("core_reset", place_of(flop)), place_of(flop)))
 
     # IRQ_ENABLE[3]: load write data 3 on a write of IRQ_ENABLE
-    anchor = place_of(enable_flop)
+    data_low = require("write_data_3", here, inverted=True)
+    data = need("write_data_3", here)
+    if data is None or distance(driver_place(data), here) > reach_of(driver_of(data)[1]):
+        data = new_net("stepping_write_data_3")
+        high = netlist.net(netlist.instances[f"{first}_tie"], "HI")
+        gate("xor2_1", first, {"A": data_low, "B": high}, data, "write data 3 inverted, by an XOR with its tie high")
     enable_next = new_net("stepping_irq_enable_3_d")
-    gate("mux2_2", anchor, {"A0": enable, "A1": require("write_data_3", anchor),
-                            "S": require("write_irq_enable", anchor)}, enable_next, "irq_enable[3] load")
-    connect(enable_flop, "D", enable_next)
+    gate("mux2_2", first, {"A0": enable, "A1": data, "S": require("write_irq_enable", here)}, enable_next,
+         "irq_enable[3] load")
+    connect(enable_flop, "D", within_reach(enable_next, place_of(enable_flop)))
 
     # IRQ_STATUS[3]: keep unless cleared by a write of one, set by a detected result entering the queue
-    anchor = place_of(status_flop)
-    data_low = need("write_data_3", anchor, inverted=True)
-    if data_low is None:
-        data_low = new_net("stepping_write_data_3_n")
-        gate("inv_2", anchor, {"A": require("write_data_3", anchor)}, data_low, "write data 3 inverted")
     kept_low = new_net("stepping_irq_status_3_kept_n")
-    gate("o21ai_2", anchor, {"A1": data_low, "A2": require("write_irq_status", anchor, inverted=True),
-                             "B1": status}, kept_low, "irq_status[3] kept, inverted")
-    detected = require("detected", anchor)
+    gate("o21ai_2", first, {"A1": data_low, "A2": require("write_irq_status", here, inverted=True), "B1": status},
+         kept_low, "irq_status[3] kept, inverted")
     event_low = new_net("stepping_detected_event_n")
-    gate("nand2_2", anchor, {"A": require("result_event", anchor), "B": detected}, event_low,
+    gate("nand2_2", first, {"A": require("result_event", here), "B": require("detected", here)}, event_low,
          "detected result enters the queue, inverted")
     status_next = new_net("stepping_irq_status_3_d")
-    gate("nand2_2", anchor, {"A": kept_low, "B": event_low}, status_next, "irq_status[3] next")
+    gate("nand2_2", first, {"A": kept_low, "B": event_low}, status_next, "irq_status[3] next")
     connect(status_flop, "D", status_next)
 
     # irq_level: add bit 3 to the enabled status bits
-    anchor = place_of(level_flop.name)
     level_old = netlist.net(level_flop, "D")
     level_low = new_net("stepping_irq_level_d_n")
-    gate("a21oi_2", anchor, {"A1": status, "A2": enable, "B1": level_old}, level_low, "irq_level with bit 3, inverted")
+    gate("a21oi_2", first, {"A1": status, "A2": enable, "B1": level_old}, level_low, "irq_level with bit 3, inverted")
     level_next = new_net("stepping_irq_level_d")
-    gate("inv_2", anchor, {"A": level_low}, level_next, "irq_level with bit 3")
-    connect(level_flop.name, "D", level_next)
+    gate("inv_2", first, {"A": level_low}, level_next, "irq_level with bit 3")
+    connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
 
-    # read data bit 3: IRQ_ENABLE[3] or IRQ_STATUS[3] on a read of its register
-    anchor = place_of(read_3.name)
+    # read data bit 3: IRQ_ENABLE[3] or IRQ_STATUS[3] on a register read
     enable_read = new_net("stepping_enable_3_selected")
-    gate("and2_2", anchor, {"A": require("hit_irq_enable", anchor), "B": enable}, enable_read,
-         "IRQ_ENABLE[3] selected")
-    register_bit = new_net("stepping_register_3_selected")
-    gate("mux2_2", anchor, {"A0": enable_read, "A1": status, "S": require("hit_irq_status", anchor)}, register_bit,
-         "IRQ_STATUS[3] selected, exclusive with IRQ_ENABLE")
+    gate("and2_2", first, {"A": require("hit_irq_enable", here), "B": enable}, enable_read, "IRQ_ENABLE[3] selected")
+    register_low = new_net("stepping_register_3_n")
+    gate("a21oi_2", second, {"A1": require("hit_irq_status", there), "A2": status, "B1": enable_read}, register_low,
+         "IRQ_STATUS[3] or IRQ_ENABLE[3] selected, inverted")
+    read_low = new_net("stepping_request_read_n")
+    gate("inv_2", first, {"A": require("request_read", here)}, read_low, "register read strobe inverted")
     register_read = new_net("stepping_register_3_read")
-    gate("and2_2", anchor, {"A": require("request_read", anchor), "B": register_bit}, register_read,
-         "bit 3 on a register read")
+    gate("nor2_2", first, {"A": read_low, "B": register_low}, register_read, "bit 3 on a register read")
     read_old = netlist.net(read_3, "D")
     read_next = new_net("stepping_done_rdata_3_d")
-    gate("or2_2", anchor, {"A": read_old, "B": register_read}, read_next, "done_rdata[3] with the new bits")
-    connect(read_3.name, "D", read_next)
+    gate("or2_2", first, {"A": read_old, "B": register_read}, read_next, "done_rdata[3] with the new bits")
+    connect(read_3.name, "D", within_reach(read_next, place_of(read_3.name)))
 
     # read data bit 4: the stepping in ID[7:4]
-    anchor = place_of(read_4.name)
+    read_id = new_net("stepping_read_id")
+    gate("nor2_2", first, {"A": read_low, "B": require("hit_id", here, inverted=True)}, read_id, "ID read strobe")
     read_old = netlist.net(read_4, "D")
     read_next = new_net("stepping_done_rdata_4_d")
-    gate("or2_2", anchor, {"A": read_old, "B": require("read_id", anchor)}, read_next, "done_rdata[4] with ID[4]")
-    connect(read_4.name, "D", read_next)
+    gate("or2_2", second, {"A": read_old, "B": read_id}, read_next, "done_rdata[4] with ID[4]")
+    connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
 
     with open(arguments.plan, "w") as handle:
         handle.write("\n".join(record + operations) + "\n")
