@@ -11,7 +11,8 @@ design in the Dolomite-ACQ specification.
 Two revisions are handed over, in each release, with the same outline, pins,
 grid and clock structure: ``dolomite_acq`` and ``dolomite_acq_eco`` (the late change, which
 lets software rewrite the code spectrum during a window). You place either
-one in the same slot. From release 1.2 each layout is signed off at two
+one in the same slot. From release 1.4 each revision also comes as a metal
+stepping, which adds an interrupt source on the revision's base masks. From release 1.2 each layout is signed off at two
 speed grades, ``clk_core`` at 75 MHz and at 90 MHz, and comes with timing
 views and constraints for both.
 
@@ -172,6 +173,35 @@ and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
 ``spef`` and ``sdc``, beside the pin order and the spare list. The second revision's views take
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
+
+What changes with metal stepping 1
+==================================
+
+Release 1.4 adds a metal stepping of each revision, ``dolomite_acq_m1`` of the
+first and ``dolomite_acq_eco_m1`` of the second. A stepping is built from its
+revision's base masks of release 1.3 with new metal alone, so wafers held
+before the ``mcon`` step can be finished as the revision or as its stepping.
+For the top:
+
+* The stepping changes the met1, met2 and met3 masks and the ``mcon``,
+  ``via`` and ``via2`` cut masks. Every other layer, the cells and their
+  places, the clock tree and the met4 and met5 grid are release 1.3's.
+* The outline, the pins, their order and the abstract are release 1.3's, so
+  the top places a stepping in the same slot without change.
+* Software reads ID[7:0] as 0x11 in ``dolomite_acq_m1`` and 0x12 in
+  ``dolomite_acq_eco_m1`` (0x01 and 0x02 in the base revisions), and finds a
+  new interrupt source, DETECTED, in bit 3 of IRQ_ENABLE and IRQ_STATUS
+  (interface, section Metal stepping 1). Software that writes 0xFFFF_FFFF to
+  IRQ_ENABLE must clear IRQ_STATUS with the bits that it read.
+* The Liberty views, SPEF, netlist and GDS are the stepping's, for both
+  grades, and the scan chains hold the same flops in the same order, so scan
+  patterns change only in what the two used spare flops capture.
+* The spare list of a stepping marks the 20 spare cells that it uses
+  (column ``use``), the same cells in both revisions.
+
+``make dolomite_acq_m1-layout`` and ``make dolomite_acq_eco_m1-layout`` build
+each stepping's views under ``build/dolomite_acq_m1/`` and
+``build/dolomite_acq_eco_m1/``, with the file names of the revisions' views.
 
 What changes from release 1.2
 =============================

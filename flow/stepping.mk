@@ -63,9 +63,18 @@ $(RESULTS_DIR)/final.odb: $(METAL_FINAL_DEF) FORCE
 	  sh -c '$(LAYOUT) flow/stepping_final.tcl > $(LOG_DIR)/stepping_final.log 2>&1 || \
 	  { tail -20 $(LOG_DIR)/stepping_final.log; exit 1; }'
 
+# the change's cells and wires over the layout around them
+STEPPING_PICTURE = $(REPORTS_DIR)/stepping.png
+.PHONY: stepping-picture
+stepping-picture: $(STEPPING_PICTURE)
+$(STEPPING_PICTURE): $(FINAL_DEF) $(STEPPING_PLAN) $(METAL_CHANGED_NETS) scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) $@ \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --hide 'sky130_fd_sc_hd__(fill|decap|tap)' \
+	  --used $(STEPPING_PLAN) --nets $(METAL_CHANGED_NETS) --zoom-marks 40 --width 1400
+
 # everything that the stepping hands over
 stepping-layout: $(RESULTS_DIR)/final.odb
-	@$(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(RESULTS_DIR)/final.odb handoff \
+	@$(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(RESULTS_DIR)/final.odb handoff stepping-picture \
 	  SPARE_CHAINS=$(STEPPING_BASE)/layout/scan_chains.txt SPARE_USED=$(STEPPING_PLAN)
 endif
 
@@ -106,6 +115,15 @@ endef
 $(eval $(call stepping,dolomite_acq_m1,build/dolomite_acq,.,))
 $(eval $(call stepping,dolomite_acq_eco_m1,build/dolomite_acq_eco,build/dolomite_acq_eco/src,$(ECO_SOURCE_RECORD)))
 
+# The masks that a stepping may change, against its revision's GDS. A via's pad on li1 may stand where the
+# merged li1 mask is unchanged.
+STEPPING_MASKS = mcon met1 via met2 via2 met3
+MASK_START ?=
+.PHONY: check-masks
+check-masks:
+	@test -f $(MASK_START) -a -f $(FINAL_GDS) || { echo "check-masks: $(MASK_START) or $(FINAL_GDS) is missing"; exit 1; }
+	$(PYTHON_EXE) scripts/mask_diff.py $(MASK_START) $(FINAL_GDS) --allow $(STEPPING_MASKS)
+
 # Sign-off of a stepping rebuilds its folder from the revision's layout, then runs the sign-off command at
 # both grades and the project's own checks on its final netlist and layout. It fails unless every one passes.
 SIGNOFF_STEPPING_FLAGS ?=
@@ -134,6 +152,7 @@ signoff-$(1)-checks:
 	$(call stepping_check,$(1),$(2),check-floorplan,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
 	$(call stepping_check,$(1),$(2),check-clocks,CLOCK_REPORT_INPUTS=)
 	$(call stepping_check,$(1),$(2),check-pin-order,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
+	$(call stepping_check,$(1),$(2),check-masks,MASK_START=$(2)/final/$$(DESIGN_NAME).gds)
 	$(call stepping_check,$(1),$(2),check-spares,SPARE_RECORD=$$(STEPPING_SPARES) SPARE_CHAINS=$(2)/layout/scan_chains.txt \
 	  SPARE_NETLIST=$(2)/synth/$$(DESIGN_NAME).v SPARE_START_DEF=$(2)/final/$$(DESIGN_NAME).def \
 	  SPARE_USED=build/$(1)/metal/plan.txt)

@@ -16,6 +16,12 @@ parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--marks", help="congestion or DRC report whose boxes are drawn on top")
 parser.add_argument("--hide", help="regular expression of cells left out, such as fill")
 parser.add_argument("--spares", help="record of the spare modules (module NAME CLOCK X Y), each drawn as a ring")
+parser.add_argument("--used", help="plan of a metal change, whose spare cells are drawn as red boxes")
+parser.add_argument("--nets", help="changed nets, one a line, whose wires are drawn in white")
+parser.add_argument("--zoom", nargs=4, type=float, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
+                    help="window of the picture, in um")
+parser.add_argument("--zoom-marks", type=float, metavar="MARGIN",
+                    help="window around the used cells and changed wires, with this margin in um")
 arguments = parser.parse_args()
 
 # Read the DEF with the LEF views of the cells and macros. KLayout takes a relative LEF path from the
@@ -41,8 +47,11 @@ view = lay.LayoutView()
 view.show_layout(layout, True)
 view.max_hier()
 
-# hide the upper grid so that cells and macros stay visible
+# Hide the upper grid so that cells and macros stay visible, and the signal wires too where the changed nets
+# are drawn.
 hidden = ("met4", "met5", "via3", "via4")
+if arguments.nets:
+    hidden += ("met1", "met2", "met3", "via", "mcon", "li1")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -99,7 +108,80 @@ if arguments.spares:
         view.insert_layer(view.end_layers(), properties)
     print(f"layout_picture: {count} spare modules from {arguments.spares}")
 
+# draw the used spare cells as boxes and the changed nets' wires as lines, from the DEF's own text
+marked = db.DBox()
+
+
+def add_marks(layer_index, color, shapes):
+    global marked
+    for shape in shapes:
+        marked += shape.bbox()
+    layout = view.active_cellview().layout()
+    cell = view.active_cellview().cell
+    marks = layout.layer(db.LayerInfo(253, layer_index, f"change_{layer_index}"))
+    for shape in shapes:
+        cell.shapes(marks).insert(shape)
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"253/{layer_index}@1"
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 0 if layer_index == 0 else 1
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+
+
+if arguments.used or arguments.nets:
+    with open(arguments.def_file) as handle:
+        text = handle.read()
+if arguments.used:
+    used = set()
+    with open(arguments.used) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["gate"] and len(fields) > 1:
+                used.add(fields[1])
+            elif fields[:1] == ["register"] and len(fields) > 2:
+                used.add(fields[2])
+    boxes = []
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        if match.group(1) in used:
+            x, y = int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0
+            boxes.append(db.DBox(x - 6, y - 6, x + 12, y + 9))
+    if len(boxes) != len(used):
+        sys.exit(f"layout_picture: {len(used)} used spares in {arguments.used}, {len(boxes)} placed in the DEF")
+    add_marks(0, 0xff2020, boxes)
+    print(f"layout_picture: {len(boxes)} used spare cells from {arguments.used}")
+if arguments.nets:
+    with open(arguments.nets) as handle:
+        names = {line.strip() for line in handle if line.strip()}
+    body = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    paths = []
+    found = 0
+    for statement in body.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match or match.group(1) not in names:
+            continue
+        found += 1
+        statement = re.sub(r"\bRECT\s*\([^)]*\)", " ", statement)
+        for segment in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+            points = []
+            x = y = None
+            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", segment):
+                x = x if px == "*" else int(px) / 1000.0
+                y = y if py == "*" else int(py) / 1000.0
+                points.append(db.DPoint(x, y))
+            if len(points) > 1:
+                paths.append(db.DPath(points, 1.5))
+    if found != len(names):
+        sys.exit(f"layout_picture: {len(names)} changed nets in {arguments.nets}, {found} in the DEF")
+    add_marks(1, 0xffffff, paths)
+    print(f"layout_picture: {len(paths)} wire segments of {found} changed nets from {arguments.nets}")
+
 box = view.active_cellview().cell.dbbox()
+if arguments.zoom:
+    box = db.DBox(*arguments.zoom)
+elif arguments.zoom_marks is not None and not marked.empty():
+    box = marked.enlarged(arguments.zoom_marks, arguments.zoom_marks)
 view.zoom_box(box.enlarged(box.width() * 0.01, box.width() * 0.01))
 height = int(arguments.width * box.height() / box.width())
 view.save_image(arguments.picture, arguments.width, height)

@@ -348,9 +348,11 @@ def main():
         return drivers[0][0].name, drivers[0][0].cell
 
     def reach_of(cell):
-        """How far (um) a cell may drive a new wire: the reach per unit of drive times its drive strength."""
+        """How far (um) a cell may drive a new wire: the reach per unit of drive times its drive strength, and
+        half that for a NOR, whose pull-up has its transistors in series."""
         strength = re.search(r"_(\d+)$", cell)
-        return arguments.reach * max(1, int(strength.group(1)) if strength else 1)
+        reach = arguments.reach * max(1, int(strength.group(1)) if strength else 1)
+        return reach / 2 if re.search(r"__nor\d", cell) else reach
 
     # A net that must reach a new gate beyond its driver's reach gets a spare buffer near the driver. A second
     # gate far from the same driver shares that buffer where the buffer reaches it.
@@ -418,16 +420,26 @@ def main():
     for flop in (status_flop, enable_flop):
         connect(flop, "RESET_B", within_reach(require("core_reset", place_of(flop)), place_of(flop)))
 
-    # IRQ_ENABLE[3]: load write data 3 on a write of IRQ_ENABLE
+    # A select may come from either polarity of its function, with the data inputs swapped.
+    def select(name, gate_kind, module_name):
+        place = place_of(next(spare for spare, (cell, module) in spares.items()
+                              if module == module_name and cell.endswith("__" + gate_kind) and spare not in used))
+        for inverted in (False, True):
+            net = need(name, place, inverted)
+            if net is not None and distance(driver_place(net), place) <= reach_of(driver_of(net)[1]):
+                return net, inverted
+        return require(name, place), False
+
+    # write data bit 3, from the strong inverted net
     data_low = require("write_data_3", here, inverted=True)
-    data = need("write_data_3", here)
-    if data is None or distance(driver_place(data), here) > reach_of(driver_of(data)[1]):
-        data = new_net("stepping_write_data_3")
-        high = netlist.net(netlist.instances[f"{first}_tie"], "HI")
-        gate("xor2_1", first, {"A": data_low, "B": high}, data, "write data 3 inverted, by an XOR with its tie high")
+    data = new_net("stepping_write_data_3")
+    gate("inv_2", first, {"A": data_low}, data, "write data 3")
+
+    # IRQ_ENABLE[3]: load write data 3 on a write of IRQ_ENABLE
+    strobe, inverted = select("write_irq_enable", "mux2_2", first)
     enable_next = new_net("stepping_irq_enable_3_d")
-    gate("mux2_2", first, {"A0": enable, "A1": data, "S": require("write_irq_enable", here)}, enable_next,
-         "irq_enable[3] load")
+    gate("mux2_2", first, {"A0": data if inverted else enable, "A1": enable if inverted else data, "S": strobe},
+         enable_next, "irq_enable[3] load" + (", on the inverted write strobe" if inverted else ""))
     connect(enable_flop, "D", within_reach(enable_next, place_of(enable_flop)))
 
     # IRQ_STATUS[3]: keep unless cleared by a write of one, set by a detected result entering the queue
@@ -441,22 +453,16 @@ def main():
     gate("nand2_2", first, {"A": kept_low, "B": event_low}, status_next, "irq_status[3] next")
     connect(status_flop, "D", status_next)
 
-    # irq_level: add bit 3 to the enabled status bits
-    level_old = netlist.net(level_flop, "D")
-    level_low = new_net("stepping_irq_level_d_n")
-    gate("a21oi_2", first, {"A1": status, "A2": enable, "B1": level_old}, level_low, "irq_level with bit 3, inverted")
-    level_next = new_net("stepping_irq_level_d")
-    gate("inv_2", first, {"A": level_low}, level_next, "irq_level with bit 3")
-    connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
-
-    # read data bit 3: IRQ_ENABLE[3] or IRQ_STATUS[3] on a register read
+    # Read data bits 3 and 4. Each new term can be 1 only on a register read whose old bit is 0, so the
+    # old next state and the term never meet and an XOR serves as the second OR. Both stay beside their
+    # flops, whose old next states are slow at 90 MHz.
+    read_low = new_net("stepping_request_read_n")
+    gate("inv_2", first, {"A": require("request_read", here)}, read_low, "register read strobe inverted")
     enable_read = new_net("stepping_enable_3_selected")
     gate("and2_2", first, {"A": require("hit_irq_enable", here), "B": enable}, enable_read, "IRQ_ENABLE[3] selected")
     register_low = new_net("stepping_register_3_n")
-    gate("a21oi_2", second, {"A1": require("hit_irq_status", there), "A2": status, "B1": enable_read}, register_low,
+    gate("a21oi_2", first, {"A1": require("hit_irq_status", here), "A2": status, "B1": enable_read}, register_low,
          "IRQ_STATUS[3] or IRQ_ENABLE[3] selected, inverted")
-    read_low = new_net("stepping_request_read_n")
-    gate("inv_2", first, {"A": require("request_read", here)}, read_low, "register read strobe inverted")
     register_read = new_net("stepping_register_3_read")
     gate("nor2_2", first, {"A": read_low, "B": register_low}, register_read, "bit 3 on a register read")
     read_old = netlist.net(read_3, "D")
@@ -464,13 +470,20 @@ def main():
     gate("or2_2", first, {"A": read_old, "B": register_read}, read_next, "done_rdata[3] with the new bits")
     connect(read_3.name, "D", within_reach(read_next, place_of(read_3.name)))
 
-    # read data bit 4: the stepping in ID[7:4]
     read_id = new_net("stepping_read_id")
     gate("nor2_2", first, {"A": read_low, "B": require("hit_id", here, inverted=True)}, read_id, "ID read strobe")
     read_old = netlist.net(read_4, "D")
     read_next = new_net("stepping_done_rdata_4_d")
-    gate("or2_2", second, {"A": read_old, "B": read_id}, read_next, "done_rdata[4] with ID[4]")
+    gate("xor2_1", first, {"A": read_old, "B": read_id}, read_next, "done_rdata[4] with ID[4], as an OR")
     connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
+
+    # irq_level: add bit 3 to the enabled status bits, beside the enable flop, which has the gates to spare
+    level_old = netlist.net(level_flop, "D")
+    level_low = new_net("stepping_irq_level_d_n")
+    gate("a21oi_2", second, {"A1": status, "A2": enable, "B1": level_old}, level_low, "irq_level with bit 3, inverted")
+    level_next = new_net("stepping_irq_level_d")
+    gate("inv_2", second, {"A": level_low}, level_next, "irq_level with bit 3")
+    connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
 
     with open(arguments.plan, "w") as handle:
         handle.write("\n".join(record + operations) + "\n")
