@@ -77,10 +77,10 @@ set operations {}
 set handle [open $::env(STEPPING_PLAN)]
 while {[gets $handle line] >= 0} {
   switch -- [lindex $line 0] {
-    register - source - gate {
+    register - source - gate - moved {
       report $line
     }
-    net - connect {
+    net - connect - move {
       lappend operations $line
     }
     default {
@@ -96,8 +96,18 @@ if {[llength $operations] == 0} {
 }
 
 # Check every cell that the plan wires: a spare of the base layers, or a register whose D the change takes.
+# A load that the plan moves to another net keeps its cell.
 set spares {}
 foreach operation $operations {
+  if {[lindex $operation 0] eq "move"} {
+    set inst [find_inst [lindex $operation 1]]
+    if {[string match spare_m* [$inst getName]]} {
+      error "stepping: the plan moves a pin of the spare [$inst getName]; it connects spares"
+    }
+    report "load [$inst getName]/[lindex $operation 2] moves to [lindex $operation 3], setup slack before\
+      [setup_slack $inst [lindex $operation 2]] ns"
+    continue
+  }
   if {[lindex $operation 0] ne "connect"} continue
   set inst [find_inst [lindex $operation 1]]
   if {[string match spare_m* [$inst getName]]} {

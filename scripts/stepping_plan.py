@@ -356,17 +356,26 @@ def main():
 
     # A net that must reach a new gate beyond its driver's reach gets a spare buffer near the driver. A second
     # gate far from the same driver shares that buffer where the buffer reaches it.
+    def original_loads(net):
+        return [(instance, pin) for instance, pin in netlist.loads.get(net, []) if instance is not None]
+
+    # An X1 driver with this many loads has no load to spare: a new gate takes the net from a buffer that
+    # takes every old load too, so that the driver sees one wire.
+    crowded = 6
+
     def within_reach(net, here):
         driver, cell = driver_of(net)
         start = place_of(driver)
-        if distance(start, here) <= reach_of(cell):
+        full = net not in new_drivers and reach_of(cell) <= arguments.reach and len(original_loads(net)) >= crowded
+        if distance(start, here) <= reach_of(cell) and not full:
             return net
         for buffer, output in buffers.get(net, []):
             if distance(place_of(buffer), here) <= reach_of(spares[buffer][0]):
                 return output
         output = new_net(f"stepping_buffer_{len(new_drivers)}")
+        # A spare OR with its other input left on the tie low serves as a buffer too.
         candidates = sorted((distance(start, place_of(name)), name) for name, (kind, _) in spares.items()
-                            if name not in used and re.search(r"__buf_[28]$", kind)
+                            if name not in used and re.search(r"__(buf_[28]|or2_2)$", kind)
                             and distance(place_of(name), here) <= reach_of(kind))
         if not candidates or candidates[0][0] > reach_of(cell):
             fail(f"no free spare buffer within {reach_of(cell):.0f} um of the driver of {net} that reaches "
@@ -380,6 +389,10 @@ def main():
         record.append(f"gate {buffer} buffer of {net} ({cell.split('__')[-1]}), "
                       f"{distance(start, place_of(buffer)):.0f} um from its driver and "
                       f"{distance(place_of(buffer), here):.0f} um from the gate")
+        if full:
+            for instance, pin in original_loads(net):
+                operations.append(f"move {instance.name} {pin} {output}")
+            record.append(f"moved {len(original_loads(net))} loads of {net} behind {buffer}")
         return output
 
     # the two new registers, on spare flops with a reset on ungated leaves beside the interrupt registers
@@ -430,6 +443,28 @@ def main():
                 return net, inverted
         return require(name, place), False
 
+    def merge_term(flop, term, module_name, label):
+        """Take a term into a flop's next state, through the NAND2 on a side input of the NAND3 that drives
+        D where there is one, else with an XOR after it."""
+        final = netlist.drivers[netlist.net(flop, "D")][0][0]
+        sides = []
+        if re.search(r"__nand3_\d+$", final.cell):
+            for pin in ("A", "B", "C"):
+                driver = netlist.drivers.get(netlist.net(final, pin), [(None, None)])[0][0]
+                if driver is not None and re.search(r"__nand2_\d+$", driver.cell):
+                    sides.append((pin, driver))
+        if len(sides) == 1:
+            pin, nand = sides[0]
+            merged = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_side")
+            gate("a21oi_2", module_name, {"A1": netlist.net(nand, "A"), "A2": netlist.net(nand, "B"), "B1": term},
+                 merged, f"{label} side input {final.name}/{pin} with the new term, in place of {nand.name}")
+            operations.append(f"move {final.name} {pin} {within_reach(merged, place_of(final.name))}")
+            return
+        old = netlist.net(flop, "D")
+        after = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_d")
+        gate("xor2_1", module_name, {"A": old, "B": term}, after, f"{label} with the new term, as an OR")
+        connect(flop.name, "D", within_reach(after, place_of(flop.name)))
+
     # write data bit 3, from the strong inverted net
     data_low = require("write_data_3", here, inverted=True)
     data = new_net("stepping_write_data_3")
@@ -454,8 +489,9 @@ def main():
     connect(status_flop, "D", status_next)
 
     # Read data bits 3 and 4. Each new term can be 1 only on a register read whose old bit is 0, so the
-    # old next state and the term never meet and an XOR serves as the second OR. Both stay beside their
-    # flops, whose old next states are slow at 90 MHz.
+    # old next state and the term never meet and an XOR serves as an OR. Bit 3's term enters the NAND3 that
+    # forms the old next state through the NAND2 on its side input, which an AOI21 of the NAND2's inputs and
+    # the term replaces, so that the memory read path into the NAND3, the slowest at 90 MHz, gains no gate.
     read_low = new_net("stepping_request_read_n")
     gate("inv_2", first, {"A": require("request_read", here)}, read_low, "register read strobe inverted")
     enable_read = new_net("stepping_enable_3_selected")
@@ -464,11 +500,8 @@ def main():
     gate("a21oi_2", first, {"A1": require("hit_irq_status", here), "A2": status, "B1": enable_read}, register_low,
          "IRQ_STATUS[3] or IRQ_ENABLE[3] selected, inverted")
     register_read = new_net("stepping_register_3_read")
-    gate("nor2_2", first, {"A": read_low, "B": register_low}, register_read, "bit 3 on a register read")
-    read_old = netlist.net(read_3, "D")
-    read_next = new_net("stepping_done_rdata_3_d")
-    gate("or2_2", first, {"A": read_old, "B": register_read}, read_next, "done_rdata[3] with the new bits")
-    connect(read_3.name, "D", within_reach(read_next, place_of(read_3.name)))
+    gate("nor2_2", second, {"A": read_low, "B": register_low}, register_read, "bit 3 on a register read")
+    merge_term(read_3, register_read, second, "done_rdata[3]")
 
     read_id = new_net("stepping_read_id")
     gate("nor2_2", first, {"A": read_low, "B": require("hit_id", here, inverted=True)}, read_id, "ID read strobe")
@@ -477,12 +510,12 @@ def main():
     gate("xor2_1", first, {"A": read_old, "B": read_id}, read_next, "done_rdata[4] with ID[4], as an OR")
     connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
 
-    # irq_level: add bit 3 to the enabled status bits, beside the enable flop, which has the gates to spare
+    # irq_level: add bit 3 to the enabled status bits, with the AND beside the enable flop
     level_old = netlist.net(level_flop, "D")
-    level_low = new_net("stepping_irq_level_d_n")
-    gate("a21oi_2", second, {"A1": status, "A2": enable, "B1": level_old}, level_low, "irq_level with bit 3, inverted")
+    both = new_net("stepping_irq_3_enabled")
+    gate("and2_2", second, {"A": status, "B": enable}, both, "bit 3 set and enabled")
     level_next = new_net("stepping_irq_level_d")
-    gate("inv_2", second, {"A": level_low}, level_next, "irq_level with bit 3")
+    gate("or2_2", first, {"A": level_old, "B": both}, level_next, "irq_level with bit 3")
     connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
 
     with open(arguments.plan, "w") as handle:
