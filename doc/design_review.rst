@@ -990,3 +990,34 @@ reports, not here.
      - Low
      - Stated in the specification, section Metal stepping 1.
      - ``make spare-list`` of each stepping, which marks the used spares.
+   * - R8-14 A new OR on the slowest read path
+     - On the second revision at 90 MHz, an OR after the NAND3 that forms
+       ``done_rdata[4]``'s next state, placed 80 um away, missed setup by
+       0.402 ns, and an OR beside ``done_rdata[3]`` missed by 0.013 ns: the
+       memory read path into the NAND3 had 0.762 and 0.909 ns, and the OR
+       took 0.86 ns.
+     - High
+     - Bit 3's term enters through an AOI21 in place of the NAND2 on the
+       NAND3's side input, and bit 4's through an XOR beside its flop.
+       Sign-off then reads +0.126 ns at 90 MHz, the second revision's own
+       worst path.
+     - Sign-off's slack check of both steppings at both grades.
+   * - R8-15 A decode net with no load to spare
+     - The IRQ_STATUS decode is an ``and2_1`` with eight loads in the second
+       revision (five in the first) at 0.57 ns of slew. With the new load
+       55 to 70 um away it reached 0.83 ns.
+     - High
+     - An X1 driver with six loads or more hands them all, with the new
+       one, to a spare buffer, so it drives one wire; the moved loads had 1.9
+       to 4.9 ns of setup slack.
+     - Sign-off's electrical check of the second revision's stepping.
+   * - R8-16 Pin access of a chosen spare
+     - Two trial plans chose a spare ``buf_2`` whose output the router could
+       not reach under the held wiring (DRT-0073) and a ``nand2_2`` whose two
+       inputs it shorted in every iteration. The plan knows places, not pin
+       access.
+     - Medium
+     - The final plan uses neither cell. The routing stage stops on either
+       fault, so a plan that meets one is changed by hand; no automatic
+       retry exists. Listed as open.
+     - The routing stage's violation count (0 on both steppings).

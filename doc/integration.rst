@@ -196,8 +196,8 @@ For the top:
 * The Liberty views, SPEF, netlist and GDS are the stepping's, for both
   grades, and the scan chains hold the same flops in the same order, so scan
   patterns change only in what the two used spare flops capture.
-* The spare list of a stepping marks the 20 spare cells that it uses
-  (column ``use``), the same cells in both revisions.
+* The spare list of a stepping marks the spare cells that it uses (column
+  ``use``): 19 in ``dolomite_acq_m1`` and 20 in ``dolomite_acq_eco_m1``.
 
 ``make dolomite_acq_m1-layout`` and ``make dolomite_acq_eco_m1-layout`` build
 each stepping's views under ``build/dolomite_acq_m1/`` and

@@ -1517,35 +1517,37 @@ states are built as follows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 24 46 30
 
    * - Next state
      - Gates
      - Reason
    * - IRQ_ENABLE[3]
-     - ``mux2`` (S: write strobe, A1: write data 3, A0: its own output)
-     - A load enable is a 2:1 select
+     - ``inv`` (write data 3 from its inverted net), ``mux2`` (S: the
+       inverted write strobe, A0: write data 3, A1: its own output)
+     - A load enable is a 2:1 select. The strobe's X1 NOR can't drive the
+       new wire, and its X1 inverter can
    * - IRQ_STATUS[3]
      - ``o21ai`` (write data 3 inverted or no write, and the bit), ``nand2``
        (detected and ``result_event``), ``nand2`` of the two
      - The bit kept or set, from NAND gates and the inverted strobe and data
        that the base netlist has
    * - ``irq_level``
-     - ``a21oi`` (bit 3 of both registers, the old next state), ``inv``
+     - ``and2`` (bit 3 of both registers), ``or2`` with the old next state
      - Adds the fourth enabled bit to the old three-bit OR
    * - ``done_rdata[3]``
      - ``and2`` (IRQ_ENABLE decode, enable bit), ``a21oi`` (IRQ_STATUS
        decode, status bit, the first), ``inv`` of the read strobe, ``nor2``
-       of the two, ``or2`` with the old next state
-     - Bit 3 of a register read, 0 on any other access
+       of the two (the term), ``a21oi`` of the term and the two inputs of the
+       NAND2 on the side input of the NAND3 that forms the old next state,
+       which takes that input's place
+     - Bit 3 of a register read, 0 on any other access. The memory read path
+       into the NAND3, the slowest at 90 MHz, gains no gate
    * - ``done_rdata[4]``
-     - ``nor2`` (inverted read strobe, inverted ID decode), ``or2`` with the
+     - ``nor2`` (inverted read strobe, inverted ID decode), ``xor2`` with the
        old next state
-     - ID[4] is 1 in the stepping
-   * - Write data 3
-     - ``xor2`` of the inverted data net with the module's tie-high
-     - The nearest positive net lies beyond its driver's reach, and the
-       module's inverters serve the read strobe and ``irq_level``
+     - ID[4] is 1 in the stepping. The term is 1 only on a read of ID, whose
+       old bit 4 is 0, so the XOR is an OR here
 
 The new flops take spare ``sdfrtp`` flops, since both bits have the core
 reset, on leaves of the ungated ``clk_core``. A spare behind a clock gate
@@ -1554,21 +1556,29 @@ the ungated clock. Their ``RESET_B`` moves from the module's tie to the
 nearest net of the core reset tree, and their scan input and output stay in
 their chains as they are, so the scan flush covers them.
 
-The drivers that the change reads are small gates (``nor2_1``, ``and2_1``,
-``inv_1``) and the spare flops' own ``sdfrtp_1``. In the first build a
-``nor2_1`` that drove a new wire of 215 um to a spare ``mux2`` reached 1.88 ns
-of slew against the limit of 0.75 ns, and two other nets broke it too. The
-stage therefore lets a driver take a new wire only 100 um for each unit of its
-drive strength (``make`` variable ``STEPPING_REACH``), and puts a spare buffer
-near any driver whose net must reach farther, the ``buf_2`` or ``buf_8`` that
-lies nearest to the driver and reaches the gate.
+The drivers that the change reads are mostly small gates (``nor2_1``,
+``and2_1``, ``inv_1``) and the spare flops' own ``sdfrtp_1``. In the
+stepping's first build a ``nor2_1`` that drove a new wire of 215 um to a
+spare ``mux2`` reached 1.88 ns of slew against the limit of 0.75 ns, and two
+other nets broke it too. The stage therefore lets a driver take a new wire
+only 100 um for each unit of its drive strength, and half that for a NOR,
+whose pull-up has two transistors in series (``make`` variable
+``STEPPING_REACH``). A net that must reach farther gets the spare buffer
+nearest its driver that reaches the gate; a spare ``or2`` with its other
+input left on the tie low serves as one too. An X1 driver that already has
+six loads or more gets no new load at all: a spare buffer takes the new load
+together with every old one, so that the driver sees one wire. In the second
+revision the IRQ_STATUS decode (``and2_1``, 8 loads, 0.57 ns of slew before
+the change) reached 0.83 ns with the new load, and this rule moves its eight
+loads behind ``spare_m11_buf_1``; in the first revision the same net has five
+loads and takes the new one directly.
 
 The status flop is the nearest spare ``sdfrtp`` on an ungated leaf to
 ``u_registers.irq_status[0]``, and its module, ``spare_m11``, lies among the
-drivers that the change reads. The enable flop is the nearest such flop to
-the first, and the gates go to these two modules, the weak drivers' loads to
-``spare_m11``. Both revisions take the same cells, since the second
-revision's change moved none of the register file:
+drivers that the change reads and beside the read-data flops. The enable flop
+is the nearest such flop to the first. The gates that read weak drivers or
+feed the read-data flops go to ``spare_m11``, and the rest to the enable
+flop's module, ``spare_m15``. Both revisions take the same cells but one:
 
 .. list-table::
    :header-rows: 1
@@ -1587,41 +1597,45 @@ revision's change moved none of the register file:
      - ``sdfrtp_1``
      - ``clknet_leaf_176_clk_core``, 1
    * - IRQ_ENABLE[3] load and write data 3
-     - ``spare_m11_mux2_0``, ``spare_m11_xor2_0``
-     - ``mux2_2``, ``xor2_1``
+     - ``spare_m11_mux2_0``, ``spare_m11_inv_1``
+     - ``mux2_2``, ``inv_2``
      -
    * - IRQ_STATUS[3] next state
      - ``spare_m11_o21ai_0``, ``spare_m11_nand2_0``, ``spare_m11_nand2_1``
      - ``o21ai_2``, ``nand2_2``
      -
    * - ``irq_level`` next state
-     - ``spare_m11_a21oi_0``, ``spare_m11_inv_1``
-     - ``a21oi_2``, ``inv_2``
+     - ``spare_m15_and2_0``, ``spare_m11_or2_0``
+     - ``and2_2``, ``or2_2``
      -
    * - Read of bit 3
-     - ``spare_m11_and2_0``, ``spare_m15_a21oi_0``, ``spare_m11_inv_0``,
-       ``spare_m11_nor2_0``, ``spare_m11_or2_0``
-     - ``and2_2``, ``a21oi_2``, ``inv_2``, ``nor2_2``, ``or2_2``
+     - ``spare_m11_and2_0``, ``spare_m11_a21oi_0``, ``spare_m11_inv_0``,
+       ``spare_m15_nor2_0``, ``spare_m15_a21oi_0`` (in place of ``_17333_``
+       on ``_17334_/C``)
+     - ``and2_2``, ``a21oi_2``, ``inv_2``, ``nor2_2``, ``a21oi_2``
      -
    * - Read of bit 4
-     - ``spare_m11_nor2_1``, ``spare_m15_or2_0``
-     - ``nor2_2``, ``or2_2``
+     - ``spare_m11_nor2_0``, ``spare_m11_xor2_0``
+     - ``nor2_2``, ``xor2_1``
      -
    * - Buffers: ``result_detected`` (404 um), IRQ_ENABLE[3] (120 um),
-       IRQ_STATUS[3] (147 um), IRQ_STATUS decode (145 um)
+       IRQ_STATUS[3] (137 um), and in the second revision the IRQ_STATUS
+       decode with its eight loads
      - ``spare_m21_buf_1``, ``spare_m15_buf_1``, ``spare_m11_buf_0``,
        ``spare_m11_buf_1``
      - ``buf_8``, ``buf_8``, ``buf_2``, ``buf_8``
      -
 
-The change takes 20 of the 832 spare cells, in three modules, and every cell
-of ``spare_m11`` but its ``sdfxtp``. After the stepping, the nearest free
-NAND, AOI21, OAI21, ``mux2``, AND and OR gates lie 170 to 210 um from the
-interrupt registers (``spare_m16``, ``spare_m15`` and ``spare_m07``), and the
-nearest free ``sdfrtp`` on an ungated leaf lies in ``spare_m07``, 200 um away
-(that of ``spare_m16`` is behind ``u_peak_gate``). A next change in the
-register file would take its gates from that distance and buffer most of the
-nets that it reads.
+The cell names ``_17333_`` and ``_17334_`` are the base netlist's, in both
+revisions. The first revision's stepping takes 19 of the 832 spare cells and
+the second's 20, in three modules, and every cell of ``spare_m11`` but its
+second NOR and its ``sdfxtp``, and in the first revision its ``buf_8``. After
+the stepping, the nearest free NAND, AOI21, OAI21, ``mux2`` and AND gates lie
+170 to 210 um from the interrupt registers (``spare_m16``, ``spare_m15`` and
+``spare_m07``), and the nearest free ``sdfrtp`` on an ungated leaf lies in
+``spare_m07``, 200 um away (that of ``spare_m16`` is behind ``u_peak_gate``).
+A next change in the register file would take its gates from that distance
+and buffer most of the nets that it reads.
 
 Stepping flow
 -------------
