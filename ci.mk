@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/dolomite_acq.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco
+.PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco ci-stepping
 
 # run the bench in the four-state simulator, then with its coverage and mutants through sign-off
 ci-function: bench-four-state
@@ -32,5 +32,11 @@ ci-eco: eco-design eco-synth formal-hazard-eco
 	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-eco
 	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST) --out build/signoff/ci-eco-early
 
-ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco
+# The metal steppings: their patches applied to copies of both revisions, and their bench on the patched RTL
+# through sign-off's design and bench checks. Their layouts are built only by make signoff, on the revisions'.
+ci-stepping: dolomite_acq_m1-design dolomite_acq_eco_m1-design
+	signoff run signoff/dolomite_acq_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-m1
+	signoff run signoff/dolomite_acq_eco_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-eco-m1
+
+ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco ci-stepping
 	@echo "ci: every check passed"
