@@ -14,6 +14,7 @@ include ci.mk
 -include model/model.mk
 -include tb/bench.mk
 -include formal/formal.mk
+-include tests/mutants/mutants.mk
 
 .PHONY: all
 all: handoff

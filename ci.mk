@@ -6,8 +6,8 @@ CI_CORES ?= 8
 
 .PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco ci-stepping
 
-# run the bench in the four-state simulator, then with its coverage and mutants through sign-off
-ci-function: bench-four-state
+# run the bench in the four-state simulator and the mutant probes, then coverage and mutants through sign-off
+ci-function: bench-four-state mutant-probe
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-function
 
 # check the reference model and its generated cases
