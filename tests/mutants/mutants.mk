@@ -110,5 +110,5 @@ mutant-probe-exponent:
 # make file of its own, so the bench, proof and probe includes are read from it directly.
 mutant-probe-eco: eco-source
 	@rm -rf $(ECO_SOURCE)/tests/mutants && cp -r tests/mutants $(ECO_SOURCE)/tests/
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -I $(CURDIR) -f tb/bench.mk -f formal/formal.mk \
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -I $(CURDIR) SHELL=$(SHELL) -f tb/bench.mk -f formal/formal.mk \
 	  -f tests/mutants/mutants.mk RTL_FILES="$(patsubst $(ECO_SOURCE)/%,%,$(ECO_RTL_FILES))" mutant-probe
