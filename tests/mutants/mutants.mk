@@ -1,7 +1,7 @@
 # Probes of the surviving mutants
 
 MUTANT_DIR = build/mutants
-MUTANT_PATCHES = tests/mutants
+MUTANT_PATCHES = tests/cases/mutants
 MUTANT_CHECKS = tests/mutants/acq_internal_checks.sv
 MUTANT_SIMULATED = slot_valid_reset spectrum0_select
 MUTANT_PROVED = hazard_entry4_b_to_a hazard_entry5_b_bit0
