@@ -1173,17 +1173,51 @@ outputs, which sign-off does not judge, are checked by ``make scan-flush`` and
 Sign-off's coverage and mutant checks judge the bench. At RTL freeze it
 reaches 99.4% of the RTL's lines and 97.4% of its branches, and catches 26 of
 30 mutants over all modules and 19 of 20 in control logic (runs, Bench
-mutants). These survivors are known weaknesses of the bench:
+mutants). Five mutants survive it because what they change never reaches a
+port. Sign-off refuses a testbench that binds into the design or names a
+signal under ``dut``, so ``make mutant-probe`` shows them from inside: it
+applies each mutant as a patch to a copy of the RTL, and ``make
+mutant-probe-eco`` does the same on the second revision. Sign-off still
+counts the five as survivors.
 
-* Two mutants of the hazard compare (``acq_hazard``). The stall never fires in
-  natural order, so no port-level test reaches the compare. The formal proof
-  covers it, and a spurious stall changes N, which every run checks.
-* ``slot_valid`` of ``acq_address_gen`` without its reset. The engine clears
-  it at every window start, so the lost reset has no effect at the ports.
-* The exponent condition ``count == 2`` of ``acq_address_gen`` stuck at 1. The
-  exponent is not used in those cycles, so nothing at the ports changes.
-* The select of ``u_code_spectrum0`` for an engine read of word 512 or above,
-  stuck on. It adds an idle read whose data no output uses.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Test that sees it
+   * - 0
+     - ``acq_hazard``: the compare of entry 4's position B with read
+       position A stuck at 0
+     - The hazard proof (``make formal-hazard``) on the patched unit fails:
+       a missed stall on a conflict
+   * - 23
+     - ``acq_hazard``: bit 0 of read position B stuck at 0 in entry 5's
+       compare
+     - The same proof fails: a stall without a conflict
+   * - 21
+     - ``slot_valid`` of ``acq_address_gen`` without its reset
+     - A check bound into ``acq_address_gen`` requires ``slot_valid`` low at
+       the release of the core reset; run ``reset_traffic`` fails
+   * - 105
+     - The select of ``u_code_spectrum0`` on for engine reads of word 512 and
+       above
+     - A check bound into ``acq_registers`` allows a code-spectrum select
+       only for a host access to that macro or an engine read of one of its
+       words; run ``workload`` fails at word 512
+   * - 26
+     - ``count == 2`` stuck at 1 for the exponent in the prime phase
+     - None. A proof that compares the address generator with the mutant
+       from a start of zeros shows that the only change is the twiddle
+       macro's address and quadrant while it is unselected, whose data is
+       never used
+
+The stall never fires in natural order in either revision, so only the unit
+proof reaches the hazard compare. The engine clock is gated off through a
+reset, so a ``slot_valid`` that keeps its value has no effect at the ports.
+The proof for mutant 26 starts from zeros only, and the bound checks run in
+the two-state simulator only.
 
 The growth case exists to reach a stage shift of 2 from the ports. Noise
 alone rarely moves a growth monitor beyond 1, so the case builds a window that
@@ -1441,9 +1475,10 @@ Sign-off's bench, coverage and mutant checks on the second revision's
 configuration pass. All twelve runs pass with ``bench_window_cycles`` 12,517
 (67 write stalls), the runs reach 99.4% of the lines and 98.0% of the
 branches, and they catch 26 of 30 mutants over all modules and 19 of 20 in
-control logic. The five survivors are the first revision's known weaknesses
-listed in section Verification, which no port-level test reaches. Sign-off's
-gate simulation of the second revision has not been run yet.
+control logic. The five survivors are the first revision's, listed in
+section Verification, which no port-level test reaches; ``make
+mutant-probe-eco`` shows four of them from inside the second revision and
+proves the fifth harmless there too.
 
 The first revision's testbench sees the second revision differently in two
 places, and gives the same words and N everywhere else (``FIGURE
