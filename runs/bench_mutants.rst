@@ -41,3 +41,41 @@ The four survivors over all modules and the one in control logic are listed as k
 specification, section Verification: two in the hazard compare, which no port-level test reaches, a lost
 reset and a condition in the address generator without effect at the ports, and an idle read select of
 the code-spectrum macro.
+
+Mutant probes
+-------------
+
+Sign-off's mutant check on commit 3caea4a caught 26 of 30 mutants over all modules and 19 of 20 in
+control logic; the survivors were 0, 21, 23, 26 and 105. A bench file with ``bind`` statements was
+refused by the design check, although all 15 bench runs passed with it::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/inside: 2 places where the bench reaches inside the design: tb/acq_internal_checks.sv:47
+            bind acq_registers, tb/acq_internal_checks.sv:58 bind acq_address_gen
+
+The checks therefore live in tests/mutants and run through ``make mutant-probe``, on copies of the
+RTL with each mutant applied as a patch from tests/cases/mutants. The reset check first sampled on the
+engine clock and missed mutant 21, because that clock is gated off through a reset; it now samples
+at the reset's release. The select mutant's patch keeps one line of context, so that it applies beside
+the second revision's new assignments too::
+
+    mutant-probe: slot_valid_reset fails +test=reset_traffic
+    mutant-probe: spectrum0_select fails +test=workload
+    mutant-probe: hazard_entry4_b_to_a fails the proof: acq_hazard_props.sv:174
+    mutant-probe: hazard_entry5_b_bit0 fails the proof: acq_hazard_props.sv:180
+    mutant-probe: prime_exponent changes the twiddle address (at step 5)
+    mutant-probe: prime_exponent changes nothing else, proved
+
+===========================================  ===============  ===============
+Figure                                       3caea4a          with the probes
+===========================================  ===============  ===============
+Sign-off mutants, all modules                26 of 30         26 of 30
+Sign-off mutants, control                    19 of 20         19 of 20
+Survivors with a test                        none             0, 21, 23, 105
+Survivors with a proof of no effect          none             26
+===========================================  ===============  ===============
+
+The probe passed on the unmutated RTL of both revisions and saw the same four mutants in the second
+revision (``make mutant-probe-eco``: ``eco_reset_hold`` sees 21, ``eco_write_burst`` sees 105). Not
+checked: the bound checks in gate-level and four-state simulation, and the proof for mutant 26 from
+any start other than zeros. ``make mutant-probe-eco`` is not in CI, as it takes 15 to 20 minutes.
