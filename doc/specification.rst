@@ -1676,12 +1676,24 @@ Stepping flow
 -------------
 
 ``make dolomite_acq_m1-layout`` and ``make dolomite_acq_eco_m1-layout`` build
-each stepping in its own folder: its sources (the revision's, with the
-patches of ``eco/m1``), their synthesis, the plan
-(``scripts/stepping_plan.py``), the change (``flow/stepping.tcl``), the
-routing of the changed nets with every other wire held
+each stepping in its own folder from its revision's final layout: the
+sources (the revision's, with the patches of ``eco/m1``), their synthesis,
+the plan (``scripts/stepping_plan.py``), the change (``flow/stepping.tcl``),
+the routing of the changed nets with every other wire held
 (``flow/metal_route.tcl``), the splice into the revision's DEF
-(``scripts/metal_splice.py``), which refuses any wire or via above met3, and
-the hand-off views. The plan and the change stop with an error where a
-function has no net off met4 and met5, where no spare of a kind is free or
-where a changed net has wiring on met4 or above.
+(``scripts/metal_splice.py``), which refuses any wire or via off met1 to
+met3, the final database and netlist (``flow/stepping_final.tcl``) and the
+hand-off views. The plan and the change stop with an error where a function
+has no net off met4 and met5, where no spare of a kind or no buffer within
+reach is free, or where a changed net has wiring on met4 or above. The
+routing stage stops on any violation.
+
+Besides sign-off at both grades, each stepping passes the project's own
+checks on its final netlist and layout: the proof of equivalence with its
+RTL (``make equivalence-final``), the scan flush through every chain with the
+used spare flops in them, the four-state reset check, the floorplan, clock
+and pin-order checks, the spare check, which names the used spares and
+holds the rest to the revision's layout, and ``make check-masks``, which
+compares the stepping's GDS with the revision's and allows differences on
+``mcon``, met1, ``via``, met2, ``via2`` and met3 alone (a via's pad on li1
+where the merged li1 mask is unchanged).
