@@ -964,7 +964,9 @@ reports, not here.
        and 0.909 ns in the second. The new OR and its wires take 0.3 to
        0.5 ns.
      - Medium
-     - Measured at sign-off and named in the run record.
+     - Measured at sign-off: the first build's OR missed (R8-14); the final
+       mapping keeps the revisions' own worst paths at 90 MHz (+0.169 and
+       +0.126 ns), and the new paths' slack is named in the run record.
      - Sign-off's slack check of both steppings at both grades.
    * - R8-11 Masks that the stepping changes
      - New wires reach cell pins through ``mcon``, so the stepping changes the
