@@ -86,7 +86,7 @@ $(1)_RTL = $$(sort $$(wildcard build/$(1)/src/rtl/*_pkg.sv)) $$(filter-out %_pkg
 $(1)_MAKE = $$(MAKE) --no-print-directory BUILD=build/$(1) RTL_FILES="$$($(1)_RTL)" STEPPING_BASE=$(2) \
   CHECKS_DIR=build/$(1)/checks
 
-.PHONY: $(1)-source $(1)-design $(1)-synth $(1)-layout
+.PHONY: $(1)-source $(1)-design $(1)-synth $(1)-layout $(1)-equivalence
 $(1)-source: build/$(1)/src/patches.txt
 build/$(1)/src/patches.txt: $(4) FORCE
 	@STAGE_SETTINGS="$$(STEPPING_SOURCE_DIRS) $$(STEPPING_PATCHES)" $$(STAGE) stepping_source $$@ -- \
@@ -109,6 +109,10 @@ $(1)-synth: build/$(1)/src/patches.txt
 
 $(1)-layout: $(1)-synth $(1)-design
 	@$$($(1)_MAKE) stepping-layout
+
+# The RTL files are listed when this rule runs, once the patched copy exists.
+$(1)-equivalence:
+	@$$($(1)_MAKE) equivalence-final
 endef
 
 # The second revision's sources come from its own patched copy, which its record stands for.
@@ -146,7 +150,9 @@ signoff-$(1)-checks:
 	else echo "build FAIL" >> build/$(1)/signoff_summary.txt; fi
 	$$(call signoff_config,$(1),build/$(1)/logs,build/$(1)/signoff_summary.txt,$$(SIGNOFF_STEPPING_FLAGS))
 	$$(call signoff_config,$(1)_90mhz,build/$(1)/logs,build/$(1)/signoff_summary.txt,$$(SIGNOFF_STEPPING_FLAGS))
-	$(call stepping_check,$(1),$(2),equivalence-final,)
+	@if $$(MAKE) --no-print-directory $(1)-equivalence > build/$(1)/logs/equivalence-final.log 2>&1; \
+	then echo "equivalence-final PASS" >> build/$(1)/signoff_summary.txt; \
+	else echo "equivalence-final FAIL" >> build/$(1)/signoff_summary.txt; fi; tail -3 build/$(1)/logs/equivalence-final.log
 	$(call stepping_check,$(1),$(2),scan-flush,NETLIST=build/$(1)/final/$$(DESIGN_NAME).v CHAIN_REPORT=$(2)/layout/scan_chains.txt)
 	$(call stepping_check,$(1),$(2),xcheck,NETLIST=build/$(1)/final/$$(DESIGN_NAME).v)
 	$(call stepping_check,$(1),$(2),check-floorplan,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
