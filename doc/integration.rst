@@ -187,7 +187,9 @@ For the top:
   ``via`` and ``via2`` cut masks. Every other layer, the cells and their
   places, the clock tree and the met4 and met5 grid are release 1.3's.
 * The outline, the pins, their order and the abstract are release 1.3's, so
-  the top places a stepping in the same slot without change.
+  the top places a stepping in the same slot without change. The abstract
+  lists the two supply pins first, as the stepping's database is read back
+  from its DEF; their shapes are the revision's.
 * Software reads ID[7:0] as 0x11 in ``dolomite_acq_m1`` and 0x12 in
   ``dolomite_acq_eco_m1`` (0x01 and 0x02 in the base revisions), and finds a
   new interrupt source, DETECTED, in bit 3 of IRQ_ENABLE and IRQ_STATUS

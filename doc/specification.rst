@@ -1672,6 +1672,89 @@ the stepping, the nearest free NAND, AOI21, OAI21, ``mux2`` and AND gates lie
 A next change in the register file would take its gates from that distance
 and buffer most of the nets that it reads.
 
+Verification of the stepping
+----------------------------
+
+The stepping's testbench is ``eco/m1/bench.patch``, which applies to the
+first revision's copy and, after the second revision's patches, to the
+second's. It adds five tests to the runs of both revisions. Each follows a
+test of the revision in the same run (``+test=NAME,m1_NAME``) and starts
+from a reset of both domains. The testbench's interrupt model follows
+IRQ_STATUS[3] and IRQ_ENABLE[3], so every run's checks of IRQ_STATUS,
+IRQ_ENABLE and ``irq`` cover DETECTED, and every ID read is checked against
+ID[7:0] of the stepping on its revision (0x11 or 0x12). The reference model
+gains the four designs' ID values and the interrupt events of a result
+(``irq_events``), which its self-check covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Test
+     - What it checks
+     - Run
+   * - ``m1_registers``
+     - ID reads 0xAC01_1011 or 0xAC01_1012 and a write leaves it unchanged.
+       IRQ_ENABLE[3] is written and read back, alone and with the other
+       bits. Bits 31:4 of IRQ_ENABLE and IRQ_STATUS read 0 after writing
+       ones. ``irq`` stays low with every enable set and nothing pending.
+     - ``registers``
+   * - ``m1_core_reset``
+     - A detected result with IRQ_ENABLE = 8 raises ``irq``. The core reset
+       lowers ``irq`` within four ``clk_fabric`` cycles and clears
+       IRQ_STATUS and IRQ_ENABLE. A later undetected result sets RESULT
+       alone.
+     - ``registers``
+   * - ``m1_detected``
+     - With IRQ_ENABLE = 8, an undetected result gives IRQ_STATUS 0x1 and
+       ``irq`` never moves. A detected result gives 0x9, and ``irq`` rises no
+       earlier than the core-domain level and at most 80 ns after it. A W1C
+       of bit 3 alone leaves 0x1 and lowers ``irq`` within the bound.
+       DETECTED set with its enable clear leaves ``irq`` low, and setting the
+       enable raises it within the bound. An undetected result leaves
+       DETECTED set.
+     - ``nodetect``
+   * - ``m1_dropped``
+     - Four detected results are held with ``res_ready`` low (seven words
+       queued) and IRQ_STATUS is cleared. A fifth detected result is pushed
+       with ``res_ready`` high in its push cycle, so one word leaves in that
+       cycle. It is dropped, IRQ_STATUS reads exactly 0x4 and ``irq`` does
+       not move. The next detected result enters with the dropped flag and
+       gives 0xD.
+     - ``backpressure``
+   * - ``m1_clear_race``
+     - A W1C of RESULT and DETECTED is steered so that, by the landing rule
+       of section Landing cycle, it reaches the registers one cycle before,
+       in, and one cycle after the push cycle of a detected result. The last
+       sample is held back by up to two cycles so that a ``clk_fabric`` edge
+       exists for each. IRQ_STATUS then reads 0x9, 0x9 and 0x0.
+     - ``overrun``
+
+Every test fails with the stepping's testbench on the base RTL of each
+revision, in both simulators; every run of 11 and 12 fails. The first line of
+each new test there::
+
+    m1_registers:  ID after reset reads ac011001   (ac011002 on the second revision)
+    m1_core_reset: IRQ_STATUS after a detected result: read 00000001, expected 00000009 (mask ffffffff)
+    m1_detected:   detected result: irq 0 after 0 changes, expected one change to 1 by 2609523.8 ns
+    m1_dropped:    IRQ_STATUS with four results held: read 00000001, expected 00000009 (mask ffffffff)
+    m1_clear_race: IRQ_STATUS after a W1C with its request 0 cycles from the push: read 00000001,
+                   expected 00000009 (mask ffffffff)
+
+Two checks hold on the base RTL too: a dropped result leaves DETECTED clear,
+and RESULT stays set through a clearing write in the push cycle. They were
+seen to fail on two RTL mutants built for them: a clearing write that wins
+over the event fails ``m1_clear_race`` at offset 0 alone, and DETECTED set on
+every push fails ``m1_dropped`` (``read 0000000c, expected 00000004``). The
+testbench's drop decision now counts a word taken at the push edge as still
+in the link, as the design does; before, it depended on which of two
+processes ran first at that edge. ``m1_clear_race`` applies a W1C to the
+interrupt model in the cycle that its steering computes, because the model
+otherwise applies a W1C at the write's response.
+
+Sign-off runs the stepping's testbench on its RTL, its synthesized netlist
+and its final netlist at both grades, with coverage and mutants.
+
 Stepping flow
 -------------
 

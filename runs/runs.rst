@@ -49,6 +49,13 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `spare_cells`_      sign-off      +0.170 ns (12)      0 / 0 ns           +0.095  149 (6)     0           323,903 um2 (5)
 `late_change_1_3`_  sign-off      +0.126 ns (12)      0 / 0 ns           +0.095  7 (7)       0           324,985 um2 (5)
 `metal_trial`_      sign-off      +0.126 ns (12)      0 / 0 ns           +0.095  n/a (13)    0           324,985 um2 (5)
+`step_s1`_          sign-off      +1.561 ns (16)      0 / 0 ns           +0.095  n/a (13)    0           first revision
+`step_s2`_          sign-off      -0.402 ns (17)      -0.402 ns (17)     +0.095  n/a (13)    not run     second revision
+`step_s3`_          sign-off      -0.013 ns (17)      -0.013 ns (17)     +0.095  n/a (13)    not run     second revision
+`step_s4`_          routed        n/a                 n/a                n/a     n/a (13)    3 (18)      second revision
+`step_s5`_          routed        n/a                 n/a                n/a     n/a (13)    stopped     second revision
+`stepping_m1`_      sign-off      +0.169 ns (19)      0 / 0 ns           +0.095  n/a (13)    0           323,903 um2 (5)
+`stepping_eco_m1`_  sign-off      +0.126 ns (19)      0 / 0 ns           +0.095  n/a (13)    0           324,985 um2 (5)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -72,6 +79,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (14) Seed 2; seed 4 of the same settings overflowed by 1 track over the physical capacity at the mouth of
      the twiddle macro's channel.
 (15) The spares without their flops, run for the clock tree's insertion delay alone (4.025 to 4.201 ns at ss).
+(16) Metal stepping's first build, whole sign-off at 75 MHz: equiv failed on done_rdata[4] and 21 pins broke
+     the slew limit; the bench failed, as the stepping's bench was not written yet.
+(17) Sign-off's equiv, electrical, slack, frozen and corners checks alone at 90 MHz, on its own extraction.
+(18) The metal-only router's violations, which stop the stage; s5 stopped on a pin with no access point.
+(19) At 90 MHz; at 75 MHz the steppings give +1.561 and +1.569 ns. Every check of both grades, the own
+     proof of equivalence from the stepping half of make signoff at the next commit.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -115,4 +128,11 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _spare_cells: spare_cells.rst
 .. _late_change_1_3: spare_cells.rst
 .. _metal_trial: spare_cells.rst
+.. _step_s1: metal_stepping.rst
+.. _step_s2: metal_stepping.rst
+.. _step_s3: metal_stepping.rst
+.. _step_s4: metal_stepping.rst
+.. _step_s5: metal_stepping.rst
+.. _stepping_m1: metal_stepping.rst
+.. _stepping_eco_m1: metal_stepping.rst
 .. _bench_mutants: bench_mutants.rst
