@@ -156,7 +156,16 @@ sources existed (``there is no module 'dolomite_acq' to be a top``). Commit
 9e9a979 runs the proof through a rule of its own, and the stepping half of
 ``make signoff`` (``make signoff-dolomite_acq_m1-checks
 signoff-dolomite_acq_eco_m1-checks``) ran again there from empty stepping
-folders on the same revisions' layouts: STEPPINGRERUN.
+folders on the same revisions' layouts: ``SIGNOFF PASS`` for the four
+stepping configurations with the same figures, and every own check passed,
+the proof included::
+
+    eqcheck: Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+    equivalence-final PASS
+    scan-flush PASS
+    xcheck PASS
+    check-masks PASS
+    check-spares PASS
 
 The second revision's stepping at 90 MHz, its sign-off summary::
 
@@ -191,10 +200,17 @@ named the used spares and found every other spare as the revision has it, the
 floorplan, clock and pin-order checks passed, and ``make check-masks`` found
 differences on ``mcon``, met1, ``via``, met2, ``via2`` and met3 alone::
 
-    mask_diff: li1: 95 via pads differ, all within the unchanged merged li1 mask
-    mask_diff: may differ met1: 523 shapes or via instances differ (139.4 um2 of own shapes)
-    ...
+    mask_diff: may differ mcon: 80 shapes or via instances differ (0.0 um2 of own shapes)
+    mask_diff: may differ met1: 546 shapes or via instances differ (127.9 um2 of own shapes)
+    mask_diff: may differ met2: 819 shapes or via instances differ (263.0 um2 of own shapes)
+    mask_diff: may differ met3: 368 shapes or via instances differ (568.4 um2 of own shapes)
+    mask_diff: may differ via: 294 shapes or via instances differ (0.0 um2 of own shapes)
+    mask_diff: may differ via2: 259 shapes or via instances differ (0.0 um2 of own shapes)
     mask_diff: PASS, only mcon met1 met2 met3 via via2 differ
+
+That is the first revision's stepping; in a trial build of the second's, 95
+``mcon`` via pads on li1 differed at the top level, all within the unchanged
+merged li1 mask.
 
 The mask check was seen to fail on a bad input: the second revision's GDS
 against the first's, whose late change adds and moves cells, fails on 860

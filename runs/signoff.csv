@@ -55,6 +55,62 @@ dolomite_acq_eco_90mhz,setup_slack_ns,0.125689
 dolomite_acq_eco_90mhz,synth_cells,18622
 dolomite_acq_eco_90mhz,timed_endpoints,32084
 dolomite_acq_eco_90mhz,wire_length_um,2.31072e+06
+dolomite_acq_eco_m1,bench_window_cycles,12517
+dolomite_acq_eco_m1,cell_area_um2,324985
+dolomite_acq_eco_m1,core_area_um2,3.48385e+06
+dolomite_acq_eco_m1,die_area_um2,3.57684e+06
+dolomite_acq_eco_m1,excepted_endpoints,530
+dolomite_acq_eco_m1,exceptions,14
+dolomite_acq_eco_m1,hold_slack_ns,0.094605
+dolomite_acq_eco_m1,max_delays_ns,13.3
+dolomite_acq_eco_m1,period_ns,13.333
+dolomite_acq_eco_m1,power_mw,103.96
+dolomite_acq_eco_m1,setup_slack_ns,1.56888
+dolomite_acq_eco_m1,synth_cells,18383
+dolomite_acq_eco_m1,timed_endpoints,32092
+dolomite_acq_eco_m1,wire_length_um,2.31343e+06
+dolomite_acq_eco_m1_90mhz,bench_window_cycles,12517
+dolomite_acq_eco_m1_90mhz,cell_area_um2,324985
+dolomite_acq_eco_m1_90mhz,core_area_um2,3.48385e+06
+dolomite_acq_eco_m1_90mhz,die_area_um2,3.57684e+06
+dolomite_acq_eco_m1_90mhz,excepted_endpoints,530
+dolomite_acq_eco_m1_90mhz,exceptions,14
+dolomite_acq_eco_m1_90mhz,hold_slack_ns,0.094605
+dolomite_acq_eco_m1_90mhz,max_delays_ns,11.1
+dolomite_acq_eco_m1_90mhz,period_ns,11.111
+dolomite_acq_eco_m1_90mhz,power_mw,115.164
+dolomite_acq_eco_m1_90mhz,setup_slack_ns,0.125759
+dolomite_acq_eco_m1_90mhz,synth_cells,18383
+dolomite_acq_eco_m1_90mhz,timed_endpoints,32092
+dolomite_acq_eco_m1_90mhz,wire_length_um,2.31343e+06
+dolomite_acq_m1,bench_window_cycles,12450
+dolomite_acq_m1,cell_area_um2,323903
+dolomite_acq_m1,core_area_um2,3.48385e+06
+dolomite_acq_m1,die_area_um2,3.57684e+06
+dolomite_acq_m1,excepted_endpoints,530
+dolomite_acq_m1,exceptions,14
+dolomite_acq_m1,hold_slack_ns,0.094605
+dolomite_acq_m1,max_delays_ns,13.3
+dolomite_acq_m1,period_ns,13.333
+dolomite_acq_m1,power_mw,104.897
+dolomite_acq_m1,setup_slack_ns,1.56084
+dolomite_acq_m1,synth_cells,18436
+dolomite_acq_m1,timed_endpoints,32078
+dolomite_acq_m1,wire_length_um,2.29403e+06
+dolomite_acq_m1_90mhz,bench_window_cycles,12450
+dolomite_acq_m1_90mhz,cell_area_um2,323903
+dolomite_acq_m1_90mhz,core_area_um2,3.48385e+06
+dolomite_acq_m1_90mhz,die_area_um2,3.57684e+06
+dolomite_acq_m1_90mhz,excepted_endpoints,530
+dolomite_acq_m1_90mhz,exceptions,14
+dolomite_acq_m1_90mhz,hold_slack_ns,0.094605
+dolomite_acq_m1_90mhz,max_delays_ns,11.1
+dolomite_acq_m1_90mhz,period_ns,11.111
+dolomite_acq_m1_90mhz,power_mw,116.368
+dolomite_acq_m1_90mhz,setup_slack_ns,0.168682
+dolomite_acq_m1_90mhz,synth_cells,18436
+dolomite_acq_m1_90mhz,timed_endpoints,32078
+dolomite_acq_m1_90mhz,wire_length_um,2.29403e+06
 dolomite_acq_metal,bench_window_cycles,12517
 dolomite_acq_metal,cell_area_um2,324985
 dolomite_acq_metal,core_area_um2,3.48385e+06
