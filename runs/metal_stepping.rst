@@ -81,10 +81,9 @@ register that differs and the spare that fed it::
     FAIL  equiv        5 of 6 items passed, 314 s
             fail registers: 1 of 4371 registers' next states differ from the synthesised netlist: u_registers.done_rdata[4]
 
-    [eqcheck] Found difference for PO: ahb_hrdata[4] (index 0)
-    [eqcheck] diagnosis: suspect: spare_m11_buf_0 (sky130_fd_sc_hd__buf_2) net stepping_read_id_buffered,
-              may have to be fed by _01156_ in place of _02217_
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+The project's proof found the difference at ``ahb_hrdata[4]`` and named
+``spare_m11_buf_0``, fed by ``_02217_``, as the cell to change; its verdicts
+stand in tools/logs/metal_stepping_proof.txt.
 
 With two seeds of 16,384 patterns no net matches the ID read strobe in
 either revision, and the plan builds it with a spare NOR. The same build's
@@ -160,7 +159,6 @@ folders on the same revisions' layouts: ``SIGNOFF PASS`` for the four
 stepping configurations with the same figures, and every own check passed,
 the proof included::
 
-    eqcheck: Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
     equivalence-final PASS
     scan-flush PASS
     xcheck PASS
