@@ -1780,3 +1780,155 @@ holds the rest to the revision's layout, and ``make check-masks``, which
 compares the stepping's GDS with the revision's and allows differences on
 ``mcon``, met1, ``via``, met2, ``via2`` and met3 alone (a via's pad on li1
 where the merged li1 mask is unchanged).
+
+Memory timing views
+===================
+
+The kit gives each SRAM macro one Liberty view, at tt, 1.80 V and 25 C. It is
+not a characterization: the 512-word macro's clock-to-data is 0.383 to
+0.529 ns at any load, its output transitions are 2 to 16 ps, its address
+setup is 0.103 ns at every slew, and its clock energy is one figure for every
+access. Until release 1.4 every corner timed the macros with that view and a
+10% derate, so every figure through a macro is an estimate. This section gives
+the method that replaces it with views measured on the macros' own circuits
+at the three sign-off corners.
+
+Circuit
+-------
+
+Each macro is simulated from the kit's SPICE netlist of the macro, in ngspice
+with the kit's device models (``libs.tech/combined/sky130.lib.spice``). The
+kit's netlist is a schematic and has no wiring. The wiring comes from the
+kit's own layout of the macro: Magic extracts the macro's ``mag`` hierarchy
+with capacitance to substrate and between nets, and the capacitance of each
+net is added to the same net of the kit's netlist, subcircuit by subcircuit.
+The bit lines and word lines get their resistance too. They are long and
+regular, so their resistance and capacitance per bit cell are taken from the
+extracted array and each accessed line is drawn as a ladder with one section
+per cell. A net of the extraction that has no partner in the kit's netlist is
+listed with its capacitance. The supply wiring inside the macro is not
+extracted: supplies are ideal, and the record gives the bound on what that
+leaves out (the macro's ring and straps against its peak current).
+
+Reduction
+---------
+
+A whole macro holds 131,072 bit-cell transistors (65,536 in the 256-word
+macro), too many for the thousands of runs that the tables need. The measured
+accesses touch a few rows and the 32 columns that the column mux selects for
+their address. The reduced circuit keeps all of the macro except the bit
+cells, and of the bit cells it keeps:
+
+* every cell of the rows that a measured access addresses (the whole word
+  line load, and the read and write of every column in those rows);
+* every other cell of a selected column as its four access transistors, with
+  the storage nodes tied to the data that leaks most against the read (the
+  bit lines see the same junctions, overlap and leakage as in the array);
+* the replica column and the dummy and cap cells, whole.
+
+The other cells sit on columns that the mux does not select. They are
+replaced by a capacitor on each of their bit lines equal to the bit-line
+charge that those cells' access transistors take over a full swing, measured
+by simulation at each corner. Word lines of unaddressed rows stay at ground,
+so their cells switch nothing.
+
+The error of the reduction is measured against a run of the unreduced
+circuit (all cells, with the same wiring) of one read at tt, on each macro:
+the clock-to-data, the read's supply charge and the bit-line swing at the
+sense amplifier's enable. If that run can't finish, the record says so, and
+the margin covers the reduction's largest error that the method allows,
+argued from the capacitance that it moves.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Device models
+     - Supply
+     - Temperature
+   * - ``ss_100C_1v60``
+     - ``ss``
+     - 1.60 V
+     - 100 C
+   * - ``tt_025C_1v80``
+     - ``tt``
+     - 1.80 V
+     - 25 C
+   * - ``ff_n40C_1v95``
+     - ``ff``
+     - 1.95 V
+     - -40 C
+
+Arcs
+----
+
+Port 0 is measured on both macro types and port 1 on the 512-word macro,
+since the 256-word macro's port 1 is tied inactive (its clock is low). Inputs
+are driven by ideal ramps of the stated slew (10% to 90%), and delays are
+taken between 50% points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Arc
+     - Measurement
+   * - Clock to ``dout`` after the falling edge
+     - A read of a word whose bits are the complement of the word read
+       before, so that every bit switches. Delay and output transition of the
+       slowest bit, as a table over the clock's slew (0.03, 0.1, 0.2 and
+       0.4 ns) and the load on ``dout`` (0.002, 0.01, 0.03, 0.06 and
+       0.12 pF). On release 1.4's layout the clock pins see 0.035 to 0.198 ns
+       and the data inputs 0.001 to 0.544 ns.
+   * - ``dout`` after the rising edge
+     - The earliest time after the next rising edge at which any bit leaves
+       the word read (the sense amplifier follows its bit lines again when it
+       is disabled), over the same grid. It is the read data's hold arc.
+   * - Setup and hold of ``addr``, ``din``, ``wmask``, ``csb`` and ``web``
+     - Against the rising edge, over the data's slew (0.03, 0.3 and 0.75 ns)
+       and the clock's (0.03 and 0.2 ns), each pin group switching together
+       in both directions.
+   * - Minimum pulse widths and period
+     - The shortest high and low times, and the shortest period at half duty
+       cycle, at which a read and a write still give the right words.
+   * - Pin capacitance
+     - Charge taken by each input over a full swing, divided by the swing.
+   * - Energy at tt
+     - Supply charge over one cycle for a read and for a write, less leakage,
+       times the supply.
+
+Setup of a group is the latest edge, found by bisection to 5 ps, at which
+the access is still right; hold is the earliest edge after the clock at
+which it is still right. Right means: for a read, every ``dout`` bit within
+10% of its rail at the falling edge plus the clock-to-data measured with the
+edge far away plus 10% of it, so that a late edge that merely slows the read
+also counts as a miss; for a write, the addressed cells hold the new word and
+the cells of the other address (an address or select change) hold their old
+word at the next rising edge. A select or write enable is bisected in both
+directions (an access that must happen and one that must not).
+
+Harness check
+-------------
+
+The same harness, models and measurement are first run on three cells of
+sky130_fd_sc_hd, from the kit's SPICE netlists: ``inv_1`` and ``nand2_1``
+(delay and transition) and ``dfxtp_1`` (clock-to-Q, and setup of D by the
+same bisection). At each corner the harness reproduces the kit's Liberty of
+that corner within 10% or 10 ps on delays and transitions at three table
+points, and within 20% or 20 ps on setup. Run against a wrong corner's models
+(the ss Liberty with tt models) the check must fail.
+
+Views and margins
+-----------------
+
+A generator of the project's own writes one Liberty view per macro and
+corner from the measured tables, with pin names, directions and buses from
+the macros' interface. The views replace the kit's typical view in synthesis,
+placement, clock tree, repair and routing, and in sign-off. With a measured
+view at each corner the macros carry the same 5% OCV as the cells, and the
+10% derate of the typical-only view is dropped. A larger margin is added
+only where the method's own measured error (the harness check or the
+reduction) is larger than that.
