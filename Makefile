@@ -10,6 +10,7 @@ include scripts/spares.mk
 include eco/eco.mk
 include flow/metal.mk
 include flow/stepping.mk
+include flow/memory.mk
 include ci.mk
 -include model/model.mk
 -include tb/bench.mk
