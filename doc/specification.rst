@@ -1789,55 +1789,71 @@ not a characterization: the 512-word macro's clock-to-data is 0.383 to
 0.529 ns at any load, its output transitions are 2 to 16 ps, its address
 setup is 0.103 ns at every slew, and its clock energy is one figure for every
 access. Until release 1.4 every corner timed the macros with that view and a
-10% derate, so every figure through a macro is an estimate. This section gives
-the method that replaces it with views measured on the macros' own circuits
-at the three sign-off corners.
+10% derate, so every figure through a macro was an estimate. This section
+gives the method that replaces it with views measured on the macros' own
+circuits at the three sign-off corners. The plan was reviewed before any
+figure was used (design review, rows R9).
+
+How the macro works
+-------------------
+
+Both macros are dual-port arrays of 128 rows, 128 columns (512 words, column
+mux of 4) or 64 columns (256 words, mux of 2). Each port registers its inputs
+in flops at the rising edge of its clock. While the clock is high and the
+port is selected, its bit lines precharge. At the falling edge the word line
+opens, a replica bit line times the read, and the sense amplifiers fire;
+``dout`` then rises for every 1 bit. The sense amplifier passes its bit lines
+to its output whenever its enable is low, so in the next selected cycle the
+precharge pulls every ``dout`` bit to 0 soon after the rising edge. A read's
+word is therefore valid from the falling edge plus the access time to shortly
+after the next rising edge, and the design captures it at that rising edge.
 
 Circuit
 -------
 
-Each macro is simulated from the kit's SPICE netlist of the macro, in ngspice
-with the kit's device models (``libs.tech/combined/sky130.lib.spice``). The
-kit's netlist is a schematic and has no wiring. The wiring comes from the
-kit's own layout of the macro: Magic extracts the macro's ``mag`` hierarchy
-with capacitance to substrate and between nets, and the capacitance of each
-net is added to the same net of the kit's netlist, subcircuit by subcircuit.
-The bit lines and word lines get their resistance too. They are long and
-regular, so their resistance and capacitance per bit cell are taken from the
-extracted array and each accessed line is drawn as a ladder with one section
-per cell. A net of the extraction that has no partner in the kit's netlist is
-listed with its capacitance. The supply wiring inside the macro is not
-extracted: supplies are ideal, and the record gives the bound on what that
-leaves out (the macro's ring and straps against its peak current).
+The simulated circuit is Magic's extraction of the kit's own layout of each
+macro (the ``mag`` hierarchy): every device with its drawn size and the area
+and perimeter of its diffusion, the capacitance of every net to substrate,
+and the coupling between nets. The kit's SPICE netlist of the macro gives no
+diffusion geometry, so its junctions would be missing from a simulation of
+it (R9-1). Netgen compares the extraction with the kit's netlist, and the
+comparison must show the same devices and connections. The bit lines and
+word lines are long and regular. Their resistance per bit cell is taken from
+the extracted array, scaled to each corner's temperature by the metal's
+temperature coefficient, and each line of an accessed row or selected column
+is drawn as a ladder with one section per cell (R9-9). The supply wiring
+inside the macro is not extracted: supplies are ideal, and a run at 3% lower
+supply bounds what that leaves out (R9-10).
 
 Reduction
 ---------
 
-A whole macro holds 131,072 bit-cell transistors (65,536 in the 256-word
-macro), too many for the thousands of runs that the tables need. The measured
-accesses touch a few rows and the 32 columns that the column mux selects for
-their address. The reduced circuit keeps all of the macro except the bit
-cells, and of the bit cells it keeps:
+A whole macro holds 131,072 bit-cell devices (65,536 in the 256-word macro),
+too many for the thousands of runs that the tables need. The measured
+accesses touch a few rows and, in each, the columns that the column mux
+selects. The reduced circuit keeps all of the macro except the bit cells,
+and of the bit cells it keeps:
 
-* every cell of the rows that a measured access addresses (the whole word
-  line load, and the read and write of every column in those rows);
-* every other cell of a selected column as its four access transistors, with
-  the storage nodes tied to the data that leaks most against the read (the
-  bit lines see the same junctions, overlap and leakage as in the array);
-* the replica column and the dummy and cap cells, whole.
+* every cell of the rows that a measured access addresses, whole;
+* on every selected column, every device of the other cells that touches a
+  bit line of either port, with the storage nodes tied to the data that
+  leaks most against the read (R9-6);
+* the replica column and the dummy and cap cells, whole;
+* the coupling between the bit lines of selected columns and their
+  neighbours (R9-7).
 
 The other cells sit on columns that the mux does not select. They are
 replaced by a capacitor on each of their bit lines equal to the bit-line
-charge that those cells' access transistors take over a full swing, measured
-by simulation at each corner. Word lines of unaddressed rows stay at ground,
-so their cells switch nothing.
+charge that those cells' devices take over a full swing, measured at each
+corner. Word lines of unaddressed rows stay at ground, so their cells switch
+nothing.
 
-The error of the reduction is measured against a run of the unreduced
-circuit (all cells, with the same wiring) of one read at tt, on each macro:
-the clock-to-data, the read's supply charge and the bit-line swing at the
-sense amplifier's enable. If that run can't finish, the record says so, and
-the margin covers the reduction's largest error that the method allows,
-argued from the capacitance that it moves.
+The error of the reduction is measured at each corner on one read through a
+whole column of 128 cells against the reduced column, and against a run of
+the unreduced macro of one read at tt: the clock-to-data, the read's supply
+charge and the bit-line swing at the sense amplifier's enable. If the
+unreduced run can't finish, the record says so, and the margin covers the
+largest error of the column comparison.
 
 Corners
 -------
@@ -1862,13 +1878,20 @@ Corners
      - 1.95 V
      - -40 C
 
+Devices driven by PMOS transistors can be slower cold than hot at 1.60 V, so
+one read at ss, 1.60 V and -40 C bounds that case (R9-13).
+
 Arcs
 ----
 
 Port 0 is measured on both macro types and port 1 on the 512-word macro,
 since the 256-word macro's port 1 is tied inactive (its clock is low). Inputs
 are driven by ideal ramps of the stated slew (10% to 90%), and delays are
-taken between 50% points.
+taken between 50% points. Every read arc is measured at four addresses (rows
+0 and 127, mux positions 0 and the last) on all 32 bits, and the slowest is
+kept (R9-5). Each port is measured with the other port idle and with the
+other port accessing the same row in the same cycle (port 1 reading while
+port 0 reads or writes), and the worse is kept (R9-2).
 
 .. list-table::
    :header-rows: 1
@@ -1877,49 +1900,57 @@ taken between 50% points.
    * - Arc
      - Measurement
    * - Clock to ``dout`` after the falling edge
-     - A read of a word whose bits are the complement of the word read
-       before, so that every bit switches. Delay and output transition of the
-       slowest bit, as a table over the clock's slew (0.03, 0.1, 0.2 and
-       0.4 ns) and the load on ``dout`` (0.002, 0.01, 0.03, 0.06 and
-       0.12 pF). On release 1.4's layout the clock pins see 0.035 to 0.198 ns
-       and the data inputs 0.001 to 0.544 ns.
+     - Rise delay and transition of the slowest 1 bit, as a table over the
+       clock's slew (0.03, 0.1, 0.2 and 0.4 ns) and the load on ``dout``
+       (0.002, 0.01, 0.03, 0.06 and 0.12 pF). A 0 bit has been at 0 since the
+       precharge, so the fall arc is given the rise arc's tables, which
+       bound it. On release 1.4's layout the clock pins see 0.035 to
+       0.198 ns at ss and the data inputs 0.001 to 0.544 ns.
    * - ``dout`` after the rising edge
-     - The earliest time after the next rising edge at which any bit leaves
-       the word read (the sense amplifier follows its bit lines again when it
-       is disabled), over the same grid. It is the read data's hold arc.
+     - The time from the next rising edge, with the next cycle selected on
+       another column, to the first ``dout`` bit crossing 90% on its way to
+       0, over the same grid. It is the read data's hold arc, given as a
+       rising-edge arc (R9-8). A deselected next cycle leaves ``dout``
+       still.
    * - Setup and hold of ``addr``, ``din``, ``wmask``, ``csb`` and ``web``
      - Against the rising edge, over the data's slew (0.03, 0.3 and 0.75 ns)
-       and the clock's (0.03 and 0.2 ns), each pin group switching together
-       in both directions.
+       and the clock's (0.03, 0.2 and 0.4 ns), each pin group switching
+       together in both directions.
    * - Minimum pulse widths and period
      - The shortest high and low times, and the shortest period at half duty
-       cycle, at which a read and a write still give the right words.
+       cycle, at which a read and a write still meet the criterion below.
    * - Pin capacitance
      - Charge taken by each input over a full swing, divided by the swing.
    * - Energy at tt
-     - Supply charge over one cycle for a read and for a write, less leakage,
-       times the supply.
+     - Supply charge over one cycle for a read, a write and a deselected
+       cycle, less leakage, times the supply.
 
 Setup of a group is the latest edge, found by bisection to 5 ps, at which
-the access is still right; hold is the earliest edge after the clock at
-which it is still right. Right means: for a read, every ``dout`` bit within
-10% of its rail at the falling edge plus the clock-to-data measured with the
-edge far away plus 10% of it, so that a late edge that merely slows the read
-also counts as a miss; for a write, the addressed cells hold the new word and
-the cells of the other address (an address or select change) hold their old
-word at the next rising edge. A select or write enable is bisected in both
-directions (an access that must happen and one that must not).
+the access still meets the criterion; hold is the earliest edge after the
+clock at which it still does. For a read, every ``dout`` bit must be within
+10% of its rail by the falling edge plus the clock-to-data measured with the
+edge far away plus 10% of it, so that an edge that merely slows the read
+also counts as a miss. For a write, the addressed word is read back in the
+next cycle under the same rule, and the word at the other address (for an
+address or select change) must read back unchanged. A select or write enable
+is bisected in both directions (an access that must happen and one that must
+not). The pulse widths and the period use the same read rule, so that a
+precharge cut short, which only slows the next read, counts as a miss
+(R9-11).
 
 Harness check
 -------------
 
-The same harness, models and measurement are first run on three cells of
-sky130_fd_sc_hd, from the kit's SPICE netlists: ``inv_1`` and ``nand2_1``
-(delay and transition) and ``dfxtp_1`` (clock-to-Q, and setup of D by the
-same bisection). At each corner the harness reproduces the kit's Liberty of
-that corner within 10% or 10 ps on delays and transitions at three table
-points, and within 20% or 20 ps on setup. Run against a wrong corner's models
-(the ss Liberty with tt models) the check must fail.
+The same harness, models and measurement are first run on cells of
+sky130_fd_sc_hd, from Magic's extraction of each cell's layout in the kit:
+``inv_1``, ``nand2_1`` (delay and transition), a chain of nine ``inv_1``
+each loaded by four more (the sum of the chain's delays against the sum of
+the Liberty's), and ``dfxtp_1`` (clock-to-Q, and setup of D by bisection).
+At each corner the harness must reproduce the kit's Liberty of that corner
+within 5% or 2 ps on delays and transitions at three table points, within 5%
+on the chain, and within 10% or 10 ps on setup (R9-3). The check must fail
+when it is run against a wrong corner's models (the ss Liberty with tt
+models) and against a wrong temperature (ss models at 27 C).
 
 Views and margins
 -----------------
@@ -1928,7 +1959,9 @@ A generator of the project's own writes one Liberty view per macro and
 corner from the measured tables, with pin names, directions and buses from
 the macros' interface. The views replace the kit's typical view in synthesis,
 placement, clock tree, repair and routing, and in sign-off. With a measured
-view at each corner the macros carry the same 5% OCV as the cells, and the
-10% derate of the typical-only view is dropped. A larger margin is added
-only where the method's own measured error (the harness check or the
-reduction) is larger than that.
+view at each corner the 10% derate of the typical-only view is dropped. The
+macros carry the cells' 5% OCV, widened by the method's own measured error
+where that is on the optimistic side: the late derate is 1.05 times (1 plus
+the largest such error of the harness check or the reduction), and the
+early derate 0.95 times (1 minus the largest pessimistic error), each
+error taken with its sign (R9-4).
