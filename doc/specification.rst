@@ -1886,7 +1886,8 @@ Arcs
 
 Port 0 is measured on both macro types and port 1 on the 512-word macro,
 since the 256-word macro's port 1 is tied inactive (its clock is low). Inputs
-are driven by ideal ramps of the stated slew (10% to 90%), and delays are
+are driven by ideal ramps of the stated slew (20% to 80%, the thresholds of the
+kit's cell views), and delays are
 taken between 50% points. Every read arc is measured at four addresses (rows
 0 and 127, mux positions 0 and the last) on all 32 bits, and the slowest is
 kept (R9-5). Each port is measured with the other port idle and with the

@@ -245,6 +245,9 @@ def validate_port(check, node, path, port):
             delay, transition = read.get(f"hold_{direction}"), read.get(f"hold_transition_{direction}")
             if (delay is None) != (transition is None):
                 check.fault(f"{path}.read.hold_{direction}", "null in only one of delay and transition")
+        # Without a hold arc, hold would fall to the falling-edge arc, whose delays are the slowest bit's.
+        if read.get("hold_rise") is None and read.get("hold_fall") is None:
+            check.fault(f"{path}.read.hold", "no hold arc in either direction")
 
     # setup and hold
     constraints = check.get(node, path, "constraints")
@@ -406,8 +409,8 @@ def liberty(data, typical, table_path, interface):
         out.attribute(f"input_threshold_pct_{edge}", "50.0")
         out.attribute(f"output_threshold_pct_{edge}", "50.0")
     for edge in ("rise", "fall"):
-        out.attribute(f"slew_lower_threshold_pct_{edge}", "10.0")
-        out.attribute(f"slew_upper_threshold_pct_{edge}", "90.0")
+        out.attribute(f"slew_lower_threshold_pct_{edge}", "20.0")
+        out.attribute(f"slew_upper_threshold_pct_{edge}", "80.0")
     out.attribute("slew_derate_from_library", "1.0")
     out.line()
 
@@ -541,10 +544,6 @@ def write_output(out, node, read_templates):
     out.close()
 
     # read data released after the next rising edge
-    if read["hold_rise"] is None and read["hold_fall"] is None:
-        out.comment("No bit leaves its read word within the cycle. Hold then falls to the falling-edge arc, "
-                    "whose delays are the slowest bit's.")
-        return
     out.open("timing ()")
     out.attribute("related_pin", f'"{node["clock"]}"')
     out.attribute("timing_type", "rising_edge")
