@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/dolomite_acq.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco ci-stepping
+.PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco ci-stepping ci-memory
 
 # run the bench in the four-state simulator and the mutant probes, then coverage and mutants through sign-off
 ci-function: bench-four-state mutant-probe
@@ -38,5 +38,8 @@ ci-stepping: dolomite_acq_m1-design dolomite_acq_eco_m1-design
 	signoff run signoff/dolomite_acq_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-m1
 	signoff run signoff/dolomite_acq_eco_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-eco-m1
 
-ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco ci-stepping
+# the SRAM views: the harness check at tt against its record, and the views against their tables
+ci-memory: memory-harness-ci check-memory-views
+
+ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco ci-stepping ci-memory
 	@echo "ci: every check passed"

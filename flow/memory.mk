@@ -26,3 +26,40 @@ $(MEMORY_PATH_DIR)/%.tsv: FORCE
 	  SPEF_FILE=build/signoff/$(basename $*)/parasitics/$(subst .,,$(suffix $*)).spef \
 	  SDC_FILE=constraints/func.sdc CORE_PERIOD=$(call memory_period,$(basename $*)) REPORT_FILE=$@ \
 	  openroad -exit -no_init scripts/memory_paths.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+# The standard-cell harness check misses the kit's cell Liberty at every corner with the kit's device
+# models (specification, Memory timing views), a listed miss. memory-harness runs it at every corner and
+# fails with it; memory-harness-ci runs it at tt and holds every figure and verdict to the record of its
+# committed run, so that CI sees any change of the harness, the models or the measurement.
+MEMORY_BUILD = build/memchar
+.PHONY: memory-harness memory-harness-ci memory-harness-fails
+memory-harness:
+	python3 scripts/memchar/cells.py --threads 4 --out $(MEMORY_BUILD)/cells
+
+memory-harness-ci:
+	@python3 scripts/memchar/cells.py @tests/cases/memchar/cells_ci.args --out $(MEMORY_BUILD)/cells_ci \
+	  > $(MEMORY_BUILD)/cells_ci.log 2>&1; status=$$?; tail -3 $(MEMORY_BUILD)/cells_ci.log; \
+	  test -f $(MEMORY_BUILD)/cells_ci/summary.csv || { echo "memory-harness-ci: no summary (exit $$status)"; exit 1; }
+	python3 scripts/memchar/record.py $(MEMORY_BUILD)/cells_ci/summary.csv tests/cases/memchar/cells_tt_record.csv
+
+# The record must refuse a run on the wrong corner's models.
+memory-harness-fails:
+	@python3 scripts/memchar/cells.py --corners tt_025C_1v80 --models-of ss_100C_1v60 --threads 4 \
+	  --out $(MEMORY_BUILD)/cells_fails > $(MEMORY_BUILD)/cells_fails.log 2>&1; \
+	  test -f $(MEMORY_BUILD)/cells_fails/summary.csv || { echo "memory-harness-fails: no summary"; exit 1; }
+	@if python3 scripts/memchar/record.py $(MEMORY_BUILD)/cells_fails/summary.csv \
+	  tests/cases/memchar/cells_tt_record.csv > $(MEMORY_BUILD)/cells_fails.record 2>&1; then \
+	  echo "memory-harness-fails: a run on ss models matched the tt record"; exit 1; fi
+	@tail -1 $(MEMORY_BUILD)/cells_fails.record
+	@echo "memory-harness-fails: the record refused the run on ss models"
+
+# Liberty views from the committed tables, and the views' own checks
+.PHONY: memory-views check-memory-views memory-plot
+memory-views:
+	python3 scripts/memchar/liberty.py --tables views/tables --out views/liberty
+
+check-memory-views:
+	python3 tests/cases/memchar/check_views.py
+
+memory-plot:
+	python3 scripts/memchar/plot.py --tables views/tables --out runs/memory_timing_clock_to_data.png

@@ -229,7 +229,7 @@ class Setting:
 
 
 def extract(out):
-    folder = os.path.join(out, "extracted")
+    folder = os.path.abspath(os.path.join(out, "extracted"))
     os.makedirs(folder, exist_ok=True)
     paths = [os.path.join(folder, "%s.spice" % cell) for cell in CELLS]
     for path in paths:
