@@ -1966,3 +1966,28 @@ where that is on the optimistic side: the late derate is 1.05 times (1 plus
 the largest such error of the harness check or the reduction), and the
 early derate 0.95 times (1 minus the largest pessimistic error), each
 error taken with its sign (R9-4).
+
+Measurement as run
+------------------
+
+The plan's bisections on the whole reduced macro do not fit: a reduced
+512-word circuit of two rows holds about 33,000 transistors and takes 1 to
+1.5 minutes of simulation per clock cycle, and the full grids need about
+24,000 cycles. The measurement therefore departs from the plan as follows,
+and each table lists the departures in its notes.
+
+* Macro runs use relaxed solver tolerances (``reltol`` 1e-3) and the KLU
+  solver. One read was run both ways to bound the difference.
+* The read tables are measured at two clock slews (0.03 and 0.4 ns) and the
+  five loads, on the two far rows at the last mux position. Extra runs at ss
+  compare a near row and mux position, and each port with the other port on
+  the same row.
+* Setup and hold of every input group are measured on the port's input
+  stage: the input flop, extracted from its own layout in the macro, with
+  its real load, by bisection with the kit's own criterion (a clock-to-Q at
+  most 10% longer), against the clock at the flop. The insertion delay from
+  the macro's clock pin to that clock is measured on the clock driver with
+  its real load and added (hold) or subtracted (setup).
+* The minimum pulse widths and period are derived from the internal times
+  of the read runs (precharge restored, data valid) with a stated margin,
+  not found by bisection.
