@@ -212,6 +212,12 @@ def validate(data, macro, corner, interface):
                 value = check.get(energy, "energy", key)
                 if value is not None:
                     check.number(value, f"energy.{key}", positive=True)
+            # a deselected cycle's energy is optional, per port
+            for key in sorted(set(energy) - {f"read{port}" for port in expected} - {"write0"}):
+                if key not in {f"idle{port}" for port in expected}:
+                    check.fault(f"energy.{key}", "unknown key")
+                else:
+                    check.number(energy[key], f"energy.{key}", positive=True)
     if "leakage_mw" in data and check.number(data["leakage_mw"], "leakage_mw") and data["leakage_mw"] < 0:
         check.fault("leakage_mw", "negative")
     checks = check.get(data, "", "checks")
@@ -514,6 +520,8 @@ def write_clock(out, data, typical, node, port):
         accesses = [("!csb0 & web0", energy["read0"]), ("!csb0 & !web0", energy["write0"])]
     else:
         accesses = [(f"!csb{port}", energy[f"read{port}"])]
+    if f"idle{port}" in energy:
+        accesses.append((f"csb{port}", energy[f"idle{port}"]))
     for condition, value in accesses:
         out.open("internal_power ()")
         out.attribute("when", f'"{condition}"')
