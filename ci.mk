@@ -38,8 +38,8 @@ ci-stepping: dolomite_acq_m1-design dolomite_acq_eco_m1-design
 	signoff run signoff/dolomite_acq_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-m1
 	signoff run signoff/dolomite_acq_eco_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-eco-m1
 
-# the SRAM views: the harness check at tt against its record, and the views against their tables
-ci-memory: memory-harness-ci check-memory-views
+# the SRAM characterization: the harness check at tt against its record, and the input stage's tables
+ci-memory: memory-harness-ci check-memory-inputs check-memory-inputs-fails
 
 ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco ci-stepping ci-memory
 	@echo "ci: every check passed"

@@ -24,7 +24,11 @@ metal-only trial (runs, Spare cells). Their wire counts are taken from the route
 wires and their distances from the placed cells. The R8 rows come from a review
 of metal stepping 1's plan, worked from the requirements, the plan and the
 first revision's final layout, on the plan of the stepping's first build, and
-from that build's sign-off (runs, Metal stepping). Bench tests are run as
+from that build's sign-off (runs, Metal stepping). The R9 rows come from a review
+of the plan for measured SRAM timing views (specification, Memory timing
+views), worked from the requirements, the plan and the kit's own netlists and
+layouts with short simulations, and from the measurement that followed (runs,
+Memory timing). Bench tests are run as
 ``+test=NAME``, and the AHB-Lite
 protocol assertions are active in every bench run. The last column names
 the covering test or run. Its results stand in runs/ and in the sign-off
@@ -1023,3 +1027,155 @@ reports, not here.
        fault, so a plan that meets one is changed by hand; no automatic
        retry exists. Listed as open.
      - The routing stage's violation count (0 on both steppings).
+   * - R9-1 No junctions in the simulated macro
+     - The kit's macro and cell netlists give no drain or source area or
+       perimeter, so the models see no junction. An ``nfet_01v8`` of
+       W = 0.65 takes 0.46 fC over 1.8 V as drawn and 0.85 fC with its drain.
+       Bit lines, the replica bit line and the delay chain come out light, so
+       clock-to-data is optimistic.
+     - High
+     - The macro circuit adds the layout's drain and source junctions to
+       each net (zero-bias value times 0.6) beside the extracted wiring, and
+       the harness simulates Magic's extraction of each cell. The flop's
+       clock-to-Q at tt moved from 33% fast to 2% slow of its Liberty.
+     - ``scripts/memchar/circuit.py`` and the harness check
+       (``make memory-harness``). The per-net charge of the annotated
+       netlist was not compared with a full device extraction.
+   * - R9-2 The other port is idle
+     - Sample buffers are read on both ports in one cycle, and a work bank is
+       written on port 0 while port 1 reads the same row. At ss a bit line
+       swings 24% less 1 ns after the word line when the other port's word
+       line is high too.
+     - High
+     - Extra runs at ss read each port with the other port on the same row.
+       A read of a word in the cycle of its write never happens: the hazard
+       rule holds such a read (proved by ``make formal-hazard``), so the
+       macro's result for it is not measured.
+     - Open: the extra runs were started on the reduced 512-word circuit
+       but had not given a right read when the measurement stopped.
+   * - R9-3 Harness tolerance too wide
+     - ``inv_1`` falls 29% fast at 0.5 fF and still passes by the 10 ps
+       clause, and a macro path has about 25 such stages. A run at 27 C
+       instead of 100 C stays inside 10%.
+     - High
+     - Tolerance of 5% or 2 ps, a fanout-of-four chain, and a wrong
+       temperature as a second bad input. The check now misses at every
+       corner with the kit's models (R9-15).
+     - ``make memory-harness``, ``make memory-harness-ci`` (CI) and
+       ``make memory-harness-fails``.
+   * - R9-4 Margin as the larger, not the sum
+     - A harness that reads 9% fast passes a 10% check and gives a 9%
+       margin, which leaves no OCV.
+     - High
+     - The macros' late derate is 1.05 x (1 + the largest fast error) =
+       1.267, and the early one 0.95 x (1 - the largest slow error) = 0.570,
+       from the harness check at all corners.
+     - ``constraints/clocks.sdc``, read by sign-off's sdc check.
+   * - R9-5 The measured address is not the slowest
+     - The word lines and the replica timing depend on the row, and each
+       port has its own drivers. A near row at the driver end gives the
+       fastest figure.
+     - High
+     - The tables use the two far rows at the last mux position. An extra
+       run at ss compares rows 0 and 127 at mux positions 0 and the last.
+     - Open, as R9-2.
+   * - R9-6 Port 1's taps dropped
+     - Each cell has two more devices on each port-1 bit line besides the
+       access devices, 0.086 fC each at ss: a selected port-1 bit line loses
+       about 14 fF.
+     - Medium
+     - Their junctions are kept as a capacitor on every selected column.
+       The reduction was compared with the whole 256-word macro at tt only
+       (clock to data within 0.02%, supply charge 1.7%).
+     - The reduction comparison in the run record. Other corners and the
+       512-word macro were not compared.
+   * - R9-7 Coupling put to ground
+     - BL and BR of a port run 0.18 um apart on met1 for the whole column, so
+       a grounded coupling misstates the read differential.
+     - Medium
+     - None yet: coupling is lumped to ground on both nets. The extraction
+       bounds its effect on a bit line at 18%.
+     - Listed as open.
+   * - R9-8 ``dout`` returns to 0
+     - The sense amplifier follows its bit lines while its enable is low, so
+       the next selected cycle's precharge pulls every 1 bit to 0. A read of
+       the complement never gives a fall after the falling edge.
+     - Medium
+     - The hold arc is the first bit's crossing of 90% after the next rising
+       edge with the next cycle selected, given as a rising-edge arc. The
+       fall arc takes the rise arc's tables. A deselected next cycle leaves
+       ``dout`` still. On the reduced 256-word circuit at tt, ``dout`` leaves
+       90% 3.92 ns after the rising edge.
+     - The generator and the timing test of ``make check-memory-views``;
+       the read tables are not measured yet.
+   * - R9-9 Wire resistance at one temperature
+     - Metal resistance rises about 0.32% per kelvin, so values at 30 C are
+       22% low at 100 C and 22% high at -40 C.
+     - Medium
+     - None: the ladders use the nominal sheet resistance at every corner. A
+       whole bit line is 176 ohm and 163 to 218 fF, so 22% of its Elmore
+       delay is about 4 ps.
+     - Listed as open, with that bound.
+   * - R9-10 Ideal supplies
+     - At the rising edge each port precharges every column at once and 32
+       sense amplifiers fire together.
+     - Medium
+     - The ring's drop at the extracted peak current of 19.9 mA is 63 mV
+       (3.5%), about 2.6% of delay. The straps into the bank are not
+       extracted and not bounded.
+     - Listed as open.
+   * - R9-11 Pulse width, period and write criteria
+     - A high phase shorter than the precharge only slows the next read,
+       which still gives the right word, so a bisection on the word alone
+       passes it.
+     - Medium
+     - The pulse widths and period are derived from the measured precharge
+       and access times with a margin, not bisected (R9-14).
+     - Open: not measured yet.
+   * - R9-12 Table ranges at the design's own figures
+     - Setup and hold tables ended at 0.2 ns of clock slew, while the
+       clock pins already see 0.198 ns.
+     - Low
+     - Constraint tables run to 0.4 ns of clock slew, read tables at 0.03
+       and 0.4 ns.
+     - The input stage's tables (``make check-memory-inputs``).
+   * - R9-13 Cold ss
+     - At 1.60 V an inverter rises more slowly at 27 C than at 100 C, so
+       PMOS-driven steps may be slowest cold.
+     - Low
+     - Not run.
+     - Listed as open.
+   * - R9-14 The plan's bisections do not fit
+     - A reduced 512-word read takes 1 to 1.5 minutes of simulation per
+       cycle, and the full grids need about 24,000 cycles.
+     - Medium
+     - Setup and hold come from the input stage, reads from two clock slews,
+       pulse widths from internal times (specification, Measurement as run).
+     - ``scripts/memchar/inputs.py``; the reads are open (R9-16).
+   * - R9-15 The kit's models miss the kit's cell views
+     - With Magic's extraction of each cell and ``libs.tech/combined``, 97 of
+       132 figures miss 5% or 2 ps: pull-ups 15 to 40% slow at tt and ff,
+       pull-downs about 20% fast at ss.
+     - High
+     - The check stays a listed miss, and its errors set the macros'
+       derate (R9-4).
+     - ``make memory-harness``; pending row ``memory_harness``.
+   * - R9-16 The macros read far later than their view says
+     - The kit's view gives ``dout`` 0.38 to 0.53 ns after the falling edge
+       and a minimum period of 1.96 ns. The whole 256-word macro, simulated
+       with its extracted wiring at tt, gives ``dout`` 5.33 ns after the
+       falling edge, with the bit lines swung by 1.3 V when the sense
+       amplifier fires, and after a full-swing read its precharge does not
+       restore the low bit line past 1.45 V in a 10 ns high phase. On the
+       reduced 512-word circuit the sense enable fired about 5.6 ns after
+       the falling edge at tt and 10 ns at ss. At 75 MHz the read data has
+       6.67 ns from the falling edge to the capture edge, less the
+       uncertainty, the wire and the flop's setup.
+     - High
+     - None yet. The read path of the specification (read data after the
+       falling edge, captured at the next rising edge) cannot be met at ss
+       with these macros at either grade, and the macro's own cycle may not
+       fit a 75 MHz period. Moving the macros' clock earlier, or another
+       clocking of the macros with the model's cycles unchanged, must be
+       planned and reviewed once the read tables exist.
+     - Listed as open; pending row ``memory_views``.

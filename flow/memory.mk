@@ -63,3 +63,19 @@ check-memory-views:
 
 memory-plot:
 	python3 scripts/memchar/plot.py --tables views/tables --out runs/memory_timing_clock_to_data.png
+
+# the input stage's setup and hold tables, and the check seen to refuse a table whose window closes
+.PHONY: check-memory-inputs check-memory-inputs-fails
+check-memory-inputs:
+	python3 tests/cases/memchar/inputs_check.py --tables views/tables/inputs
+
+check-memory-inputs-fails:
+	@rm -rf $(MEMORY_BUILD)/inputs_bad
+	@mkdir -p $(MEMORY_BUILD)
+	@cp -r views/tables/inputs $(MEMORY_BUILD)/inputs_bad
+	@python3 -c "import json, sys; path = sys.argv[1]; data = json.load(open(path)); \
+	  table = data['ports']['0']['addr']; table['hold_rise'][1][1] = -table['setup_rise'][1][1] - 0.2; \
+	  json.dump(data, open(path, 'w'))" $(MEMORY_BUILD)/inputs_bad/sky130_sram_2kbyte_1rw1r_32x512_8.ff_n40C_1v95.json
+	@if python3 tests/cases/memchar/inputs_check.py --tables $(MEMORY_BUILD)/inputs_bad; then \
+	  echo "check-memory-inputs-fails: a closed window passed"; exit 1; fi
+	@echo "check-memory-inputs-fails: the check refused a closed setup and hold window"

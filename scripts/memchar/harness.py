@@ -57,7 +57,20 @@ def vdd(corner):
     return float(corner_of(corner)["vdd"])
 
 
-def deck_header(title, corner, models=None):
+# Tolerances of a run. The macro profile is ten times looser and uses KLU,
+# because a macro circuit of 30,000 devices or more takes hours at the cell
+# tolerances and minutes for its operating point without KLU.
+PROFILES = {
+    "cell": [".option reltol=1e-4 abstol=1e-14 vntol=1e-7 chgtol=1e-16"],
+    "macro": [".option reltol=1e-3 abstol=1e-12 vntol=1e-6 chgtol=1e-14",
+              ".options klu"],
+}
+
+
+def deck_header(title, corner, models=None, profile="cell"):
+    if profile not in PROFILES:
+        raise KeyError("unknown profile %r (known: %s)"
+                       % (profile, ", ".join(PROFILES)))
     settings = corner_of(corner)
     if models is None:
         models = settings["models"]
@@ -68,7 +81,7 @@ def deck_header(title, corner, models=None):
         title,
         ".lib %s %s" % (MODELS, models),
         ".temp %g" % settings["temp"],
-        ".option reltol=1e-4 abstol=1e-14 vntol=1e-7 chgtol=1e-16",
+    ] + PROFILES[profile] + [
         ".option method=gear maxord=2 itl4=100",
         ".option nomod nopage",
         "",
