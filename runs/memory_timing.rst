@@ -3,11 +3,12 @@ Memory timing
 =============
 
 Until release 1.4 every path through an SRAM macro was timed with the kit's
-typical-only Liberty under a 10% derate. This record gives the measured views
-that replace it (specification, Memory timing views), how far the harness
-that made them can be trusted, what the views say about the macros, and what
-sign-off then reads on release 1.4's layouts. Every figure names the run that
-made it. Every simulation ran in ngspice 45 with the kit's
+typical-only Liberty under a 10% derate. This record gives the
+characterization that is to replace it (specification, Memory timing views)
+as far as it has come: how far its harness can be trusted, the circuits and
+their reduction, the input stage's tables, what the first reads say about the
+macros, and the paths through the macros with the kit's view. Every figure names the
+run that made it. Every simulation ran in ngspice 45 with the kit's
 ``libs.tech/combined`` models, from the scripts in ``scripts/memchar/``.
 
 Harness check
@@ -222,6 +223,21 @@ The kit's view gives 0.38 to 0.53 ns for the same arc and a minimum period of
 capture edge, less the 0.4 ns of uncertainty, the wire and the flop's setup,
 and at 90 MHz 5.56 ns. The specification's read path therefore cannot be met
 at ss at either grade with these macros (design review, R9-16).
+
+What it means for the read path
+===============================
+
+With the sense enable at about 10 ns after the falling edge at ss and the
+1.267 derate, the read data needs about 12.7 ns from the macro's falling
+edge, against 5.67 ns that the read path has at 75 MHz (half the period, less
+0.4 ns of uncertainty and about 0.6 ns of wire and setup). Moving the macros'
+clock pins to the root of the tree would gain at most the tree's 4.5 ns of
+insertion at ss. Clocking the macros on the inverted clock gives the read a
+whole period (12.3 ns after the same deductions) but leaves the address half
+a period and the precharge only the core clock's low phase. Neither closes
+the read at ss on these figures without more cycles, which the
+specification does not allow. The figures come from the first reduced runs
+and must be confirmed by the read tables before a fix is planned.
 
 Paths through the macros before
 ===============================
