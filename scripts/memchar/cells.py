@@ -23,7 +23,7 @@ MAGICRC = os.path.join(harness.PDK_ROOT, "sky130A", "libs.tech", "magic",
                        "sky130A.magicrc")
 EXTRACT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)),
                               "extract_cells.tcl")
-DEFAULT_OUT = "/var/cache/dolomite-acq/build/memchar/cells"
+DEFAULT_OUT = "build/memchar/cells"
 CELLS = ("inv_1", "nand2_1", "dfxtp_1")
 
 SLEW_LOW = harness.SLEW_LOW

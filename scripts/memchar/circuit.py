@@ -17,7 +17,7 @@ MODELS = PDK_ROOT / "sky130A/libs.tech/combined/sky130.lib.spice"
 MAGICRC = PDK_ROOT / "sky130A/libs.tech/magic/sky130A.magicrc"
 TECH = PDK_ROOT / "sky130A/libs.tech/magic/sky130A.tech"
 HERE = Path(__file__).resolve().parent
-BUILD = Path("/var/cache/dolomite-acq/build/memchar/circuit")
+BUILD = Path("build/memchar/circuit")
 
 MACROS = {
     "sky130_sram_2kbyte_1rw1r_32x512_8": {

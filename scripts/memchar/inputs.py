@@ -21,7 +21,7 @@ EXTRACT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)),
 MAGICRC = os.path.join(harness.PDK_ROOT, "sky130A", "libs.tech", "magic",
                        "sky130A.magicrc")
 DEFAULT_OUT = "views/tables/inputs"
-BUILD = "/var/cache/dolomite-acq/build/memchar/inputs"
+BUILD = "build/memchar/inputs"
 
 DATA_SLEWS = [0.03, 0.3, 0.75]
 CLOCK_SLEWS = [0.03, 0.2, 0.4]
