@@ -56,6 +56,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `step_s5`_          routed        n/a                 n/a                n/a     n/a (13)    stopped     second revision
 `stepping_m1`_      sign-off      +0.169 ns (19)      0 / 0 ns           +0.095  n/a (13)    0           323,903 um2 (5)
 `stepping_eco_m1`_  sign-off      +0.126 ns (19)      0 / 0 ns           +0.095  n/a (13)    0           324,985 um2 (5)
+`memory_timing`_    SRAM runs     n/a (20)            n/a                n/a     n/a         n/a         no layout
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -85,6 +86,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (18) The metal-only router's violations, which stop the stage; s5 stopped on a pin with no access point.
 (19) At 90 MHz; at 75 MHz the steppings give +1.561 and +1.569 ns. Every check of both grades, the own
      proof of equivalence from the stepping half of make signoff at the next commit.
+(20) SRAM characterization, not a flow run: the harness check, the reduced and whole macro reads and the
+     input stage's tables (runs, Memory timing). No layout was built, and sign-off was not run with the views.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -136,3 +139,4 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _stepping_m1: metal_stepping.rst
 .. _stepping_eco_m1: metal_stepping.rst
 .. _bench_mutants: bench_mutants.rst
+.. _memory_timing: memory_timing.rst
