@@ -1168,7 +1168,9 @@ reports, not here.
        amplifier fires, and after a full-swing read its precharge does not
        restore the low bit line past 1.45 V in a 10 ns high phase. On the
        reduced 512-word circuit the sense enable fired about 5.6 ns after
-       the falling edge at tt and 10 ns at ss. At 75 MHz the read data has
+       the falling edge at tt and 10 ns at ss, and reads of a 1 after a 1
+       gave ``dout`` 9.8 to 11.5 ns after it at ss. Reads of the opposite
+       value at the far row latched the old value (runs, Memory timing). At 75 MHz the read data has
        6.67 ns from the falling edge to the capture edge, less the
        uncertainty, the wire and the flop's setup.
      - High

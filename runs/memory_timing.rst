@@ -208,9 +208,19 @@ KLU takes minutes alone. The first runs showed how slow the macros are:
 * On those cycles the sense enable fired about 10 ns after the falling edge
   at ss and 5.6 ns at tt, and some reads returned wrong words (at ss, the
   first read of word 511 after word 507 gave all zeros, and port 1's reads
-  of words 3 and 4 gave the ones of word 0). Whether that is the circuit or
-  the reduction is not yet known, and no table is written until every read
-  is right.
+  of words 3 and 4 gave the ones of word 0). The cause found at tt: the
+  NMOS column mux passes a precharged bit line to the sense amplifier only
+  up to about 1.16 V, and the sense amplifier's internal nodes keep the
+  previous read's levels while its enable is low, so a read of the opposite
+  value must pull its bit line below about 1.1 V before the enable. At the
+  far row a read got a split of 0.15 V and latched the old value. Whether
+  the extracted wiring (2.1 fF on one internal node of the sense amplifier
+  against 3.2 fF on the other) makes the difference was being checked on
+  the circuit without wiring when the measurement stopped. No table is
+  written until every read is right.
+* Reads of a 1 after a 1, which are right, took 9.8 to 11.5 ns from the
+  falling edge to ``dout`` at ss on the four-word circuit (rows 0 and 127,
+  mux positions 0 and 3).
 * The whole 256-word macro (no reduction) at tt gives ``dout`` 5.33 ns after
   the falling edge on a read that follows a read of the same word, with the
   bit lines swung by 1.3 V when the sense amplifier fires. After a
@@ -227,9 +237,8 @@ at ss at either grade with these macros (design review, R9-16).
 What it means for the read path
 ===============================
 
-With the sense enable at about 10 ns after the falling edge at ss and the
-1.267 derate, the read data needs about 12.7 ns from the macro's falling
-edge, against 5.67 ns that the read path has at 75 MHz (half the period, less
+With ``dout`` 9.8 to 11.5 ns after the falling edge at ss and the 1.267
+derate, the read data needs 12.4 to 14.6 ns from the macro's falling edge, against 5.67 ns that the read path has at 75 MHz (half the period, less
 0.4 ns of uncertainty and about 0.6 ns of wire and setup). Moving the macros'
 clock pins to the root of the tree would gain at most the tree's 4.5 ns of
 insertion at ss. Clocking the macros on the inverted clock gives the read a
