@@ -37,6 +37,7 @@ memory-harness:
 	python3 scripts/memchar/cells.py --threads 4 --out $(MEMORY_BUILD)/cells
 
 memory-harness-ci:
+	@mkdir -p $(MEMORY_BUILD)
 	@python3 scripts/memchar/cells.py @tests/cases/memchar/cells_ci.args --out $(MEMORY_BUILD)/cells_ci \
 	  > $(MEMORY_BUILD)/cells_ci.log 2>&1; status=$$?; tail -3 $(MEMORY_BUILD)/cells_ci.log; \
 	  test -f $(MEMORY_BUILD)/cells_ci/summary.csv || { echo "memory-harness-ci: no summary (exit $$status)"; exit 1; }
@@ -44,6 +45,7 @@ memory-harness-ci:
 
 # The record must refuse a run on the wrong corner's models.
 memory-harness-fails:
+	@mkdir -p $(MEMORY_BUILD)
 	@python3 scripts/memchar/cells.py --corners tt_025C_1v80 --models-of ss_100C_1v60 --threads 4 \
 	  --out $(MEMORY_BUILD)/cells_fails > $(MEMORY_BUILD)/cells_fails.log 2>&1; \
 	  test -f $(MEMORY_BUILD)/cells_fails/summary.csv || { echo "memory-harness-fails: no summary"; exit 1; }
