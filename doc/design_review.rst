@@ -1169,8 +1169,10 @@ reports, not here.
        restore the low bit line past 1.45 V in a 10 ns high phase. On the
        reduced 512-word circuit the sense enable fired about 5.6 ns after
        the falling edge at tt and 10 ns at ss, and reads of a 1 after a 1
-       gave ``dout`` 9.8 to 11.5 ns after it at ss. Reads of the opposite
-       value at the far row latched the old value (runs, Memory timing). At 75 MHz the read data has
+       gave ``dout`` 9.8 to 11.5 ns after it at ss. A read of a 1 after a 0
+       at the far row is marginal at tt on the wired circuit (about 50 mV at
+       the sense enable), and gave ``dout`` 5.83 to 6.34 ns after the falling
+       edge when it passed (runs, Memory timing). At 75 MHz the read data has
        6.67 ns from the falling edge to the capture edge, less the
        uncertainty, the wire and the flop's setup.
      - High

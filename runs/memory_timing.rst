@@ -213,11 +213,18 @@ KLU takes minutes alone. The first runs showed how slow the macros are:
   up to about 1.16 V, and the sense amplifier's internal nodes keep the
   previous read's levels while its enable is low, so a read of the opposite
   value must pull its bit line below about 1.1 V before the enable. At the
-  far row a read got a split of 0.15 V and latched the old value. Whether
-  the extracted wiring (2.1 fF on one internal node of the sense amplifier
-  against 3.2 fF on the other) makes the difference was being checked on
-  the circuit without wiring when the measurement stopped. No table is
-  written until every read is right.
+  far row a read got a split of 0.15 V and latched the old value.
+* The same read of a 1 after a 0 at the far row, at tt on a 20 ns cycle, is
+  marginal on the wired circuit: the split at the sense enable is about
+  50 mV either way, the read passes or fails from cycle to cycle, and the
+  looser solver profile latches the old 0s where the cell tolerances read
+  the 1s (``dout`` 5.83 ns after the falling edge at 0.002 pF and 6.34 ns at
+  0.12 pF, and the hold arc 5.80 to 6.34 ns). Without the extracted wiring
+  the sense enable comes at 2.8 ns with a full split. The extraction puts
+  2.1 fF on one internal node of the sense amplifier and 3.2 fF on the
+  other, and lumps coupling to ground (R9-7), which may make the read worse
+  than it is. No table is written until every read is right, and the
+  looser profile is not yet shown to be safe for the tables.
 * Reads of a 1 after a 1, which are right, took 9.8 to 11.5 ns from the
   falling edge to ``dout`` at ss on the four-word circuit (rows 0 and 127,
   mux positions 0 and 3).
