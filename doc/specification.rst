@@ -1977,7 +1977,9 @@ The plan's bisections on the whole reduced macro do not fit: a reduced
 and each table lists the departures in its notes.
 
 * Macro runs use relaxed solver tolerances (``reltol`` 1e-3) and the KLU
-  solver. One read was run both ways to bound the difference.
+  solver. One read was run both ways to bound the difference. It was a
+  marginal read, which the two settings resolved differently, so the
+  relaxed profile is not yet accepted for the tables.
 * The read tables are measured at two clock slews (0.03 and 0.4 ns) and the
   five loads, on the two far rows at the last mux position. Extra runs at ss
   compare a near row and mux position, and each port with the other port on
