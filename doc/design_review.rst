@@ -1051,8 +1051,10 @@ reports, not here.
        A read of a word in the cycle of its write never happens: the hazard
        rule holds such a read (proved by ``make formal-hazard``), so the
        macro's result for it is not measured.
-     - Open: the extra runs were started on the reduced 512-word circuit
-       but had not given a right read when the measurement stopped.
+     - Indicative only: at ss, with the looser profile, port 1 reads 5.6%
+       slower at 0.002 pF while port 0 writes the same row, and port 0 is
+       not slowed by a port-1 read (runs, Memory timing). The tables are
+       open.
    * - R9-3 Harness tolerance too wide
      - ``inv_1`` falls 29% fast at 0.5 fF and still passes by the 10 ps
        clause, and a macro path has about 25 such stages. A run at 27 C
@@ -1078,7 +1080,9 @@ reports, not here.
      - High
      - The tables use the two far rows at the last mux position. An extra
        run at ss compares rows 0 and 127 at mux positions 0 and the last.
-     - Open, as R9-2.
+     - Indicative only: rows 0 and 127 and mux positions 0 and 3 read
+       within 20 ps at ss on port 0; on port 1 the far word 0 is the
+       slowest (runs, Memory timing).
    * - R9-6 Port 1's taps dropped
      - Each cell has two more devices on each port-1 bit line besides the
        access devices, 0.086 fC each at ss: a selected port-1 bit line loses
@@ -1172,7 +1176,10 @@ reports, not here.
        gave ``dout`` 9.8 to 11.5 ns after it at ss. A read of a 1 after a 0
        at the far row is marginal at tt on the wired circuit (about 50 mV at
        the sense enable), and gave ``dout`` 5.83 to 6.34 ns after the falling
-       edge when it passed (runs, Memory timing). At 75 MHz the read data has
+       edge when it passed. The wiring's capacitance on the sense path is
+       still to be checked for double counting; without any wiring the
+       sense enable fires 2.8 ns after the falling edge at tt (runs, Memory
+       timing). At 75 MHz the read data has
        6.67 ns from the falling edge to the capture edge, less the
        uncertainty, the wire and the flop's setup.
      - High

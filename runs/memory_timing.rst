@@ -227,7 +227,32 @@ KLU takes minutes alone. The first runs showed how slow the macros are:
   looser profile is not yet shown to be safe for the tables.
 * Reads of a 1 after a 1, which are right, took 9.8 to 11.5 ns from the
   falling edge to ``dout`` at ss on the four-word circuit (rows 0 and 127,
-  mux positions 0 and 3).
+  mux positions 0 and 3), with the looser profile and before the testbench
+  started both ports deselected, so these figures are indicative only:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run at ss, clock slew 0.4 ns
+       - ``dout`` after the falling edge, 0.002 to 0.12 pF
+     * - 512 words, port 0
+       - 10.20 to 10.86 ns, rows 0 and 127 and mux 0 and 3 within 20 ps
+     * - 512 words, port 0, port 1 reading the same row
+       - the same
+     * - 512 words, port 1
+       - 9.99 to 10.23 ns, to 11.44 ns
+     * - 512 words, port 1, port 0 writing word 3 of the same row
+       - 10.81 to 11.48 ns (5.6% slower at 0.002 pF)
+     * - 256 words, port 0
+       - 9.77 to 9.86 ns, to 10.44 to 10.50 ns
+
+* The ff runs did not leave ngspice's operating point in 40 minutes.
+* The extraction adds capacitance to the sense amplifier's input (``bl_out``)
+  at seven levels of the hierarchy, about 12 fF in all, and about 0.25 pF to
+  the replica bit line. Whether a net's capacitance is counted at more than
+  one level has not been checked, so the wired figures may be too slow. The
+  circuit without any wiring, a lower bound, fires its sense enable 2.8 ns
+  after the falling edge at tt, with a full split and every read right.
 * The whole 256-word macro (no reduction) at tt gives ``dout`` 5.33 ns after
   the falling edge on a read that follows a read of the same word, with the
   bit lines swung by 1.3 V when the sense amplifier fires. After a
@@ -252,8 +277,11 @@ insertion at ss. Clocking the macros on the inverted clock gives the read a
 whole period (12.3 ns after the same deductions) but leaves the address half
 a period and the precharge only the core clock's low phase. Neither closes
 the read at ss on these figures without more cycles, which the
-specification does not allow. The figures come from the first reduced runs
-and must be confirmed by the read tables before a fix is planned.
+specification does not allow. The figures come from the first reduced runs,
+whose wiring is still to be checked for double counting, and must be
+confirmed by the read tables before a fix is planned. Even the circuit
+without wiring fires its sense enable 2.8 ns after the falling edge at tt,
+five times the kit's figure for the whole read.
 
 Paths through the macros before
 ===============================
@@ -303,6 +331,10 @@ What failed or went unchecked
   read the kit's view. The 5 mW per SRAM of the IR drop target was not
   compared with measured energies.
 * The reduction was compared at tt on the 256-word macro only.
+* The looser solver profile (``reltol`` 1e-3) resolved a marginal read
+  differently from the cell tolerances. With KLU, ``reltol`` 1e-4 or 3e-4
+  with tighter absolute tolerances reproduced the cell tolerances within
+  0.06% at half their run time; no profile has been chosen.
 * Coupling is lumped to ground, wire resistance is not scaled by
   temperature, supplies are ideal, and ss at -40 C was not run (design
   review, R9-7, R9-9, R9-10, R9-13).
