@@ -81,3 +81,16 @@ check-memory-inputs-fails:
 	@if python3 tests/cases/memchar/inputs_check.py --tables $(MEMORY_BUILD)/inputs_bad; then \
 	  echo "check-memory-inputs-fails: a closed window passed"; exit 1; fi
 	@echo "check-memory-inputs-fails: the check refused a closed setup and hold window"
+
+# the circuit's bit-line and word-line capacitance against Magic's own flat extraction of the array, and
+# the check seen to refuse a circuit with its wiring counted twice
+.PHONY: memory-flat-check memory-flat-check-fails
+memory-flat-check:
+	python3 scripts/memchar/flat_check.py --out $(MEMORY_BUILD)/flat_check
+
+memory-flat-check-fails:
+	@if python3 scripts/memchar/flat_check.py --scale 2 --out $(MEMORY_BUILD)/flat_check_fails \
+	  > $(MEMORY_BUILD)/flat_check_fails.log 2>&1; then \
+	  echo "memory-flat-check-fails: doubled wiring passed"; exit 1; fi
+	@tail -1 $(MEMORY_BUILD)/flat_check_fails.log
+	@echo "memory-flat-check-fails: the check refused doubled wiring"

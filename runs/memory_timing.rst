@@ -249,10 +249,18 @@ KLU takes minutes alone. The first runs showed how slow the macros are:
 * The ff runs did not leave ngspice's operating point in 40 minutes.
 * The extraction adds capacitance to the sense amplifier's input (``bl_out``)
   at seven levels of the hierarchy, about 12 fF in all, and about 0.25 pF to
-  the replica bit line. Whether a net's capacitance is counted at more than
-  one level has not been checked, so the wired figures may be too slow. The
-  circuit without any wiring, a lower bound, fires its sense enable 2.8 ns
-  after the falling edge at tt, with a full split and every read right.
+  the replica bit line. To see whether a net is counted at more than one
+  level, Magic flattened its own hierarchical extraction of the 256-word
+  array and bank (``make memory-flat-check``). The bit and word lines agree
+  with the circuit's within 4% (``bl0`` 167.0 against 163.4 fF, ``br0`` 203.4
+  against 199.5, ``bl1`` 218.2 against 211.8, ``br1`` 163.1 against 156.7,
+  ``wl0`` and ``wl1`` 126.0 and 140.0 fF on both), and the replica bit lines
+  carry 223 to 290 fF of wiring in the flat bank, so those lines are not
+  counted twice. The check refuses the circuit's figures doubled
+  (``make memory-flat-check-fails``). The sense amplifier's inputs were not
+  compared. The circuit without any wiring, a lower bound, fires its sense
+  enable 2.8 ns after the falling edge at tt, with a full split and every
+  read right.
 * The whole 256-word macro (no reduction) at tt gives ``dout`` 5.33 ns after
   the falling edge on a read that follows a read of the same word, with the
   bit lines swung by 1.3 V when the sense amplifier fires. After a
@@ -277,9 +285,8 @@ insertion at ss. Clocking the macros on the inverted clock gives the read a
 whole period (12.3 ns after the same deductions) but leaves the address half
 a period and the precharge only the core clock's low phase. Neither closes
 the read at ss on these figures without more cycles, which the
-specification does not allow. The figures come from the first reduced runs,
-whose wiring is still to be checked for double counting, and must be
-confirmed by the read tables before a fix is planned. Even the circuit
+specification does not allow. The figures come from the first reduced runs
+and must be confirmed by the read tables before a fix is planned. Even the circuit
 without wiring fires its sense enable 2.8 ns after the falling edge at tt,
 five times the kit's figure for the whole read.
 
