@@ -1177,7 +1177,7 @@ reports, not here.
        at the far row is marginal at tt on the wired circuit (about 50 mV at
        the sense enable), and gave ``dout`` 5.83 to 6.34 ns after the falling
        edge when it passed. Magic's own flat extraction gives the same bit
-       and word lines within 4% and 223 to 290 fF on the replica bit lines;
+       and word lines within 4% and 215 to 290 fF on the replica bit lines;
        without any wiring the sense enable fires 2.8 ns after the falling
        edge at tt (runs, Memory timing). At 75 MHz the read data has
        6.67 ns from the falling edge to the capture edge, less the

@@ -255,7 +255,7 @@ KLU takes minutes alone. The first runs showed how slow the macros are:
   with the circuit's within 4% (``bl0`` 167.0 against 163.4 fF, ``br0`` 203.4
   against 199.5, ``bl1`` 218.2 against 211.8, ``br1`` 163.1 against 156.7,
   ``wl0`` and ``wl1`` 126.0 and 140.0 fF on both), and the replica bit lines
-  carry 223 to 290 fF of wiring in the flat bank, so those lines are not
+  carry 215 to 290 fF of wiring in the flat bank, so those lines are not
   counted twice. The check refuses the circuit's figures doubled
   (``make memory-flat-check-fails``). The sense amplifier's inputs were not
   compared. The circuit without any wiring, a lower bound, fires its sense

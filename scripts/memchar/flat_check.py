@@ -47,17 +47,23 @@ def main():
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
-    # flatten the extracted array with Magic
-    cell = f"{macro}_bitcell_array"
-    flat = out / f"{cell}.flat.spice"
-    environment = dict(os.environ, CELL=cell, EXTRACTED=str(extracted), OUT=str(flat),
-                       PDK_ROOT=str(circuit.PDK_ROOT))
-    with open(out / "magic.log", "w") as log:
-        subprocess.run(["magic", "-dnull", "-noconsole", "-rcfile", str(circuit.MAGICRC), str(HERE / "flatten.tcl")],
-                       stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=out, check=True)
-    if not flat.exists():
-        sys.exit(f"flat_check: Magic wrote no {flat}")
-    total = net_capacitance(flat)
+    # flatten the extracted array and bank with Magic
+    def flatten(cell):
+        flat = out / f"{cell}.flat.spice"
+        environment = dict(os.environ, CELL=cell, EXTRACTED=str(extracted), OUT=str(flat),
+                           PDK_ROOT=str(circuit.PDK_ROOT))
+        with open(out / f"{cell}.magic.log", "w") as log:
+            subprocess.run(["magic", "-dnull", "-noconsole", "-rcfile", str(circuit.MAGICRC),
+                            str(HERE / "flatten.tcl")],
+                           stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=out, check=True)
+        if not flat.exists():
+            sys.exit(f"flat_check: Magic wrote no {flat}")
+        return net_capacitance(flat)
+
+    total = flatten(f"{macro}_bitcell_array")
+    bank = flatten(f"{macro}_bank")
+    for net in sorted(name for name in bank if re.search(r"rbl_bl_\d_\d$", name)):
+        print(f"flat_check: replica bit line {net} {bank[net] * 1e15:.1f} fF of wiring in the flat bank")
 
     # compare whole lines: the circuit's per-cell figures times the cells on each line
     faults = 0
