@@ -1976,10 +1976,15 @@ The plan's bisections on the whole reduced macro do not fit: a reduced
 24,000 cycles. The measurement therefore departs from the plan as follows,
 and each table lists the departures in its notes.
 
-* Macro runs use relaxed solver tolerances (``reltol`` 1e-3) and the KLU
-  solver. One read was run both ways to bound the difference. It was a
-  marginal read, which the two settings resolved differently, so the
-  relaxed profile is not yet accepted for the tables.
+* The read tables use the KLU solver with the cell profile's ``reltol`` of
+  1e-4 and absolute tolerances of 1e-12 A and 1 uV. On the marginal far
+  read at tt it reproduced the cell profile within 0.06% at half its run
+  time, where the relaxed profile (``reltol`` 1e-3) latched the old word;
+  the relaxed profile is used for no figure of the tables.
+* A read that returns a wrong word gives no figure: it is listed with its
+  table (``checks.wrong_reads``) and in the run record, and the tables hold
+  the reads that were right. A wrong read is a finding about the macro (or
+  about what the circuit leaves out, R9-7), which no Liberty arc can carry.
 * The read tables are measured at two clock slews (0.03 and 0.4 ns) and the
   five loads, on the two far rows at the last mux position. Extra runs at ss
   compare a near row and mux position, and each port with the other port on

@@ -64,6 +64,11 @@ PROFILES = {
     "cell": [".option reltol=1e-4 abstol=1e-14 vntol=1e-7 chgtol=1e-16"],
     "macro": [".option reltol=1e-3 abstol=1e-12 vntol=1e-6 chgtol=1e-14",
               ".options klu"],
+    # The macros' read tables: reltol of the cell profile with KLU. On the
+    # marginal far read at tt it reproduced the cell profile within 0.06%
+    # where the looser macro profile latched the old word.
+    "read": [".option reltol=1e-4 abstol=1e-12 vntol=1e-6 chgtol=1e-14",
+             ".options klu"],
 }
 
 

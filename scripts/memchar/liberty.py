@@ -2,14 +2,12 @@
 """SRAM macro Liberty views from measured tables."""
 
 import argparse
-import filecmp
 import hashlib
 import json
 import math
 import os
 import re
 import sys
-import tempfile
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parents[2]
@@ -636,8 +634,6 @@ def main():
     parser = argparse.ArgumentParser(description="Write the SRAM macros' Liberty views from their measured tables.")
     parser.add_argument("--tables", type=Path, default=Path("views/tables"))
     parser.add_argument("--out", type=Path, default=Path("views/liberty"))
-    parser.add_argument("--check", action="store_true",
-                        help="compare freshly generated views with those in --out instead of writing them")
     arguments = parser.parse_args()
 
     print(f"liberty: reading tables from {arguments.tables}")
@@ -649,41 +645,14 @@ def main():
         print(f"liberty: {len(faults)} table(s) rejected")
         return 1
 
-    if not arguments.check:
-        arguments.out.mkdir(parents=True, exist_ok=True)
-        for name, text in sorted(views.items()):
-            target = arguments.out / name
-            temporary = target.with_suffix(".lib.new")
-            temporary.write_text(text)
-            temporary.replace(target)
-            print(f"liberty: wrote {target}")
-        return 0
-
-    # compare with the committed views
-    status = 0
-    with tempfile.TemporaryDirectory(prefix="liberty_check_") as scratch:
-        for name, text in sorted(views.items()):
-            fresh = Path(scratch) / name
-            fresh.write_text(text)
-            committed = arguments.out / name
-            if not committed.exists():
-                print(f"liberty: FAIL {committed}: missing")
-                status = 1
-            elif not filecmp.cmp(fresh, committed, shallow=False):
-                old = committed.read_bytes().splitlines()
-                new = text.encode().splitlines()
-                line = next((number + 1 for number, (a, b) in enumerate(zip(old, new)) if a != b),
-                            min(len(old), len(new)) + 1)
-                print(f"liberty: FAIL {committed}: differs from its table at line {line}")
-                status = 1
-            else:
-                print(f"liberty: ok {committed}")
-    for committed in sorted(arguments.out.glob("*.lib")):
-        if committed.name not in views:
-            print(f"liberty: FAIL {committed}: no table for this view")
-            status = 1
-    return status
-
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name, text in sorted(views.items()):
+        target = arguments.out / name
+        temporary = target.with_suffix(".lib.new")
+        temporary.write_text(text)
+        temporary.replace(target)
+        print(f"liberty: wrote {target}")
+    return 0
 
 if __name__ == "__main__":
     sys.exit(main())

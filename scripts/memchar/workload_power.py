@@ -64,11 +64,12 @@ def main():
         access_mw = frequency * (selected0 * access0 + selected1 * access1) * 1e-12 * 1e3
         idle_mw = 0.0
         for port, selected, clocked in ((0, selected0, True), (1, selected1, port1_clocked)):
+            if not clocked:
+                continue
             idle = energy.get(f"idle{port}")
             if idle is None:
                 sys.exit(f"workload_power: {table_path} has no energy of a deselected cycle on port {port}")
-            if clocked:
-                idle_mw += frequency * (1.0 - selected) * idle * 1e-12 * 1e3
+            idle_mw += frequency * (1.0 - selected) * idle * 1e-12 * 1e3
         leakage_mw = table["leakage_mw"]
         total = access_mw + idle_mw + leakage_mw
         worst = max(worst, total)
