@@ -38,8 +38,11 @@ ci-stepping: dolomite_acq_m1-design dolomite_acq_eco_m1-design
 	signoff run signoff/dolomite_acq_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-m1
 	signoff run signoff/dolomite_acq_eco_m1.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-eco-m1
 
-# the SRAM characterization: the harness check at tt against its record, and the input stage's tables
-ci-memory: memory-harness-ci check-memory-inputs check-memory-inputs-fails
+# the SRAM characterization: the harness check at tt against its record, the input stage's tables, and the
+# views generated again from the committed tables, compared with the committed views by sign-off's rebuilt
+# check, read by its liberty check and timed between two flops
+ci-memory: memory-harness-ci check-memory-inputs check-memory-inputs-fails memory-views-built check-memory-views
+	signoff run $(SIGNOFF_CONFIG) --only rebuilt --out build/signoff/ci-views
 
 ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco ci-stepping ci-memory
 	@echo "ci: every check passed"

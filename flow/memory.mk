@@ -56,11 +56,21 @@ memory-harness-fails:
 	@echo "memory-harness-fails: the record refused the run on ss models"
 
 # Liberty views from the committed tables, and the views' own checks
-.PHONY: memory-views check-memory-views memory-plot
+.PHONY: memory-views memory-views-built check-memory-views memory-plot
 memory-views:
 	python3 scripts/memchar/liberty.py --tables views/tables --out views/liberty
 
+# the same views written under build/, which sign-off's rebuilt check compares with the committed ones
+memory-views-built:
+	rm -rf build/memory_views
+	python3 scripts/memchar/liberty.py --tables views/tables --out build/memory_views
+
+# sign-off's liberty check reads each view against the macros' simulation models; the project's own check
+# times each macro between two flops and feeds the generator broken tables
 check-memory-views:
+	signoff run signoff/sram_views.toml --only liberty --out build/signoff/sram_views > build/sram_views.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/sram_views.log; \
+	  grep -q "^SIGNOFF PARTIAL" build/sram_views.log && ! grep -q "^FAIL" build/sram_views.log && test $$status = 0
 	python3 tests/cases/memchar/check_views.py
 
 memory-plot:
@@ -94,3 +104,19 @@ memory-flat-check-fails:
 	  echo "memory-flat-check-fails: doubled wiring passed"; exit 1; fi
 	@tail -1 $(MEMORY_BUILD)/flat_check_fails.log
 	@echo "memory-flat-check-fails: the check refused doubled wiring"
+
+# The measurement itself (specification, Memory timing views): setup and hold of every input group on the
+# input stage, then the reads on each macro's reduced circuit at each corner, assembled into one table per
+# macro and corner with an excerpt of each simulator log. It takes hours, so no other target runs it; its
+# tables are committed and the views are generated from them.
+MEMORY_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MEMORY_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MEASURE_JOBS ?= 13
+.PHONY: memory-measure memory-inputs
+memory-inputs:
+	$(foreach macro,$(MEMORY_MACROS),$(foreach corner,$(MEMORY_CORNERS),\
+	  python3 scripts/memchar/inputs.py --macro $(macro) --corner $(corner) --threads 1 &&)) true
+
+memory-measure:
+	python3 scripts/memchar/measure.py run --kind tables --jobs $(MEASURE_JOBS)
+	python3 scripts/memchar/measure.py assemble --out views/tables

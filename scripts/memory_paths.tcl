@@ -37,7 +37,7 @@ set classes [list \
 
 # report the worst setup and hold path of each class
 set handle [open $::env(REPORT_FILE) w]
-puts $handle [join {class check slack startpoint endpoint arrival required} \t]
+puts $handle [join {class check slack startpoint endpoint arrival required launch} \t]
 foreach {class selection} $classes {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$selection]
@@ -49,10 +49,12 @@ foreach {class selection} $classes {
     set end [get_full_name [get_property $path endpoint]]
     set slack [format %.3f [get_property $path slack]]
     set arrival [get_property [lindex [get_property $path points] end] arrival]
+    # the clock's arrival at the startpoint, edge included
+    set launch [format %.3f [get_property [lindex [get_property $path points] 0] arrival]]
     set required [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
     set arrival [format %.3f $arrival]
     set required [format %.3f $required]
-    puts $handle [join [list $class $check $slack $start $end $arrival $required] \t]
+    puts $handle [join [list $class $check $slack $start $end $arrival $required $launch] \t]
     puts "memory_paths: $class $check $slack $start -> $end"
   }
 }

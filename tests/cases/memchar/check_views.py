@@ -106,23 +106,17 @@ def apply(fault, folder):
     target.write_text(json.dumps(data, indent=1))
 
 
-# check the committed views against their tables
+# The committed views are compared with the generator's output by sign-off's rebuilt check, and read by
+# OpenSTA and Yosys in its liberty check; here each view times one macro between two flops.
 if not tables.is_dir():
     print(f"check_views: FAIL no tables in {tables}")
     print("0 passed, 1 failed")
     sys.exit(1)
-code, output = generator("--tables", str(tables), "--out", str(views), "--check")
-result(code == 0, f"views in {views} match the tables in {tables}", output)
-
 names = sorted(views.glob("*.lib"))
+if not names:
+    result(False, f"views in {views}", "no Liberty view found")
 for view in names:
     macro, corner = view.stem.split("__")
-
-    # read the view alone in OpenSTA and Yosys
-    code, output = sta(f"read_liberty {view}\n")
-    result(code == 0 and not re.search(r"warning|error", output, re.I), f"OpenSTA reads {view.name}", output)
-    code, output = run(["yosys", "-q", "-p", f"read_liberty -lib {view}"])
-    result(code == 0 and not re.search(r"warning|error", output, re.I), f"Yosys reads {view.name}", output)
 
     # time one macro between two flops
     environment = dict(os.environ, VIEW=str(view), CORNER=corner, TOP=TOPS[macro])
@@ -145,18 +139,8 @@ for fault in faults:
         folder = Path(scratch) / "tables"
         shutil.copytree(tables, folder)
         apply(fault, folder)
-        code, output = generator("--tables", str(folder), "--out", str(views), "--check")
-    result(code != 0 and fault["expect"] in output, f"check rejects {fault['fault']}", output)
-
-# edit one view by hand and expect the check to name it
-if names:
-    with tempfile.TemporaryDirectory(prefix="memchar_edit_") as scratch:
-        folder = Path(scratch) / "liberty"
-        shutil.copytree(views, folder)
-        edited = folder / names[0].name
-        edited.write_text(re.sub(r"(max_capacitance : )([\d.]+)", r"\g<1>0.5", edited.read_text(), count=1))
-        code, output = generator("--tables", str(tables), "--out", str(folder), "--check")
-    result(code != 0 and f"{edited}: differs" in output, f"check rejects a hand edit of {edited.name}", output)
+        code, output = generator("--tables", str(folder), "--out", str(Path(scratch) / "liberty"))
+    result(code != 0 and fault["expect"] in output, f"generator rejects {fault['fault']}", output)
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed or not passed else 0)

@@ -31,8 +31,9 @@ report_checks -path_delay min -to [get_pins {u_sram/addr0[0]}] -fields {slew cap
 puts "macro_paths: clock pulse checks"
 report_check_types -min_pulse_width -min_period -verbose
 
-# narrow the high phase so that its own limit is the one reported
-create_clock -name clk -period 10 -waveform {0 4} [get_ports clk]
+# narrow the high phase so that its own limit is the one reported: 2 ns is below every view's high limit,
+# and 58 ns of low phase above every low limit
+create_clock -name clk -period 60 -waveform {0 2} [get_ports clk]
 set_clock_transition 0.1 [get_clocks clk]
 puts "macro_paths: clock high pulse check"
 report_check_types -min_pulse_width -verbose
