@@ -26,7 +26,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so their delays and setup checks get twice the margin.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */sky130_sram_*]
+# The SRAM macros are timed with the project's measured views at every corner. Their arcs carry the cells'
+# 5% widened by the characterization's own error against the kit's cell views (specification, Memory
+# timing views): up to 20.7% fast at ss gives 1.05 x 1.207 late, and up to 40.0% slow at ff gives
+# 0.95 x 0.600 early. Setup and hold of their inputs take the late figure.
+set_timing_derate -early -cell_delay 0.570 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.267 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_check 1.267 [get_lib_cells */sky130_sram_*]

@@ -23,7 +23,8 @@ ECO_ROUTED = $(ECO_BUILD)/layout/routed.odb
 ECO_FINAL_DEF = $(ECO_BUILD)/final/$(DESIGN_NAME).def
 ECO_FINAL_NETLIST = $(ECO_BUILD)/final/$(DESIGN_NAME).v
 ECO_LEFS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lef/$(sram).lef)
-ECO_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+ECO_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)__ss_100C_1v60.lib)
+ECO_FAST_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)__ff_n40C_1v95.lib)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
   CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_REPAIR=timing -o $(ECO_ROUTED)
 
@@ -66,7 +67,7 @@ $(ECO_NETLIST): $(ECO_SOURCE_RECORD) FORCE
 
 # the change on the first revision's routed layout, through detailed routing and antenna repair
 ECO_STAGE_INPUTS = $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_NETLIST) scripts/eco_cones.py scripts/netlist.py \
-  flow/late_change.tcl flow/load.tcl $(TOOL_HOOKS) $(LAYOUT_SDC) $(SDC_SOURCES) $(LIB_FILES) $(FAST_LIB_FILES) $(ECO_LIBS) \
+  flow/late_change.tcl flow/load.tcl $(TOOL_HOOKS) $(LAYOUT_SDC) $(SDC_SOURCES) $(LIB_FILES) $(FAST_LIB_FILES) $(ECO_LIBS) $(ECO_FAST_LIBS) \
   $(ECO_LEFS) $(RCX_SLOW) $(RCX_FAST)
 $(ECO_ROUTED): $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_DEF) FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
@@ -74,7 +75,7 @@ $(ECO_ROUTED): $(ECO_NETLIST) $(ECO_START) $(ECO_BASE_DEF) FORCE
 	  $(STAGE) late_change $@ -- $(ECO_STAGE_INPUTS) -- \
 	  env RESULTS_DIR=$(ECO_BUILD)/layout REPORTS_DIR=$(ECO_BUILD)/reports ECO_WORK=$(ECO_BUILD)/late_change \
 	  ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) \
-	  ECO_CONES=scripts/eco_cones.py ADDITIONAL_LEFS="$(ECO_LEFS)" ADDITIONAL_LIBS="$(ECO_LIBS)" \
+	  ECO_CONES=scripts/eco_cones.py ADDITIONAL_LEFS="$(ECO_LEFS)" ADDITIONAL_LIBS="$(ECO_LIBS)" FAST_ADDITIONAL_LIBS="$(ECO_FAST_LIBS)" \
 	  SDC_FILE=$(LAYOUT_SDC) FAST_LIB_FILES="$(FAST_LIB_FILES)" $(foreach name,$(ECO_SETTINGS),$(name)="$($(name))") \
 	  sh -c '$(LAYOUT) flow/late_change.tcl > $(ECO_BUILD)/logs/late_change.log 2>&1 || \
 	  { tail -40 $(ECO_BUILD)/logs/late_change.log; exit 1; }'
@@ -105,7 +106,7 @@ signoff-eco:
 	rm -rf $(ECO_BUILD)
 	$(MAKE) signoff-eco-checks
 
-signoff-eco-checks:
+signoff-eco-checks: memory-views-built
 	@mkdir -p $(ECO_LOGS)
 	@rm -f $(ECO_SUMMARY)
 	@if $(MAKE) handoff-eco; then echo "build PASS" >> $(ECO_SUMMARY); \

@@ -22,7 +22,11 @@ CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_GATE_AREA = 0.06
-export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
+# The SRAMs are timed with the project's measured views (specification, Memory timing views): the slow
+# corner's in synthesis and every stage, the fast corner's besides it where a stage repairs hold.
+SRAM_VIEW_DIR = views/liberty
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)__ss_100C_1v60.lib)
+export FAST_ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)__ff_n40C_1v95.lib)
 export PLACE_SITE = unithd
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 # The nitride poly cut at the left edge of and2_0 lies too near that of seven cells that can stand beside
@@ -100,20 +104,19 @@ FLOW_SETTINGS = $(foreach name,DESIGN_NAME CORE_PERIOD BUTTERFLY_WIDTH PLATFORM_
   SLEW_MARGIN CAP_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_COLUMN_WIDTH SCAN_OUT_BUFFER ROUTE_ADJUSTMENTS,$(name)=$($(name)))
 export STAGE_SETTINGS = $(FLOW_SETTINGS)
 
-LAYOUT_INPUTS = flow/load.tcl $(TOOL_HOOKS) $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+LAYOUT_INPUTS = flow/load.tcl $(TOOL_HOOKS) $(SDC_FILE) $(SDC_SOURCES) $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS) \
+  $(ADDITIONAL_LEFS)
 
 .PHONY: FORCE synth floorplan pdn scan place spares stitch placed ci-flow picture widths
 
-# The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy
-# without it. Sign-off's extraction read up to 40% more slew than the flow's at SRAM inputs at the end of
-# long wires (0.80 ns against 0.57 ns at u_work_bank0's din0[14], runs, Speed grade), so the copy holds every
-# SRAM input to the library's own default of SRAM_INPUT_SLEW (ns) instead, and repair buffers those nets to
-# it, while sign-off holds them to the SDC's 0.75 ns.
+# Sign-off's extraction read up to 40% more slew than the flow's at SRAM inputs at the end of long wires
+# (0.80 ns against 0.57 ns at u_work_bank0's din0[14], runs, Speed grade), so the flow reads a copy of each
+# view that holds every SRAM input to SRAM_INPUT_SLEW (ns), and repair buffers those nets to it, while
+# sign-off holds them to the views' and the SDC's 0.75 ns.
 SRAM_INPUT_SLEW = 0.5
-$(LIB_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib FORCE
+$(LIB_DIR)/%.lib: $(SRAM_VIEW_DIR)/%.lib FORCE
 	@mkdir -p $(@D)
-	@sed -e '/max_transition *: *0\.04 *;/d' \
-	  -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : $(SRAM_INPUT_SLEW) ;/' $< > $@.new
+	@sed -e 's/^\( *\)max_transition *: *[0-9.]* *;/\1max_transition : $(SRAM_INPUT_SLEW) ;/' $< > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
 # The SRAM LEFs give their inputs no gate area, so antenna repair would take every net into a macro as
@@ -123,7 +126,7 @@ $(LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;' $< > $@
 
 synth: $(NETLIST)
-$(NETLIST): FORCE $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+$(NETLIST): FORCE $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 	@mkdir -p $(LOG_DIR)
 	@$(STAGE) synthesis $@ -- $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) tools/synth.tcl $(ADDITIONAL_LIBS) -- \
 	  env TOP=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(NUM_CORES) CELL_LIB="$(LIB_FILES)" \
@@ -445,13 +448,16 @@ ABSTRACT = $(HANDOFF_DIR)/lef/$(DESIGN_NAME).lef
 CLOCK_REPORTS = $(foreach corner,$(CORNERS),$(REPORTS_DIR)/clocks_$(corner).txt)
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+SRAM_CORNER_LIBS = $(foreach corner,$(CORNERS),$(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)__$(corner).lib))
 
 # corner_session(name, output, inputs, corner, variables, grade): a grade's view records its period too
 define corner_session
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@STAGE_SETTINGS="$(STAGE_SETTINGS) $(if $(6),PERIOD_$(6)=$(PERIOD_$(6)))" \
 	  $(STAGE) $(1)_$(notdir $(basename $(2))) $(2) -- $(3) $(RESULTS_DIR)/final.odb flow/load.tcl $(TOOL_HOOKS) flow/$(1).tcl \
-	  $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib -- env LIB_FILES=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib CORNER=$(4) $(5) \
+	  $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)__$(4).lib) -- \
+	  env LIB_FILES=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(4).lib \
+	  ADDITIONAL_LIBS="$(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram)__$(4).lib)" CORNER=$(4) $(5) \
 	  sh -c '$(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log 2>&1 || \
 	  { tail -20 $(LOG_DIR)/$(1)_$(notdir $(basename $(2))).log; exit 1; }'
 endef
@@ -459,7 +465,7 @@ endef
 .PHONY: spef liberty lef sdc pin-order handoff check-clocks check-clocks-fails
 
 spef: $(SPEF_FILES)
-$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) FORCE
+$(HANDOFF_DIR)/spef/$(DESIGN_NAME)_%.spef: $(FINAL_DEF) $(SRAM_CORNER_LIBS) FORCE
 	$(call corner_session,extract,$@,$(SDC_FILE) $(SDC_SOURCES) $(RCX_$*),$*,\
 	  RCX_RULES=$(RCX_$*) SPEF_FILE=$@ CLOCK_REPORT=$(REPORTS_DIR)/clocks_$*.txt \
 	  PATH_REPORT=$(REPORTS_DIR)/paths_$*.txt)
@@ -488,7 +494,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
 liberty: $(LIBERTY_FILES)
 
 lef: $(ABSTRACT)
-$(ABSTRACT): $(FINAL_DEF) FORCE
+$(ABSTRACT): $(FINAL_DEF) $(SRAM_CORNER_LIBS) FORCE
 	$(call corner_session,abstract,$@,,ss_100C_1v60,ABSTRACT_FILE=$@)
 
 sdc: $(HANDOFF_SDC)
@@ -584,7 +590,7 @@ signoff:
 	echo "signoff: first revision's stepping"; cat build/dolomite_acq_m1/signoff_summary.txt; \
 	echo "signoff: second revision's stepping"; cat build/dolomite_acq_eco_m1/signoff_summary.txt; exit $$status
 
-signoff-checks:
+signoff-checks: memory-views-built
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
 	@if $(MAKE) handoff; then echo "build PASS" >> $(SIGNOFF_SUMMARY); \

@@ -16,13 +16,13 @@ if {![info exists ::env(FAST_LIB_FILES)]} {
     read_liberty $lib
   }
 } else {
-  # From the clock tree on, stages repair setup at the slow corner and hold at the fast one. The SRAMs have a
-  # typical view only, which serves both corners under the SDC's derates.
+  # From the clock tree on, stages repair setup at the slow corner and hold at the fast one, each with the
+  # SRAM views of its corner.
   define_corners slow fast
   foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
     read_liberty -corner fast $lib
   }
 }

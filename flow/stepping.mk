@@ -143,7 +143,7 @@ endef
 # stepping_signoff(name, base build)
 define stepping_signoff
 .PHONY: signoff-$(1)-checks
-signoff-$(1)-checks:
+signoff-$(1)-checks: memory-views-built
 	@mkdir -p build/$(1)/logs
 	@rm -f build/$(1)/signoff_summary.txt
 	@if $$(MAKE) --no-print-directory $(1)-layout; then echo "build PASS" >> build/$(1)/signoff_summary.txt; \

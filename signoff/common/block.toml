@@ -9,17 +9,25 @@ synth = "$build/synth/dolomite_acq.v"
 def = "$build/final/dolomite_acq.def"
 gds = "$build/final/dolomite_acq.gds"
 
-# SRAM macros of the kit, with the project's quiet simulation models and the flow's copy of each LEF, whose
-# inputs carry a gate area for the antenna rules
+# SRAM macros of the kit, with the project's quiet simulation models, the flow's copy of each LEF, whose
+# inputs carry a gate area for the antenna rules, and the project's measured timing view at each corner
+# (specification, Memory timing views)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["$sources/sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "$build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { ss_100C_1v60 = "views/liberty/sky130_sram_2kbyte_1rw1r_32x512_8__ss_100C_1v60.lib", tt_025C_1v80 = "views/liberty/sky130_sram_2kbyte_1rw1r_32x512_8__tt_025C_1v80.lib", ff_n40C_1v95 = "views/liberty/sky130_sram_2kbyte_1rw1r_32x512_8__ff_n40C_1v95.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["$sources/sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef = "$build/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { ss_100C_1v60 = "views/liberty/sky130_sram_1kbyte_1rw1r_32x256_8__ss_100C_1v60.lib", tt_025C_1v80 = "views/liberty/sky130_sram_1kbyte_1rw1r_32x256_8__tt_025C_1v80.lib", ff_n40C_1v95 = "views/liberty/sky130_sram_1kbyte_1rw1r_32x256_8__ff_n40C_1v95.lib" }
+
+# the SRAM views as committed against the generator's output from the committed tables (make memory-views-built)
+[[rebuilt]]
+committed = "views/liberty/*.lib"
+built = "build/memory_views/*.lib"
 
 # modes, each with its own case analysis on scan_en and test_mode; every mode holds the crossings to one
 # clk_core period of the grade
@@ -68,12 +76,6 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-
-# SRAM address and mask pins: their Liberty limit of 0.04 ns is met by no cell of the kit, so they are held
-# to the SDC's design-wide slew limit
-[[timing.macro_pin]]
-name = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what any sky130_fd_sc_hd driver gives"
 
 # inputs that the design reads in part
 [[allow]]
