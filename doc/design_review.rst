@@ -1183,10 +1183,48 @@ reports, not here.
        6.67 ns from the falling edge to the capture edge, less the
        uncertainty, the wire and the flop's setup.
      - High
-     - None yet. The read path of the specification (read data after the
-       falling edge, captured at the next rising edge) cannot be met at ss
-       with these macros at either grade, and the macro's own cycle may not
-       fit a 75 MHz period. Moving the macros' clock earlier, or another
-       clocking of the macros with the model's cycles unchanged, must be
-       planned and reviewed once the read tables exist.
-     - Listed as open; pending row ``memory_views``.
+     - Confirmed by the read tables: ``dout`` 9.7 to 11.5 ns after the
+       falling edge at ss, 5.5 to 6.6 ns at tt, 3.8 to 4.6 ns at ff, and a
+       shortest cycle of 25.0 to 27.4 ns at ss and 15.1 to 16.1 ns at tt.
+       Three clockings were worked out on the measured paths of all eight
+       layouts (the macros' clock from the tree's root, the inverted clock,
+       any clock of the grade's period); none meets the macros' own period,
+       and the read stays at -4.9 ns at 75 MHz at best. Closing needs another
+       memory or architecture (runs, Memory timing, Fixes at the cause).
+     - Sign-off's timing group with the measured views on release 1.4's
+       layouts; ``scripts/memory_attempts.py``; pending rows
+       ``dolomite_acq*:slack``. Open.
+   * - R9-17 Reads of the opposite value at ss
+     - At ss, on both macros and both ports, reads at the far rows that
+       follow a read of the opposite value returned the old word on all 32
+       bits at both clock slews (port 0 ones after zeros, port 1 zeros after
+       ones); port 0 zeros after ones was right. The column mux passes the
+       precharged bit line to the sense amplifier only up to about a
+       threshold below the supply, and the sense amplifier's inputs keep the
+       last read's levels.
+     - High
+     - The tables hold only the reads that were right and list the others
+       (``checks.wrong_reads``); no arc can carry a wrong read. The coupling
+       lumped to ground (R9-7) may make the read worse than silicon; it was
+       not bounded.
+     - ``make memory-measure``; pending row ``memory_reads``. Open.
+   * - R9-18 ``dout`` slews beyond any cell's limit
+     - ``dout`` rises in 0.4 to 1.1 ns at ss even at 2 fF, since it follows
+       the sense amplifier's regeneration, and not monotonically with load;
+       sign-off finds 838 pins and nets over 0.75 ns on release 1.4's
+       layouts.
+     - Medium
+     - The tables hold the transitions as measured. A rebuild with the views
+       buffers the nets (worst 1.428 ns at ss) but cannot change the pin's
+       own slew.
+     - Sign-off's electrical check; pending row ``dolomite_acq*:electrical``.
+       Open.
+   * - R9-19 Leakage from the quiet window
+     - The measured leakage is 0.0019 mW at tt and 0.0028 mW at ff (-40 C)
+       on the 512-word macro, and larger at tt than at ss on the 256-word
+       macro, so the quiet window at the end of each run still holds
+       switching.
+     - Low
+     - The views carry it as measured; no check and no power figure of the
+       block reads the macros' leakage beyond the views.
+     - Listed as open.

@@ -297,11 +297,12 @@ top it differs in these points only:
 * The netlist, Liberty, SPEF and SDC are those of the changed layout, so the
   top's timing must be run again with the second revision's views.
 
-Estimates
-=========
+Estimates, and the measured SRAM views
+======================================
 
-The SRAM macros come with a Liberty view at the typical corner only. Each
-figure that rests on them is therefore an estimate:
+Every hand-off view up to release 1.4 was timed with the kit's typical-only
+Liberty of the SRAM macros under a 10% derate. Each figure that rests on the
+macros in those views is therefore an estimate:
 
 * the slack of each path that starts or ends at an SRAM pin, at both the
   slow and the fast corner, and the SRAM arcs in the block's Liberty view,
@@ -310,5 +311,13 @@ figure that rests on them is therefore an estimate:
 * the static IR drop, which takes each SRAM at an assumed 5 mW,
 * the block's power, where it includes the SRAMs.
 
-The figures of the standard cells are characterized at all corners and are
-not estimates.
+The project has since measured both macro types at ss, tt and ff and written
+its own views of them (views/liberty; specification, Memory timing views).
+With them, release 1.4's layouts miss setup by 10.6 to 12.7 ns at ss in the
+macros' read data, and the macros need a clock period of 25.0 to 27.4 ns at
+ss and 15.1 to 16.1 ns at tt (runs, Memory timing). No release has been
+timed with the measured views yet: the top should take release 1.4's timing
+of the SRAM paths as unproven at ss and tt, and the work banks' measured
+5.5 to 6.5 mW in the bench's workload, over the 5 mW that the drop figures
+assume. The standard cells' figures are characterized at all corners and
+are not estimates.

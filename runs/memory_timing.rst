@@ -4,12 +4,14 @@ Memory timing
 
 Until release 1.4 every path through an SRAM macro was timed with the kit's
 typical-only Liberty under a 10% derate. This record gives the
-characterization that is to replace it (specification, Memory timing views)
-as far as it has come: how far its harness can be trusted, the circuits and
-their reduction, the input stage's tables, what the first reads say about the
-macros, and the paths through the macros with the kit's view. Every figure names the
-run that made it. Every simulation ran in ngspice 45 with the kit's
-``libs.tech/combined`` models, from the scripts in ``scripts/memchar/``.
+characterization that replaces it (specification, Memory timing views): how
+far its harness can be trusted, the circuits and their reduction, the input
+stage's tables, the read tables and the views written from them, and what the
+views do to release 1.4's layouts in sign-off. Every figure names the run
+that made it. Every simulation ran in ngspice 45 with the kit's
+``libs.tech/combined`` models, from the scripts in ``scripts/memchar/``. The
+tables and views are those of commit 79d65be; the sign-off and path figures
+come from runs of commit 3137802 on release 1.4's layouts.
 
 Harness check
 =============
@@ -195,153 +197,455 @@ found setup and hold on the whole macro.
 Reads
 =====
 
-The read tables are not measured yet. The reduced 512-word circuit of two rows
-(33,410 transistors) takes 1 to 1.5 minutes of simulation per clock cycle
-with the looser solver profile and KLU, and ngspice's operating point without
-KLU takes minutes alone. The first runs showed how slow the macros are:
+``make memory-measure`` ran 18 reads (``scripts/memchar/measure.py``): each
+macro's port at each corner at clock slews of 0.03 and 0.4 ns, on the reduced
+circuit of the port's two far words with the extracted wiring, with ``dout``
+loads of 0.002 to 0.12 pF spread over the 32 bits. Each run took 1.1 to 1.9
+hours on one thread (ss 1.3 to 1.6 hours, tt 1.1 to 1.4, ff 1.4 to 1.9), with
+13 runs side by side; the tables hold each run's time and an excerpt of its
+log. The solver profile is KLU with ``reltol`` 1e-4, which reproduced the
+cell profile within 0.06% on the marginal far read where the looser profile
+did not (specification, Measurement as run). The testbench cycles are 40,
+20 and 14 ns at ss, tt and ff, at half duty, since the macros need about
+that much.
 
-* At a 10 ns clock cycle at tt the read never completed: the replica bit
-  line, precharged only to 1.54 V in the 5 ns high phase, discharged through
-  its one replica cell so slowly that the sense enable fired at the next
-  rising edge. The testbench cycles went to 40, 20 and 14 ns at ss, tt and
-  ff.
-* On those cycles the sense enable fired about 10 ns after the falling edge
-  at ss and 5.6 ns at tt, and some reads returned wrong words (at ss, the
-  first read of word 511 after word 507 gave all zeros, and port 1's reads
-  of words 3 and 4 gave the ones of word 0). The cause found at tt: the
-  NMOS column mux passes a precharged bit line to the sense amplifier only
-  up to about 1.16 V, and the sense amplifier's internal nodes keep the
-  previous read's levels while its enable is low, so a read of the opposite
-  value must pull its bit line below about 1.1 V before the enable. At the
-  far row a read got a split of 0.15 V and latched the old value.
-* The same read of a 1 after a 0 at the far row, at tt on a 20 ns cycle, is
-  marginal on the wired circuit: the split at the sense enable is about
-  50 mV either way, the read passes or fails from cycle to cycle, and the
-  looser solver profile latches the old 0s where the cell tolerances read
-  the 1s (``dout`` 5.83 ns after the falling edge at 0.002 pF and 6.34 ns at
-  0.12 pF, and the hold arc 5.80 to 6.34 ns). Without the extracted wiring
-  the sense enable comes at 2.8 ns with a full split. The extraction puts
-  2.1 fF on one internal node of the sense amplifier and 3.2 fF on the
-  other, and lumps coupling to ground (R9-7), which may make the read worse
-  than it is. No table is written until every read is right, and the
-  looser profile is not yet shown to be safe for the tables.
-* Reads of a 1 after a 1, which are right, took 9.8 to 11.5 ns from the
-  falling edge to ``dout`` at ss on the four-word circuit (rows 0 and 127,
-  mux positions 0 and 3), with the looser profile and before the testbench
-  started both ports deselected, so these figures are indicative only:
+.. list-table:: Measured arcs (``views/tables``), ns; delays from the
+   falling edge at 0.002 to 0.12 pF and both clock slews
+   :header-rows: 1
 
-  .. list-table::
-     :header-rows: 1
+   * - Macro, port, corner
+     - Clock to ``dout``
+     - ``dout`` transition
+     - ``dout`` hold arc from the rising edge
+     - Minimum high / low pulse
+     - Minimum period
+   * - 512 words, port 0, ss
+     - 10.08 to 10.83
+     - 0.40 to 1.07
+     - 8.97 to 10.32
+     - 8.80 / 13.00
+     - 26.00
+   * - 512 words, port 1, ss
+     - 10.76 to 11.52
+     - 0.11 to 1.03
+     - 5.22 to 6.39
+     - 9.83 / 13.72
+     - 27.45
+   * - 256 words, port 0, ss
+     - 9.66 to 10.40
+     - 0.59 to 1.07
+     - 4.00 to 4.75
+     - 8.56 / 12.52
+     - 25.03
+   * - 512 words, port 0, tt
+     - 5.83 to 6.43
+     - 0.78 to 1.19
+     - 5.80 to 6.41
+     - 5.41 / 7.93
+     - 15.85
+   * - 512 words, port 1, tt
+     - 6.00 to 6.58
+     - 0.25 to 0.81
+     - 3.36 to 3.84
+     - 6.03 / 8.06
+     - 16.12
+   * - 256 words, port 0, tt
+     - 5.51 to 6.09
+     - 0.84 to 1.27
+     - 2.37 to 2.90
+     - 5.25 / 7.55
+     - 15.10
+   * - 512 words, port 0, ff
+     - 4.03 to 4.55
+     - 0.58 to 0.89
+     - 4.39 to 4.72
+     - 3.84 / 5.75
+     - 11.51
+   * - 512 words, port 1, ff
+     - 4.13 to 4.63
+     - 0.12 to 0.72
+     - 2.47 to 2.70
+     - 4.24 / 5.82
+     - 11.64
+   * - 256 words, port 0, ff
+     - 3.80 to 4.31
+     - 0.63 to 0.94
+     - 1.66 to 1.90
+     - 3.72 / 5.49
+     - 10.97
 
-     * - Run at ss, clock slew 0.4 ns
-       - ``dout`` after the falling edge, 0.002 to 0.12 pF
-     * - 512 words, port 0
-       - 10.20 to 10.86 ns, rows 0 and 127 and mux 0 and 3 within 20 ps
-     * - 512 words, port 0, port 1 reading the same row
-       - the same
-     * - 512 words, port 1
-       - 9.99 to 10.23 ns, to 11.44 ns
-     * - 512 words, port 1, port 0 writing word 3 of the same row
-       - 10.81 to 11.48 ns (5.6% slower at 0.002 pF)
-     * - 256 words, port 0
-       - 9.77 to 9.86 ns, to 10.44 to 10.50 ns
+The clock-to-data against load at the three corners is plotted in
+``runs/memory_timing_clock_to_data.png`` (``make memory-plot``, from
+``scripts/memchar/plot.py``), with the kit's typical view for comparison.
 
-* The ff runs did not leave ngspice's operating point in 40 minutes.
-* The extraction adds capacitance to the sense amplifier's input (``bl_out``)
-  at seven levels of the hierarchy, about 12 fF in all, and about 0.25 pF to
-  the replica bit line. To see whether a net is counted at more than one
-  level, Magic flattened its own hierarchical extraction of the 256-word
-  array and bank (``make memory-flat-check``). The bit and word lines agree
-  with the circuit's within 4% (``bl0`` 167.0 against 163.4 fF, ``br0`` 203.4
-  against 199.5, ``bl1`` 218.2 against 211.8, ``br1`` 163.1 against 156.7,
-  ``wl0`` and ``wl1`` 126.0 and 140.0 fF on both), and the replica bit lines
-  carry 215 to 290 fF of wiring in the flat bank, so those lines are not
-  counted twice. The check refuses the circuit's figures doubled
-  (``make memory-flat-check-fails``). The sense amplifier's inputs were not
-  compared. The circuit without any wiring, a lower bound, fires its sense
-  enable 2.8 ns after the falling edge at tt, with a full split and every
-  read right.
-* The whole 256-word macro (no reduction) at tt gives ``dout`` 5.33 ns after
-  the falling edge on a read that follows a read of the same word, with the
-  bit lines swung by 1.3 V when the sense amplifier fires. After a
-  full-swing read its precharge brings the low bit line back only to about
-  1.45 V in a 10 ns high phase. ``dout`` leaves a 1 3.92 ns after the next
-  rising edge when that cycle is selected, and holds when it is not.
+Wrong reads at ss
+-----------------
 
-The kit's view gives 0.38 to 0.53 ns for the same arc and a minimum period of
-1.96 ns. At 75 MHz the read data has 6.67 ns from the falling edge to the
-capture edge, less the 0.4 ns of uncertainty, the wire and the flop's setup,
-and at 90 MHz 5.56 ns. The specification's read path therefore cannot be met
-at ss at either grade with these macros (design review, R9-16).
+At ss every run returned wrong words on reads that follow a read of the
+opposite value at the far rows: port 0 reading ones after zeros (word 511 of
+the 512-word macro, word 255 of the 256-word macro) and port 1 reading zeros
+after ones (words 3 and 4), all 32 bits each, at both clock slews. Port 0
+reading zeros after ones (words 508 and 254) was right. At tt and ff every
+read was right. The cause is the one seen at tt before: the column mux
+passes the precharged bit line to the sense amplifier only up to about a
+threshold below the supply, and the sense amplifier's inputs keep the last
+read's levels, so the opposite value must first pull its bit line through
+that step; at ss the split at the sense enable is too small and the latch
+keeps the old word. The tables hold the reads that were right and list the
+wrong ones (``checks.wrong_reads``); no Liberty arc can carry a wrong read.
+The circuit lumps coupling to ground (R9-7), which may make this read worse
+than silicon would; it was not bounded. Pending row ``memory_reads``.
 
-What it means for the read path
-===============================
+Against the kit's typical view
+------------------------------
 
-With ``dout`` 9.8 to 11.5 ns after the falling edge at ss and the 1.267
-derate, the read data needs 12.4 to 14.6 ns from the macro's falling edge, against 5.67 ns that the read path has at 75 MHz (half the period, less
-0.4 ns of uncertainty and about 0.6 ns of wire and setup). Moving the macros'
-clock pins to the root of the tree would gain at most the tree's 4.5 ns of
-insertion at ss. Clocking the macros on the inverted clock gives the read a
-whole period (12.3 ns after the same deductions) but leaves the address half
-a period and the precharge only the core clock's low phase. Neither closes
-the read at ss on these figures without more cycles, which the
-specification does not allow. The figures come from the first reduced runs
-and must be confirmed by the read tables before a fix is planned. Even the circuit
-without wiring fires its sense enable 2.8 ns after the falling edge at tt,
-five times the kit's figure for the whole read.
+.. list-table:: tt, 512 words, port 0 (the 256-word macro is alike)
+   :header-rows: 1
 
-Paths through the macros before
-===============================
+   * - Figure
+     - Kit typical view
+     - Measured
+     - Why
+   * - Clock to ``dout`` after the falling edge
+     - 0.383 to 0.529 ns
+     - 5.83 to 6.43 ns
+     - The sense enable fires 5.75 ns after the falling edge: the replica
+       bit line, about 0.25 pF of extracted wiring, discharges through one
+       replica cell, and the precharge has left it short of the supply.
+   * - ``dout`` transition
+     - 0.002 to 0.016 ns
+     - 0.78 to 1.19 ns
+     - ``dout`` follows the sense amplifier's latch as it regenerates from
+       a split of tenths of a volt; it is slowest at the lightest loads.
+   * - Minimum pulse width, period
+     - 0.978 ns, 1.956 ns
+     - 5.41 / 7.93 ns, 15.85 ns
+     - The precharge is released 4.9 ns after the rising edge and the data
+       is valid 7.2 ns after the falling edge.
+   * - Setup and hold of ``addr0``
+     - 0.103 and -0.056 ns at every slew
+     - -0.18 to -0.33 and 0.26 to 0.41 ns
+     - The input flops see the clock 0.36 to 0.44 ns after the pin.
+   * - Pin capacitance of ``clk0``, ``addr0``
+     - 6.89 fF, 6.89 fF
+     - 6.59 fF, 12.31 fF
+     - Measured as charge over swing on the extracted input stage.
+   * - Energy of a read, a write
+     - 27.6 pJ per clock cycle (13.8 per edge), the same for every access
+     - 116.3 pJ, 125.3 pJ (deselected 6.3 pJ)
+     - All 128 columns of the row swing their bit lines by about 1.3 V,
+       and the precharge restores them.
+   * - Leakage
+     - 0.0177 mW
+     - 0.0019 mW
+     - See below: the measured leakage is not trusted.
 
-With the kit's view and its 10% derate, on release 1.4's layouts
-(``make memory-paths MEMORY_VIEWS=kit``), the worst path of each class over
-all eight configurations:
+Energy and the 5 mW of the IR drop target
+=========================================
 
-.. list-table:: Worst slack, ns
+``scripts/memchar/workload_power.py`` takes sign-off's activity of the bench's
+workload on release 1.4's layouts (each configuration's ``activity.tcl``) and
+the tt energies, counting every selected cycle at the larger of a read and a
+write:
+
+.. list-table:: SRAM power in the bench's workload at tt, mW per macro
+   :header-rows: 1
+
+   * - Macro
+     - 75 MHz
+     - 90 MHz
+   * - ``u_work_bank0`` and ``u_work_bank1``
+     - 5.52
+     - 6.51
+   * - ``u_work_bank2`` and ``u_work_bank3``
+     - 5.35
+     - 6.31
+   * - ``u_twiddle``
+     - 3.14
+     - 3.71
+   * - ``u_sample_buffer0`` and ``u_sample_buffer1``
+     - 1.08 to 1.12
+     - 1.28 to 1.33
+   * - ``u_code_spectrum0`` and ``u_code_spectrum1``
+     - 0.73
+     - 0.87
+
+The four work banks exceed the 5 mW per SRAM that the IR drop target assumes,
+by up to 10% at 75 MHz and 30% at 90 MHz (first revision; the second
+revision's workload gives at most 5.16 mW at 75 MHz). The IR drop target stays as
+specified; release 1.4's drop with 5 mW per SRAM was 0.046% and 0.050% of
+the rail, so 6.5 mW does not threaten the 3% target, but sign-off's IR figure
+has not been rerun at the measured power.
+
+Leakage is the weakest figure of the tables: the quiet window at the end of
+each run gives 0.0019 mW at tt but 0.0028 mW at ff (-40 C) on the 512-word
+macro, and more at tt than at ss on the 256-word macro, so switching has
+not ended in that window. No check reads the leakage.
+
+Paths through the macros, before and after
+==========================================
+
+``make memory-paths`` times release 1.4's eight layouts (sign-off's own
+layout database and parasitics of each) with the kit's view under its 10%
+derate (before, ``MEMORY_VIEWS=kit``) and with the measured views under the
+1.267 and 0.570 derates (after), and
+``scripts/memory_before_after.py`` gives the worst path of each class:
+
+.. list-table:: Worst slack through the macros at ss_100C_1v60, ns, kit view (before) and measured views (after), over the four configurations of each grade
    :header-rows: 1
 
    * - Class
-     - Setup, 75 MHz, ss
-     - Setup, 90 MHz, ss
-     - Hold, ff
+     - Setup 75 MHz, before / after
+     - Setup 90 MHz, before / after
+     - Hold, before / after
    * - Read data of port 0 to its capture flop
-     - +1.549
-     - +0.438
-     - +5.785
+     - +1.549 / -11.590
+     - +0.438 / -12.701
+     - +5.644 / +2.484
    * - Read data of port 1 (sample buffers and work banks)
-     - +2.934
-     - +1.823
-     - +5.767
+     - +2.934 / -10.647
+     - +1.823 / -11.758
+     - +5.570 / +2.713
    * - Address, data, mask and selects into port 0
-     - +4.227
-     - +2.005
-     - +0.235
+     - +4.227 / +4.737
+     - +2.005 / +2.515
+     - +0.724 / +0.304
    * - Address and select into port 1
-     - +4.611
-     - +2.389
-     - +0.282
+     - +4.611 / +4.995
+     - +2.389 / +2.773
+     - +0.827 / +0.486
    * - Stall path into the work banks' selects
-     - +4.611
-     - +2.389
-     - +0.235
+     - +4.611 / +4.995
+     - +2.389 / +2.773
+     - +0.845 / +0.411
 
-The code-spectrum macros' port 1 is tied inactive, so port 1's reads are
-those of the sample buffers and the work banks. The paths after, with the
-measured views, wait for the read tables.
+.. list-table:: Worst slack through the macros at tt_025C_1v80, ns, kit view (before) and measured views (after), over the four configurations of each grade
+   :header-rows: 1
+
+   * - Class
+     - Setup 75 MHz, before / after
+     - Setup 90 MHz, before / after
+     - Hold, before / after
+   * - Read data of port 0 to its capture flop
+     - +3.567 / -3.742
+     - +2.456 / -4.853
+     - +5.718 / +1.418
+   * - Read data of port 1 (sample buffers and work banks)
+     - +4.299 / -3.072
+     - +3.188 / -4.183
+     - +5.681 / +1.756
+   * - Address, data, mask and selects into port 0
+     - +8.267 / +8.644
+     - +6.045 / +6.422
+     - +0.388 / +0.041
+   * - Address and select into port 1
+     - +8.740 / +9.065
+     - +6.518 / +6.843
+     - +0.443 / +0.175
+   * - Stall path into the work banks' selects
+     - +8.740 / +9.065
+     - +6.518 / +6.843
+     - +0.412 / +0.069
+
+.. list-table:: Worst slack through the macros at ff_n40C_1v95, ns, kit view (before) and measured views (after), over the four configurations of each grade
+   :header-rows: 1
+
+   * - Class
+     - Setup 75 MHz, before / after
+     - Setup 90 MHz, before / after
+     - Hold, before / after
+   * - Read data of port 0 to its capture flop
+     - +4.425 / -0.528
+     - +3.314 / -1.639
+     - +5.785 / +0.936
+   * - Read data of port 1 (sample buffers and work banks)
+     - +4.858 / -0.068
+     - +3.747 / -1.179
+     - +5.767 / +1.254
+   * - Address, data, mask and selects into port 0
+     - +9.974 / +10.292
+     - +7.752 / +8.070
+     - +0.235 / -0.048
+   * - Address and select into port 1
+     - +10.336 / +10.635
+     - +8.114 / +8.413
+     - +0.282 / +0.046
+   * - Stall path into the work banks' selects
+     - +10.336 / +10.635
+     - +8.114 / +8.413
+     - +0.235 / -0.048
+
+The read data now misses by 10.6 to 12.7 ns at ss at either grade, by 3.1 to
+4.9 ns at tt and even by 0.07 to 1.64 ns at ff; the address, data and select
+paths into the macros gain 0.3 to 0.5 ns of setup (the measured setup at the
+pins is negative), and their hold at ff falls from +0.235 to -0.048 ns
+(the measured hold at the pins is 0.11 to 0.44 ns, under the 1.267 derate).
+
+Sign-off with the measured views
+================================
+
+Each configuration's timing group was run on release 1.4's layouts with the
+measured views (``signoff run signoff/CONFIG.toml --only timing``, each with
+its own ``--out``; excerpts in ``runs/memory_timing_signoff.txt``). All eight
+fail in ``slack`` and ``electrical``; parasitics, corners, clocks,
+constrained, exceptions and sdc pass.
+
+.. list-table:: Sign-off figures with the measured views, ns (first revision;
+   the other three configurations of each grade are within 0.02 ns)
+   :header-rows: 1
+
+   * - Item
+     - 75 MHz
+     - 90 MHz
+   * - Setup at ss, tt, ff (worst, read data of ``u_code_spectrum0``)
+     - -11.590, -3.742, -0.528
+     - -12.701, -4.853, -1.639
+   * - Endpoints missing setup at ss
+     - 448 of 10,095
+     - 448 of 10,095 or more
+   * - Macro clock pulse width at ss, tt, ff
+     - -7.045, -1.405, +0.816
+     - -8.156, -2.516, -0.295
+   * - Macro minimum period at ss, tt, ff
+     - -14.113, -2.791, +1.697
+     - -16.335, -5.013, -0.525
+   * - Hold at ff (into ``u_work_bank2``'s ``csb0``)
+     - -0.047, 9 endpoints
+     - -0.047, 9 endpoints
+   * - Slew over 0.75 ns at ss (``dout`` pins and their nets)
+     - 838 pins, up to 2.258 ns
+     - the same
+
+Neither grade holds with measured memory timing, at ss or at tt. Only the
+75 MHz grade's pulse-width and period checks hold, at ff alone.
+
+Fixes at the cause
+==================
+
+The read data misses because the macros themselves are slow, not because of
+the wire or the clock tree: at ss the sense enable fires 9.9 to 10.6 ns after
+the falling edge, against a low phase of 6.67 ns at 75 MHz (5.56 ns at
+90 MHz), and the macros need a period of 25.0 to 27.4 ns (15.1 to 16.1 ns at
+tt). The issue's order of fixes was worked through on the paths
+(``scripts/memory_attempts.py`` on the measured paths of all eight layouts;
+each figure is a reported slack moved by the clock shift, no layout was
+built for these):
+
+.. list-table:: The three attempts at ss, ns (first revision; the others
+   within 0.03 ns)
+   :header-rows: 1
+
+   * - Attempt
+     - Read data, 75 / 90 MHz
+     - Inputs into the macros, 75 / 90 MHz
+     - Macro pulse width and period
+   * - As built (clock insertion at the macro pins 4.97 ns)
+     - -11.590 / -12.701
+     - +4.756 / +2.534
+     - -7.057 and -14.113 / -8.168 and -16.335
+   * - 1. Macro clock pins taken from the root of ``clk_core`` (the read
+       gains all 4.97 ns of insertion, the inputs lose it)
+     - -6.619 / -7.730
+     - -0.215 / -2.437
+     - unchanged
+   * - 2. Macros on the inverted clock (the read gains half a period, the
+       inputs lose it; cycles per window unchanged)
+     - -4.923 / -7.146
+     - -1.910 / -3.022
+     - unchanged
+   * - 3. Any clock of the grade's period for the macros, of any duty or
+       phase (a pulse shaper or an own clock gate)
+     - n/a
+     - n/a
+     - the period alone misses by 14.113 / 16.335: no clock of 13.333 or
+       11.111 ns works these macros at ss
+
+Attempts 1 and 2 together would leave the read at about +0.05 ns at 75 MHz
+but the inputs at -6.9 ns, and neither touches the macros' own pulse width
+and period. The capture flops, the read data's wire and buffers and the
+clock tree (R7-10, R7-11) move the read by tenths of a nanosecond against a
+miss of 10.6 to 12.7 ns. No attempt that keeps the macros, one access per
+``clk_core`` cycle and the grade's period can close; what limits every one is
+the macros' own read time (sense enable 9.9 to 10.6 ns after the falling
+edge, data valid 11.7 to 12.5 ns) and precharge (8.0 to 8.9 ns after the
+rising edge) at ss, which is a property of the kit's macro, not of this
+block. Closing needs another memory (a faster macro, or the same macros
+interleaved so that each is accessed every other cycle, which changes the
+architecture and the cycles per window), or a slower clock, which the
+specification does not allow; both are decisions above this block. The
+three attempts stand as pending rows with these figures.
+
+Two misses are the flow's to repair: the hold of nine select and address
+pins at ff (-0.047 ns, since release 1.4's layouts were repaired against the
+kit's hold of -0.056 ns) and the slew of the read data's nets. The flow now
+repairs against the measured views at each corner.
+
+Rebuild trial with the measured views
+-------------------------------------
+
+The first revision was rebuilt once with the flow of commit 3137802 into a
+build folder of its own (``make BUILD=build/views_trial finish``, about six
+minutes) and its timing group run at both grades on that layout
+(``signoff run signoff/dolomite_acq.toml -D build=build/views_trial --only
+timing``, and the same for the 90 MHz configuration). Layout picture:
+``runs/memory_timing_trial.png``.
+
+.. list-table:: Rebuild trial against release 1.4's first revision, measured
+   views on both, ns
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 layout, 75 / 90 MHz
+     - Rebuilt, 75 / 90 MHz
+   * - Setup at ss
+     - -11.590 / -12.701
+     - -8.736 / -9.847
+   * - Setup at tt
+     - -3.742 / -4.853
+     - -2.312 / -3.423
+   * - Setup at ff
+     - -0.528 / -1.639
+     - +0.337 / -0.774
+   * - Hold at ff
+     - -0.047
+     - +0.087
+   * - Slew at ss, pins over 0.75 ns, worst
+     - 838, 2.258
+     - 832, 1.428
+   * - Macro pulse width and period at ss
+     - -7.045, -14.113 / -8.156, -16.335
+     - -6.821, -14.113 / -7.932, -16.335
+
+Repair against the views buffers the read data's nets (2.9 ns of the read at
+ss) and mends the hold at ff; the macros' own limits stay. The trial is not
+a new base: its placement moved enough for the spare plan to give 62 modules
+and 992 spare cells instead of release 1.3's 52 and 832, so the late change
+and both metal steppings, which name particular spares, could not be rebuilt
+on it as they are, and the specification's spare tables would fail. A base
+for release 1.5 needs the spares held where release 1.3 placed them.
 
 What failed or went unchecked
 =============================
 
-* The harness check misses at every corner (above); it is a listed miss.
-* The read tables, pulse widths, period, pin capacitances and energies are
-  not measured, so no Liberty view is written and flow and sign-off still
-  read the kit's view. The 5 mW per SRAM of the IR drop target was not
-  compared with measured energies.
+* Neither speed grade holds with measured memory timing (above); eight
+  configurations fail sign-off's slack and electrical checks on release 1.4's
+  layouts. Pending rows ``dolomite_acq*:slack`` and ``dolomite_acq*:electrical``.
+* Reads of the opposite value at the far rows returned the old word at ss
+  (pending row ``memory_reads``); they give no figure in the tables.
+* The harness check misses at every corner; it is a listed miss.
+* Release 1.5 is not cut: no ``make signoff`` from empty build folders ran
+  with the measured views, and the hand-off views of release 1.4 are still
+  the kit-view ones.
+* The four-corner-word and shared-row runs (R9-2, R9-5) were started with
+  the tables' profile but are indicative only from the looser profile.
 * The reduction was compared at tt on the 256-word macro only.
-* The looser solver profile (``reltol`` 1e-3) resolved a marginal read
-  differently from the cell tolerances. With KLU, ``reltol`` 1e-4 or 3e-4
-  with tighter absolute tolerances reproduced the cell tolerances within
-  0.06% at half their run time; no profile has been chosen.
 * Coupling is lumped to ground, wire resistance is not scaled by
   temperature, supplies are ideal, and ss at -40 C was not run (design
   review, R9-7, R9-9, R9-10, R9-13).
+* The measured leakage is not consistent across corners (above).
+* The ``dout`` transitions do not grow with load at the light loads, since
+  ``dout`` follows the sense amplifier's regeneration; the tables hold them
+  as measured.
+* The views were not judged by sign-off's arcs and logic groups, which would
+  simulate every arc of each macro again: the liberty group alone runs
+  (``make check-memory-views``).

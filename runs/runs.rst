@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the committed RTL, or for the late change on the patched RTL. Timing is at the slow corner (ss, 1.60 V, 100 C)
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
-macros come from their typical-only Liberty and are estimates.
+macros come from their typical-only Liberty and are estimates, but for the rows memory_views and
+memory_trial, which use the measured views.
 
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
@@ -57,6 +58,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `stepping_m1`_      sign-off      +0.169 ns (19)      0 / 0 ns           +0.095  n/a (13)    0           323,903 um2 (5)
 `stepping_eco_m1`_  sign-off      +0.126 ns (19)      0 / 0 ns           +0.095  n/a (13)    0           324,985 um2 (5)
 `memory_timing`_    SRAM runs     n/a (20)            n/a                n/a     n/a         n/a         no layout
+`memory_views`_     sign-off      -11.590 ns (21)     -4060 ns (21)      -0.047  n/a         not run     release 1.4
+`memory_trial`_     sign-off      -8.736 ns (21)      -3648 ns (21)      +0.087  0 (6)       not run     62 modules
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -86,8 +89,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (18) The metal-only router's violations, which stop the stage; s5 stopped on a pin with no access point.
 (19) At 90 MHz; at 75 MHz the steppings give +1.561 and +1.569 ns. Every check of both grades, the own
      proof of equivalence from the stepping half of make signoff at the next commit.
-(20) SRAM characterization, not a flow run: the harness check, the reduced and whole macro reads and the
-     input stage's tables (runs, Memory timing). No layout was built, and sign-off was not run with the views.
+(20) SRAM characterization, not a flow run: the harness check, the reduced and whole macro reads, the
+     input stage's and the read tables, and the views written from them (runs, Memory timing).
+(21) Sign-off's timing group alone with the measured SRAM views, first revision at 75 MHz: memory_views on
+     release 1.4's layout (all eight configurations in runs, Memory timing), memory_trial on the first
+     revision rebuilt with the flow that reads the views. The misses are the macros' read data, with
+     fabric met; the macros' own pulse width and period fail as well.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -140,3 +147,5 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _stepping_eco_m1: metal_stepping.rst
 .. _bench_mutants: bench_mutants.rst
 .. _memory_timing: memory_timing.rst
+.. _memory_views: memory_timing.rst
+.. _memory_trial: memory_timing.rst

@@ -49,8 +49,21 @@ foreach {class selection} $classes {
     set end [get_full_name [get_property $path endpoint]]
     set slack [format %.3f [get_property $path slack]]
     set arrival [get_property [lindex [get_property $path points] end] arrival]
-    # the clock's arrival at the startpoint, edge included
-    set launch [format %.3f [get_property [lindex [get_property $path points] 0] arrival]]
+    # the clock's arrival at a macro startpoint's clock pin, edge included, from the expanded report
+    set launch ""
+    if {[string match read_data_* $class]} {
+      set scratch $::env(REPORT_FILE).path
+      sta::redirect_file_begin $scratch
+      report_checks -path_delay $delay {*}$selection -format full_clock_expanded -digits 3
+      sta::redirect_file_end
+      set channel [open $scratch]
+      set text [read $channel]
+      close $channel
+      file delete $scratch
+      if {![regexp -line {^\s*\S+\s+(\S+)\s+\S+\s+\S*u_macro/clk[01] \(} $text -> launch]} {
+        error "memory_paths: no macro clock pin in the $check path of $class"
+      }
+    }
     set required [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
     set arrival [format %.3f $arrival]
     set required [format %.3f $required]
