@@ -1052,7 +1052,11 @@ place that covers the most cells still uncovered until none is left. A cell
 that global placement leaves over a macro, its halo or an area kept free of
 cells is counted at the nearest free place, where the legalizer will put it.
 No site lies within 80 um of the mouth of a channel between two macros,
-where global routing is fullest. The reach of 140 um leaves 10 um for the
+where global routing is fullest. From release 1.5 on, a rebuilt base keeps
+the sites that the search gave on release 1.3's placed design
+(``flow/spare_sites.txt``), so that the late change and the steppings find
+the spares that they name; the distances below are checked again on every
+rebuilt base. The reach of 140 um leaves 10 um for the
 legalizer and the later repairs under the distances that the design keeps:
 
 * No cell of the synthesized netlist lies more than 150 um (Manhattan) from

@@ -178,14 +178,18 @@ export SPARE_ROW_WIDTH = 34
 # 50 um from the mouth of the twiddle macro's channel one seed overflowed there by a track, so no module stands
 # within SPARE_MOUTH_CLEARANCE (um) of a mouth.
 export SPARE_MOUTH_CLEARANCE = 80
+# From release 1.5 the modules stand where the search put them on release 1.3's placed design
+# (flow/spare_sites.txt): a changed base keeps its spares, which the late change and the steppings name.
+# SPARE_SITES= (empty) runs the search again.
+export SPARE_SITES ?= flow/spare_sites.txt
 SPARE_SETTINGS = SPARE_MIX SPARE_FABRIC_REACH SPARE_NEAR_REACH SPARE_NEAR_UNITS SPARE_REACH SPARE_ROW_WIDTH \
-  SPARE_MOUTH_CLEARANCE
+  SPARE_MOUTH_CLEARANCE SPARE_SITES
 
 spares: $(RESULTS_DIR)/spares.odb
 $(RESULTS_DIR)/spares.odb: $(RESULTS_DIR)/global.odb FORCE
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@STAGE_SETTINGS="$(FLOW_SETTINGS) $(foreach name,$(SPARE_SETTINGS),$(name)=$($(name)))" \
-	  $(STAGE) spares $@ -- $< $(NETLIST) $(LAYOUT_INPUTS) flow/spares.tcl scripts/spare_sites.py -- \
+	  $(STAGE) spares $@ -- $< $(NETLIST) $(LAYOUT_INPUTS) flow/spares.tcl scripts/spare_sites.py $(SPARE_SITES) -- \
 	  sh -c '$(LAYOUT) flow/spares.tcl > $(LOG_DIR)/spares.log 2>&1 || { tail -40 $(LOG_DIR)/spares.log; exit 1; }'
 	@grep -E "^spare" $(LOG_DIR)/spares.log
 

@@ -621,8 +621,23 @@ ss) and mends the hold at ff; the macros' own limits stay. The trial is not
 a new base: its placement moved enough for the spare plan to give 62 modules
 and 992 spare cells instead of release 1.3's 52 and 832, so the late change
 and both metal steppings, which name particular spares, could not be rebuilt
-on it as they are, and the specification's spare tables would fail. A base
-for release 1.5 needs the spares held where release 1.3 placed them.
+on it as they are, and the specification's spare tables would fail.
+
+The flow therefore now holds the spare modules where the search put them on
+release 1.3's placed design (``flow/spare_sites.txt``, 52 modules; an empty
+``SPARE_SITES`` runs the search again). A second trial with the held sites
+(``make BUILD=build/views_trial2 finish``) kept the 52 modules and 832 spare
+cells, routed globally with no overflow, and gave setup at ss -8.601 ns and
+at tt -2.334 ns at 75 MHz, with hold, ff setup and the remaining timing
+checks as in the first trial. But the spare check fails on it (``make
+BUILD=build/views_trial2 check-spares``: 64 findings): placement, now
+chasing the macros' read data, took the despreader's capture flops
+(``u_despread.buffer0_capture`` and ``buffer1_capture``) next to the sample
+buffers' ``dout`` pins, 460 to 583 um from the nearest ``clk_core`` spare
+flop, over the specification's 300 um. A base for release 1.5 needs those
+registers covered again (a module more near the sample buffers, which
+changes the specification's spare count, or the capture flops held back),
+and that decision waits with the read path's own.
 
 What failed or went unchecked
 =============================
