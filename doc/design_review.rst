@@ -1051,10 +1051,11 @@ reports, not here.
        A read of a word in the cycle of its write never happens: the hazard
        rule holds such a read (proved by ``make formal-hazard``), so the
        macro's result for it is not measured.
-     - Indicative only: at ss, with the looser profile, port 1 reads 5.6%
-       slower at 0.002 pF while port 0 writes the same row, and port 0 is
-       not slowed by a port-1 read (runs, Memory timing). The tables are
-       open.
+     - At ss with the tables' profile (512 words): port 0 reading while
+       port 1 reads the same word or row, and port 1 reading while port 0
+       writes the same row, stay 0.6 to 1.2% under the tables' far-word
+       figures (each table's notes; runs, Memory timing). tt and ff were not
+       run.
    * - R9-3 Harness tolerance too wide
      - ``inv_1`` falls 29% fast at 0.5 fF and still passes by the 10 ps
        clause, and a macro path has about 25 such stages. A run at 27 C
@@ -1080,9 +1081,9 @@ reports, not here.
      - High
      - The tables use the two far rows at the last mux position. An extra
        run at ss compares rows 0 and 127 at mux positions 0 and the last.
-     - Indicative only: rows 0 and 127 and mux positions 0 and 3 read
-       within 20 ps at ss on port 0; on port 1 the far word 0 is the
-       slowest (runs, Memory timing).
+     - At ss with the tables' profile, every corner word of both macros
+       reads 0.4 to 1.8% under the tables, which hold the far two words
+       (each table's notes). tt and ff were not run.
    * - R9-6 Port 1's taps dropped
      - Each cell has two more devices on each port-1 bit line besides the
        access devices, 0.086 fC each at ss: a selected port-1 bit line loses

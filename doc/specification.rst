@@ -1991,8 +1991,8 @@ and each table lists the departures in its notes.
   about what the circuit leaves out, R9-7), which no Liberty arc can carry.
 * The read tables are measured at two clock slews (0.03 and 0.4 ns) and the
   five loads, on the two far rows at the last mux position. Extra runs at ss
-  compare a near row and mux position, and each port with the other port on
-  the same row.
+  compare the four corner words, and each port with the other port on the
+  same row; tt and ff have no such runs.
 * Setup and hold of every input group are measured on the port's input
   stage: the input flop, extracted from its own layout in the macro, with
   its real load, by bisection with the kit's own criterion (a clock-to-Q at

@@ -278,6 +278,15 @@ The clock-to-data against load at the three corners is plotted in
 ``runs/memory_timing_clock_to_data.png`` (``make memory-plot``, from
 ``scripts/memchar/plot.py``), with the kit's typical view for comparison.
 
+Three more runs at ss with the tables' profile and a 0.4 ns clock slew read
+the four corner words of each macro (rows 0 and 127, mux positions 0 and the
+last), and on the 512-word macro each port with the other on the same row
+(``measure.py run --kind extra``, 1.2 to 2.1 hours each). Every read was
+right, and every one was 0.4 to 1.8% faster than the table's far-word figure
+at the same load: port 0 with port 1 reading the same word or row within
+0.7%, port 1 with port 0 writing the same row within 1.2% (the ss tables'
+notes). So the far two words bound the array at ss; tt and ff were not run.
+
 Wrong reads at ss
 -----------------
 
@@ -651,8 +660,7 @@ What failed or went unchecked
 * Release 1.5 is not cut: no ``make signoff`` from empty build folders ran
   with the measured views, and the hand-off views of release 1.4 are still
   the kit-view ones.
-* The four-corner-word and shared-row runs (R9-2, R9-5) were started with
-  the tables' profile but are indicative only from the looser profile.
+* The four-corner-word and shared-row runs (R9-2, R9-5) ran at ss only.
 * The reduction was compared at tt on the 256-word macro only.
 * Coupling is lumped to ground, wire resistance is not scaled by
   temperature, supplies are ideal, and ss at -40 C was not run (design
