@@ -637,8 +637,8 @@ release 1.3's placed design (``flow/spare_sites.txt``, 52 modules; an empty
 ``SPARE_SITES`` runs the search again). A second trial with the held sites
 (``make BUILD=build/views_trial2 finish``) kept the 52 modules and 832 spare
 cells, routed globally with no overflow, and gave setup at ss -8.601 ns and
-at tt -2.334 ns at 75 MHz, with hold, ff setup and the remaining timing
-checks as in the first trial. But the spare check fails on it (``make
+at tt -2.334 ns at 75 MHz and hold at ff +0.090 ns, with ff setup and the
+remaining timing checks as in the first trial. But the spare check fails on it (``make
 BUILD=build/views_trial2 check-spares``: 64 findings): placement, now
 chasing the macros' read data, took the despreader's capture flops
 (``u_despread.buffer0_capture`` and ``buffer1_capture``) next to the sample

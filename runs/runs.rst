@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow on the committed RTL, or for the late change on the patched RTL. Timing is at the slow corner (ss, 1.60 V, 100 C)
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
-macros come from their typical-only Liberty and are estimates, but for the rows memory_views and
-memory_trial, which use the measured views.
+macros come from their typical-only Liberty and are estimates, but for the rows memory_views,
+memory_trial and memory_trial2, which use the measured views.
 
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
@@ -60,6 +60,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `memory_timing`_    SRAM runs     n/a (20)            n/a                n/a     n/a         n/a         no layout
 `memory_views`_     sign-off      -11.590 ns (21)     -4060 ns (21)      -0.047  n/a         not run     release 1.4
 `memory_trial`_     sign-off      -8.736 ns (21)      -3648 ns (21)      +0.087  0 (6)       not run     62 modules
+`memory_trial2`_    sign-off      -8.601 ns (21)      -3629 ns (21)      +0.090  0 (6)       not run     52 held (22)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -95,6 +96,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
      release 1.4's layout (all eight configurations in runs, Memory timing), memory_trial on the first
      revision rebuilt with the flow that reads the views. The misses are the macros' read data, with
      fabric met; the macros' own pulse width and period fail as well.
+(22) The 52 spare modules held at release 1.3's sites; the spare check fails with 64 findings (capture flops of
+     the despreader 460 to 583 um from a clk_core spare flop).
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -149,3 +152,4 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _memory_timing: memory_timing.rst
 .. _memory_views: memory_timing.rst
 .. _memory_trial: memory_timing.rst
+.. _memory_trial2: memory_timing.rst
