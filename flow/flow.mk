@@ -179,11 +179,14 @@ export SPARE_ROW_WIDTH = 34
 # within SPARE_MOUTH_CLEARANCE (um) of a mouth.
 export SPARE_MOUTH_CLEARANCE = 80
 # From release 1.5 the modules stand where the search put them on release 1.3's placed design
-# (flow/spare_sites.txt): a changed base keeps its spares, which the late change and the steppings name.
-# SPARE_SITES= (empty) runs the search again.
+# (flow/spare_sites.txt): a changed base keeps its spares, which the late change and the steppings name. The
+# search then adds a module only where the held ones leave a cell outside the channels' rows beyond
+# SPARE_REACH, or a clk_core register beyond SPARE_REGISTER_REACH from a clk_core module, 10 um under the
+# check's 300 um as SPARE_REACH is under its 150. SPARE_SITES= (empty) runs the free search again.
 export SPARE_SITES ?= flow/spare_sites.txt
+export SPARE_REGISTER_REACH = 290
 SPARE_SETTINGS = SPARE_MIX SPARE_FABRIC_REACH SPARE_NEAR_REACH SPARE_NEAR_UNITS SPARE_REACH SPARE_ROW_WIDTH \
-  SPARE_MOUTH_CLEARANCE SPARE_SITES
+  SPARE_MOUTH_CLEARANCE SPARE_SITES SPARE_REGISTER_REACH
 
 spares: $(RESULTS_DIR)/spares.odb
 $(RESULTS_DIR)/spares.odb: $(RESULTS_DIR)/global.odb FORCE

@@ -73,34 +73,19 @@ foreach blockage [$block getBlockages] {
 close $handle
 puts "spares: $count placed cells written"
 
-# find the module sites, or take the held ones: a later base layout keeps release 1.3's spares where they
-# were, so that the late change and the steppings, which name spares, still find them
-if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
-  set source [open $::env(SPARE_SITES) r]
-  set target [open $work/sites.txt w]
-  set held 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*(#|$)} $line]} continue
-    if {[lindex $line 0] ne "module" || [llength $line] != 5} {
-      error "spares: unreadable held site line: $line"
-    }
-    puts $target $line
-    incr held
-  }
-  close $source
-  close $target
-  if {$held == 0} {
-    error "spares: no module in $::env(SPARE_SITES)"
-  }
-  puts "spare_sites: $held modules held from $::env(SPARE_SITES)"
-} else {
-set status [catch {exec python3 scripts/spare_sites.py $work/cells.txt $work/sites.txt \
+# Find the module sites. A rebuilt base keeps release 1.3's modules where they were, so that the late change
+# and the steppings, which name spares, still find them, and adds modules only where the held ones leave a
+# cell or a clk_core register beyond the search's reaches (specification, Spare cells).
+set search [list python3 scripts/spare_sites.py $work/cells.txt $work/sites.txt \
   --fabric-reach $::env(SPARE_FABRIC_REACH) --near-reach $::env(SPARE_NEAR_REACH) --reach $::env(SPARE_REACH) \
-  --near-units {*}$::env(SPARE_NEAR_UNITS) --netlist $::env(NETLIST) --mouth-clearance $::env(SPARE_MOUTH_CLEARANCE) 2>@1} output]
+  --near-units {*}$::env(SPARE_NEAR_UNITS) --netlist $::env(NETLIST) --mouth-clearance $::env(SPARE_MOUTH_CLEARANCE)]
+if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
+  lappend search --held $::env(SPARE_SITES) --register-reach $::env(SPARE_REGISTER_REACH)
+}
+set status [catch {exec {*}$search 2>@1} output]
 puts $output
 if {$status} {
   error "spares: the site search failed"
-}
 }
 
 # nets that every module's flops join
