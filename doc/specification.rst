@@ -1026,8 +1026,8 @@ more than two flops in one place takes them from modules up to 300 um apart.
 
 Release 1.5's base, rebuilt with the measured SRAM views (Memory timing
 views), keeps those 52 modules where they stood and adds five,
-``spare_m52`` to ``spare_m56``, which makes 57 modules, 969 spare cells,
-108 ``clk_core`` and 6 ``clk_fabric`` spare flops. Three cover cells that
+``spare_m52`` to ``spare_m56``, which makes 57 modules: 912 spare cells
+and 57 tie cells, with 108 ``clk_core`` and 6 ``clk_fabric`` spare flops. Three cover cells that
 the rebuilt placement left more than 140 um from the held modules. Two stand
 between the sample buffers and the core's south edge: with the measured
 read times, placement takes the 64 capture flops of the sample buffers'
