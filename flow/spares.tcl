@@ -73,16 +73,10 @@ foreach blockage [$block getBlockages] {
 close $handle
 puts "spares: $count placed cells written"
 
-# Find the module sites. A rebuilt base keeps release 1.3's modules where they were, so that the late change
-# and the steppings, which name spares, still find them, and adds modules only where the held ones leave a
-# cell or a clk_core register beyond the search's reaches (specification, Spare cells).
-set search [list python3 scripts/spare_sites.py $work/cells.txt $work/sites.txt \
+# find the module sites
+set status [catch {exec python3 scripts/spare_sites.py $work/cells.txt $work/sites.txt \
   --fabric-reach $::env(SPARE_FABRIC_REACH) --near-reach $::env(SPARE_NEAR_REACH) --reach $::env(SPARE_REACH) \
-  --near-units {*}$::env(SPARE_NEAR_UNITS) --netlist $::env(NETLIST) --mouth-clearance $::env(SPARE_MOUTH_CLEARANCE)]
-if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
-  lappend search --held $::env(SPARE_SITES) --register-reach $::env(SPARE_REGISTER_REACH)
-}
-set status [catch {exec {*}$search 2>@1} output]
+  --near-units {*}$::env(SPARE_NEAR_UNITS) --netlist $::env(NETLIST) --mouth-clearance $::env(SPARE_MOUTH_CLEARANCE) 2>@1} output]
 puts $output
 if {$status} {
   error "spares: the site search failed"

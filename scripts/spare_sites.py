@@ -65,79 +65,6 @@ def cover(points, candidates, reach, sites):
     return added
 
 
-def search(args, cells, candidates):
-    """The free search: clk_fabric registers, the near units' registers, then every cell."""
-    sites = []
-    fabric = [(x, y) for name, x, y, kind, clock in cells if kind == "register" and clock == "clk_fabric"]
-    fabric_sites = cover(fabric, candidates, args.fabric_reach, sites)
-    say(f"{len(fabric_sites)} clk_fabric modules cover {len(fabric)} clk_fabric registers within {args.fabric_reach:g} um")
-
-    near = [(x, y) for name, x, y, kind, clock in cells
-            if kind == "register" and clock == "clk_core" and name.split(".")[0] in args.near_units]
-    near_sites = cover(near, candidates, args.near_reach, sites)
-    say(f"{len(near_sites)} modules cover {len(near)} registers of {' '.join(args.near_units)} "
-        f"within {args.near_reach:g} um")
-
-    everything = [(x, y) for name, x, y, kind, clock in cells]
-    rest_sites = cover(everything, candidates, args.reach, sites)
-
-    # drop a site of the last cover where the others reach all of its cells, the latest first
-    for site in list(reversed(rest_sites)):
-        others = [(x, y) for x, y, _ in sites if (x, y) != site]
-        alone = [(x, y) for x, y in everything if abs(x - site[0]) + abs(y - site[1]) <= args.reach]
-        if all(any(abs(x - sx) + abs(y - sy) <= args.reach for sx, sy in others) for x, y in alone):
-            rest_sites.remove(site)
-            sites = [entry for entry in sites if (entry[0], entry[1]) != site]
-    say(f"{len(rest_sites)} modules cover the rest of the {len(everything)} cells within {args.reach:g} um")
-    return fabric_sites, near_sites, rest_sites, everything
-
-
-def read_held(path):
-    held = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if (fields[0] != "module" or len(fields) != 5 or fields[2] not in ("clk_core", "clk_fabric")
-                    or not re.fullmatch(r"spare_m\d+", fields[1])):
-                sys.exit(f"spare_sites: FAIL, {path}:{number} is no module line")
-            held.append((fields[1], fields[2], float(fields[3]), float(fields[4])))
-    if not held:
-        sys.exit(f"spare_sites: FAIL, no module in {path}")
-    say(f"{len(held)} modules held from {path}")
-    return held
-
-
-def add_to_held(args, cells, macros, candidates, held):
-    """Held modules stay; sites are added only where they leave the distances that the spare check keeps."""
-    # The check leaves out the cells in the rows of the channels between macros and between a macro and the
-    # core edge, where repair puts its buffers at the macro pins; so does this cover. The boxes are the
-    # macros with their halos.
-    middle = sum((bottom + top) / 2 for left, bottom, right, top in macros) / len(macros)
-
-    def in_channel(x, y):
-        beside = [box for box in macros if box[1] < y < box[3]]
-        between = any(box[2] <= x for box in beside) and any(box[0] >= x for box in beside)
-        outside = any(box[0] < x < box[2] and ((y < box[1] < middle) or (middle < box[3] < y)) for box in macros)
-        return between or outside
-
-    sites = [(x, y, name) for name, clock, x, y in held]
-    counted = [(x, y) for name, x, y, kind, clock in cells if not in_channel(x, y)]
-    rest_sites = cover(counted, candidates, args.reach, sites)
-    say(f"{len(rest_sites)} modules added for the {len(counted)} cells outside the channels' rows "
-        f"within {args.reach:g} um")
-
-    # every clk_core register, in a channel's rows or not, within reach of a clk_core module's spare flops
-    core_sites = [(x, y, name) for name, clock, x, y in held if clock == "clk_core"]
-    core_sites += [(x, y, None) for x, y in rest_sites]
-    registers = [(x, y) for name, x, y, kind, clock in cells if kind == "register" and clock == "clk_core"]
-    register_sites = cover(registers, candidates, args.register_reach, core_sites)
-    say(f"{len(register_sites)} modules added for the {len(registers)} clk_core registers within "
-        f"{args.register_reach:g} um of a clk_core module")
-    return [], [], rest_sites + register_sites, counted
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cells", help="placed cells: cell NAME X Y KIND CLOCK, KIND register or gate")
@@ -150,10 +77,6 @@ def main():
     parser.add_argument("--mouth-clearance", type=float, required=True,
                         help="no site within this reach (um, Manhattan) of a channel's mouth on the band")
     parser.add_argument("--grid", type=float, default=10.0)
-    parser.add_argument("--register-reach", type=float,
-                        help="with --held: um from a clk_core register to a clk_core module")
-    parser.add_argument("--held", help="modules to keep (module NAME CLOCK X Y): the covers add only the sites that "
-                        "these leave wanting, named after the last held module")
     args = parser.parse_args()
 
     # cover the synthesized cells alone, not the buffers that placement added
@@ -219,27 +142,36 @@ def main():
     say(f"{len(mouths)} channel mouths; sites are kept {args.mouth_clearance:g} um from them")
     say(f"{len(cells)} placed cells, {len(candidates)} candidate sites")
 
-    if args.held and args.register_reach is None:
-        sys.exit("spare_sites: FAIL, --held needs --register-reach")
-    held = read_held(args.held) if args.held else []
-    if held:
-        fabric_sites, near_sites, rest_sites, everything = add_to_held(args, cells, macros, candidates, held)
-    else:
-        fabric_sites, near_sites, rest_sites, everything = search(args, cells, candidates)
+    sites = []
+    fabric = [(x, y) for name, x, y, kind, clock in cells if kind == "register" and clock == "clk_fabric"]
+    fabric_sites = cover(fabric, candidates, args.fabric_reach, sites)
+    say(f"{len(fabric_sites)} clk_fabric modules cover {len(fabric)} clk_fabric registers within {args.fabric_reach:g} um")
 
-    # number the new modules west to east, each with its clock, after the held ones
-    added = [(x, y, "clk_fabric") for x, y in fabric_sites] + [(x, y, "clk_core") for x, y in near_sites + rest_sites]
-    added.sort(key=lambda site: (round(site[0], 3), round(site[1], 3)))
-    first = 1 + max((int(re.fullmatch(r"spare_m(\d+)", name).group(1)) for name, *_ in held), default=-1)
-    modules = [(name, x, y, clock) for name, clock, x, y in held]
-    modules += [(f"spare_m{first + index:02d}", x, y, clock) for index, (x, y, clock) in enumerate(added)]
+    near = [(x, y) for name, x, y, kind, clock in cells
+            if kind == "register" and clock == "clk_core" and name.split(".")[0] in args.near_units]
+    near_sites = cover(near, candidates, args.near_reach, sites)
+    say(f"{len(near_sites)} modules cover {len(near)} registers of {' '.join(args.near_units)} "
+        f"within {args.near_reach:g} um")
+
+    everything = [(x, y) for name, x, y, kind, clock in cells]
+    rest_sites = cover(everything, candidates, args.reach, sites)
+
+    # drop a site of the last cover where the others reach all of its cells, the latest first
+    for site in list(reversed(rest_sites)):
+        others = [(x, y) for x, y, _ in sites if (x, y) != site]
+        alone = [(x, y) for x, y in everything if abs(x - site[0]) + abs(y - site[1]) <= args.reach]
+        if all(any(abs(x - sx) + abs(y - sy) <= args.reach for sx, sy in others) for x, y in alone):
+            rest_sites.remove(site)
+            sites = [entry for entry in sites if (entry[0], entry[1]) != site]
+    say(f"{len(rest_sites)} modules cover the rest of the {len(everything)} cells within {args.reach:g} um")
+
+    # number the modules west to east, each with its clock
+    modules = [(x, y, "clk_fabric") for x, y in fabric_sites] + [(x, y, "clk_core") for x, y in near_sites + rest_sites]
+    modules.sort(key=lambda site: (round(site[0], 3), round(site[1], 3)))
     with open(args.output, "w") as handle:
-        for name, x, y, clock in modules:
-            handle.write(f"module {name} {clock} {x:.3f} {y:.3f}\n")
-    if held:
-        say(f"{len(added)} modules added to the {len(held)} held"
-            + (f": {', '.join(name for name, *_ in modules[len(held):])}" if added else ""))
-    worst = max(min(abs(x - sx) + abs(y - sy) for _, sx, sy, _ in modules) for x, y in everything)
+        for index, (x, y, clock) in enumerate(modules):
+            handle.write(f"module spare_m{index:02d} {clock} {x:.3f} {y:.3f}\n")
+    worst = max(min(abs(x - sx) + abs(y - sy) for sx, sy, _ in modules) for x, y in everything)
     say(f"{len(modules)} modules; the farthest cell lies {worst:.1f} um from a module")
 
 

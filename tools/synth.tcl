@@ -31,6 +31,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # keep the instantiated clock gates, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
+# Keep the hazard unit's stall as one net. The late change drives it from new logic, and a netlist that
+# folds it into its loads leaves the change to rebuild a hundred register inputs instead.
+set_dont_touch [get_nets stall]
+
 synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.rpt
