@@ -7,6 +7,10 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Keep the hazard unit's stall net whole through repair, as synthesis does, so that the late change can
+# drive it from new logic.
+set_dont_touch [get_nets stall]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {

@@ -71,6 +71,28 @@ foreach property [odb::dbProperty_getProperties $block] {
 }
 close $handle
 
+proc extract_corners {} {
+  foreach corner {slow fast} rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::work/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::work/$corner.spef
+  }
+}
+
+proc limit_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
+# Measure the start's worst setup on its own extracted wires. The change may not make it worse: with the
+# measured SRAM views the start's macro reads miss by far, and the change's paths are judged against that.
+extract_corners
+set start_setup [worst_slack -max]
+set setup_floor [expr {min(0.0, $start_setup)}]
+report [format "timing: start, setup %.3f ns" $start_setup]
+
 # the start's nets, so that limits are judged on the change's own nets and on those its repair adds
 set start_nets [dict create]
 foreach net [$block getNets] {
@@ -106,6 +128,12 @@ proc touch {net} {
     dict set ::touched [$net getName] 1
   }
 }
+# Free the stall net, which the flow keeps whole for this change to drive, for the patch's edits.
+set stall [$block findNet stall]
+if {$stall ne "NULL"} {
+  $stall setDoNotTouch 0
+}
+
 foreach edit $edits {
   set fields [split $edit " "]
   switch -- [lindex $fields 0] {
@@ -148,8 +176,18 @@ foreach edit $edits {
       }
       set net [find_net $net_name]
       touch [$iterm getNet]
+      # A new flop that joins a chain ahead of a spare flop takes over the spare's scan input. The spare is
+      # kept from repair by dont-touch, which also bars the reconnection; it stays dont-touch, in its chain.
+      set inst [$iterm getInst]
+      set kept [expr {[$inst isDoNotTouch] && $pin eq "SCD"}]
+      if {$kept} {
+        $inst setDoNotTouch 0
+      }
       $iterm disconnect
       $iterm connect $net
+      if {$kept} {
+        $inst setDoNotTouch 1
+      }
       touch $net
     }
     place {
@@ -162,6 +200,9 @@ foreach edit $edits {
   }
 }
 global_connect
+if {$stall ne "NULL"} {
+  $stall setDoNotTouch 1
+}
 report "patch: [llength $added] cells added, $removed removed, [dict size $touched] nets with changed pins"
 
 # drop nets that the sweep left without pins
@@ -341,20 +382,6 @@ if {$antennas > 0} {
 
 # Where the change misses on the extracted wires, repair it as the flow's own repair would, but move only the
 # cells that the repair adds or resizes, and route again only the nets whose pins it changed.
-proc extract_corners {} {
-  foreach corner {slow fast} rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::work/$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::work/$corner.spef
-  }
-}
-
-proc limit_count {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
-}
 
 # Pins over a slew, load or fanout limit on the change's nets: those whose pins it changed and those that
 # its repair made. The first revision's other nets stand as it signed them off, and the repair may not
@@ -402,7 +429,7 @@ report [format "timing: routed change, setup %.3f ns, hold %.3f ns, %d pins over
   $setup $hold $limits]
 report_checks -path_delay max -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+if {$setup < $setup_floor || $hold < 0 || $limits > 0} {
   lassign [layout_state] cells_before nets_before
 
   # The repair may touch only the nets of the change. Elsewhere it would cut wires and pad hold margins that
@@ -508,7 +535,8 @@ set limits [change_limit_count]
 report [format "timing: setup %.3f ns, hold %.3f ns, %d pins of the change over a slew, load or fanout limit, %d in all" \
   $setup $hold $limits [limit_count]]
 report_checks -path_delay min_max -group_path_count 3 -format end
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+# Extraction of the rerouted nets moves paths that the change left alone by a few ps, so the floor has 10 ps.
+if {$setup < $setup_floor - 0.010 || $hold < 0 || $limits > 0} {
   report_checks -path_delay max -format full -fields {fanout cap slew} -digits 3
   error "late_change: the change misses timing after its repair"
 }

@@ -688,7 +688,7 @@ class Patch:
 
     def settle(self, roots):
         """Prove, in batches, the reuse that realizing the roots will ask for."""
-        for _ in range(16):
+        for _ in range(48):
             saved = self.memo
             self.memo, self.dry, self.pending = dict(saved), True, set()
             for net, near in roots:
