@@ -1024,15 +1024,16 @@ modules lie within 300 um of each of the units that it touched (the bridge,
 the register file, the sequencer and the hazard unit). A change that adds
 more than two flops in one place takes them from modules up to 300 um apart.
 
-Release 1.5's base, rebuilt with the measured SRAM views (Memory timing
-views), keeps those 52 modules where they stood and adds five,
-``spare_m52`` to ``spare_m56``, which makes 57 modules: 912 spare cells
-and 57 tie cells, with 108 ``clk_core`` and 6 ``clk_fabric`` spare flops. Three cover cells that
-the rebuilt placement left more than 140 um from the held modules. Two stand
-between the sample buffers and the core's south edge: with the measured
-read times, placement takes the 64 capture flops of the sample buffers'
-port 1 reads to the macros' ``dout1`` pins there, 460 to 583 um from the
-nearest held spare flop.
+A base rebuilt with the measured SRAM views (Memory timing views) runs the
+search again on its own placement. It gives 58 modules: 928 spare cells,
+3.1% of the design's own 30,422 cells, and 58 tie cells, with 110
+``clk_core`` and 6 ``clk_fabric`` spare flops. With the measured read times,
+placement takes the 64 capture flops of the sample buffers' port 1 reads to
+the macros' ``dout1`` pins, between the macros and the core's south edge,
+and the search covers them there. The modules' names follow their new
+places: the late change adds its own cells, and each metal stepping takes
+its spares from the plan that it computes on its revision's layout, so no
+file names a spare of an earlier base.
 
 .. list-table::
    :header-rows: 1
@@ -1042,7 +1043,7 @@ nearest held spare flop.
      - Count
      - Spare flops
    * - ``clk_core``
-     - 54
+     - 55
      - at least 24
    * - ``clk_fabric``
      - 3
@@ -1062,15 +1063,7 @@ place that covers the most cells still uncovered until none is left. A cell
 that global placement leaves over a macro, its halo or an area kept free of
 cells is counted at the nearest free place, where the legalizer will put it.
 No site lies within 80 um of the mouth of a channel between two macros,
-where global routing is fullest. From release 1.5 on, a rebuilt base keeps
-the sites that the search gave on release 1.3's placed design
-(``flow/spare_sites.txt``), so that the late change and the steppings find
-the spares that they name; the distances below are checked again on every
-rebuilt base. Where the held modules leave a cell outside the channels'
-rows more than 140 um from a module, or a ``clk_core`` register more than
-290 um from a ``clk_core`` module (10 um under the 300 um below, as 140 is
-under 150), the same greedy cover adds modules, numbered after the held
-ones; a held module is never moved or dropped. The reach of 140 um leaves 10 um for the
+where global routing is fullest. The reach of 140 um leaves 10 um for the
 legalizer and the later repairs under the distances that the design keeps:
 
 * No cell of the synthesized netlist lies more than 150 um (Manhattan) from

@@ -178,21 +178,14 @@ export SPARE_ROW_WIDTH = 34
 # 50 um from the mouth of the twiddle macro's channel one seed overflowed there by a track, so no module stands
 # within SPARE_MOUTH_CLEARANCE (um) of a mouth.
 export SPARE_MOUTH_CLEARANCE = 80
-# From release 1.5 the modules stand where the search put them on release 1.3's placed design
-# (flow/spare_sites.txt): a changed base keeps its spares, which the late change and the steppings name. The
-# search then adds a module only where the held ones leave a cell outside the channels' rows beyond
-# SPARE_REACH, or a clk_core register beyond SPARE_REGISTER_REACH from a clk_core module, 10 um under the
-# check's 300 um as SPARE_REACH is under its 150. SPARE_SITES= (empty) runs the free search again.
-export SPARE_SITES ?= flow/spare_sites.txt
-export SPARE_REGISTER_REACH = 290
 SPARE_SETTINGS = SPARE_MIX SPARE_FABRIC_REACH SPARE_NEAR_REACH SPARE_NEAR_UNITS SPARE_REACH SPARE_ROW_WIDTH \
-  SPARE_MOUTH_CLEARANCE SPARE_SITES SPARE_REGISTER_REACH
+  SPARE_MOUTH_CLEARANCE
 
 spares: $(RESULTS_DIR)/spares.odb
 $(RESULTS_DIR)/spares.odb: $(RESULTS_DIR)/global.odb FORCE
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@STAGE_SETTINGS="$(FLOW_SETTINGS) $(foreach name,$(SPARE_SETTINGS),$(name)=$($(name)))" \
-	  $(STAGE) spares $@ -- $< $(NETLIST) $(LAYOUT_INPUTS) flow/spares.tcl scripts/spare_sites.py $(SPARE_SITES) -- \
+	  $(STAGE) spares $@ -- $< $(NETLIST) $(LAYOUT_INPUTS) flow/spares.tcl scripts/spare_sites.py -- \
 	  sh -c '$(LAYOUT) flow/spares.tcl > $(LOG_DIR)/spares.log 2>&1 || { tail -40 $(LOG_DIR)/spares.log; exit 1; }'
 	@grep -E "^spare" $(LOG_DIR)/spares.log
 
