@@ -21,6 +21,80 @@ proc extract_corners {} {
 }
 extract_corners
 
+# Delay each clock gate's branch that arrives well ahead of the ungated registers, on the extracted wires.
+# The tree builder balances gated branches only coarsely, and its estimate put the despreader's branch
+# 0.006 ns ahead where extraction gave 0.09 ns: on the first base built with the measured SRAM views the
+# skew of clk_core at ss was 0.376 ns, over the 0.3 ns that the clock check allows.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# clock pins behind a net, through the tree's buffers
+proc clock_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend pins "[string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {__(clk)?buf_|__clkinv_|__inv_} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pins {*}[clock_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+set registers [dict create]
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match *u_macro/* $name]} {
+    dict set registers $name free
+  }
+}
+set branches {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set sinks {}
+  foreach name [clock_sinks [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $output]]]] {
+    if {[dict exists $registers $name]} {
+      dict set registers $name gated
+      lappend sinks $name
+    }
+  }
+  if {[llength $sinks] > 0} {
+    lappend branches [list $output $sinks]
+  }
+}
+set free [dict keys [dict filter $registers value free]]
+set reference [mean_arrival $free]
+global_route -start_incremental
+set delayed 0
+foreach branch $branches {
+  lassign $branch output sinks
+  set lead [expr {$reference - [mean_arrival $sinks]}]
+  puts [format "eco: branch of %s, %d registers, %.3f ns ahead of the %d ungated registers" \
+    [get_full_name $output] [llength $sinks] $lead [llength $free]]
+  if {$lead > $::env(BRANCH_LEAD)} {
+    insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell $::env(BRANCH_BUFFER) \
+      -buffer_name branch_delay
+    puts "eco: a $::env(BRANCH_BUFFER) after [get_full_name $output]"
+    incr delayed
+  }
+}
+detailed_placement
+global_route -end_incremental
+if {$delayed > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  extract_corners
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -375,6 +375,10 @@ export ECO_SLEW_MARGIN = 30
 export ECO_SETUP_MARGIN ?= 0.15
 export ECO_EFFORT ?= high
 export ECO_ROUNDS ?= 3
+# On the routed layout, a clock gate's branch whose registers' mean arrival lies more than BRANCH_LEAD (ns)
+# ahead of the ungated registers' gets a BRANCH_BUFFER after its gate.
+export BRANCH_LEAD = 0.05
+export BRANCH_BUFFER = sky130_fd_sc_hd__clkbuf_8
 # The routed layout is repaired only where it misses: an unconditional repair with the slew margin cost 0.1
 # to 0.7 ns of setup on every trial at 90 MHz (runs, Speed grade).
 export ROUTED_REPAIR ?= misses
@@ -411,7 +415,7 @@ $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
 # timing repair on the extracted wires, where the routed layout misses
 eco: $(RESULTS_DIR)/eco.odb
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
-	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ECO_ROUNDS ROUTED_REPAIR)
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ECO_ROUNDS ROUTED_REPAIR BRANCH_LEAD BRANCH_BUFFER)
 
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE

@@ -404,7 +404,9 @@ def check_scan(design, directions, settings):
         """Pins that a net reaches through the buffers and inverter pairs that repair put on it."""
         found = []
         frontier = [net]
-        for _ in range(16):
+        # repair put 20 repeaters between chain 5's last flop and its port on a base rebuilt with the
+        # measured SRAM views
+        for _ in range(32):
             following = []
             for current in frontier:
                 for inst, pin in net_loads.get(current, []):
