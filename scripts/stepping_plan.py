@@ -18,6 +18,14 @@ def fail(text):
     sys.exit(1)
 
 
+class Unreached(Exception):
+    pass
+
+
+class Retry(Exception):
+    pass
+
+
 # read the combinational functions of the cell library
 def read_functions(path):
     functions = {}
@@ -145,14 +153,33 @@ def held(layer_names):
     return any(re.match(r"met[45]$|M3M4|M4M5|via[34]", name) for name in layer_names)
 
 
+# Spares of other kinds that can stand in for a gate, with the pins that take its inputs. Their other inputs
+# stay on the spare's tie low.
+STAND_INS = {
+    "and2_2": {"mux2_2": {"A": "S", "B": "A1"}},
+    "nand2_2": {"a21oi_2": {"A": "A1", "B": "A2"}},
+    "inv_2": {"nor2_2": {"A": "A"}, "a21oi_2": {"A": "B1"}},
+}
+
+
+# functions that the plan can build on spares, each as the AND of others (a leading ~ for a complement)
+COMPOSITIONS = {
+    "write_register": ("request", "write", "aligned"),
+    "write_irq_enable": ("write_register", "hit_irq_enable"),
+    "write_irq_status": ("write_register", "hit_irq_status"),
+    "request_read": ("request", "~write"),
+    "hit_irq_status": ("address_3_2_status", "address_4", "~address_5", "address_upper"),
+}
+
+
 def targets_of(value, net_of, flop_named, reset_net):
     """The functions that the change reads, from the RTL of the register file and the result queue."""
     def signal(name):
         return value[net_of(name)]
 
-    def address_is(word):
+    def address_is(word, low=2, high=15):
         result = numpy.full(WORDS, ALL_ONES, dtype=numpy.uint64)
-        for bit in range(2, 16):
+        for bit in range(low, high + 1):
             level = signal(f"u_bridge.req_addr[{bit}]")
             result &= level if (word >> bit) & 1 else ~level
         return result
@@ -171,6 +198,14 @@ def targets_of(value, net_of, flop_named, reset_net):
         "request_read": request & ~write,
         "read_id": request & ~write & address_is(0x00),
         "core_reset": value[reset_net],
+        "request": request,
+        "write": write,
+        "aligned": aligned,
+        "write_register": request & write & aligned,
+        "address_upper": address_is(0, 6),
+        "address_4": signal("u_bridge.req_addr[4]"),
+        "address_5": signal("u_bridge.req_addr[5]"),
+        "address_3_2_status": address_is(0x14, 2, 3),
         "write_data_3": signal("u_bridge.req_wdata[3]"),
         "result_event": signal("u_sequencer.push") & room,
         "detected": signal("u_sequencer.result_detected"),
@@ -245,7 +280,11 @@ def main():
     status_0 = flop_named("u_registers.irq_status[0]")
     enable_0 = flop_named("u_registers.irq_enable[0]")
 
+    # the nets that the plan reads, and the next states that it changes with the inputs of their drivers
     wanted = {net for candidates in found.values() for net, _ in candidates}
+    for flop in (level_flop, read_3, read_4):
+        driver = netlist.drivers[netlist.net(flop, "D")][0][0]
+        wanted |= {netlist.canonical(bits[0]) for pin, bits in driver.pins.items() if pin not in POWER_PINS}
     places, layers = read_def(arguments.def_file, wanted)
 
     def place_of(instance_name):
@@ -288,36 +327,46 @@ def main():
         return None
 
     used = set()
+    # Spares that earlier attempts of the plan set aside for one gate, or as the buffer of one net, in the order
+    # of the claims, and the claims that were given up.
+    claims = {}
+    history = []
+    given_up = set()
 
-    def take(kind, anchor, ungated=False, module_name=None):
-        best = None
+    def free(name, owner=None):
+        return name not in used and claims.get(name, owner) == owner
+
+    def take(kind, anchor, ungated=False):
+        choices = []
         for name, (cell, module) in spares.items():
-            if name in used or not cell.endswith("__" + kind) or module_name not in (None, module):
+            if not free(name) or not cell.endswith("__" + kind):
                 continue
             if ungated and (modules[module] != arguments.clock
                             or clock_root(netlist.instances[name]) != arguments.clock):
                 continue
-            gap = distance(place_of(name), anchor)
-            if best is None or gap < best[0]:
-                best = (gap, name)
-        if best is None:
-            fail(f"no free spare {kind}{' on an ungated ' + arguments.clock + ' leaf' if ungated else ''}"
-                 f"{' in ' + module_name if module_name else ''}")
-        used.add(best[1])
-        return best[1]
+            choices.append((distance(place_of(name), anchor), name))
+        if not choices:
+            fail(f"no free spare {kind}{' on an ungated ' + arguments.clock + ' leaf' if ungated else ''}")
+        used.add(min(choices)[1])
+        return min(choices)[1]
 
-    def source(name, anchor, inverted=False):
-        """The net of a function, or of its complement, whose driver is nearest to a place, with no wiring on
-        met4 or above."""
-        best = None
+    def candidates(name, anchor, inverted=False):
+        """The nets of a function, or of its complement, with no wiring on met4 or above, nearest driver
+        first."""
+        nets = []
         for net, polarity in found[name]:
             place = driver_place(net)
-            if polarity != inverted or place is None or held(layers.get(net, ())):
-                continue
-            gap = distance(place, anchor)
-            if best is None or gap < best[0]:
-                best = (gap, net)
-        return None if best is None else best[1]
+            if polarity == inverted and place is not None and not held(layers.get(net, ())):
+                nets.append((distance(place, anchor), net))
+        return [net for _, net in sorted(nets)]
+
+    def source(name, anchor, inverted=False):
+        """The nearest net of a function, or of its complement, that a gate at a place reaches as it stands or
+        through a spare buffer."""
+        return next((net for net in candidates(name, anchor, inverted) if reachable(net, anchor)), None)
+
+    def nearest(name, anchor, inverted=False):
+        return next(iter(candidates(name, anchor, inverted)), None)
 
     operations = []
     record = []
@@ -328,14 +377,107 @@ def main():
     new_drivers = {}
     buffers = {}
 
-    def gate(kind, module_name, pins, output, why):
-        name = take(kind, module_places[module_name], module_name=module_name)
-        for pin, net in pins.items():
-            connect(name, pin, within_reach(net, place_of(name)))
-        connect(name, "Y" if kind.startswith(("nand", "nor", "inv", "a21oi", "o21ai")) else "X", output)
-        new_drivers[output] = name
-        record.append(f"gate {name} {why}")
-        return name
+    def snapshot():
+        return (set(used), len(operations), len(record), dict(new_drivers),
+                {net: list(taken) for net, taken in buffers.items()})
+
+    def restore(state):
+        kept, operation_count, record_count, drivers, taken = state
+        used.clear()
+        used.update(kept)
+        del operations[operation_count:]
+        del record[record_count:]
+        new_drivers.clear()
+        new_drivers.update(drivers)
+        buffers.clear()
+        buffers.update(taken)
+
+    def gate(kinds, where, pins, output, why):
+        """Wire a spare gate of a kind, or of any of a tuple of kinds, taken from a module by its name or
+        nearest to a place. Where the module has none free, or its inputs can't all reach it even through
+        buffers, the next nearest spare is tried, and where none is left the plan claims one for the next
+        attempt."""
+        def fits(name):
+            place = place_of(name)
+            nets = [net(place) if callable(net) else net for net in pins.values()]
+            return all(net is not None and reachable(net, place) for net in nets)
+
+        own = where if isinstance(where, str) else None
+        anchor = place_of(f"{own}_sdfrtp_0") if own else where
+        kinds = (kinds,) if isinstance(kinds, str) else kinds
+        forms = {kind: {pin: pin for pin in pins} for kind in kinds}
+        for kind in kinds:
+            for other, mapping in STAND_INS.get(kind, {}).items():
+                forms.setdefault(other, mapping)
+        choices = sorted((claims.get(name) != why, spares[name][0].split("__")[-1] not in kinds,
+                          spares[name][1] != own, distance(place_of(name), anchor), name)
+                         for name, (cell, _) in spares.items()
+                         if free(name, why) and cell.split("__")[-1] in forms)
+        for *_, name in choices:
+            if not fits(name):
+                continue
+            kind = spares[name][0].split("__")[-1]
+            state = snapshot()
+            try:
+                used.add(name)
+                for pin, net in pins.items():
+                    if callable(net):
+                        net = net(place_of(name), True)
+                    connect(name, forms[kind][pin], within_reach(net, place_of(name)))
+            except Unreached:
+                restore(state)
+                continue
+            connect(name, "Y" if kind.startswith(("nand", "nor", "inv", "a21oi", "o21ai")) else "X", output)
+            new_drivers[output] = name
+            nearest = f", nearest to {own} that every input reaches" if own and spares[name][1] != own else ""
+            stand_in = f", with {kind} standing in for {' or '.join(kinds)}" if kind not in kinds else ""
+            record.append(f"gate {name} {why}{nearest}{stand_in}")
+            return name
+        claim(forms, kinds, own, anchor, pins, why)
+
+    def claim(forms, kinds, own, anchor, pins, why):
+        """Set aside for a gate that found no spare the nearest one that its inputs would reach if the spares
+        that other gates and nets took without a claim were free, with the buffers that they need, and start the
+        plan again. Where there is none, the latest claim is given up for good, so that its gate takes its next
+        choice. Either step ends a claim or a choice for good, so the search ends."""
+        choices = sorted((spares[name][0].split("__")[-1] not in kinds, spares[name][1] != own,
+                          distance(place_of(name), anchor), name)
+                         for name, (cell, _) in spares.items()
+                         if claims.get(name, why) == why and (why, name) not in given_up
+                         and cell.split("__")[-1] in forms)
+        for *_, name in choices:
+            place = place_of(name)
+            wanted = {name: why}
+            for net in pins.values():
+                net = net(place) if callable(net) else net
+                if net is None:
+                    break
+                driver, cell = driver_of(net)
+                start = place_of(driver)
+                if distance(start, place) <= reach_of(cell) and not is_full(net, cell) or shared_buffer(net, place):
+                    continue
+                buffers_near = sorted((other in used, distance(start, place_of(other)), other)
+                                      for other, (kind, _) in spares.items()
+                                      if other not in wanted and claims.get(other, net) == net
+                                      and re.search(r"__(buf_[28]|or2_2)$", kind)
+                                      and distance(start, place_of(other)) <= reach_of(cell)
+                                      and distance(place_of(other), place) <= reach_of(kind))
+                if not buffers_near:
+                    break
+                wanted[buffers_near[0][-1]] = net
+            else:
+                if any(claims.get(spare) != owner for spare, owner in wanted.items()):
+                    claims.update(wanted)
+                    history.append((why, name, wanted))
+                    taken = ", ".join(f"{spare} for {owner}" for spare, owner in wanted.items())
+                    raise Retry(f"{why} claims {taken}")
+        if not history:
+            fail(f"no spare {' or '.join(kinds)} that every input of {why} reaches")
+        owner, spare, wanted = history.pop()
+        for name in wanted:
+            del claims[name]
+        given_up.add((owner, spare))
+        raise Retry(f"{why} finds no spare, so {owner} gives up {spare}")
 
     def new_net(name):
         operations.append(f"net {name}")
@@ -363,24 +505,47 @@ def main():
     # takes every old load too, so that the driver sees one wire.
     crowded = 6
 
-    def within_reach(net, here):
-        driver, cell = driver_of(net)
-        start = place_of(driver)
-        full = net not in new_drivers and reach_of(cell) <= arguments.reach and len(original_loads(net)) >= crowded
-        if distance(start, here) <= reach_of(cell) and not full:
-            return net
+    def is_full(net, cell):
+        return net not in new_drivers and reach_of(cell) <= arguments.reach and len(original_loads(net)) >= crowded
+
+    def shared_buffer(net, here):
         for buffer, output in buffers.get(net, []):
             if distance(place_of(buffer), here) <= reach_of(spares[buffer][0]):
                 return output
+        return None
+
+    # A spare OR with its other input left on the tie low serves as a buffer too.
+    def free_buffer(net, here):
+        """The free spare buffer within reach of a net's driver that reaches a place: one claimed for the net,
+        else the nearest to the driver."""
+        driver, cell = driver_of(net)
+        start = place_of(driver)
+        choices = sorted((claims.get(name) != net, distance(start, place_of(name)), name)
+                         for name, (kind, _) in spares.items()
+                         if free(name, net) and re.search(r"__(buf_[28]|or2_2)$", kind)
+                         and distance(start, place_of(name)) <= reach_of(cell)
+                         and distance(place_of(name), here) <= reach_of(kind))
+        return choices[0][-1] if choices else None
+
+    def reachable(net, here):
+        driver, cell = driver_of(net)
+        if distance(place_of(driver), here) <= reach_of(cell) and not is_full(net, cell):
+            return True
+        return shared_buffer(net, here) is not None or free_buffer(net, here) is not None
+
+    def within_reach(net, here):
+        driver, cell = driver_of(net)
+        start = place_of(driver)
+        full = is_full(net, cell)
+        if distance(start, here) <= reach_of(cell) and not full:
+            return net
+        if shared_buffer(net, here) is not None:
+            return shared_buffer(net, here)
+        buffer = free_buffer(net, here)
+        if buffer is None:
+            raise Unreached(f"no free spare buffer within {reach_of(cell):.0f} um of the driver of {net} that "
+                            f"reaches {here}")
         output = new_net(f"stepping_buffer_{len(new_drivers)}")
-        # A spare OR with its other input left on the tie low serves as a buffer too.
-        candidates = sorted((distance(start, place_of(name)), name) for name, (kind, _) in spares.items()
-                            if name not in used and re.search(r"__(buf_[28]|or2_2)$", kind)
-                            and distance(place_of(name), here) <= reach_of(kind))
-        if not candidates or candidates[0][0] > reach_of(cell):
-            fail(f"no free spare buffer within {reach_of(cell):.0f} um of the driver of {net} that reaches "
-                 f"{here}")
-        buffer = candidates[0][1]
         used.add(buffer)
         connect(buffer, "A", net)
         connect(buffer, "X", output)
@@ -389,134 +554,312 @@ def main():
         record.append(f"gate {buffer} buffer of {net} ({cell.split('__')[-1]}), "
                       f"{distance(start, place_of(buffer)):.0f} um from its driver and "
                       f"{distance(place_of(buffer), here):.0f} um from the gate")
+        # Leave scan inputs on the driver, because the chain trace follows buffers and not a spare OR.
         if full:
-            for instance, pin in original_loads(net):
+            moved = [(instance, pin) for instance, pin in original_loads(net) if pin != "SCD"]
+            for instance, pin in moved:
                 operations.append(f"move {instance.name} {pin} {output}")
-            record.append(f"moved {len(original_loads(net))} loads of {net} behind {buffer}")
+            record.append(f"moved {len(moved)} loads of {net} behind {buffer}")
         return output
 
-    # the two new registers, on spare flops with a reset on ungated leaves beside the interrupt registers
-    status_place = place_of(status_0.name)
-    enable_place = place_of(enable_0.name)
-    status_flop = take("sdfrtp_1", status_place, ungated=True)
-    enable_flop = take("sdfrtp_1", place_of(status_flop), ungated=True)
-    status = netlist.net(netlist.instances[status_flop], "Q")
-    enable = netlist.net(netlist.instances[enable_flop], "Q")
-    record.append(f"register u_registers.irq_status[3] {status_flop} {place_of(status_flop)} "
-                  f"{distance(place_of(status_flop), status_place):.1f}")
-    record.append(f"register u_registers.irq_enable[3] {enable_flop} {place_of(enable_flop)} "
-                  f"{distance(place_of(enable_flop), enable_place):.1f}")
-    def need(name, anchor, inverted=False):
-        net = source(name, anchor, inverted)
-        if net is None:
+    def build():
+        # the two new registers, on spare flops with a reset on ungated leaves beside the interrupt registers
+        status_place = place_of(status_0.name)
+        enable_place = place_of(enable_0.name)
+        status_flop = take("sdfrtp_1", status_place, ungated=True)
+        enable_flop = take("sdfrtp_1", place_of(status_flop), ungated=True)
+        status = netlist.net(netlist.instances[status_flop], "Q")
+        enable = netlist.net(netlist.instances[enable_flop], "Q")
+        record.append(f"register u_registers.irq_status[3] {status_flop} {place_of(status_flop)} "
+                      f"{distance(place_of(status_flop), status_place):.1f}")
+        record.append(f"register u_registers.irq_enable[3] {enable_flop} {place_of(enable_flop)} "
+                      f"{distance(place_of(enable_flop), enable_place):.1f}")
+
+        def need(name, anchor, inverted=False):
+            net = source(name, anchor, inverted)
+            if net is None:
+                return None
+            record.append(f"source {name}{' inverted' if inverted else ''} {net} "
+                          f"{distance(driver_place(net), anchor):.1f}")
+            return net
+
+        def require(name, anchor, inverted=False):
+            net = need(name, anchor, inverted)
+            if net is None:
+                fail(f"no net of {'~' if inverted else ''}{name} off met4 and met5 that reaches {anchor}")
+            return net
+
+        def usable(name, anchor, inverted=False):
+            """The nearest net of a function, or of its complement, that a gate at a place can read as it stands:
+            off met4 and met5, with its driver within reach and not crowded."""
+            for net in candidates(name, anchor, inverted):
+                cell = driver_of(net)[1]
+                if distance(driver_place(net), anchor) <= reach_of(cell) and not is_full(net, cell):
+                    return net
             return None
-        record.append(f"source {name}{' inverted' if inverted else ''} {net} "
-                      f"{distance(driver_place(net), anchor):.1f}")
-        return net
 
-    def require(name, anchor, inverted=False):
-        net = need(name, anchor, inverted)
-        if net is None:
-            fail(f"no net of {'~' if inverted else ''}{name} off met4 and met5")
-        return net
+        def note(name, inverted, net, anchor):
+            record.append(f"source {name}{' inverted' if inverted else ''} {net} "
+                          f"{distance(driver_place(net), anchor):.1f}")
+            return net
 
-    # The register file's change takes its gates from the status flop's module, which lies among the
-    # drivers that the change reads, and from the enable flop's, with a buffer wherever a net would reach
-    # beyond its driver.
-    first = spares[status_flop][1]
-    second = spares[enable_flop][1]
-    module_places = {module: place_of(f"{module}_sdfrtp_0") for module in (first, second)}
-    here = module_places[first]
-    there = module_places[second]
+        def centre(places):
+            return tuple(round(sum(place[axis] for place in places) / len(places), 3) for axis in (0, 1))
 
-    # core reset, from the nearest net of the reset tree that stays off met4 and met5
-    for flop in (status_flop, enable_flop):
-        connect(flop, "RESET_B", within_reach(require("core_reset", place_of(flop)), place_of(flop)))
+        def net_name(name, inverted):
+            return f"stepping_{name}{'_n' if inverted else ''}"
 
-    # A select may come from either polarity of its function, with the data inputs swapped.
-    def select(name, gate_kind, module_name):
-        place = place_of(next(spare for spare, (cell, module) in spares.items()
-                              if module == module_name and cell.endswith("__" + gate_kind) and spare not in used))
-        for inverted in (False, True):
-            net = need(name, place, inverted)
-            if net is not None and distance(driver_place(net), place) <= reach_of(driver_of(net)[1]):
-                return net, inverted
-        return require(name, place), False
+        # compositions on spares
+        built = {}
 
-    def merge_term(flop, term, module_name, label):
-        """Take a term into a flop's next state, through the NAND2 on a side input of the NAND3 that drives
-        D where there is one, else with an XOR after it."""
-        final = netlist.drivers[netlist.net(flop, "D")][0][0]
-        sides = []
-        if re.search(r"__nand3_\d+$", final.cell):
-            for pin in ("A", "B", "C"):
-                driver = netlist.drivers.get(netlist.net(final, pin), [(None, None)])[0][0]
-                if driver is not None and re.search(r"__nand2_\d+$", driver.cell):
-                    sides.append((pin, driver))
-        if len(sides) == 1:
-            pin, nand = sides[0]
-            merged = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_side")
-            gate("a21oi_2", module_name, {"A1": netlist.net(nand, "A"), "A2": netlist.net(nand, "B"), "B1": term},
-                 merged, f"{label} side input {final.name}/{pin} with the new term, in place of {nand.name}")
-            operations.append(f"move {final.name} {pin} {within_reach(merged, place_of(final.name))}")
-            return
-        old = netlist.net(flop, "D")
-        after = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_d")
-        gate("xor2_1", module_name, {"A": old, "B": term}, after, f"{label} with the new term, as an OR")
-        connect(flop.name, "D", within_reach(after, place_of(flop.name)))
+        def place_of_net(net):
+            return place_of(new_drivers[net]) if net in new_drivers else driver_place(net)
 
-    # write data bit 3, from the strong inverted net
-    data_low = require("write_data_3", here, inverted=True)
-    data = new_net("stepping_write_data_3")
-    gate("inv_2", first, {"A": data_low}, data, "write data 3")
+        def operand(literal, anchor, flipped=False):
+            """A net for one input of a composition near a place, and whether it carries that input's complement.
+            A usable net that carries it as asked comes first, then a usable one of the other polarity, then a
+            composition, then one reached through a buffer, then the nearest, which the gate's own search must
+            then bring within reach."""
+            name = literal.lstrip("~")
+            complement = literal.startswith("~")
+            polarities = (flipped != complement, flipped == complement)
+            for inverted in polarities:
+                if (name, inverted) in built:
+                    return built[name, inverted], inverted != complement
+            for inverted in polarities:
+                if usable(name, anchor, inverted) is not None:
+                    return usable(name, anchor, inverted), inverted != complement
+            if name in COMPOSITIONS:
+                return compose(name, anchor, polarities[0]), flipped
+            for pick in (source, nearest):
+                for inverted in polarities:
+                    if pick(name, anchor, inverted) is not None:
+                        return pick(name, anchor, inverted), inverted != complement
+            fail(f"no net of {name} or of its complement off met4 and met5")
 
-    # IRQ_ENABLE[3]: load write data 3 on a write of IRQ_ENABLE
-    strobe, inverted = select("write_irq_enable", "mux2_2", first)
-    enable_next = new_net("stepping_irq_enable_3_d")
-    gate("mux2_2", first, {"A0": data if inverted else enable, "A1": enable if inverted else data, "S": strobe},
-         enable_next, "irq_enable[3] load" + (", on the inverted write strobe" if inverted else ""))
-    connect(enable_flop, "D", within_reach(enable_next, place_of(enable_flop)))
+        def chosen_at(literal, net, flipped):
+            """The input's net as the gate that reads it will take it: a function from the netlist is taken again
+            from the nets of its polarity, nearest to the gate that was picked."""
+            name = literal.lstrip("~")
+            if name not in found or net in new_drivers:
+                return net
+            inverted = flipped != literal.startswith("~")
 
-    # IRQ_STATUS[3]: keep unless cleared by a write of one, set by a detected result entering the queue
-    kept_low = new_net("stepping_irq_status_3_kept_n")
-    gate("o21ai_2", first, {"A1": data_low, "A2": require("write_irq_status", here, inverted=True), "B1": status},
-         kept_low, "irq_status[3] kept, inverted")
-    event_low = new_net("stepping_detected_event_n")
-    gate("nand2_2", first, {"A": require("result_event", here), "B": require("detected", here)}, event_low,
-         "detected result enters the queue, inverted")
-    status_next = new_net("stepping_irq_status_3_d")
-    gate("nand2_2", first, {"A": kept_low, "B": event_low}, status_next, "irq_status[3] next")
-    connect(status_flop, "D", status_next)
+            def at(place, final=False):
+                net = usable(name, place, inverted) or source(name, place, inverted) or nearest(name, place, inverted)
+                return note(name, inverted, net, place) if final and net else net
+            return at
 
-    # Read data bits 3 and 4. Each new term can be 1 only on a register read whose old bit is 0, so the
-    # old next state and the term never meet and an XOR serves as an OR. Bit 3's term enters the NAND3 that
-    # forms the old next state through the NAND2 on its side input, which an AOI21 of the NAND2's inputs and
-    # the term replaces, so that the memory read path into the NAND3, the slowest at 90 MHz, gains no gate.
-    read_low = new_net("stepping_request_read_n")
-    gate("inv_2", first, {"A": require("request_read", here)}, read_low, "register read strobe inverted")
-    enable_read = new_net("stepping_enable_3_selected")
-    gate("and2_2", first, {"A": require("hit_irq_enable", here), "B": enable}, enable_read, "IRQ_ENABLE[3] selected")
-    register_low = new_net("stepping_register_3_n")
-    gate("a21oi_2", first, {"A1": require("hit_irq_status", here), "A2": status, "B1": enable_read}, register_low,
-         "IRQ_STATUS[3] or IRQ_ENABLE[3] selected, inverted")
-    register_read = new_net("stepping_register_3_read")
-    gate("nor2_2", second, {"A": read_low, "B": register_low}, register_read, "bit 3 on a register read")
-    merge_term(read_3, register_read, second, "done_rdata[3]")
+        def compose(name, anchor, inverted=False):
+            """Build a function, or its complement, as the AND of the functions that it is composed of, on a chain
+            of two-input spare gates. The first input is taken near the gate that reads the function and each
+            further one near the previous one, in the polarity of the chain where it can be."""
+            if (name, inverted) in built:
+                return built[name, inverted]
+            literals = COMPOSITIONS[name]
+            terms = []
+            place = anchor
+            for literal in literals:
+                net, flipped = operand(literal, place, terms[-1][2] if terms else False)
+                terms.append([literal, net, flipped])
+                place = place_of_net(net)
 
-    read_id = new_net("stepping_read_id")
-    gate("nor2_2", first, {"A": read_low, "B": require("hit_id", here, inverted=True)}, read_id, "ID read strobe")
-    read_old = netlist.net(read_4, "D")
-    read_next = new_net("stepping_done_rdata_4_d")
-    gate("xor2_1", first, {"A": read_old, "B": read_id}, read_next, "done_rdata[4] with ID[4], as an OR")
-    connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
+            # Turn the complemented input of a mixed pair with an inverter, and give each link of the chain the
+            # polarity of the input that it meets next.
+            literal, net, flipped = terms[0]
+            for index, (other_literal, other, other_flipped) in enumerate(terms[1:], 1):
+                last = index == len(terms) - 1
+                place = centre([place_of_net(net), place_of_net(other)])
+                if flipped != other_flipped:
+                    plain = new_net(net_name(f"{name}_{index}", False))
+                    if flipped:
+                        gate("inv_2", place, {"A": chosen_at(literal, net, flipped)}, plain,
+                             f"{literal} for {name}, from its complement")
+                        net, flipped = plain, False
+                    else:
+                        gate("inv_2", place, {"A": chosen_at(other_literal, other, other_flipped)}, plain,
+                             f"{other_literal} for {name}, from its complement")
+                        other, other_flipped = plain, False
+                output_inverted = inverted if last else terms[index + 1][2]
+                kind = {(False, False): "and2_2", (False, True): "nand2_2",
+                        (True, False): "nor2_2", (True, True): "or2_2"}[flipped, output_inverted]
+                output = new_net(net_name(name if last else f"{name}_part_{index}", output_inverted))
+                pins = {"A": chosen_at(literal, net, flipped), "B": chosen_at(other_literal, other, other_flipped)}
+                label = f"{'~' if output_inverted else ''}{name if last else name + ' part'}"
+                gate(kind, place, pins, output, f"{label} from {literal} and {other_literal}")
+                literal = " & ".join(terms[position][0] for position in range(index + 1))
+                net, flipped = output, output_inverted
+            built[name, inverted] = net
+            record.append(f"source {name}{' inverted' if inverted else ''} {net} composed of {' & '.join(literals)}")
+            return net
 
-    # irq_level: add bit 3 to the enabled status bits, with the AND beside the enable flop
-    level_old = netlist.net(level_flop, "D")
-    both = new_net("stepping_irq_3_enabled")
-    gate("and2_2", second, {"A": status, "B": enable}, both, "bit 3 set and enabled")
-    level_next = new_net("stepping_irq_level_d")
-    gate("or2_2", first, {"A": level_old, "B": both}, level_next, "irq_level with bit 3")
-    connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
+        def function_net(name, anchor, inverted=False):
+            """A net of a function, or of its complement, for a gate near a place: the netlist's own where one is
+            usable, else an inverter of a usable one of the other polarity, else a composition on spares, else
+            one that the gate reaches through a buffer, else the nearest, for which the gate claims spares."""
+            def inverter(other):
+                output = new_net(net_name(name, inverted))
+                gate("inv_2", centre([driver_place(other), anchor]), {"A": note(name, not inverted, other, anchor)},
+                     output, f"{'~' if inverted else ''}{name} from its complement")
+                return output
+
+            if usable(name, anchor, inverted) is not None:
+                return note(name, inverted, usable(name, anchor, inverted), anchor)
+            if usable(name, anchor, not inverted) is not None:
+                return inverter(usable(name, anchor, not inverted))
+            if name in COMPOSITIONS:
+                return compose(name, anchor, inverted)
+            for pick in (source, nearest):
+                if pick(name, anchor, inverted) is not None:
+                    return note(name, inverted, pick(name, anchor, inverted), anchor)
+                if pick(name, anchor, not inverted) is not None:
+                    return inverter(pick(name, anchor, not inverted))
+            fail(f"no net of {name} or of its complement off met4 and met5")
+
+        # The register file's change takes its gates from the status flop's module, which lies among the
+        # drivers that the change reads, and from the enable flop's, with a buffer wherever a net would reach
+        # beyond its driver.
+        first = spares[status_flop][1]
+        second = spares[enable_flop][1]
+        here = place_of(f"{first}_sdfrtp_0")
+
+        # core reset, from the nearest net of the reset tree that stays off met4 and met5
+        for flop in (status_flop, enable_flop):
+            connect(flop, "RESET_B", within_reach(require("core_reset", place_of(flop)), place_of(flop)))
+
+        # A select may come from either polarity of its function, with the data inputs swapped.
+        def select(name, gate_kind, module_name):
+            place = place_of(next((spare for spare, (cell, module) in spares.items()
+                                   if module == module_name and cell.endswith("__" + gate_kind) and free(spare)),
+                                  f"{module_name}_sdfrtp_0"))
+            for inverted in (False, True):
+                net = usable(name, place, inverted)
+                if net is not None:
+                    return note(name, inverted, net, place), inverted
+            if name in COMPOSITIONS:
+                return compose(name, place, inverted=True), True
+            for inverted in (False, True):
+                net = need(name, place, inverted)
+                if net is not None:
+                    return net, inverted
+            fail(f"no net of {name} or of its complement off met4 and met5")
+
+        def merge_term(flop, term, where, label):
+            """Take a term into a flop's next state, through the NAND2 on a side input of the NAND3 that drives
+            D where there is one, else with an XOR after it."""
+            final = netlist.drivers[netlist.net(flop, "D")][0][0]
+            sides = []
+            if re.search(r"__nand3_\d+$", final.cell):
+                for pin in ("A", "B", "C"):
+                    driver = netlist.drivers.get(netlist.net(final, pin), [(None, None)])[0][0]
+                    if driver is not None and re.search(r"__nand2_\d+$", driver.cell):
+                        sides.append((pin, driver))
+            if len(sides) == 1:
+                pin, nand = sides[0]
+                merged = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_side")
+                gate("a21oi_2", where, {"A1": netlist.net(nand, "A"), "A2": netlist.net(nand, "B"), "B1": term},
+                     merged, f"{label} side input {final.name}/{pin} with the new term, in place of {nand.name}")
+                operations.append(f"move {final.name} {pin} {within_reach(merged, place_of(final.name))}")
+                return
+            old = netlist.net(flop, "D")
+            if held(layers.get(old, ())):
+                fail(f"{label}'s next state {old} is held on met4 or met5")
+            after = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_d")
+            gate(("xor2_1", "or2_2"), where, {"A": old, "B": term}, after, f"{label} with the new term, as an OR")
+            connect(flop.name, "D", within_reach(after, place_of(flop.name)))
+
+        # irq_level: add bit 3 to the enabled status bits, with the AND beside the enable flop and the OR beside
+        # irq_level. It goes first, because its gates have the fewest spares to choose from.
+        level_old = netlist.net(level_flop, "D")
+        final = netlist.drivers[level_old][0][0]
+        if not held(layers.get(level_old, ())):
+            both = new_net("stepping_irq_3_enabled")
+            gate("and2_2", second, {"A": status, "B": enable}, both, "bit 3 set and enabled")
+            level_next = new_net("stepping_irq_level_d")
+            gate("or2_2", place_of(level_flop.name), {"A": level_old, "B": both}, level_next, "irq_level with bit 3")
+            connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
+
+        # Where the old next state is wired on met4 or met5 it must keep its wire, so bit 3 enters the NAND that
+        # drives it instead. One input of that NAND is ANDed beside it with a NAND2 of the status and enable
+        # flops.
+        elif re.search(r"__nand[234]_\d+$", final.cell):
+            pin = next((pin for pin in ("A", "B", "C", "D") if pin in final.pins
+                        and not held(layers.get(netlist.net(final, pin), ()))), None)
+            if pin is None:
+                fail(f"irq_level's next state {level_old} and every input of {final.name} are held on met4 or met5")
+            both_low = new_net("stepping_irq_3_enabled_n")
+            gate("nand2_2", first, {"A": status, "B": enable}, both_low, "bit 3 set and enabled, inverted")
+            masked = new_net("stepping_irq_level_side")
+            gate("and2_2", place_of(final.name), {"A": netlist.net(final, pin), "B": both_low}, masked,
+                 f"irq_level side input {final.name}/{pin} without bit 3 set and enabled")
+            operations.append(f"move {final.name} {pin} {within_reach(masked, place_of(final.name))}")
+        else:
+            fail(f"irq_level's next state {level_old} is held on met4 or met5 and {final.name} is no NAND")
+
+        # write data bit 3 in both polarities
+        data_low = function_net("write_data_3", here, inverted=True)
+        data = function_net("write_data_3", here)
+
+        # IRQ_ENABLE[3]: load write data 3 on a write of IRQ_ENABLE
+        strobe, inverted = select("write_irq_enable", "mux2_2", first)
+        enable_next = new_net("stepping_irq_enable_3_d")
+        gate("mux2_2", first, {"A0": data if inverted else enable, "A1": enable if inverted else data, "S": strobe},
+             enable_next, "irq_enable[3] load" + (", on the inverted write strobe" if inverted else ""))
+        connect(enable_flop, "D", within_reach(enable_next, place_of(enable_flop)))
+
+        # IRQ_STATUS[3]: keep unless cleared by a write of one, set by a detected result entering the queue
+        kept_low = new_net("stepping_irq_status_3_kept_n")
+        clear_low = function_net("write_irq_status", here, inverted=True)
+        gate("o21ai_2", first, {"A1": data_low, "A2": clear_low, "B1": status}, kept_low,
+             "irq_status[3] kept, inverted")
+        event_low = new_net("stepping_detected_event_n")
+        event = function_net("result_event", here)
+        gate("nand2_2", first, {"A": event, "B": function_net("detected", here)}, event_low,
+             "detected result enters the queue, inverted")
+        status_next = new_net("stepping_irq_status_3_d")
+        gate("nand2_2", first, {"A": kept_low, "B": event_low}, status_next, "irq_status[3] next")
+        connect(status_flop, "D", status_next)
+
+        # Read data bits 3 and 4. Each new term can be 1 only on a register read whose old bit is 0, so the
+        # old next state and the term never meet and an XOR serves as an OR. Bit 3's term enters the NAND3 that
+        # forms the old next state through the NAND2 on its side input, which an AOI21 of the NAND2's inputs and
+        # the term replaces, so that the memory read path into the NAND3, the slowest at 90 MHz, gains no gate.
+        read_low = function_net("request_read", here, inverted=True)
+        enable_read = new_net("stepping_enable_3_selected")
+        gate("and2_2", first, {"A": function_net("hit_irq_enable", here), "B": enable}, enable_read,
+             "IRQ_ENABLE[3] selected")
+        register_low = new_net("stepping_register_3_n")
+        status_hit = function_net("hit_irq_status", here)
+        gate("a21oi_2", first, {"A1": status_hit, "A2": status, "B1": enable_read}, register_low,
+             "IRQ_STATUS[3] or IRQ_ENABLE[3] selected, inverted")
+        register_read = new_net("stepping_register_3_read")
+        gate("nor2_2", place_of(read_3.name), {"A": read_low, "B": register_low}, register_read,
+             "bit 3 on a register read")
+        merge_term(read_3, register_read, place_of(read_3.name), "done_rdata[3]")
+
+        read_id = new_net("stepping_read_id")
+        id_miss = function_net("hit_id", here, inverted=True)
+        gate("nor2_2", first, {"A": read_low, "B": id_miss}, read_id, "ID read strobe")
+        read_old = netlist.net(read_4, "D")
+        read_next = new_net("stepping_done_rdata_4_d")
+        gate(("xor2_1", "or2_2"), first, {"A": read_old, "B": read_id}, read_next,
+             "done_rdata[4] with ID[4], as an OR")
+        connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
+
+    # Plan again from the start after every claim, and after every claim given up.
+    for attempt in range(1, 201):
+        used.clear()
+        operations.clear()
+        record.clear()
+        new_drivers.clear()
+        buffers.clear()
+        try:
+            build()
+            break
+        except Retry as retry:
+            print(f"stepping_plan: attempt {attempt}: {retry}")
+    else:
+        fail("no plan within 200 attempts")
 
     with open(arguments.plan, "w") as handle:
         handle.write("\n".join(record + operations) + "\n")
@@ -526,4 +869,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Unreached as error:
+        fail(str(error))
