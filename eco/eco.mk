@@ -26,7 +26,7 @@ ECO_LEFS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lef/$(sram).lef)
 ECO_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)__ss_100C_1v60.lib)
 ECO_FAST_LIBS = $(foreach sram,$(SRAMS),$(ECO_BUILD)/lib/$(sram)__ff_n40C_1v95.lib)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-  CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_REPAIR=timing -o $(ECO_ROUTED)
+  CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_REPAIR=hold -o $(ECO_ROUTED)
 
 .PHONY: eco-source eco-design eco-synth eco-layout handoff-eco signoff-eco signoff-eco-checks
 

@@ -81,7 +81,8 @@ foreach branch $branches {
   set lead [expr {$reference - [mean_arrival $sinks]}]
   puts [format "eco: branch of %s, %d registers, %.3f ns ahead of the %d ungated registers" \
     [get_full_name $output] [llength $sinks] $lead [llength $free]]
-  if {$lead > $::env(BRANCH_LEAD)} {
+  # the second revision keeps the first revision's clock tree
+  if {$lead > $::env(BRANCH_LEAD) && $::env(ROUTED_REPAIR) ne "hold"} {
     insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell $::env(BRANCH_BUFFER) \
       -buffer_name branch_delay
     puts "eco: a $::env(BRANCH_BUFFER) after [get_full_name $output]"
@@ -113,13 +114,17 @@ proc limit_count {} {
     + [sta::max_fanout_violation_count]}]
 }
 # A round that leaves a miss is followed by another, up to ECO_ROUNDS: the reroute of a round's repairs can
-# leave a few long wires over the slew limit (4 pins on one trial at 90 MHz).
+# leave a few long wires over the slew limit (4 pins on one trial at 90 MHz). A round that gains nothing ends
+# the repair, since with the measured SRAM views the macros' reads miss setup whatever it does.
 set round 0
-# ROUTED_REPAIR is always, misses (setup, hold or a limit), or timing (setup or hold alone: the late change
-# judges the limits on its own nets, and the first revision's nets stand as signed off).
-while {$round < $::env(ECO_ROUNDS) && (($round == 0 && $::env(ROUTED_REPAIR) eq "always") || $setup < 0 \
-    || $hold < 0 || ($limits > 0 && $::env(ROUTED_REPAIR) ne "timing"))} {
+set gained 1
+# ROUTED_REPAIR is always, misses (setup, hold or a limit), or hold (hold alone: the late change repairs its own
+# nets and judges their setup against the first revision's, and the first revision's nets stand as signed off).
+while {$round < $::env(ECO_ROUNDS) && $gained && (($round == 0 && $::env(ROUTED_REPAIR) eq "always") \
+    || ($setup < 0 && $::env(ROUTED_REPAIR) ne "hold") || $hold < 0 \
+    || ($limits > 0 && $::env(ROUTED_REPAIR) ne "hold"))} {
   incr round
+  set before [list $setup $hold $limits]
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
     -max_wire_length $::env(MAX_WIRE_LENGTH)
@@ -140,6 +145,9 @@ while {$round < $::env(ECO_ROUNDS) && (($round == 0 && $::env(ROUTED_REPAIR) eq 
   set limits [limit_count]
   puts [format "eco: round %d repaired slack %.3f ns setup, %.3f ns hold, %d pins over a limit" $round $setup \
     $hold $limits]
+  lassign $before setup_before hold_before limits_before
+  set gained [expr {$setup > $setup_before + 0.001 || ($hold > $hold_before + 0.001 && $hold_before < 0) \
+    || $limits < $limits_before}]
 }
 if {$round == 0} {
   puts "eco: nothing misses, the layout stays as routed"

@@ -176,18 +176,8 @@ foreach edit $edits {
       }
       set net [find_net $net_name]
       touch [$iterm getNet]
-      # A new flop that joins a chain ahead of a spare flop takes over the spare's scan input. The spare is
-      # kept from repair by dont-touch, which also bars the reconnection; it stays dont-touch, in its chain.
-      set inst [$iterm getInst]
-      set kept [expr {[$inst isDoNotTouch] && $pin eq "SCD"}]
-      if {$kept} {
-        $inst setDoNotTouch 0
-      }
       $iterm disconnect
       $iterm connect $net
-      if {$kept} {
-        $inst setDoNotTouch 1
-      }
       touch $net
     }
     place {
@@ -434,9 +424,20 @@ if {$setup < $setup_floor || $hold < 0 || $limits > 0} {
 
   # The repair may touch only the nets of the change. Elsewhere it would cut wires and pad hold margins that
   # the first revision signed off as they are.
+  # A net of the change that reaches a spare stays as it is too, since the spares stand as the first revision
+  # placed and wired them.
+  proc reaches_spare {net} {
+    foreach iterm [$net getITerms] {
+      if {[string match spare_m* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set held {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[dict exists $touched [$net getName]] && ![reaches_spare $net]} continue
     $net setDoNotTouch 1
     lappend held $net
   }
@@ -446,8 +447,12 @@ if {$setup < $setup_floor || $hold < 0 || $limits > 0} {
     -max_wire_length $::env(MAX_WIRE_LENGTH)
   # at 90 MHz the change's paths into the AHB read data miss by a few tens of ps after buffering, which the
   # repair's higher effort closes by sizing rather than by more cells
+  # With a start that meets setup the change is repaired to a margin; with one that the macro reads hold
+  # far below zero, only where it makes the worst setup worse, since every path of those misses anyway.
   repair_effort_begin
-  repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN)
+  if {$setup < ($start_setup >= 0 ? $::env(LATE_SETUP_MARGIN) : $setup_floor)} {
+    repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN)
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   repair_effort_end
   foreach net $held {

@@ -1208,6 +1208,9 @@ def stitch(patch):
                 continue
             if "first_stage" in name and successor[1] != "SCD":
                 continue
+            # a spare flop keeps its scan input, so the new flop goes in ahead of a design flop or a port
+            if successor[1] == "SCD" and successor[0].startswith(SPARE_PREFIX):
+                continue
             patch.connect(name, "SCD", patch.pin_net[successor])
             patch.connect(name, "SCE", patch.pin_net[(other, "SCE")])
             patch.connect(*successor, patch.pin_net[(name, "Q")])
