@@ -491,10 +491,11 @@ def main():
 
     def reach_of(cell):
         """How far (um) a cell may drive a new wire: the reach per unit of drive times its drive strength, and
-        half that for a NOR, whose pull-up has its transistors in series."""
+        half that for a NOR, an AOI21 or an OAI21, whose pull-up has two transistors in series. An a21oi_2
+        standing in for a NAND2 gave its new wire 1.17 ns of slew at ss at the full reach."""
         strength = re.search(r"_(\d+)$", cell)
         reach = arguments.reach * max(1, int(strength.group(1)) if strength else 1)
-        return reach / 2 if re.search(r"__nor\d", cell) else reach
+        return reach / 2 if re.search(r"__(nor\d|a21oi|o21ai)", cell) else reach
 
     # A net that must reach a new gate beyond its driver's reach gets a spare buffer near the driver. A second
     # gate far from the same driver shares that buffer where the buffer reaches it.
