@@ -1229,3 +1229,49 @@ reports, not here.
      - The views carry it as measured; no check and no power figure of the
        block reads the macros' leakage beyond the views.
      - Listed as open.
+   * - R9-20 A base rebuilt with the views moves registers away from spares
+     - With the measured read times, placement takes the despreader's 64
+       capture flops of the sample buffers' port 1 reads to the ``dout1``
+       pins, between the macros and the core's south edge. With release
+       1.3's spare sites held, they lay 460 to 583 um from a ``clk_core``
+       spare flop (the limit is 300 um), and the register file's interrupt
+       registers 111 um or more from any spare.
+     - Medium
+     - A rebuilt base runs the spare search again on its own placement (58
+       modules on the trial base); no file names a spare of an earlier base.
+     - ``make check-spares`` on the trial base; the steppings' plans.
+   * - R9-21 The late change relies on the stall net
+     - Synthesis with the measured views folded ``stall`` into its loads, so
+       no net of the start took the new stall, and the late change copied
+       cones for 98 register inputs: 330 cells against the 150 allowed.
+     - High
+     - Synthesis and layout keep ``stall`` as one net; the change then
+       substitutes it once (110 points) and adds 94 cells with its repair on
+       the trial base. It is judged against the start's own worst setup.
+     - The late change stage's counts; sign-off's goals on the second
+       revision.
+   * - R9-22 Gated clock branches drift apart on a new placement
+     - On the base rebuilt with the views, the despreader's gated branch
+       arrived 0.10 ns ahead of the ungated registers and the skew of
+       ``clk_core`` at ss was 0.376 ns (limit 0.3 ns). The tree builder's
+       estimate showed 0.006 ns.
+     - Medium
+     - The routed repair measures each gated branch on extracted wires and
+       delays one that leads by more than 0.05 ns with a ``clkbuf_8``: 0.271
+       ns on the trial base.
+     - ``make check-clocks`` on every layout.
+   * - R9-23 The steppings' plan on a new netlist
+     - On the rebuilt base the plan found no usable net for the read strobe,
+       the register write strobes or the IRQ_STATUS decode (none, or only
+       ones wired on met4), and the register file's nearest spares were too
+       few. Its first working plan drove one new wire from an a21oi_2 at
+       1.17 ns of slew at ss, which the pending slew row, naming every slew
+       miss, would have hidden.
+     - High
+     - The plan composes missing functions from spares, tries other nets,
+       polarities and spares, and gives an AOI21 or OAI21 half a driver's
+       reach. Each stepping's slew and setup reports are compared pin by pin
+       with its revision's; that comparison is not yet a scripted check.
+       The longest new wire is 528 um behind a spare ``buf_8``.
+     - The stepping stages, ``make check-masks``, the proof, and sign-off's
+       electrical and slack groups on both steppings. Open: the comparison.

@@ -11,7 +11,8 @@ views do to release 1.4's layouts in sign-off. Every figure names the run
 that made it. Every simulation ran in ngspice 45 with the kit's
 ``libs.tech/combined`` models, from the scripts in ``scripts/memchar/``. The
 tables and views are those of commit 79d65be; the sign-off and path figures
-come from runs of commit 3137802 on release 1.4's layouts.
+come from runs of commit 3137802 on release 1.4's layouts, but for those of
+Rebuilding the base, which name their commits.
 
 Harness check
 =============
@@ -626,27 +627,161 @@ timing``, and the same for the 90 MHz configuration). Layout picture:
      - -6.821, -14.113 / -7.932, -16.335
 
 Repair against the views buffers the read data's nets (2.9 ns of the read at
-ss) and mends the hold at ff; the macros' own limits stay. The trial is not
-a new base: its placement moved enough for the spare plan to give 62 modules
-and 992 spare cells instead of release 1.3's 52 and 832, so the late change
-and both metal steppings, which name particular spares, could not be rebuilt
-on it as they are, and the specification's spare tables would fail.
+ss) and mends the hold at ff; the macros' own limits stay. Its placement
+moved enough for the spare search to give 62 modules instead of release
+1.3's 52. A second trial held release 1.3's 52 module sites; the spare
+check then failed (64 findings), because placement, now chasing the macros'
+read data, took the despreader's capture flops (``u_despread.buffer0_capture``
+and ``buffer1_capture``) to the sample buffers' ``dout1`` pins between the
+macros and the core's south edge, 460 to 583 um from the nearest
+``clk_core`` spare flop.
 
-The flow therefore now holds the spare modules where the search put them on
-release 1.3's placed design (``flow/spare_sites.txt``, 52 modules; an empty
-``SPARE_SITES`` runs the search again). A second trial with the held sites
-(``make BUILD=build/views_trial2 finish``) kept the 52 modules and 832 spare
-cells, routed globally with no overflow, and gave setup at ss -8.601 ns and
-at tt -2.334 ns at 75 MHz and hold at ff +0.090 ns, with ff setup and the
-remaining timing checks as in the first trial. But the spare check fails on it (``make
-BUILD=build/views_trial2 check-spares``: 64 findings): placement, now
-chasing the macros' read data, took the despreader's capture flops
-(``u_despread.buffer0_capture`` and ``buffer1_capture``) next to the sample
-buffers' ``dout`` pins, 460 to 583 um from the nearest ``clk_core`` spare
-flop, over the specification's 300 um. A base for release 1.5 needs those
-registers covered again (a module more near the sample buffers, which
-changes the specification's spare count, or the capture flops held back),
-and that decision waits with the read path's own.
+Rebuilding the base
+===================
+
+A rebuilt base is a new base for both revisions: the late change and both
+steppings run again on it by their scripted stages. The first ``make
+signoff`` with the views (commit 00ac03d, held spare sites with five modules
+added where they left cells or registers uncovered) built and signed off
+the first revision, then stopped in the late change and in both steppings'
+plans. The run was stopped there.
+
+.. list-table:: First revision rebuilt with the measured views, sign-off of
+   commit 00ac03d, ns
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 90 MHz
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed, open slack and electrical
+     - the same
+   * - Setup at ss (``u_sample_buffer0`` ``dout1`` to
+       ``u_despread.buffer0_capture``)
+     - -8.500
+     - -9.611
+   * - Setup at tt, ff
+     - -2.246, passes
+     - -3.357, -0.742
+   * - Hold at ff
+     - +0.096
+     - +0.096
+   * - Macro pulse width at ss, tt
+     - -6.766, -1.248
+     - -7.877, -2.359
+   * - Macro minimum period at ss, tt
+     - -14.113, -2.791
+     - -16.335, -5.013
+   * - Slew at ss, pins over 0.75 ns, worst
+     - 832, 1.457
+     - the same
+   * - Own checks (overflow, scan flush, reset, floorplan, clocks, pin
+       order, spares)
+     - all pass (clock skew 0.296 ns at ss)
+     - the same layout
+
+The hold row of signoff/pending went, since nothing fails under it. Four
+faults of the flow came out, each fixed by its scripted stage and tried on a
+rebuilt base:
+
+* The late change stopped on a spare flop's scan input (``ODB-0370``: a new
+  flop joined a chain ahead of ``spare_m07_sdfrtp_0``, which is
+  dont-touch). Underneath, its patch had grown to 330 cells, over the 150
+  that the requirements allow: with the views, synthesis folded the hazard
+  unit's ``stall`` into its loads, so no net of the start took the new stall
+  and 98 of the 138 changed register inputs were rebuilt from copied cones
+  (release 1.0's netlist had kept the net, and one substitution put 117
+  points right). Synthesis and the layout now keep ``stall`` as one net
+  (dont-touch, 12 loads), the patch frees it and a spare's scan input for its
+  edits, the cone proofs get up to 48 rounds, and the change is judged
+  against the start's own worst setup, which the macro reads set at about
+  -10 ns. On the trial base the stall net takes the new logic in one
+  substitution (110 points), and the change adds 70 cells and its repair 24,
+  with one cell moved (limits 150 and 400).
+* Holding release 1.3's spare sites covered the units where a change most
+  likely lands no better than a fresh search: the register file's interrupt
+  registers lay 111 um or more from any spare, so the stepping's plan could
+  not reach them. No file names a spare of an earlier base (the late change
+  adds its own cells, and each stepping computes its plan on its
+  revision's layout), so a rebuilt base runs the search again. On the trial
+  base it gives 58 modules, 928 spare cells (3.1% of the design's own
+  30,422 cells) and 116 spare flops.
+* With the free search the skew of ``clk_core`` at ss was 0.376 ns, over the
+  clock check's 0.3 ns: the despreader's gated branch arrived 0.10 ns ahead of
+  the ungated registers and 0.21 ns ahead of the datapath's. The tree
+  builder's estimate put it 0.006 ns ahead, so the routed repair now measures
+  each gated branch on the extracted wires and puts a ``clkbuf_8`` after a
+  gate whose branch leads by more than 0.05 ns. On the trial base the skew at
+  ss is 0.271 ns (4.233 to 4.504 ns). The floorplan check then met 20
+  repeaters between chain 5's last flop and its port, over its tracer's 16
+  levels, and follows 32 now.
+* The steppings' plan found no usable net for ``request_read`` and the
+  register write strobes on the new netlist, or only ones wired on met4. The
+  plan now composes a missing function from those that exist, with spare
+  gates, and tries other nets, polarities and spares before it fails.
+
+The whole chain was then built again with the fixes (commit dc7061e for the
+steppings, 4df0423 for the rest), by the targets that ``make signoff`` calls
+(``make handoff``, ``make handoff-eco``, ``make dolomite_acq_m1-layout`` and
+``make dolomite_acq_eco_m1-layout``), with every own check of ``make
+signoff`` on each layout and sign-off's slack, electrical, frozen and goals
+groups at 75 MHz (``--only``, each with its own ``--out``). That is not a
+release: the whole sign-off of each configuration was not run. The first
+revision is drawn in ``runs/memory_rebuild.png`` with its spare modules
+ringed; four of them stand between the sample buffers and the south edge,
+among the capture flops.
+
+.. list-table:: The rebuilt chain, 75 MHz, ns
+   :header-rows: 1
+
+   * - Figure
+     - ``dolomite_acq``
+     - ``dolomite_acq_eco``
+     - ``dolomite_acq_m1``
+     - ``dolomite_acq_eco_m1``
+   * - Setup at ss (sign-off, work bank 3 read into the butterfly)
+     - -8.663
+     - -8.664
+     - -8.662
+     - -8.663
+   * - Setup at tt (sign-off)
+     - -2.251
+     - -2.249
+     - -2.251
+     - -2.249
+   * - Endpoints missing setup at ss
+     - 448
+     - 448
+     - 448
+     - 448
+   * - Slew at ss, pins over 0.75 ns
+     - 832
+     - 832
+     - 832 (835 before the reach rule)
+     - 832
+   * - Change
+     - 58 spare modules, 928 spare cells
+     - 93 cells added, 2 moved, 11 resized
+     - 29 spares (8 as buffers), 56 nets on met1 to met3
+     - the same plan, 56 nets
+   * - Frozen (sign-off)
+     - n/a
+     - passes
+     - passes
+     - passes
+   * - Own checks
+     - all pass, skew 0.271 at ss
+     - all pass
+     - all pass, proof included
+     - all pass, proof included
+
+Sign-off's pending rows for setup and slew name every miss of their kind,
+so a miss that a change adds would stand under them unseen. The steppings'
+reports were therefore compared pin by pin with the second revision's: the
+first stepping build put three pins of a new net at 1.167 ns (an a21oi_2
+standing in for a NAND2, driving its full reach), and the plan now gives an
+AOI21 or OAI21 half a driver's reach, as a NOR. Neither stepping then adds a
+pin over the slew limit or an endpoint that misses setup.
 
 What failed or went unchecked
 =============================
@@ -657,9 +792,11 @@ What failed or went unchecked
 * Reads of the opposite value at the far rows returned the old word at ss
   (pending row ``memory_reads``); they give no figure in the tables.
 * The harness check misses at every corner; it is a listed miss.
-* Release 1.5 is not cut: no ``make signoff`` from empty build folders ran
-  with the measured views, and the hand-off views of release 1.4 are still
-  the kit-view ones.
+* Release 1.5 is not cut: the one ``make signoff`` with the measured views
+  (commit 00ac03d) stopped in the late change and the steppings' plans, and
+  the base, the late change and the steppings with the fixes above were
+  built as trials only. The hand-off views of release 1.4 are still the
+  kit-view ones.
 * The four-corner-word and shared-row runs (R9-2, R9-5) ran at ss only.
 * The reduction was compared at tt on the 256-word macro only.
 * Coupling is lumped to ground, wire resistance is not scaled by

@@ -5,7 +5,7 @@ Each row is one run of the flow on the committed RTL, or for the late change on 
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
 macros come from their typical-only Liberty and are estimates, but for the rows memory_views,
-memory_trial and memory_trial2, which use the measured views.
+memory_trial, memory_trial2, memory_rebuild and memory_fixes, which use the measured views.
 
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
@@ -61,6 +61,8 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `memory_views`_     sign-off      -11.590 ns (21)     -4060 ns (21)      -0.047  n/a         not run     release 1.4
 `memory_trial`_     sign-off      -8.736 ns (21)      -3648 ns (21)      +0.087  0 (6)       not run     62 modules
 `memory_trial2`_    sign-off      -8.601 ns (21)      -3629 ns (21)      +0.090  0 (6)       not run     52 held (22)
+`memory_rebuild`_   sign-off      -8.500 ns (23)      -3572 ns (23)      +0.096  0           0           57 modules (23)
+`memory_fixes`_     sign-off      -8.663 ns (24)      -3617 ns (24)      +0.092  0           0           58 modules (24)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -98,6 +100,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
      fabric met; the macros' own pulse width and period fail as well.
 (22) The 52 spare modules held at release 1.3's sites; the spare check fails with 64 findings (capture flops of
      the despreader 460 to 583 um from a clk_core spare flop).
+(23) The whole sign-off of the first revision rebuilt by make signoff at commit 00ac03d, at 75 MHz: SIGNOFF
+     OPEN with slack and electrical open under their pending rows; 52 spare modules held and 5 added. The
+     run stopped in the late change and the steppings' plans.
+(24) The first revision rebuilt with the fixes of runs, Memory timing, Rebuilding the base (stall net kept,
+     free spare search, branch delay), at commit 4df0423: sign-off's slack and electrical groups alone, at
+     75 MHz; overflow and DRC from the flow.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -153,3 +161,5 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _memory_views: memory_timing.rst
 .. _memory_trial: memory_timing.rst
 .. _memory_trial2: memory_timing.rst
+.. _memory_rebuild: memory_timing.rst
+.. _memory_fixes: memory_timing.rst
