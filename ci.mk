@@ -47,12 +47,13 @@ ci-memory: memory-harness-ci check-memory-inputs check-memory-inputs-fails memor
 # Two lanes side by side, each in order: sign-off's function checks with the proofs that they share a folder
 # with (sign-off on CI_CORES cores), and the model, the flow and the SRAM views (the flow on NUM_CORES). No
 # lane writes a folder that the other reads; each sign-off run has its own --out. Each lane's output is
-# printed whole when it ends.
+# printed whole when it ends. A lane starts with make's flags cleared: the builds that sign-off starts
+# inherit them, and ran on one job each under the outer make's -j.
 .PHONY: ci-lane-function ci-lane-layout
 ci-lane-function:
-	@$(MAKE) --no-print-directory -j1 ci-formal ci-function ci-eco ci-stepping
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory ci-formal ci-function ci-eco ci-stepping
 ci-lane-layout:
-	@$(MAKE) --no-print-directory -j1 ci-model ci-layout ci-netlist ci-memory
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory ci-model ci-layout ci-netlist ci-memory
 
 ci: tools-present
 	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-lane-function ci-lane-layout
