@@ -731,7 +731,9 @@ revision is drawn in ``runs/memory_rebuild.png`` with its spare modules
 ringed; four of them stand between the sample buffers and the south edge,
 among the capture flops.
 
-.. list-table:: The rebuilt chain, 75 MHz, ns
+.. list-table:: The rebuilt chain, 75 MHz, ns (the steppings' setup and
+   frozen rows from their builds before the reach rule, their slew row after
+   it; excerpts in runs/memory_rebuild_signoff.txt)
    :header-rows: 1
 
    * - Figure
