@@ -44,5 +44,17 @@ ci-stepping: dolomite_acq_m1-design dolomite_acq_eco_m1-design
 ci-memory: memory-harness-ci check-memory-inputs check-memory-inputs-fails memory-views-built check-memory-views
 	signoff run $(SIGNOFF_CONFIG) --only rebuilt --out build/signoff/ci-views
 
-ci: tools-present ci-model ci-formal ci-function ci-layout ci-netlist ci-eco ci-stepping ci-memory
+# Two lanes side by side, each in order: sign-off's function checks with the proofs that they share a folder
+# with (sign-off on CI_CORES cores), and the model, the flow and the SRAM views (the flow on NUM_CORES). No
+# lane writes a folder that the other reads; each sign-off run has its own --out. Each lane's output is
+# printed whole when it ends. A lane starts with make's flags cleared: the builds that sign-off starts
+# inherit them, and ran on one job each under the outer make's -j.
+.PHONY: ci-lane-function ci-lane-layout
+ci-lane-function:
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory ci-formal ci-function ci-eco ci-stepping
+ci-lane-layout:
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory ci-model ci-layout ci-netlist ci-memory
+
+ci: tools-present
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-lane-function ci-lane-layout
 	@echo "ci: every check passed"
