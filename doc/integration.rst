@@ -107,7 +107,10 @@ the top's reset logic with no synchronizer. Each is asserted asynchronously
 and released inside the block through its own two-flop synchronizer. The top
 may assert either alone or both together, in any order. Each must be held low
 for at least 160 ns (12 ``clk_core`` or 8 ``clk_fabric`` periods) while its
-clock runs, so that the other domain sees it. In ``test_mode`` the reset
+clock runs, so that the other domain sees it. While ``fabric_rst_n`` is low
+the slave holds ``ahb_hreadyout`` low, unlike the AHB-Lite rule for HRESETn.
+If ``fabric_rst_n`` follows the bus reset, the interconnect must not give
+this slave the data phase while that reset is held. In ``test_mode`` the reset
 synchronizers are bypassed and the reset ports drive the flops directly.
 
 Scan

@@ -158,9 +158,11 @@ is set. Samples may come at any rate up to one per cycle. The sustained rate
 that the design is built for is one every 15 cycles.
 
 Windows are consecutive blocks of 1,024 accepted samples, counted from the
-cycle in which ENABLE becomes 1. While ENABLE is 0 no sample is accepted, the
-fill position returns to sample 0 and no window starts. A window that the
-engine already holds runs to its end and gives its result. Because the
+cycle in which ENABLE becomes 1. ENABLE is judged in the cycle after a sample
+is on the port. While ENABLE is 0 no sample is accepted and the fill position
+returns to sample 0. A window that the engine already holds runs to its end
+and gives its result. A window whose 1,024th sample was accepted is handed
+over and runs even if ENABLE falls before its handover. Because the
 ENABLE write crosses clocks, keep ``smp_valid`` low while you change ENABLE if
 you need to know which sample opens the first window.
 
@@ -172,8 +174,9 @@ is an overrun:
 * the window is discarded whole and takes no window number,
 * ingress refills the same buffer from sample 0, so later windows stay on
   1,024-sample boundaries,
-* IRQ_STATUS.OVERRUN is set, and the next result that enters the queue
-  carries the overrun flag.
+* IRQ_STATUS.OVERRUN and the overrun flag are set at the rising edge that
+  ends the handover cycle c_s + 3 (section Port timing), and the next result
+  that enters the queue carries the flag.
 
 The window number is an 8-bit count of the windows that the engine has
 started since the core reset, the first being 0.
@@ -227,11 +230,13 @@ queue is the output flop that drives ``res_data`` and ``res_valid``.
   taken. A word is taken at a rising edge of ``clk_core`` at which both
   ``res_valid`` and ``res_ready`` are high.
 * ``res_ready`` drives the load enable of the output flop directly, so the
-  next word can follow in the next cycle.
+  next word can follow in the next cycle. The flop also loads while it is
+  empty, so ``res_valid`` never waits for ``res_ready``.
 * The engine never waits for the link. If fewer than 2 words are free in the
-  queue in the push cycle, the whole result is dropped, IRQ_STATUS.DROPPED is
-  set and the next result that enters the queue carries the dropped flag. The
-  free words are counted before any word leaves the queue in that cycle.
+  queue in the push cycle, the whole result is dropped. IRQ_STATUS.DROPPED
+  and the dropped flag are set at the rising edge that ends the push cycle,
+  and the next result that enters the queue carries the flag. The free words
+  are counted before any word leaves the queue in that cycle.
 * While the core domain is in reset, ``res_valid`` is low.
 
 The flags overrun, dropped and code_changed are sticky. Each is reported in
@@ -323,21 +328,25 @@ AHB-Lite slave
 The slave serves a 64 KB map in ``clk_fabric``. A transfer is taken in its
 address phase when ``ahb_hsel`` and ``ahb_hready`` are high.
 
-* IDLE and BUSY transfers get a zero-wait OKAY response.
+* IDLE and BUSY transfers get a zero-wait OKAY response, except in the
+  cycles that section Resets at the ports excludes.
 * Only word accesses are served. ``ahb_hsize`` must be 010 and
   ``ahb_haddr[1:0]`` must be 00, or the transfer ends with ERROR and does
   nothing.
 * A NONSEQ or SEQ transfer of another size, or one that comes before both
   halves of the bridge are out of reset, is refused by the slave itself
-  without a trip through the bridge. Any other NONSEQ or SEQ transfer is
-  passed through the bridge to ``clk_core``, decoded and performed there, and
-  the slave holds ``ahb_hreadyout`` low until the answer returns. The number of wait states
-  depends on the phase of the two clocks and is not fixed. A write takes at
-  least 9 ``clk_core`` cycles from one to the next.
+  after one wait state, without a trip through the bridge. Any other NONSEQ
+  or SEQ transfer is passed through the bridge to ``clk_core``, decoded and
+  performed there, and the slave holds ``ahb_hreadyout`` low until the answer
+  returns. The number of wait states depends on the phase of the two clocks
+  and is not fixed. A write takes at least 9 ``clk_core`` cycles from one to
+  the next.
 * The transfer then ends OKAY or with the two-cycle ERROR response
   (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
   ``ahb_hrdata`` is valid in the last cycle of an OKAY read.
-* A transfer that ends with ERROR has no effect.
+* A transfer that ends with ERROR has no effect, except a code-spectrum or
+  twiddle-table write that a core reset meets (section Shared resources and
+  ordering).
 
 Address map
 -----------
@@ -374,8 +383,9 @@ Address map
 The word formats of the code chips, twiddle table and code spectrum are given
 in the specification, section Memories. The code chips are flops and are
 cleared by the core reset. The twiddle table and code spectrum are SRAM. They
-keep their contents through either reset and are undefined after power-up,
-so software must write both before it sets ENABLE.
+keep their contents through either reset, except as section Shared resources
+and ordering gives for a core reset during a write, and are undefined after
+power-up, so software must write both before it sets ENABLE.
 
 Registers
 ---------
@@ -423,7 +433,11 @@ Registers
 
 Bits not listed read as 0 and ignore writes. Writes to ID and STATUS end OKAY
 and change nothing. The registers are in ``clk_core`` and take their reset
-values on the core reset.
+values on the core reset. A register write or W1C takes effect at the rising
+edge that ends R, the ``clk_core`` cycle in which the bridge passes the
+access to the registers, and a register read returns the values held in R.
+R is the cycle before the landing cycle of section Code-spectrum writes
+during a window.
 
 * STATUS.BUSY is high while the engine holds a window (engine cycles 0 to N).
   STATUS[23:16] counts the windows started since the core reset, modulo 256,
@@ -431,8 +445,8 @@ values on the core reset.
   started. STATUS[11:8] counts the queue words and excludes the output flop.
 * IRQ_STATUS.RESULT is set when a result enters the queue, OVERRUN when a
   window is discarded and DROPPED when a result is dropped. Writing 1 to a
-  bit clears it. An event in the same ``clk_core`` cycle as the clearing
-  write leaves the bit set.
+  bit clears it. An event in cycle R of the clearing write leaves the bit
+  set.
 * THRESHOLD is used at the correlation decision. A write performed during a
   window may apply to that window or to the next one (the order is free), so
   change it between windows.
@@ -487,17 +501,21 @@ Shared resources and ordering
      - An access that the core had not acknowledged when the reset came ends
        with ERROR, and is never performed after the ERROR and never twice. An
        access that the core acknowledged just before the reset can still end
-       with OKAY, up to four ``clk_fabric`` cycles (75 ns) after the
+       with OKAY, up to four ``clk_fabric`` cycles (80 ns) after the
        assertion, because the acknowledge is already crossing. A register
-       written so is then reset.
+       written so is then reset. A core reset asserted between the address
+       phase of a code-spectrum or twiddle-table write and its response
+       leaves that whole table undefined, even when the access ends with
+       ERROR, so write the table again before you set ENABLE.
    * - Fabric reset during a bridge transfer
      - The master sees wait states while the reset is held and then the
        ERROR response that follows the release. A request that the core has
        not yet performed is dropped. One already performed stays performed,
        once.
    * - An access before both halves of the bridge are out of reset
-     - ERROR, no effect. This includes an access whose address phase falls
-       in the first cycle after either reset ends.
+     - ERROR, no effect. This includes an access whose address phase is
+       taken at the first or second ``clk_fabric`` rising edge after either
+       reset port rises.
 
 Resets at the ports
 ===================
@@ -515,11 +533,14 @@ While ``fabric_rst_n`` is low, ``ahb_hreadyout`` and ``ahb_hresp`` are 0 and
 samples are accepted, windows are processed and results leave on the link.
 
 After ``fabric_rst_n`` rises, the slave first gives one two-cycle ERROR
-response. It ends any data phase left pending by the reset and is ignored by
-the bus when the slave is not selected. The slave then idles and answers
-ERROR until both halves of the bridge are out of reset. An access whose
-address phase comes 12 ``clk_fabric`` cycles or more after the later of the
-two releases is served normally.
+response. It ends any data phase left pending by the reset. The bus ignores
+it when the slave is not selected. While ``fabric_rst_n`` is low, and at the
+first five ``clk_fabric`` rising edges after it rises, an IDLE or BUSY
+transfer must not select the slave, because the response would fall on it.
+A NONSEQ or SEQ transfer there ends with ERROR. The slave then idles and
+answers ERROR until both halves of the bridge are out of reset. An access
+whose address phase comes 12 ``clk_fabric`` cycles or more after the later of
+the two releases is served normally.
 
 Second revision
 ===============
@@ -598,10 +619,8 @@ passed the write on drops it. A write already passed on is performed once.
 In both cases you see wait states while the reset is held and then the ERROR
 response that follows the release, as in the first revision.
 
-A core reset asserted between the address phase of a code-spectrum write and
-its response leaves the whole code spectrum undefined, in both revisions,
-even though the access ends with ERROR. Write the code spectrum again before
-you set ENABLE.
+A core reset during a code-spectrum write leaves the whole code spectrum
+undefined, as in the first revision (section Shared resources and ordering).
 
 The first revision's testbench, run on the second revision, differs in its
 identity check (ID[7:0]) in every run and in the ``memories`` checks that

@@ -614,7 +614,9 @@ With ``core_rst_n`` alone asserted:
 * The core domain returns to its reset state at once. Ingress ignores
   ``smp_valid``, the engine stops, the result queue empties, ``res_valid``
   falls and the registers and code chips take their reset values. The SRAMs
-  keep their contents.
+  keep their contents, except that a code-spectrum or twiddle-table write
+  that the reset meets leaves that whole table undefined (section Resets
+  during a write).
 * The fabric half of the bridge is cleared within three ``clk_fabric`` edges.
   The AHB slave goes on running, ends an access waiting in the bridge with
   ERROR, and answers ERROR to all accesses until both halves are out of reset.
@@ -629,9 +631,11 @@ With ``fabric_rst_n`` alone asserted:
 * Ingress, the engine, the result link and the registers go on running.
   Windows and results continue, and interrupt status keeps collecting.
 * After release the slave gives one two-cycle ERROR response, which ends any
-  data phase left pending by the reset and is ignored by the bus when the
-  slave is not selected. It then idles and answers ERROR until both halves of
-  the bridge are out of reset.
+  data phase left pending by the reset. The bus ignores it when the slave is
+  not selected, and the interface, section Resets at the ports, gives the
+  edges at which an IDLE or BUSY transfer must not select the slave. The
+  slave then idles and answers ERROR until both halves of the bridge are out
+  of reset.
 
 Minimum reset length
 --------------------
@@ -1395,9 +1399,12 @@ bridge leaves no held write behind.
   address phase of a code-spectrum write and its response leaves the whole
   code spectrum undefined, in both revisions, because the reset can change
   the macro's select, write enable and address inside the landing cycle.
-  This is an exception to the rule that an access ending with ERROR has no
-  effect, and software must write the code spectrum again before it sets
-  ENABLE.
+  A twiddle-table write claims port 0 of its macro for one cycle in the same
+  way, and the reset clears ``host_twiddle`` and turns the address
+  multiplexer to the engine's address, so a core reset during it leaves the
+  whole twiddle table undefined. These are exceptions to the rule that an
+  access ending with ERROR has no effect, and software must write the table
+  again before it sets ENABLE.
 
 Verification of the second revision
 -----------------------------------
