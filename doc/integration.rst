@@ -67,11 +67,15 @@ straps across the whole block, macros included, in ground and power pairs
 ``VGND`` inside the block, so the top joins its own met5 straps to those pins
 and makes no other supply connection.
 
-The block's static drop must stay within 3% on each rail, with each SRAM
-taken at 5 mW. That 3% is the block's share. The drop in the top's grid, from the
-pads to the block's met5 pins, adds to it, so the top's own budget must hold
-the chip's total. The SRAM figure is an assumed load, not a characterized
-one, so the block's drop is an estimate.
+Each met5 strap runs the whole length of the die, 3,279 um, and met5 is the
+kit's top metal, so the top can reach the straps only at the die's west and
+east edges. The top must feed every ``VPWR`` and ``VGND`` strap at both ends.
+The block's static drop is measured with each strap fed at both of its ends
+and must stay within 3% on each rail, with each SRAM taken at 5 mW. A strap
+fed from one end alone drops about four times as much at its far end. That
+3% is the block's share. The drop in the top's grid, from the pads to the
+strap ends, adds to it, so the top's own budget must hold the chip's total.
+The SRAM figure is an assumed load, not a characterized one.
 
 Clocks
 ======

@@ -892,9 +892,12 @@ placed so that one pair lies on the east-west bars of the turned twiddle
 macro's ring. The met5 straps join the SRAM rings and form the block's
 power pins ``VPWR`` and ``VGND``. The SRAM supplies ``vccd1`` and ``vssd1``
 are joined to ``VPWR`` and ``VGND``. The static drop must stay within 3% of
-the supply on each rail, with each SRAM taken at 5 mW. The SRAM power is an
-assumed figure because the macros have typical Liberty views only, so the
-drop is an estimate.
+the supply on each rail, with each SRAM taken at 5 mW. Each strap is 1.6 um
+of met5 at 0.0285 ohm/sq, 58.4 ohm from end to end, and the top can reach it
+only at the die's west and east edges, so the drop is measured with each
+strap fed at both ends (``signoff/common/supply_sources.toml``, written from
+the layout by ``scripts/supply_sources.py``). The SRAM power of 5 mW is an
+assumed figure.
 
 Clock tree
 ----------
@@ -1029,9 +1032,9 @@ the register file, the sequencer and the hazard unit). A change that adds
 more than two flops in one place takes them from modules up to 300 um apart.
 
 A base rebuilt with the measured SRAM views (Memory timing views) runs the
-search again on its own placement. It gives 58 modules: 928 spare cells,
-3.1% of the design's own 30,422 cells, and 58 tie cells, with 110
-``clk_core`` and 6 ``clk_fabric`` spare flops. With the measured read times,
+search again on its own placement. It gives 57 modules: 912 spare cells,
+2.4% of the 38,101 cells of the placed design, and 57 tie cells, with 106
+``clk_core`` and 8 ``clk_fabric`` spare flops. With the measured read times,
 placement takes the 64 capture flops of the sample buffers' port 1 reads to
 the macros' ``dout1`` pins, between the macros and the core's south edge,
 and the search covers them there. The modules' names follow their new
@@ -1047,10 +1050,10 @@ file names a spare of an earlier base.
      - Count
      - Spare flops
    * - ``clk_core``
-     - 55
+     - 53
      - at least 24
    * - ``clk_fabric``
-     - 3
+     - 4
      - at least 4
 
 Modules are placed after the first global placement, where the logic then
@@ -1159,9 +1162,8 @@ delay is not spent from them. The right column gives the 90 MHz grade.
      - 13.3 ns each (section Clock-domain crossings)
      - 11.1 ns each
 
-Every path through an SRAM rests on the typical-only Liberty of the macros,
-so its slack is an estimate at the slow and fast corners. The constraints
-give the macros' own delays and checks twice the OCV margin of the cells.
+Every path through an SRAM is timed with the project's measured views of
+the macros at each corner, with the margins of section Views and margins.
 
 Verification
 ============
@@ -1983,7 +1985,15 @@ macros carry the cells' 5% OCV, widened by the method's own measured error
 where that is on the optimistic side: the late derate is 1.05 times (1 plus
 the largest such error of the harness check or the reduction), and the
 early derate 0.95 times (1 minus the largest pessimistic error), each
-error taken with its sign (R9-4).
+error taken with its sign (R9-4). This gives 1.267 late and 0.570 early on
+clock-to-dout. The input checks carry the same 26.7% of their measured
+value against the design. Every measured hold is positive, so hold checks
+are scaled by 1.267. Every measured setup is negative (down to -0.528 ns at
+ss), and a scale above 1 would loosen it, so setup checks take no scale and
+a setup margin of 0.2 ns on every macro clock pin instead, above the 0.141 ns
+that 26.7% of the largest setup gives. With clk_core's 0.4 ns the pins carry
+0.6 ns, clk_fabric's figure, which sign-off asks of every uncertainty that
+it does not tie to one clock.
 
 Measurement as run
 ------------------

@@ -58,6 +58,7 @@ ECO_DESIGN_JSON = $(ECO_BUILD)/design.json
 eco-design: $(ECO_DESIGN_JSON)
 $(ECO_DESIGN_JSON): $(ECO_SOURCE_RECORD) scripts/eco_design.py FORCE
 	@python3 scripts/eco_design.py $(ECO_SOURCE) $@
+	@python3 scripts/eco_design.py $(ECO_SOURCE) $(@D)/design_90mhz.json --period $(PERIOD_90mhz)
 
 # synthesis of the patched RTL, with the first revision's script and settings
 eco-synth: $(ECO_NETLIST)
@@ -119,6 +120,7 @@ signoff-eco-checks: memory-views-built
 	$(call eco_check,check-floorplan,CHECK_DEF=$(ECO_FINAL_DEF))
 	$(call eco_check,check-clocks,CLOCK_REPORT_INPUTS=)
 	$(call eco_check,check-pin-order,CHECK_DEF=$(ECO_FINAL_DEF))
+	$(call eco_check,check-supply-sources,CHECK_DEF=$(ECO_FINAL_DEF))
 	$(call eco_check,check-spares,SPARE_RECORD=$(ECO_BASE)/layout/spares.txt SPARE_START_DEF=$(ECO_BASE_DEF))
 	@echo "signoff-eco: summary"; cat $(ECO_SUMMARY)
 	@! grep -v " PASS$$" $(ECO_SUMMARY) > /dev/null || { echo "signoff-eco: not signed off"; exit 1; }

@@ -376,9 +376,15 @@ export ECO_SETUP_MARGIN ?= 0.15
 export ECO_EFFORT ?= high
 export ECO_ROUNDS ?= 3
 # On the routed layout, a clock gate's branch whose registers' mean arrival lies more than BRANCH_LEAD (ns)
-# ahead of the ungated registers' gets a BRANCH_BUFFER after its gate.
+# ahead of the ungated registers' gets the one of BRANCH_BUFFERS after its gate that leaves the least skew.
 export BRANCH_LEAD = 0.05
-export BRANCH_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export BRANCH_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+# Then, up to SUBTREE_ROUNDS times, the highest clock net above the earliest register whose registers all
+# arrive SUBTREE_ROOM (ns) or more before the latest one gets the one of BRANCH_BUFFERS that leaves the
+# least skew.
+export SUBTREE_ROUNDS = 16
+export SUBTREE_ROOM = 0.18
 # The routed layout is repaired only where it misses: an unconditional repair with the slew margin cost 0.1
 # to 0.7 ns of setup on every trial at 90 MHz (runs, Speed grade).
 export ROUTED_REPAIR ?= misses
@@ -415,7 +421,7 @@ $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/route_global.odb FORCE
 # timing repair on the extracted wires, where the routed layout misses
 eco: $(RESULTS_DIR)/eco.odb
 $(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb FORCE
-	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ECO_ROUNDS ROUTED_REPAIR BRANCH_LEAD BRANCH_BUFFER)
+	$(call late_stage,eco,$@,$< $(RCX_SLOW) $(RCX_FAST),$(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_EFFORT ECO_ROUNDS ROUTED_REPAIR BRANCH_LEAD BRANCH_BUFFERS SUBTREE_ROUNDS SUBTREE_ROOM)
 
 finish: $(FINAL_DEF)
 $(FINAL_DEF): $(RESULTS_DIR)/eco.odb FORCE
@@ -594,7 +600,13 @@ signoff:
 	echo "signoff: first revision's stepping"; cat build/dolomite_acq_m1/signoff_summary.txt; \
 	echo "signoff: second revision's stepping"; cat build/dolomite_acq_eco_m1/signoff_summary.txt; exit $$status
 
-signoff-checks: memory-views-built
+# the design description of the 90 MHz grade, whose bench runs clk_core at the grade's period
+GRADE_DESIGN_JSON = $(BUILD)/design_90mhz.json
+$(GRADE_DESIGN_JSON): design.json scripts/eco_design.py
+	@mkdir -p $(@D)
+	@python3 scripts/eco_design.py . $@ --period $(PERIOD_90mhz)
+
+signoff-checks: memory-views-built $(GRADE_DESIGN_JSON)
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(SIGNOFF_SUMMARY)
 	@if $(MAKE) handoff; then echo "build PASS" >> $(SIGNOFF_SUMMARY); \
@@ -607,6 +619,7 @@ signoff-checks: memory-views-built
 	$(call own_check,check-floorplan,CHECK_DEF=$(FINAL_DEF))
 	$(call own_check,check-clocks,CLOCK_REPORT_INPUTS=)
 	$(call own_check,check-pin-order,CHECK_DEF=$(FINAL_DEF))
+	$(call own_check,check-supply-sources,CHECK_DEF=$(FINAL_DEF))
 	$(call own_check,check-spares,)
 	@echo "signoff: summary"; cat $(SIGNOFF_SUMMARY)
 	@! grep -v " PASS$$" $(SIGNOFF_SUMMARY) > /dev/null || { echo "signoff: not signed off"; exit 1; }

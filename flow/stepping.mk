@@ -103,6 +103,7 @@ build/$(1)/src/patches.txt: $(4) FORCE
 $(1)-design: build/$(1)/design.json
 build/$(1)/design.json: build/$(1)/src/patches.txt scripts/eco_design.py FORCE
 	@python3 scripts/eco_design.py build/$(1)/src $$@
+	@python3 scripts/eco_design.py build/$(1)/src build/$(1)/design_90mhz.json --period $$(PERIOD_90mhz)
 
 $(1)-synth: build/$(1)/src/patches.txt
 	@$$($(1)_MAKE) build/$(1)/synth/$$(DESIGN_NAME).v
@@ -158,6 +159,7 @@ signoff-$(1)-checks: memory-views-built
 	$(call stepping_check,$(1),$(2),check-floorplan,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
 	$(call stepping_check,$(1),$(2),check-clocks,CLOCK_REPORT_INPUTS=)
 	$(call stepping_check,$(1),$(2),check-pin-order,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
+	$(call stepping_check,$(1),$(2),check-supply-sources,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
 	$(call stepping_check,$(1),$(2),check-masks,MASK_START=$(2)/final/$$(DESIGN_NAME).gds)
 	$(call stepping_check,$(1),$(2),check-spares,SPARE_RECORD=$$(STEPPING_SPARES) SPARE_CHAINS=$(2)/layout/scan_chains.txt \
 	  SPARE_NETLIST=$(2)/synth/$$(DESIGN_NAME).v SPARE_START_DEF=$(2)/final/$$(DESIGN_NAME).def \

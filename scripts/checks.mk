@@ -55,3 +55,20 @@ xcheck-bad:
 	  echo "xcheck-bad: FAIL, the check did not catch the missing reset (see $$log)"; \
 	  exit 1; \
 	fi
+
+# Sign-off feeds the supply at the met5 strap ends that signoff/common/supply_sources.toml lists, which must be
+# those of the layout.
+SUPPLY_SOURCES = signoff/common/supply_sources.toml
+SUPPLY_CASE = tests/cases/supply_sources
+.PHONY: check-supply-sources check-supply-sources-fails
+check-supply-sources:
+	@test -f $(CHECK_DEF) || { echo "check-supply-sources: $(CHECK_DEF) is missing; run make"; exit 1; }
+	python3 scripts/supply_sources.py $(CHECK_DEF) --check $(SUPPLY_SOURCES)
+
+# The check must refuse a list with one strap moved, and a strap that stops short of the die edge.
+check-supply-sources-fails:
+	@if python3 scripts/supply_sources.py $(SUPPLY_CASE)/straps.def --check $(SUPPLY_CASE)/moved.toml; then \
+	  echo "check-supply-sources-fails: FAIL, the check took a list with a moved strap"; exit 1; fi
+	@if python3 scripts/supply_sources.py $(SUPPLY_CASE)/short_strap.def --check $(SUPPLY_SOURCES); then \
+	  echo "check-supply-sources-fails: FAIL, the check took a strap that stops short of the die edge"; exit 1; fi
+	@echo "check-supply-sources-fails: the check refused both bad inputs, as it must"

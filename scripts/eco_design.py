@@ -15,7 +15,7 @@ def say(message):
 
 def moved(path, source):
     """A path of the project as it stands in the copy, where the copy holds it."""
-    copied = os.path.join(source, path)
+    copied = os.path.normpath(os.path.join(source, path))
     return copied if os.path.exists(copied) else path
 
 
@@ -23,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="the patched copy of the sources, with its own design.json")
     parser.add_argument("output", help="design description to write")
+    parser.add_argument("--period", type=float, help="clk_core period in ns for every bench run, for a speed grade")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.source, "design.json")) as handle:
@@ -48,6 +49,15 @@ def main():
         elif isinstance(value, str):
             owner[keys[-1]] = moved(value, arguments.source)
 
+    # run the bench at the grade's period, which sign-off passes to every run as the first clock's
+    if arguments.period is not None:
+        core = design["clocks"][0]
+        if core["port"] != "clk_core":
+            say(f"FAIL, the first clock is {core['port']}, not clk_core")
+            return 1
+        core["period_ns"] = arguments.period
+        core["target_ns"] = arguments.period
+
     missing = [path for keys in PATH_KEYS[:2] for path in design[keys[0]] if not os.path.exists(path)]
     if missing:
         say(f"FAIL, {missing[0]} is missing")
@@ -56,7 +66,7 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
     say(f"wrote {arguments.output}: {len(design['files'])} RTL files and {len(design['bench']['files'])} bench files "
-        f"from {arguments.source}")
+        f"from {arguments.source}, clk_core at {design['clocks'][0]['period_ns']} ns")
     return 0
 
 

@@ -1,5 +1,5 @@
 # Dolomite-ACQ, first revision, 75 MHz speed grade
-include = ["signoff/dolomite_acq.limits.toml", "signoff/common/block.toml"]
+include = ["signoff/dolomite_acq.limits.toml", "signoff/common/block.toml", "signoff/common/supply_sources.toml"]
 
 [vars]
 # the flow's build folder; another layout of the same RTL is judged with -D build=FOLDER

@@ -1,5 +1,5 @@
 # Dolomite-ACQ, second revision with the late change, 75 MHz speed grade
-include = ["signoff/dolomite_acq_eco.limits.toml", "signoff/common/block.toml",
+include = ["signoff/dolomite_acq_eco.limits.toml", "signoff/common/block.toml", "signoff/common/supply_sources.toml",
   "signoff/common/late_change.toml"]
 
 [vars]

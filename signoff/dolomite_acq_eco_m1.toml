@@ -1,5 +1,5 @@
 # Dolomite-ACQ, metal stepping 1 of the second revision, 75 MHz speed grade
-include = ["signoff/dolomite_acq_eco.limits.toml", "signoff/common/block.toml", "signoff/common/stepping.toml"]
+include = ["signoff/dolomite_acq_eco.limits.toml", "signoff/common/block.toml", "signoff/common/supply_sources.toml", "signoff/common/stepping.toml"]
 
 [vars]
 # The stepping's build folder, the second revision's signed-off layout that it starts from, and the stepping's

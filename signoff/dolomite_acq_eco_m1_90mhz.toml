@@ -1,13 +1,13 @@
 # Dolomite-ACQ, metal stepping 1 of the second revision, 90 MHz speed grade
-include = ["signoff/dolomite_acq_eco_90mhz.limits.toml", "signoff/common/block.toml", "signoff/common/stepping.toml"]
+include = ["signoff/dolomite_acq_eco_90mhz.limits.toml", "signoff/common/block.toml", "signoff/common/supply_sources.toml", "signoff/common/stepping.toml"]
 
 [vars]
 # The stepping's build folder, the second revision's signed-off layout that it starts from, and the stepping's
-# patched copy of the sources, whose design description scripts/eco_design.py writes.
+# patched copy of the sources, whose design description scripts/eco_design.py writes with clk_core at the grade's period in every bench run.
 build = "build/dolomite_acq_eco_m1"
 start = "build/dolomite_acq_eco"
 sources = "build/dolomite_acq_eco_m1/src"
-description = "build/dolomite_acq_eco_m1/design.json"
+description = "build/dolomite_acq_eco_m1/design_90mhz.json"
 core_period = "11.111"
 
 # scan ports in operation and capture: a quarter of clk_core's period at each end
@@ -17,7 +17,7 @@ modes = ["func", "capture"]
 input_ns = [0.0, 2.777]
 output_ns = [0.0, 2.777]
 
-# the bench's workload with clk_core at the grade's period, for the power figure; the second revision's
+# the bench's workload run, at the grade's period like every run, for the power figure; the second revision's
 # bench names its workload run after the write burst that the change adds to it
 [power]
-workload = "test=workload,eco_write_burst +period_ns=11.111"
+workload = "test=workload,eco_write_burst"
