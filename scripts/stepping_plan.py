@@ -838,12 +838,15 @@ def main():
              "bit 3 on a register read")
         merge_term(read_3, register_read, place_of(read_3.name), "done_rdata[3]")
 
+        # Bit 4's strobe and OR go beside its flop, as bit 3's NOR does: on the base built with the macros'
+        # measured input checks no OR within reach of the status flop's module was also within reach of the
+        # flop's old next state.
         read_id = new_net("stepping_read_id")
-        id_miss = function_net("hit_id", here, inverted=True)
-        gate("nor2_2", first, {"A": read_low, "B": id_miss}, read_id, "ID read strobe")
+        id_miss = function_net("hit_id", place_of(read_4.name), inverted=True)
+        gate("nor2_2", place_of(read_4.name), {"A": read_low, "B": id_miss}, read_id, "ID read strobe")
         read_old = netlist.net(read_4, "D")
         read_next = new_net("stepping_done_rdata_4_d")
-        gate(("xor2_1", "or2_2"), first, {"A": read_old, "B": read_id}, read_next,
+        gate(("xor2_1", "or2_2"), place_of(read_4.name), {"A": read_old, "B": read_id}, read_next,
              "done_rdata[4] with ID[4], as an OR")
         connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
 
