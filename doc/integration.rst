@@ -181,6 +181,29 @@ and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
 
+After release 1.4
+=================
+
+The flow on main times the SRAM macros with the project's measured views
+(views/liberty; specification, Memory timing views) at every corner, where
+release 1.4 used the kit's typical-only view, and its first revision is
+built and signed off with them. No release has come of it yet, so the
+hand-off views are release 1.4's. A release from it will differ for the top
+as follows:
+
+* Every mask changes, because the base layers are placed, built and routed
+  again, with the clock tree and the spare cells (57 modules) in new places.
+  The outline, the pins, their order and the abstract stay release 1.4's.
+* The block's Liberty views and SDC are timed with the measured macro views.
+  The macros' clock-to-dout carries a derate of 1.267 late and 0.570 early,
+  their hold checks 1.267, and each macro clock pin 0.6 ns of setup
+  uncertainty (constraints/clocks.sdc).
+* Neither speed grade meets setup with the measured memory timing, at ss or
+  at tt, because the macros read later than a clock period allows (README,
+  Status). The Liberty views show those misses on the paths that start at
+  the macros.
+* The top must feed every met5 strap at both ends (section Power).
+
 What changes with metal stepping 1
 ==================================
 
@@ -293,7 +316,7 @@ top it differs in these points only:
 
 * The ID register reads 0xAC01_1002 instead of 0xAC01_1001.
 * An AHB write to the code spectrum while a window runs ends OKAY after the
-  usual 10 or 11 wait states of a register write, where the first revision
+  wait states of a register write (10 or 11 at 75 MHz), where the first revision
   answers ERROR. The bus is never held longer than that. Reads of the code
   spectrum, twiddle accesses and code-chip writes during a window still end
   with ERROR.
@@ -308,23 +331,20 @@ Estimates, and the measured SRAM views
 ======================================
 
 Every hand-off view up to release 1.4 was timed with the kit's typical-only
-Liberty of the SRAM macros under a 10% derate. Each figure that rests on the
-macros in those views is therefore an estimate:
-
-* the slack of each path that starts or ends at an SRAM pin, at both the
-  slow and the fast corner, and the SRAM arcs in the block's Liberty view,
-* the SRAM read data time of about 7.2 ns used in the timing budgets,
-* the balance of the SRAM clock pins in the clock tree,
-* the static IR drop, which takes each SRAM at an assumed 5 mW,
-* the block's power, where it includes the SRAMs.
-
-The project has since measured both macro types at ss, tt and ff and written
-its own views of them (views/liberty; specification, Memory timing views).
-With them, release 1.4's layouts miss setup by 10.6 to 12.7 ns at ss in the
+Liberty of the SRAM macros under a 10% derate, so each figure of those
+releases that rests on the macros is an estimate. Measured on the project's
+own views, release 1.4's layouts miss setup by 10.6 to 12.7 ns at ss in the
 macros' read data, and the macros need a clock period of 25.0 to 27.4 ns at
-ss and 15.1 to 16.1 ns at tt (runs, Memory timing). No release has been
-timed with the measured views yet: the top should take release 1.4's timing
-of the SRAM paths as unproven at ss and tt, and the work banks' measured
-5.5 to 6.5 mW in the bench's workload, over the 5 mW that the drop figures
-assume. The standard cells' figures are characterized at all corners and
-are not estimates.
+ss and 15.1 to 16.1 ns at tt (runs, Memory timing), so the top should take
+release 1.4's timing of the SRAM paths as unproven at ss and tt. With the
+measured views, what stays an estimate is:
+
+* the static IR drop, which takes each SRAM at an assumed 5 mW, where the
+  bench's workload gives the work banks 5.5 mW at 75 MHz and 6.5 mW at
+  90 MHz by the measured read and write energies,
+* the measured views themselves, whose harness misses the kit's cell
+  Liberty by up to 20.7% fast and 40.0% slow, which the macros' derates
+  carry.
+
+The standard cells' figures are characterized at all corners and are not
+estimates.

@@ -5,7 +5,7 @@ Each row is one run of the flow on the committed RTL, or for the late change on 
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
 macros come from their typical-only Liberty and are estimates, but for the rows memory_views,
-memory_trial, memory_trial2, memory_rebuild and memory_fixes, which use the measured views.
+memory_trial, memory_trial2, memory_rebuild, memory_fixes and signoff_mends, which use the measured views.
 
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
@@ -63,6 +63,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `memory_trial2`_    sign-off      -8.601 ns (21)      -3629 ns (21)      +0.090  0 (6)       not run     52 held (22)
 `memory_rebuild`_   sign-off      -8.500 ns (23)      -3572 ns (23)      +0.096  0           0           57 modules (23)
 `memory_fixes`_     sign-off      -8.663 ns (24)      -3617 ns (24)      +0.092  0           0           58 modules (24)
+`signoff_mends`_    sign-off      -8.779 ns (25)      -3637 ns (25)      +0.095  22 (25)     0           57 modules (25)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -106,6 +107,10 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (24) The first revision rebuilt with the fixes of runs, Memory timing, Rebuilding the base (stall net kept,
      free spare search, branch delay), at commit 4df0423: sign-off's slack and electrical groups alone, at
      75 MHz; overflow and DRC from the flow.
+(25) The whole sign-off of the first revision rebuilt by make signoff at commit a4a21c6, with the macros'
+     input checks at their margins, at 75 MHz: SIGNOFF OPEN with slack and electrical open under their
+     pending rows. Global routing ends 22 tracks over on two gcell edges, which detailed routing clears.
+     The run stopped in the late change (13 shorts after its repair) and in the first revision's stepping.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -163,3 +168,4 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _memory_trial2: memory_timing.rst
 .. _memory_rebuild: memory_timing.rst
 .. _memory_fixes: memory_timing.rst
+.. _signoff_mends: signoff_strength.rst

@@ -1,32 +1,32 @@
 name,figure,value
 dolomite_acq,bench_window_cycles,12450
-dolomite_acq,cell_area_um2,323903
+dolomite_acq,cell_area_um2,336803
 dolomite_acq,core_area_um2,3.48385e+06
 dolomite_acq,die_area_um2,3.57684e+06
 dolomite_acq,excepted_endpoints,530
 dolomite_acq,exceptions,14
-dolomite_acq,hold_slack_ns,0.094605
+dolomite_acq,hold_slack_ns,0.094849
 dolomite_acq,max_delays_ns,13.3
 dolomite_acq,period_ns,13.333
-dolomite_acq,power_mw,104.892
-dolomite_acq,setup_slack_ns,1.54855
-dolomite_acq,synth_cells,18928
-dolomite_acq,timed_endpoints,32070
-dolomite_acq,wire_length_um,2.29137e+06
+dolomite_acq,power_mw,103.303
+dolomite_acq,setup_slack_ns,-8.77931
+dolomite_acq,synth_cells,18454
+dolomite_acq,timed_endpoints,32100
+dolomite_acq,wire_length_um,2.62292e+06
 dolomite_acq_90mhz,bench_window_cycles,12450
-dolomite_acq_90mhz,cell_area_um2,323903
+dolomite_acq_90mhz,cell_area_um2,336803
 dolomite_acq_90mhz,core_area_um2,3.48385e+06
 dolomite_acq_90mhz,die_area_um2,3.57684e+06
 dolomite_acq_90mhz,excepted_endpoints,530
 dolomite_acq_90mhz,exceptions,14
-dolomite_acq_90mhz,hold_slack_ns,0.094605
+dolomite_acq_90mhz,hold_slack_ns,0.094849
 dolomite_acq_90mhz,max_delays_ns,11.1
 dolomite_acq_90mhz,period_ns,11.111
-dolomite_acq_90mhz,power_mw,116.362
-dolomite_acq_90mhz,setup_slack_ns,0.16971
-dolomite_acq_90mhz,synth_cells,18928
-dolomite_acq_90mhz,timed_endpoints,32070
-dolomite_acq_90mhz,wire_length_um,2.29137e+06
+dolomite_acq_90mhz,power_mw,113.932
+dolomite_acq_90mhz,setup_slack_ns,-9.8903
+dolomite_acq_90mhz,synth_cells,18454
+dolomite_acq_90mhz,timed_endpoints,32100
+dolomite_acq_90mhz,wire_length_um,2.62292e+06
 dolomite_acq_eco,bench_window_cycles,12517
 dolomite_acq_eco,cell_area_um2,324985
 dolomite_acq_eco,core_area_um2,3.48385e+06

@@ -1,0 +1,209 @@
+Sign-off strength
+=================
+
+Three checks of the laid-out block were weaker than the specification and
+the README said: the SRAM macros' input checks, the 90 MHz grade's bench, and
+the static IR drop. Commit a4a21c6 mends all three in one change of the
+constraints, the flow and the sign-off setup. Its ``make signoff`` rebuilt
+the first revision from empty build folders and signed it off at both
+grades, and then stopped in the late change and in the first revision's
+stepping, on the new base's congestion (section Run of commit a4a21c6).
+
+SRAM input checks
+=================
+
+The constraints carried ``-early -cell_delay 0.570``, ``-late -cell_delay
+1.267`` and ``-late -cell_check 1.267`` on the macros. The timer scales a
+hold check by the early check factor and a setup check by the late one, so
+every hold at a macro input was taken at 1.0, and the late factor made the
+measured setups, which are all negative, more negative, which loosened them.
+``tests/cases/sram_check_margin`` times a ``dfxtp_1`` into ``csb0`` of the
+512-word macro at ff with either set of lines (``CASE=former`` or
+``CASE=current sta -no_init -exit tests/cases/sram_check_margin/case.tcl``)::
+
+    former    0.050  clock uncertainty     0.248  library hold time
+             -0.400  clock uncertainty     0.218  library setup time (-0.218 ns)
+    current   0.050  clock uncertainty     0.314  library hold time
+             -0.600  clock uncertainty     0.172  library setup time (-0.172 ns)
+
+Now the hold checks take ``-early -cell_check 1.267`` (26.7% of the measured
+hold against the design), and the setup checks take no scale but 0.2 ns of
+setup uncertainty on every macro clock pin over clk_core's 0.4 ns. 26.7% of
+the largest measured setup (0.528 ns at ss) is 0.141 ns. A first form with
+0.15 ns gave the pins 0.55 ns, and sign-off's SDC check judged that figure
+against clk_fabric's 0.6 ns ("uncertainty/func: clk_fabric setup: 0.55 ns"),
+since it can't tie a pin's figure to one clock, so the margin is 0.2 ns. The
+select pin above is 0.246 ns tighter for setup and 0.066 ns for hold. The
+flow reads the same constraints, so synthesis, repair and the routed repair
+close hold at ff against them.
+
+On the rebuilt first revision the worst hold into a macro input at ff is
++0.132 ns (``u_ingress.write_i[2]`` to ``u_sample_buffer0``'s ``din0[2]``,
+library hold 0.316 ns after the scale), and the worst hold of the block
++0.095 ns (the interrupt synchronizer).
+
+The 90 MHz bench
+================
+
+Each 90 MHz configuration took the design description of the 75 MHz grade,
+whose first clock is clk_core at 13.333 ns, and sign-off passes that period
+to every bench, coverage, mutant and gate-level run. Only the power workload
+ran at 11.111 ns. Now ``scripts/eco_design.py --period 11.111`` writes a
+description of each layout's sources with clk_core at 11.111 ns
+(``build/*/design_90mhz.json``), and the 90 MHz configurations read it.
+
+At 11.111 ns one run fails in both revisions, ``reset_traffic``::
+
+    [1846694.7 ns core 166189] core reset in mid-traffic
+    ERROR 2039013.7 ns core 183497 fabric 101950: read of 0120 returned df5bcce6, expected 00000000
+
+A simulation with a monitor bound beside the unchanged sources followed the
+read. Its address phase is taken at 2038813.7 ns, the registers perform it
+at core edge 183486 and the fabric half holds the answer at 2038973.7 ns.
+``core_rst_n`` is asserted at 2038979.8 ns, and the read ends OKAY at
+2039013.7 ns with the word held before the reset. The interface allows this
+(Shared resources and ordering, row Core reset during a bridge transfer).
+The locked testbench's register model clears the code chips when the reset
+is asserted and checks the finished read against them. Whether a chip read
+is in flight when the reset lands depends on the clock ratio and the seed
+together. At 13.333 ns the same race fails 9 of 160 seeds (41, 67, 100, 101,
+122, 131, 141, 157, 159), but not sign-off's seed. The second revision's run
+also fails its own testbench's bound of 10 or 11 wait states on a register
+write ("register write took 9 wait states"). The interface gives that bound
+at the nominal periods, and at 11.111 ns a register write takes 9. The other
+ten runs pass at 11.111 ns in both revisions.
+
+The failing run stays in. Coverage and the mutant check need every run to
+pass, so at 90 MHz both stop on it. These are the pending rows
+``dolomite_acq*_90mhz:bench``, ``:coverage``, ``:mutants`` and ``:gatesim``.
+
+Static IR drop
+==============
+
+Sign-off fed each supply net over its block pins on their highest layer. The
+pins are the met5 straps themselves, each the die's whole length, so the
+reported 0.046% (75 MHz) and 0.050% (90 MHz) of release 1.4 counted only the
+drop from the straps down to the rails. Each strap is 1.6 um of met5 at
+0.0285 ohm/sq, 58.4 ohm from end to end. At 104.9 mW each of the 39 straps
+of a net carries about 1.49 mA, which gives about 10.9 mV (0.61%) at the
+middle of a strap fed at both ends under an even load, and 43.5 mV (2.4%) at
+the far end of one fed from one end, by hand.
+
+``signoff/common/supply_sources.toml`` now gives sign-off the two ends of
+every strap as sources (39 straps of each net on this layout, at x = 0.8 and
+3,278.54 um). ``scripts/supply_sources.py`` writes it from the final DEF, and
+``make check-supply-sources``, one of every layout's own checks, compares
+it, and fails on a list with one strap moved and on a strap that stops short
+of the die edge (``make check-supply-sources-fails``, in CI). The
+integration notes require the top to feed every strap at both ends.
+
+Flow faults found on the way
+============================
+
+Two builds of the first revision with the new constraints, before the
+release run, showed three faults of the routed repair stage
+(``flow/eco.tcl``):
+
+* A repair round made the layout worse and was kept. Its reroute took a new
+  ``clkbuf_1`` 452 um round a 59 um gap to a ``buf_4`` (112.7 fF against a
+  limit of 81.5 fF, slew 2.07 ns, 847 pins over a limit against 834 before
+  the round). A round that makes setup, hold or a limit worse without
+  mending hold is now undone.
+* The buffer after a clock gate whose branch leads overshot. The
+  despreader's branch was 0.083 ns ahead, a ``clkbuf_8`` adds 0.22 ns at ss,
+  and the skew rose to 0.386 ns (0.344 ns without it), against the 0.3 ns of
+  ``make check-clocks``. Each of five buffer sizes is now tried in the new
+  buffer's place and the one that leaves the least skew is kept, or none.
+  Here none is kept.
+* The branch's own spread (0.265 ns) and that of the ungated registers
+  (0.265 ns) left 0.344 ns whatever the branch buffer. The earliest
+  register's clock path is now followed up from its leaf, and the highest net
+  whose registers all arrive 0.18 ns or more before the latest one gets a
+  delay buffer while the skew shrinks. Three ``clkbuf_16`` took the skew
+  from 0.350 to 0.236 ns in the stage's own timing, and ``make check-clocks``
+  read 0.239 ns at ss, 0.141 ns at tt and 0.099 ns at ff.
+
+The spare search ran again on the new placement and gives 57 modules (53
+``clk_core``, 4 ``clk_fabric``), 912 spare cells and 57 tie cells. The
+specification's table follows it, since the spare check holds the layout to
+the table.
+
+Global routing ends 22 tracks over the physical tracks on two gcell edges
+after its three full routes, in the code chips' area at the west end (x 407
+to 455 um, y 441 to 600 um, up to 138% of what detailed routing can fill).
+Detailed routing completes with no violation. ``make check-overflow`` fails,
+and the miss is listed (pending row ``route_overflow``). A fourth full route
+was not tried, because the three rounds did not converge (2,357, 2,641 and
+2,793 tracks over the adjusted capacity after each repair).
+
+Run of commit a4a21c6
+=====================
+
+``make signoff`` of commit a4a21c6 (17:52 to 19:00) built the first
+revision from an empty folder, with the spare search, the branch and subtree
+buffers and the undone repair round as above, and reproduced the trial
+builds' figures.
+
+.. list-table:: First revision, sign-off of commit a4a21c6
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 90 MHz
+   * - Verdict
+     - SIGNOFF OPEN, 28 passed, open slack and electrical
+     - SIGNOFF OPEN, 24 passed, open bench, coverage, mutants, gatesim,
+       slack and electrical
+   * - Setup at ss, tt, ff (ns)
+     - -8.779, -2.313, +0.354
+     - -9.890, -3.424, -0.757
+   * - Hold at ff (ns)
+     - +0.095
+     - +0.095
+   * - Power at tt, static IR drop at the strap ends
+     - 103.3 mW, 0.475% (8.54 mV)
+     - 113.9 mW, 0.542% (9.76 mV)
+   * - Slew over 0.75 ns at ss
+     - 834 pins, up to 1.418 ns (the macros' ``dout``)
+     - the same
+   * - Cycles per window
+     - 12,450
+     - 12,450
+   * - Coverage, lines and branches; mutants
+     - 99.4%, 97.4%; 86.7% and 95.0%
+     - not measured (the failing run)
+
+Sign-off's clock figures: skew 0.280 ns, port skew 0.089 ns, clock slew
+83 ps. The project's own checks: scan flush, four-state reset check,
+floorplan, clocks (0.239 ns at ss), pin order, supply sources and spares
+pass, and ``check-overflow`` fails (22 tracks, above).
+
+The late change then stopped after its repair::
+
+    late_change: timing: routed change, setup -11.036 ns, hold 0.073 ns, 132 pins over a slew, load or fanout limit
+    late_change: repair: 69 cells added, 372 resized, 45 moved, 0 removed, 913 nets to route again
+    late_change: repair: detailed routing leaves 13 DRC violations
+    Error: late_change.tcl, 536 late_change: the repair left 13 DRC and 0 antenna violations
+
+The cones that the change copies include the register file's read select,
+whose cells now lie up to about 1.1 mm apart (the ID decode net that the
+stepping's plan reads is 1,133 um from the status flops), and the copied
+gates of drive 1 gave 7.5 ns of slew before the repair. The 13 shorts that
+the repair's reroute left are at the band's west mouth, (428 to 440 um, 443
+to 452 um), the place where the base's own global routing overflows.
+
+The first revision's stepping stopped in its plan: no spare OR was within
+reach of both the ID read strobe, placed in the status flop's module, and
+``done_rdata[4]``'s old next state. The plan now places that strobe and its
+OR beside ``done_rdata[4]``, as it places bit 3's NOR, and then finds 34
+spares with buffers of up to 795 um. The metal routing of its 61 nets on
+met1 to met3 then left 6 gcell edges short of tracks and stopped (GRT-0116).
+Neither the second revision nor the steppings were built, so their
+configurations were not signed off.
+
+What limits both is the base's congestion at the band's west mouth, which
+the earlier base of the same RTL and flow (commit 1d9c643, without this
+change's constraints) did not have: the new constraints changed synthesis
+and the placement that follows it. A fix has to give the mouth room in the
+floorplan or the placement, and it changes the base, so the first revision
+must be signed off again with it.
