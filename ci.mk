@@ -6,9 +6,11 @@ CI_CORES ?= 8
 
 .PHONY: ci ci-function ci-model ci-formal ci-layout ci-netlist ci-eco ci-stepping ci-memory
 
-# run the bench in the four-state simulator and the mutant probes, then coverage and mutants through sign-off
-ci-function: bench-four-state mutant-probe
+# run the bench in the four-state simulator and the mutant probes, then coverage and mutants through sign-off,
+# and the bench of the 90 MHz grade with clk_core at its period
+ci-function: bench-four-state mutant-probe $(GRADE_DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-function
+	signoff run signoff/dolomite_acq_90mhz.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-function-90mhz
 
 # check the reference model and its generated cases
 ci-model: model-test model-cases
@@ -30,6 +32,7 @@ ci-netlist: scan-flush scan-flush-bad xcheck xcheck-rtl xcheck-bad
 ECO_CONFIG = signoff/dolomite_acq_eco.toml
 ci-eco: eco-design eco-synth formal-hazard-eco
 	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out build/signoff/ci-eco
+	signoff run signoff/dolomite_acq_eco_90mhz.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff/ci-eco-90mhz
 	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST) --out build/signoff/ci-eco-early
 
 # The metal steppings: their patches applied to copies of both revisions, and their bench on the patched RTL
