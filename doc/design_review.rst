@@ -1275,3 +1275,65 @@ reports, not here.
        The longest new wire is 528 um behind a spare ``buf_8``.
      - The stepping stages, ``make check-masks``, the proof, and sign-off's
        electrical and slack groups on both steppings. Open: the comparison.
+   * - R9-24 The macros' input checks without their margin
+     - The constraints scaled the macros' checks by the late factor alone.
+       The timer scales a hold check by the early check factor, so every hold
+       at a macro input was taken at 1.0, and the negative measured setups
+       became more negative under 1.267, which loosened them (``csb0`` of
+       the 512-word macro at ff: hold 0.248 ns, setup -0.172 became -0.218 ns).
+     - High
+     - Hold checks take 1.267 as the early check factor (0.314 ns), setup
+       checks no scale but 0.2 ns of setup uncertainty on each macro clock
+       pin over clk_core's 0.4 ns. The specification states the margin once.
+     - ``tests/cases/sram_check_margin`` (former and current lines), and
+       sign-off of the first revision at commit a4a21c6: hold into the macro
+       inputs at ff +0.132 ns.
+   * - R9-25 The 90 MHz grade judged by the 75 MHz bench
+     - Every 90 MHz configuration took the description with clk_core at
+       13.333 ns, so its bench, coverage, mutant and gate-level runs were the
+       75 MHz grade's, and the README's 12,517 cycles per window at 90 MHz
+       came from the 75 MHz clock ratio.
+     - High
+     - Each 90 MHz configuration reads a description with clk_core at
+       11.111 ns. ``reset_traffic`` fails there in the locked testbench's
+       register model, which checks a chip read performed before a core reset
+       against its cleared model, and in the second revision's wait-state
+       bound, which is the nominal periods'. The second revision's window
+       takes 12,510 cycles with 60 write stalls at 90 MHz.
+     - Sign-off's bench, coverage, mutant and gate-level checks at 90 MHz;
+       pending rows ``dolomite_acq*_90mhz``. Open: the locked testbench's
+       model, and the second revision's bound at 90 MHz.
+   * - R9-26 IR drop with the met5 straps taken as ideal
+     - Sign-off fed each net over its block pins, which are the met5 straps
+       themselves, so the 0.046% and 0.050% of release 1.4 left out the
+       straps' own 58.4 ohm from end to end.
+     - High
+     - Sign-off feeds both ends of every strap at the die's west and east
+       edges (0.475% and 0.542% on the first revision at commit a4a21c6); the
+       list is written from the layout and compared with it, and the
+       integration notes ask the top to feed every strap at both ends.
+     - Sign-off's ir check; ``make check-supply-sources`` and its failing
+       cases.
+   * - R9-27 A routed repair round that makes the layout worse
+     - On the first base with the new constraints the routed repair's one
+       round took a new ``clkbuf_1`` 452 um round a 59 um gap, 112.7 fF
+       against a limit of 81.5 fF, and kept it. A clkbuf_8 after a clock gate
+       that led by 0.083 ns overshot and left 0.386 ns of skew at ss.
+     - Medium
+     - A round that makes setup, hold or a limit worse without mending hold is
+       undone; the branch buffer is chosen among five sizes by the skew that
+       it leaves, or left out, and delay buffers on the earliest subtrees
+       take the skew to 0.239 ns.
+     - ``make check-clocks`` and sign-off's electrical group at commit
+       a4a21c6.
+   * - R9-28 The base's band near its routing capacity
+     - With the new constraints synthesis and placement changed, and global
+       routing of the first revision ends 22 tracks over at the band's west
+       mouth. There the late change's repair leaves 13 shorts, and the first
+       stepping's metal routing 6 gcell edges short of tracks. Room at the
+       mouth moved the overflow to the band's north edge in a trial.
+     - High
+     - Not fixed. The second revision and both steppings are not built on
+       this base, and release 1.5 is not cut.
+     - ``make check-overflow`` (pending row ``route_overflow``), the late
+       change and stepping stages. Open.

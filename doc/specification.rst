@@ -1492,8 +1492,10 @@ reset of both domains. The run that holds ``workload`` and ``eco_write_burst``
 prints ``FIGURE window_cycles`` once, for the longest window of the two.
 
 Sign-off's bench, coverage and mutant checks on the second revision's
-configuration pass. All twelve runs pass with ``bench_window_cycles`` 12,517
-(67 write stalls), the runs reach 99.4% of the lines and 98.0% of the
+75 MHz configuration pass. All twelve runs pass with ``bench_window_cycles``
+12,517 (67 write stalls), where the 90 MHz configuration's runs at 11.111 ns
+give 12,510 (60 write stalls), because the landing cycles follow the ratio of
+the two clocks, the runs reach 99.4% of the lines and 98.0% of the
 branches, and they catch 26 of 30 mutants over all modules and 19 of 20 in
 control logic. The five survivors are the first revision's, listed in
 section Verification, which no port-level test reaches; ``make

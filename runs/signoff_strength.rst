@@ -73,6 +73,14 @@ write ("register write took 9 wait states"). The interface gives that bound
 at the nominal periods, and at 11.111 ns a register write takes 9. The other
 ten runs pass at 11.111 ns in both revisions.
 
+Sign-off's bench check of ``dolomite_acq_eco_90mhz`` on the second
+revision's RTL (``--only lock,design,bench``, after the run below, since that
+revision's layout was not built on the new base) passes 15 of its 16 items,
+with ``reset_traffic,eco_bus_hold`` open under its row, and gives
+``bench_window_cycles=12510``: the longest window takes 12,510 cycles with 60
+write stalls at 90 MHz, where the README gave the 75 MHz ratio's 12,517 with
+67 stalls for both grades.
+
 The failing run stays in. Coverage and the mutant check need every run to
 pass, so at 90 MHz both stop on it. These are the pending rows
 ``dolomite_acq*_90mhz:bench``, ``:coverage``, ``:mutants`` and ``:gatesim``.
@@ -207,3 +215,32 @@ change's constraints) did not have: the new constraints changed synthesis
 and the placement that follows it. A fix has to give the mouth room in the
 floorplan or the placement, and it changes the base, so the first revision
 must be signed off again with it.
+
+A mouth kept nearly empty, tried
+================================
+
+Two trial builds of the first revision, in a folder of their own and not
+kept, held the band's west mouth to 15% of cells with partial placement
+blockages, from 60 um west of ``u_work_bank2`` to 100 um east of its west
+edge across the band, and in the second trial also the west room's corner
+beside that macro:
+
+* The first (band alone) stopped in the spare search, which found no site
+  within 140 um of one cell that placement had left in the channel between
+  ``u_twiddle`` and ``u_work_bank0`` (429, 693 um). The spare check leaves
+  cells in channel rows out of its rule, and the search does not.
+* The second stopped in scan stitching: clk_fabric's chain ended on two
+  synchronizer stages in a row, and the stitcher moves the last flop back by
+  one place only. With that made a search for the last flop that is no
+  poor end, global routing ended 3 tracks over (22 before), but the overflow
+  moved to the band's north edge at x = 1,822 to 1,884 um, and the tightest
+  area to (2,567, 428 um): 11.4% of the die still asks for more than detailed
+  routing can fill. The spare list then refused two spare flops whose leaf
+  net was driven by a subtree delay buffer, because the list takes a leaf
+  driver only by the clock tree's own names (``clkbuf_*``) and the routed
+  repair names its buffers ``subtree_delay``. On the base of commit a4a21c6
+  those buffers drive no leaf, so its list and check pass.
+
+The trials were not carried to the late change. What they show is that the
+band as a whole is near its routing capacity with the placement of the
+measured views, so room at one spot moves the overflow to another.
