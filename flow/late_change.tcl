@@ -448,7 +448,12 @@ if {$setup < $setup_floor || $hold < 0 || $limits > 0} {
   # at 90 MHz the change's paths into the AHB read data miss by a few tens of ps after buffering, which the
   # repair's higher effort closes by sizing rather than by more cells
   # With a start that meets setup the change is repaired to a margin; with one that the macro reads hold
-  # far below zero, only where it makes the worst setup worse, since every path of those misses anyway.
+  # far below zero, only where it still makes the worst setup worse once its slews are repaired, since
+  # every path of those misses anyway. On the base built with the macros' measured input checks the copied
+  # register read select reached 7.5 ns of slew before the repair, and sizing for the setup that those
+  # slews cost moved and resized 417 cells, whose reroute left 13 shorts at the band's west mouth.
+  set setup [worst_slack -max]
+  report [format "repair: setup %.3f ns after the slew repair" $setup]
   repair_effort_begin
   if {$setup < ($start_setup >= 0 ? $::env(LATE_SETUP_MARGIN) : $setup_floor)} {
     repair_timing -setup -setup_margin $::env(LATE_SETUP_MARGIN)
