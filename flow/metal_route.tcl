@@ -133,7 +133,10 @@ report "held wiring of $held_before, [llength $cells_before] cells\
 
 # route the changed nets
 set_routing_layers -signal $bottom-$top
-global_route -verbose
+# Over the held wiring of a crowded band global routing can leave a few edges short of tracks (6 on the
+# first stepping of the base built with the macros' measured input checks); detailed routing finds its way
+# there or leaves violations, which stop the stage below.
+global_route -verbose -allow_congestion
 set drc [file rootname $::env(METAL_ROUTED_DEF)]_drc.rpt
 file delete $drc
 detailed_route -output_drc $drc -droute_end_iter $::env(ROUTE_ITERATIONS) -bottom_routing_layer $bottom \

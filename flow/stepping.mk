@@ -10,6 +10,7 @@ STEPPING_SPARES = build/dolomite_acq/layout/spares.txt
 # 200 um). A net that must reach farther gets a spare buffer near its driver. An X1 NOR driving 215 um broke
 # the 0.75 ns slew limit at 1.88 ns (runs, Metal stepping).
 export STEPPING_REACH = 100
+STEPPING_ATTEMPTS = 6
 STEPPING_SETTINGS = STEPPING_REACH METAL_WIRE_LAYERS
 
 # The stage's own variables, set by the calls below: the base layout's folder.
@@ -22,16 +23,22 @@ STEPPING_RECORD = $(REPORTS_DIR)/stepping.txt
 # The stage's rules exist only in a stepping's folder.
 ifneq ($(STEPPING_BASE),)
 
+# Spares whose pins the router found no access to on an earlier attempt, one a line
+STEPPING_UNREACHED = $(METAL_DIR)/unreached.txt
+$(STEPPING_UNREACHED):
+	@mkdir -p $(@D)
+	@touch $@
+
 # Find the nets that the change reads in the base netlist and pick the spares, nearest first.
 stepping-plan: $(STEPPING_PLAN)
 $(STEPPING_PLAN): $(STEPPING_BASE)/final/$(DESIGN_NAME).v $(STEPPING_BASE)/final/$(DESIGN_NAME).def \
-    $(STEPPING_SPARES) FORCE
+    $(STEPPING_SPARES) $(STEPPING_UNREACHED) FORCE
 	@mkdir -p $(LOG_DIR) $(@D)
 	@STAGE_SETTINGS="$(foreach name,$(STEPPING_SETTINGS),$(name)=$($(name)))" \
 	  $(STAGE) stepping_plan $@ -- $(filter-out FORCE,$^) $(LIB_FILES) scripts/stepping_plan.py scripts/netlist.py -- \
 	  sh -c 'python3 scripts/stepping_plan.py $(STEPPING_BASE)/final/$(DESIGN_NAME).v \
 	  $(STEPPING_BASE)/final/$(DESIGN_NAME).def --liberty $(LIB_FILES) --spares $(STEPPING_SPARES) \
-	  --reach $(STEPPING_REACH) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
+	  --reach $(STEPPING_REACH) --avoid $(STEPPING_UNREACHED) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
 	  status=$$?; cat $(LOG_DIR)/stepping_plan.log; exit $$status'
 
 # Wire the plan on the base layout and drop the changed nets' wires.
@@ -108,8 +115,17 @@ build/$(1)/design.json: build/$(1)/src/patches.txt scripts/eco_design.py FORCE
 $(1)-synth: build/$(1)/src/patches.txt
 	@$$($(1)_MAKE) build/$(1)/synth/$$(DESIGN_NAME).v
 
+# The plan knows the spares' places, not their pins' access. Where the router finds no access point on a
+# spare's pin, the plan is made again without that spare, up to STEPPING_ATTEMPTS times.
 $(1)-layout: $(1)-synth $(1)-design
-	@$$($(1)_MAKE) stepping-layout
+	@for attempt in $$$$(seq $$(STEPPING_ATTEMPTS)); do \
+	  if $$($(1)_MAKE) stepping-layout; then exit 0; fi; \
+	  pin=$$$$(grep -o "No access point for spare_[A-Za-z0-9_]*/[A-Za-z0-9_]*" build/$(1)/logs/metal_route.log 2>/dev/null | \
+	    head -1 | sed "s/No access point for //"); \
+	  if [ -z "$$$$pin" ]; then exit 1; fi; \
+	  echo "stepping: attempt $$$$attempt: the router found no access to $$$$pin, so the plan leaves $$$${pin%%/*} out"; \
+	  echo "$$$${pin%%/*}" >> build/$(1)/metal/unreached.txt; \
+	done; exit 1
 
 # The RTL files are listed when this rule runs, once the patched copy exists.
 $(1)-equivalence:

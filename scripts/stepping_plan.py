@@ -1,6 +1,7 @@
 """Metal stepping plan on spare cells"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -218,6 +219,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--spares", required=True, help="spare record of the base layers")
+    parser.add_argument("--avoid", help="spares, one a line, whose pins the router found no access to")
     parser.add_argument("--clock", default="clk_core", help="port of the spare flops' ungated clock")
     parser.add_argument("--reach", type=float, default=100.0, help="um of new wire per unit of drive strength")
     parser.add_argument("--plan", required=True)
@@ -311,6 +313,13 @@ def main():
                 modules[fields[1]] = fields[2]
             elif fields and fields[0] == "cell":
                 spares[fields[1]] = (fields[2], fields[3])
+    # leave out the spares whose pins the router could not reach on an earlier attempt
+    if arguments.avoid and os.path.exists(arguments.avoid):
+        with open(arguments.avoid) as handle:
+            avoided = {line.strip() for line in handle if line.strip()}
+        for name in sorted(avoided & set(spares)):
+            print(f"stepping_plan: {name} left out, since the router found no access to its pins")
+            del spares[name]
 
     def clock_root(instance):
         net = netlist.net(instance, "CLK")
