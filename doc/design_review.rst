@@ -1329,11 +1329,16 @@ reports, not here.
    * - R9-28 The base's band near its routing capacity
      - With the new constraints synthesis and placement changed, and global
        routing of the first revision ends 22 tracks over at the band's west
-       mouth. There the late change's repair leaves 13 shorts, and the first
-       stepping's metal routing 6 gcell edges short of tracks. Room at the
-       mouth moved the overflow to the band's north edge in a trial.
+       mouth. There the late change's repair left 13 shorts, after sizing
+       417 cells for slews that its own slew repair then removed. The
+       steppings' metal routing leaves 68 and 167 violations at the module
+       where their long new wires meet. Room at the mouth moved the overflow
+       to the band's north edge in a trial.
      - High
-     - Not fixed. The second revision and both steppings are not built on
-       this base, and release 1.5 is not cut.
+     - The late change judges setup after its slew repair and routes with no
+       violation (118 cells added, 3 moved). A stepping is planned again
+       without a spare whose pin the router can't reach. The band and the
+       steppings' plans are not fixed: the steppings are not built on this
+       base, and release 1.5 is not cut.
      - ``make check-overflow`` (pending row ``route_overflow``), the late
-       change and stepping stages. Open.
+       change and stepping stages, sign-off of the second revision. Open.

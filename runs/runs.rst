@@ -5,7 +5,7 @@ Each row is one run of the flow on the committed RTL, or for the late change on 
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
 macros come from their typical-only Liberty and are estimates, but for the rows memory_views,
-memory_trial, memory_trial2, memory_rebuild, memory_fixes and signoff_mends, which use the measured views.
+memory_trial, memory_trial2, memory_rebuild, memory_fixes, signoff_mends and mends_late, which use the measured views.
 
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
@@ -64,6 +64,7 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `memory_rebuild`_   sign-off      -8.500 ns (23)      -3572 ns (23)      +0.096  0           0           57 modules (23)
 `memory_fixes`_     sign-off      -8.663 ns (24)      -3617 ns (24)      +0.092  0           0           58 modules (24)
 `signoff_mends`_    sign-off      -8.779 ns (25)      -3637 ns (25)      +0.095  22 (25)     0           57 modules (25)
+`mends_late`_       sign-off      -8.785 ns (26)      -3635 ns (26)      +0.095  0 (7)       0           118 cells added (26)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -111,6 +112,9 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
      input checks at their margins, at 75 MHz: SIGNOFF OPEN with slack and electrical open under their
      pending rows. Global routing ends 22 tracks over on two gcell edges, which detailed routing clears.
      The run stopped in the late change (13 shorts after its repair) and in the first revision's stepping.
+(26) The second revision on the base of (25), with the late change judging setup after its slew repair,
+     signed off by make signoff-eco-checks at commit ecf5caf, at 75 MHz: SIGNOFF OPEN with slack and
+     electrical open under their pending rows; the change adds 118 cells and moves 3.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -169,3 +173,4 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _memory_rebuild: memory_timing.rst
 .. _memory_fixes: memory_timing.rst
 .. _signoff_mends: signoff_strength.rst
+.. _mends_late: signoff_strength.rst

@@ -28,33 +28,33 @@ dolomite_acq_90mhz,synth_cells,18454
 dolomite_acq_90mhz,timed_endpoints,32100
 dolomite_acq_90mhz,wire_length_um,2.62292e+06
 dolomite_acq_eco,bench_window_cycles,12517
-dolomite_acq_eco,cell_area_um2,324985
+dolomite_acq_eco,cell_area_um2,337751
 dolomite_acq_eco,core_area_um2,3.48385e+06
 dolomite_acq_eco,die_area_um2,3.57684e+06
 dolomite_acq_eco,excepted_endpoints,530
 dolomite_acq_eco,exceptions,14
-dolomite_acq_eco,hold_slack_ns,0.094605
+dolomite_acq_eco,hold_slack_ns,0.094658
 dolomite_acq_eco,max_delays_ns,13.3
 dolomite_acq_eco,period_ns,13.333
-dolomite_acq_eco,power_mw,103.956
-dolomite_acq_eco,setup_slack_ns,1.55717
-dolomite_acq_eco,synth_cells,18622
-dolomite_acq_eco,timed_endpoints,32084
-dolomite_acq_eco,wire_length_um,2.31072e+06
-dolomite_acq_eco_90mhz,bench_window_cycles,12517
-dolomite_acq_eco_90mhz,cell_area_um2,324985
+dolomite_acq_eco,power_mw,100.761
+dolomite_acq_eco,setup_slack_ns,-8.78505
+dolomite_acq_eco,synth_cells,18516
+dolomite_acq_eco,timed_endpoints,32114
+dolomite_acq_eco,wire_length_um,2.65052e+06
+dolomite_acq_eco_90mhz,bench_window_cycles,12510
+dolomite_acq_eco_90mhz,cell_area_um2,337751
 dolomite_acq_eco_90mhz,core_area_um2,3.48385e+06
 dolomite_acq_eco_90mhz,die_area_um2,3.57684e+06
 dolomite_acq_eco_90mhz,excepted_endpoints,530
 dolomite_acq_eco_90mhz,exceptions,14
-dolomite_acq_eco_90mhz,hold_slack_ns,0.094605
+dolomite_acq_eco_90mhz,hold_slack_ns,0.094658
 dolomite_acq_eco_90mhz,max_delays_ns,11.1
 dolomite_acq_eco_90mhz,period_ns,11.111
-dolomite_acq_eco_90mhz,power_mw,115.159
-dolomite_acq_eco_90mhz,setup_slack_ns,0.125689
-dolomite_acq_eco_90mhz,synth_cells,18622
-dolomite_acq_eco_90mhz,timed_endpoints,32084
-dolomite_acq_eco_90mhz,wire_length_um,2.31072e+06
+dolomite_acq_eco_90mhz,power_mw,110.678
+dolomite_acq_eco_90mhz,setup_slack_ns,-9.89605
+dolomite_acq_eco_90mhz,synth_cells,18516
+dolomite_acq_eco_90mhz,timed_endpoints,32114
+dolomite_acq_eco_90mhz,wire_length_um,2.65052e+06
 dolomite_acq_eco_m1,bench_window_cycles,12517
 dolomite_acq_eco_m1,cell_area_um2,324985
 dolomite_acq_eco_m1,core_area_um2,3.48385e+06

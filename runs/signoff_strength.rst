@@ -7,7 +7,10 @@ the static IR drop. Commit a4a21c6 mends all three in one change of the
 constraints, the flow and the sign-off setup. Its ``make signoff`` rebuilt
 the first revision from empty build folders and signed it off at both
 grades, and then stopped in the late change and in the first revision's
-stepping, on the new base's congestion (section Run of commit a4a21c6).
+stepping, on the new base's congestion (section Run of commit a4a21c6). With
+the late change's repair mended, the second revision was built on that base
+and signed off at both grades (section The late change and the second
+revision). The steppings are not built (section The steppings).
 
 SRAM input checks
 =================
@@ -209,12 +212,85 @@ met1 to met3 then left 6 gcell edges short of tracks and stopped (GRT-0116).
 Neither the second revision nor the steppings were built, so their
 configurations were not signed off.
 
-What limits both is the base's congestion at the band's west mouth, which
+The late change and the second revision
+=======================================
+
+The late change's repair had judged setup before its slew repair: the
+copied read select's 7.5 ns slews cost 1.04 ns of setup, and sizing for them
+moved and resized 417 cells. Commit 0946126 judges setup again after the
+slew repair, where the change stands at -9.989 ns against the start's
+-9.996 ns, so no setup repair runs::
+
+    late_change: repair: setup -9.989 ns after the slew repair
+    late_change: repair: 45 cells added, 28 resized, 3 moved, 0 removed, 127 nets to route again
+    late_change: repair: detailed routing leaves 0 DRC violations
+    late_change: timing: setup -9.992 ns, hold 0.098 ns, 0 pins of the change over a slew, load or fanout limit, 834 in all
+
+The change adds 118 cells (73 of the patch and 45 of the repair) and moves 3,
+within its 150 and 400. ``make signoff-eco-checks`` at commit ecf5caf then
+signed off the second revision on the base of commit a4a21c6, whose build
+folder it kept (every base stage up to date, since their inputs did not
+change):
+
+.. list-table:: Second revision, sign-off at commit ecf5caf on the base of commit a4a21c6
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 90 MHz
+   * - Verdict
+     - SIGNOFF OPEN, 29 passed, open slack and electrical
+     - SIGNOFF OPEN, 25 passed, open bench, coverage, mutants, gatesim,
+       slack and electrical
+   * - Setup at ss, tt, ff (ns)
+     - -8.785, -2.309, +0.356
+     - -9.896, -3.420, -0.755
+   * - Hold at ff (ns)
+     - +0.095
+     - +0.095
+   * - Power at tt, static IR drop at the strap ends
+     - 100.8 mW, 0.457% (8.22 mV)
+     - 110.7 mW, 0.519% (9.35 mV)
+   * - Cycles per window
+     - 12,517
+     - 12,510
+   * - Coverage, lines and branches; mutants
+     - 99.4%, 98.0%; 86.7% and 95.0%
+     - not measured (the failing run)
+
+The frozen group passes (ports, pins, pin order, outline, clock tree with the
+two new flops, met5). Every own check passed on the second revision (global-
+route overflow, where the change's own global route ends with no edge over
+the physical tracks, scan flush, four-state reset check, floorplan, clocks,
+pin order, supply sources and spares).
+
+The steppings
+=============
+
+On the first revision's base the stepping's plan finds 34 spares. Its first
+metal route stopped on a spare pin that the held wiring shuts in::
+
+    [ERROR DRT-0073] No access point for spare_m24_inv_0/Y (sky130_fd_sc_hd__inv_2).
+
+Commit ecf5caf makes the layout again without such a spare, up to six times
+(``metal/unreached.txt``), and lets detailed routing try a global route that
+ends short of tracks. The second attempt routed past ``spare_m24_inv_0`` and
+left 68 violations (56 shorts, 6 cut shorts, 6 spacing), 65 of them at
+x = 600 to 700 um, y = 500 to 600 um in the band, where the new nets of
+module ``spare_m22`` (``bit 3 on a register read`` and the buffers of the
+read strobes, 645 to 795 um long) meet its tie net. The second revision's
+stepping, tried on the second revision's layout in a trial folder, left 167
+violations at the same module. Neither stepping is built, so their four
+configurations are not signed off.
+
+What limits the steppings is the base's congestion in the band, which
 the earlier base of the same RTL and flow (commit 1d9c643, without this
 change's constraints) did not have: the new constraints changed synthesis
-and the placement that follows it. A fix has to give the mouth room in the
-floorplan or the placement, and it changes the base, so the first revision
-must be signed off again with it.
+and the placement that follows it. The plan draws long new wires into one
+module beside the register file's read flops, whose status and enable flops
+lie about 700 um away. A fix can spread the plan's gates over more modules,
+or give the band room, which changes the base and means signing off both
+revisions again.
 
 A mouth kept nearly empty, tried
 ================================
