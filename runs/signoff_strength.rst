@@ -184,6 +184,7 @@ builds' figures.
      - 99.4%, 97.4%; 86.7% and 95.0%
      - not measured (the failing run)
 
+The verdict lines of the four sign-offs are in runs/signoff_strength_signoff.txt.
 Sign-off's clock figures: skew 0.280 ns, port skew 0.089 ns, clock slew
 83 ps. The project's own checks: scan flush, four-state reset check,
 floorplan, clocks (0.239 ns at ss), pin order, supply sources and spares
