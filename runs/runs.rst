@@ -65,6 +65,10 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `memory_fixes`_     sign-off      -8.663 ns (24)      -3617 ns (24)      +0.092  0           0           58 modules (24)
 `signoff_mends`_    sign-off      -8.779 ns (25)      -3637 ns (25)      +0.095  22 (25)     0           57 modules (25)
 `mends_late`_       sign-off      -8.785 ns (26)      -3635 ns (26)      +0.095  0 (7)       0           118 cells added (26)
+`mouth_t1`_         placement     n/a                 n/a                n/a     stopped     not routed  mouth 15% (27)
+`mouth_t2`_         sign-off      -10.030 ns (27)     n/a                +0.092  3 (27)      not run     mouth 15% (27)
+`step_m1_t`_        routed        n/a                 n/a                n/a     n/a (13)    68 (28)     first revision
+`step_eco_m1_t`_    routed        n/a                 n/a                n/a     n/a (13)    167 (28)    second revision
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -115,6 +119,12 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 (26) The second revision on the base of (25), with the late change judging setup after its slew repair,
      signed off by make signoff-eco-checks at commit ecf5caf, at 75 MHz: SIGNOFF OPEN with slack and
      electrical open under their pending rows; the change adds 118 cells and moves 3.
+(27) Trial builds of the first revision with the band's west mouth held to 15% of cells, not kept: the first
+     stopped in the spare search on a cell in a channel's rows, the second ended global routing 3 tracks
+     over at the band's north edge; setup and hold are the routed repair's own at 90 MHz. Neither was
+     carried to the late change.
+(28) The steppings' metal routing on the bases of (25) and (26), after the retry without an unreachable
+     spare pin: detailed routing violations, most at one spare module in the band; not built.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -174,3 +184,7 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _memory_fixes: memory_timing.rst
 .. _signoff_mends: signoff_strength.rst
 .. _mends_late: signoff_strength.rst
+.. _mouth_t1: signoff_strength.rst
+.. _mouth_t2: signoff_strength.rst
+.. _step_m1_t: signoff_strength.rst
+.. _step_eco_m1_t: signoff_strength.rst
