@@ -21,7 +21,7 @@ ci-formal: formal-hazard formal-hazard-mutant
 # place, prove and check the layout through global placement
 ci-layout: ci-flow ci-flow-fails equivalence early check-floorplan check-floorplan-fails check-clocks-fails check-overflow-fails \
   census-fails check-pin-order check-pin-order-fails check-supply-sources-fails check-spares-fails check-spares-used-fails metal-splice-fails \
-  metal-route-fails
+  metal-route-fails stepping-avoid-fails check-stepping-slew-fails
 
 # flush the chains and check for unknown control outputs
 ci-netlist: scan-flush scan-flush-bad xcheck xcheck-rtl xcheck-bad

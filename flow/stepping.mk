@@ -10,7 +10,7 @@ STEPPING_SPARES = build/dolomite_acq/layout/spares.txt
 # 200 um). A net that must reach farther gets a spare buffer near its driver. An X1 NOR driving 215 um broke
 # the 0.75 ns slew limit at 1.88 ns (runs, Metal stepping).
 export STEPPING_REACH = 100
-STEPPING_ATTEMPTS = 6
+STEPPING_ATTEMPTS = 10
 STEPPING_SETTINGS = STEPPING_REACH METAL_WIRE_LAYERS
 
 # The stage's own variables, set by the calls below: the base layout's folder.
@@ -23,22 +23,24 @@ STEPPING_RECORD = $(REPORTS_DIR)/stepping.txt
 # The stage's rules exist only in a stepping's folder.
 ifneq ($(STEPPING_BASE),)
 
-# Spares whose pins the router found no access to on an earlier attempt, one a line
-STEPPING_UNREACHED = $(METAL_DIR)/unreached.txt
-$(STEPPING_UNREACHED):
+# Spares or modules that the router could not wire on an earlier attempt, one a line with the reason
+STEPPING_LEFT_OUT = $(METAL_DIR)/left_out.txt
+$(STEPPING_LEFT_OUT):
 	@mkdir -p $(@D)
 	@touch $@
 
 # Find the nets that the change reads in the base netlist and pick the spares, nearest first.
 stepping-plan: $(STEPPING_PLAN)
 $(STEPPING_PLAN): $(STEPPING_BASE)/final/$(DESIGN_NAME).v $(STEPPING_BASE)/final/$(DESIGN_NAME).def \
-    $(STEPPING_SPARES) $(STEPPING_UNREACHED) FORCE
+    $(STEPPING_SPARES) $(STEPPING_LEFT_OUT) FORCE
 	@mkdir -p $(LOG_DIR) $(@D)
 	@STAGE_SETTINGS="$(foreach name,$(STEPPING_SETTINGS),$(name)=$($(name)))" \
-	  $(STAGE) stepping_plan $@ -- $(filter-out FORCE,$^) $(LIB_FILES) scripts/stepping_plan.py scripts/netlist.py -- \
+	  $(STAGE) stepping_plan $@ -- $(filter-out FORCE,$^) $(LIB_FILES) $(SC_LEF) $(TECH_LEF) scripts/stepping_plan.py \
+	  scripts/netlist.py -- \
 	  sh -c 'python3 scripts/stepping_plan.py $(STEPPING_BASE)/final/$(DESIGN_NAME).v \
 	  $(STEPPING_BASE)/final/$(DESIGN_NAME).def --liberty $(LIB_FILES) --spares $(STEPPING_SPARES) \
-	  --reach $(STEPPING_REACH) --avoid $(STEPPING_UNREACHED) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
+	  --lef $(SC_LEF) --tech-lef $(TECH_LEF) --antenna-layer $(lastword $(METAL_WIRE_LAYERS)) \
+	  --reach $(STEPPING_REACH) --avoid $(STEPPING_LEFT_OUT) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
 	  status=$$?; cat $(LOG_DIR)/stepping_plan.log; exit $$status'
 
 # Wire the plan on the base layout and drop the changed nets' wires.
@@ -79,6 +81,17 @@ $(STEPPING_PICTURE): $(FINAL_DEF) $(STEPPING_PLAN) $(METAL_CHANGED_NETS) scripts
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) --hide 'sky130_fd_sc_hd__(fill|decap|tap)' \
 	  --used $(STEPPING_PLAN) --nets $(METAL_CHANGED_NETS) --zoom-marks 40 --width 1400
 
+# The transitions on the changed nets at the slow corner, against the constraints' max transition. Sign-off's
+# own slew check counts them among the macros' dout nets, which stand open under their own reason.
+STEPPING_SLEWS = $(REPORTS_DIR)/stepping_slews.txt
+.PHONY: check-stepping-slew
+check-stepping-slew:
+	@$(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(RESULTS_DIR)/final.odb $(STEPPING_SLEWS)
+	@python3 scripts/check_stepping_slew.py $(STEPPING_SLEWS) --limit "$(STEPPING_MAX_SLEW)"
+$(STEPPING_SLEWS): $(HANDOFF_DIR)/spef/$(DESIGN_NAME)_ss_100C_1v60.spef $(METAL_CHANGED_NETS) FORCE
+	$(call corner_session,stepping_slew,$@,$< $(METAL_CHANGED_NETS) $(SDC_FILE) $(SDC_SOURCES),ss_100C_1v60,\
+	  SPEF_FILE=$< METAL_CHANGED_NETS=$(METAL_CHANGED_NETS) SLEW_FILE=$@)
+
 # everything that the stepping hands over
 stepping-layout: $(RESULTS_DIR)/final.odb
 	@$(MAKE) --no-print-directory -o $(FINAL_DEF) -o $(RESULTS_DIR)/final.odb handoff stepping-picture \
@@ -115,16 +128,27 @@ build/$(1)/design.json: build/$(1)/src/patches.txt scripts/eco_design.py FORCE
 $(1)-synth: build/$(1)/src/patches.txt
 	@$$($(1)_MAKE) build/$(1)/synth/$$(DESIGN_NAME).v
 
-# The plan knows the spares' places, not their pins' access. Where the router finds no access point on a
-# spare's pin, the plan is made again without that spare, up to STEPPING_ATTEMPTS times.
+# The plan knows the spares' places, not their pins' access or the room around them. Where the router finds
+# no access point on a spare's pin, the plan is made again without that spare; where it leaves violations,
+# without the used module nearest to most of them; up to STEPPING_ATTEMPTS times.
 $(1)-layout: $(1)-synth $(1)-design
-	@for attempt in $$$$(seq $$(STEPPING_ATTEMPTS)); do \
+	@log=build/$(1)/logs/metal_route.log; \
+	for attempt in $$$$(seq $$(STEPPING_ATTEMPTS)); do \
+	  rm -f $$$$log; \
 	  if $$($(1)_MAKE) stepping-layout; then exit 0; fi; \
-	  pin=$$$$(grep -o "No access point for spare_[A-Za-z0-9_]*/[A-Za-z0-9_]*" build/$(1)/logs/metal_route.log 2>/dev/null | \
+	  [ -f $$$$log ] || exit 1; \
+	  cp $$$$log build/$(1)/logs/metal_route_attempt_$$$$attempt.log; \
+	  pin=$$$$(grep -o "No access point for spare_[A-Za-z0-9_]*/[A-Za-z0-9_]*" $$$$log 2>/dev/null | \
 	    head -1 | sed "s/No access point for //"); \
-	  if [ -z "$$$$pin" ]; then exit 1; fi; \
-	  echo "stepping: attempt $$$$attempt: the router found no access to $$$$pin, so the plan leaves $$$${pin%%/*} out"; \
-	  echo "$$$${pin%%/*}" >> build/$(1)/metal/unreached.txt; \
+	  if [ -n "$$$$pin" ]; then \
+	    echo "stepping: attempt $$$$attempt: the router found no access to $$$$pin, so the plan leaves $$$${pin%%/*} out"; \
+	    echo "$$$${pin%%/*} the router found no access to $$$$pin" >> build/$(1)/metal/left_out.txt; \
+	  elif grep -q "^Error: .*metal_route: [0-9]* faults in the changed nets and [1-9][0-9]* violations" $$$$log 2>/dev/null; then \
+	    module=$$$$(python3 scripts/stepping_avoid.py build/$(1)/metal/routed_drc.rpt --spares $$(STEPPING_SPARES) \
+	      --plan build/$(1)/metal/plan.txt) || exit 1; \
+	    echo "stepping: attempt $$$$attempt: $$$$module, so the plan leaves it out"; \
+	    echo "$$$$module" >> build/$(1)/metal/left_out.txt; \
+	  else exit 1; fi; \
 	done; exit 1
 
 # The RTL files are listed when this rule runs, once the patched copy exists.
@@ -135,6 +159,30 @@ endef
 # The second revision's sources come from its own patched copy, which its record stands for.
 $(eval $(call stepping,dolomite_acq_m1,build/dolomite_acq,.,))
 $(eval $(call stepping,dolomite_acq_eco_m1,build/dolomite_acq_eco,build/dolomite_acq_eco/src,$(ECO_SOURCE_RECORD)))
+
+# the constraints' max transition, which the check of the changed nets holds them to
+STEPPING_MAX_SLEW := $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\]$$/\1/p' constraints/interfaces.sdc)
+STEPPING_SLEW_CASE = tests/cases/stepping_slew
+.PHONY: check-stepping-slew-fails
+check-stepping-slew-fails:
+	@python3 scripts/check_stepping_slew.py $(STEPPING_SLEW_CASE)/within.txt --limit "$(STEPPING_MAX_SLEW)" > /dev/null || \
+	  { echo "check-stepping-slew-fails: FAIL, the case within the limit failed"; exit 1; }
+	@if python3 scripts/check_stepping_slew.py $(STEPPING_SLEW_CASE)/over.txt --limit "$(STEPPING_MAX_SLEW)"; then \
+	  echo "check-stepping-slew-fails: FAIL, the pins over the limit passed"; exit 1; fi
+	@echo "check-stepping-slew-fails: failed on the pins over $(STEPPING_MAX_SLEW) ns, as it must"
+
+# The choice of the module to leave out must name the module nearest to most violations, and fail on a report
+# that it can't read in full.
+STEPPING_AVOID_CASE = tests/cases/stepping_avoid
+STEPPING_AVOID = python3 scripts/stepping_avoid.py --spares $(STEPPING_AVOID_CASE)/spares.txt \
+  --plan $(STEPPING_AVOID_CASE)/plan.txt
+.PHONY: stepping-avoid-fails
+stepping-avoid-fails:
+	@choice=$$($(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/routed_drc.rpt 2>/dev/null) && \
+	  [ "$${choice%% *}" = spare_m22 ] || { echo "stepping-avoid-fails: FAIL, chose '$$choice' for the case"; exit 1; }
+	@if $(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/unparsed_drc.rpt > /dev/null 2>&1; then \
+	  echo "stepping-avoid-fails: FAIL, the unparsed report passed"; exit 1; fi
+	@echo "stepping-avoid-fails: chose spare_m22 for the case and failed on the unparsed report, as it must"
 
 # The masks that a stepping may change, against its revision's GDS. A via's pad on li1 may stand where the
 # merged li1 mask is unchanged.
@@ -177,6 +225,7 @@ signoff-$(1)-checks: memory-views-built
 	$(call stepping_check,$(1),$(2),check-pin-order,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
 	$(call stepping_check,$(1),$(2),check-supply-sources,CHECK_DEF=build/$(1)/final/$$(DESIGN_NAME).def)
 	$(call stepping_check,$(1),$(2),check-masks,MASK_START=$(2)/final/$$(DESIGN_NAME).gds)
+	$(call stepping_check,$(1),$(2),check-stepping-slew,)
 	$(call stepping_check,$(1),$(2),check-spares,SPARE_RECORD=$$(STEPPING_SPARES) SPARE_CHAINS=$(2)/layout/scan_chains.txt \
 	  SPARE_NETLIST=$(2)/synth/$$(DESIGN_NAME).v SPARE_START_DEF=$(2)/final/$$(DESIGN_NAME).def \
 	  SPARE_USED=build/$(1)/metal/plan.txt)

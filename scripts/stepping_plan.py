@@ -154,6 +154,65 @@ def held(layer_names):
     return any(re.match(r"met[45]$|M3M4|M4M5|via[34]", name) for name in layer_names)
 
 
+class Antenna:
+    """The antenna rule of the top wire layer against each input's gate area: a new net on met1 to met3 is
+    joined to its driver's diffusion only through that layer, so the whole of its wire there counts against the
+    gate area of its loads, and the side area ratio allowed grows with the driver's diffusion area."""
+
+    def __init__(self, cell_lef, tech_lef, layer):
+        self.gate_areas = {}
+        self.diff_areas = {}
+        with open(cell_lef) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1\b", text, re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\b", macro.group(2), re.S | re.M):
+                gate = re.search(r"ANTENNAGATEAREA\s+([\d.]+)", pin.group(2))
+                diff = re.search(r"ANTENNADIFFAREA\s+([\d.]+)", pin.group(2))
+                if gate:
+                    self.gate_areas[macro.group(1), pin.group(1)] = float(gate.group(1))
+                if diff:
+                    self.diff_areas[macro.group(1), pin.group(1)] = float(diff.group(1))
+        if not self.gate_areas or not self.diff_areas:
+            fail(f"no antenna areas in {cell_lef}")
+        with open(tech_lef) as handle:
+            text = handle.read()
+        section = re.search(rf"^LAYER {layer}\s*\n(.*?)^END {layer}\b", text, re.S | re.M)
+        if section is None:
+            fail(f"no layer {layer} in {tech_lef}")
+        thickness = re.search(r"THICKNESS\s+([\d.]+)", section.group(1))
+        ratio = re.search(r"ANTENNADIFFSIDEAREARATIO\s+PWL\s*\((.*?)\)\s*;", section.group(1), re.S)
+        if thickness is None or ratio is None:
+            fail(f"layer {layer} in {tech_lef} has no thickness or no side area ratio of diffusion")
+        self.thickness = float(thickness.group(1))
+        self.points = [(float(x), float(y)) for x, y in re.findall(r"\(\s*([\d.]+)\s+([\d.]+)\s*\)", ratio.group(1))]
+        if len(self.points) < 2:
+            fail(f"layer {layer} in {tech_lef}: unparsed side area ratio {ratio.group(1)}")
+        self.layer = layer
+
+    def gate_area(self, cell, pin):
+        if (cell, pin) not in self.gate_areas:
+            fail(f"no antenna gate area for {cell}/{pin}")
+        return self.gate_areas[cell, pin]
+
+    def ratio(self, cell):
+        """The side area ratio allowed on a net driven by a cell, from its output's diffusion area."""
+        outputs = [area for (name, _), area in self.diff_areas.items() if name == cell]
+        if not outputs:
+            fail(f"no antenna diffusion area for an output of {cell}")
+        diff = max(outputs)
+        points = self.points
+        if diff <= points[0][0]:
+            return points[0][1]
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            if diff <= x1:
+                return y1 if x1 == x0 else y0 + (y1 - y0) * (diff - x0) / (x1 - x0)
+        return points[-1][1]
+
+    def length(self, cell, area):
+        """um of wire on the layer that a net driven by a cell may carry into a gate area"""
+        return self.ratio(cell) * area / (2 * self.thickness)
+
+
 # Spares of other kinds that can stand in for a gate, with the pins that take its inputs. Their other inputs
 # stay on the spare's tie low.
 STAND_INS = {
@@ -219,12 +278,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--spares", required=True, help="spare record of the base layers")
-    parser.add_argument("--avoid", help="spares, one a line, whose pins the router found no access to")
+    parser.add_argument("--avoid", help="spares or modules, one a line with its reason, that the router could not wire")
     parser.add_argument("--clock", default="clk_core", help="port of the spare flops' ungated clock")
     parser.add_argument("--reach", type=float, default=100.0, help="um of new wire per unit of drive strength")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lef", required=True, help="cell LEF with the pins' antenna areas")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with the layers' antenna rules")
+    parser.add_argument("--antenna-layer", default="met3", help="top layer of the new wires")
+    parser.add_argument("--antenna-share", type=float, default=0.8,
+                        help="share of the antenna rule's length that the plan's distance between two cells may take")
     arguments = parser.parse_args()
+    antenna = Antenna(arguments.lef, arguments.tech_lef, arguments.antenna_layer)
 
     netlist = Netlist(arguments.netlist)
     functions = read_functions(arguments.liberty)
@@ -313,13 +378,21 @@ def main():
                 modules[fields[1]] = fields[2]
             elif fields and fields[0] == "cell":
                 spares[fields[1]] = (fields[2], fields[3])
-    # leave out the spares whose pins the router could not reach on an earlier attempt
+    # Leave out the spares, or whole modules, that the router could not wire on an earlier attempt: each line
+    # names a spare or a module, then the reason.
     if arguments.avoid and os.path.exists(arguments.avoid):
         with open(arguments.avoid) as handle:
-            avoided = {line.strip() for line in handle if line.strip()}
-        for name in sorted(avoided & set(spares)):
-            print(f"stepping_plan: {name} left out, since the router found no access to its pins")
-            del spares[name]
+            for line in handle:
+                if not line.strip():
+                    continue
+                name, _, reason = line.strip().partition(" ")
+                left = [spare for spare, (_, module) in spares.items() if name in (spare, module)]
+                if not left and name not in modules:
+                    fail(f"{arguments.avoid} names {name}, which is no spare or module of {arguments.spares}")
+                for spare in left:
+                    del spares[spare]
+                print(f"stepping_plan: {name} left out ({len(left)} spares): "
+                      f"{reason or 'the router found no access to its pins'}")
 
     def clock_root(instance):
         net = netlist.net(instance, "CLK")
@@ -408,8 +481,20 @@ def main():
         attempt."""
         def fits(name):
             place = place_of(name)
-            nets = [net(place) if callable(net) else net for net in pins.values()]
-            return all(net is not None and reachable(net, place) for net in nets)
+            cell = spares[name][0]
+            mapping = forms[cell.split("__")[-1]]
+            for pin, net in pins.items():
+                net = net(place) if callable(net) else net
+                if net is None or not reachable(net, place, area_of(cell, mapping[pin])):
+                    return False
+            return True
+
+        def fits_without_chains(name):
+            chains["allowed"] = False
+            try:
+                return fits(name)
+            finally:
+                chains["allowed"] = True
 
         own = where if isinstance(where, str) else None
         anchor = place_of(f"{own}_sdfrtp_0") if own else where
@@ -422,7 +507,9 @@ def main():
                           spares[name][1] != own, distance(place_of(name), anchor), name)
                          for name, (cell, _) in spares.items()
                          if free(name, why) and cell.split("__")[-1] in forms)
-        for *_, name in choices:
+        fitting = [name for *_, name in choices if fits_without_chains(name)]
+        fitting += [name for *_, name in choices if name not in fitting]
+        for name in fitting:
             if not fits(name):
                 continue
             kind = spares[name][0].split("__")[-1]
@@ -432,7 +519,8 @@ def main():
                 for pin, net in pins.items():
                     if callable(net):
                         net = net(place_of(name), True)
-                    connect(name, forms[kind][pin], within_reach(net, place_of(name)))
+                    connect(name, forms[kind][pin],
+                            within_reach(net, place_of(name), area_of(spares[name][0], forms[kind][pin])))
             except Unreached:
                 restore(state)
                 continue
@@ -456,21 +544,24 @@ def main():
                          and cell.split("__")[-1] in forms)
         for *_, name in choices:
             place = place_of(name)
+            mapping = forms[spares[name][0].split("__")[-1]]
             wanted = {name: why}
-            for net in pins.values():
+            for pin, net in pins.items():
                 net = net(place) if callable(net) else net
                 if net is None:
                     break
+                area = area_of(spares[name][0], mapping[pin])
                 driver, cell = driver_of(net)
                 start = place_of(driver)
-                if distance(start, place) <= reach_of(cell) and not is_full(net, cell) or shared_buffer(net, place):
+                if distance(start, place) <= limit(cell, area) and not is_full(net, cell) or \
+                        shared_buffer(net, place, area):
                     continue
                 buffers_near = sorted((other in used, distance(start, place_of(other)), other)
                                       for other, (kind, _) in spares.items()
                                       if other not in wanted and claims.get(other, net) == net
-                                      and re.search(r"__(buf_[28]|or2_2)$", kind)
-                                      and distance(start, place_of(other)) <= reach_of(cell)
-                                      and distance(place_of(other), place) <= reach_of(kind))
+                                      and buffer_kind(kind)
+                                      and distance(start, place_of(other)) <= limit(cell, area_of(kind, "A"))
+                                      and distance(place_of(other), place) <= limit(kind, area))
                 if not buffers_near:
                     break
                 wanted[buffers_near[0][-1]] = net
@@ -506,6 +597,18 @@ def main():
         reach = arguments.reach * max(1, int(strength.group(1)) if strength else 1)
         return reach / 2 if re.search(r"__(nor\d|a21oi|o21ai)", cell) else reach
 
+    def limit(cell, area=None):
+        """How far a cell may drive a new wire into an input of a gate area: its reach, and no farther than the
+        antenna rule of the new wires' top layer allows for that area, with a share left for the route's
+        detours. An X8 buffer's 751 um into an OR2 input broke the rule at 7,330 against 3,313 (runs, Signoff
+        strength)."""
+        if area is None:
+            return reach_of(cell)
+        return min(reach_of(cell), arguments.antenna_share * antenna.length(cell, area))
+
+    def area_of(cell, pin):
+        return antenna.gate_area(cell, pin)
+
     # A net that must reach a new gate beyond its driver's reach gets a spare buffer near the driver. A second
     # gate far from the same driver shares that buffer where the buffer reaches it.
     def original_loads(net):
@@ -518,57 +621,118 @@ def main():
     def is_full(net, cell):
         return net not in new_drivers and reach_of(cell) <= arguments.reach and len(original_loads(net)) >= crowded
 
-    def shared_buffer(net, here):
-        for buffer, output in buffers.get(net, []):
-            if distance(place_of(buffer), here) <= reach_of(spares[buffer][0]):
-                return output
+    def shared_buffer(net, here, area=None):
+        """The output of a buffer, or of a chain of buffers, that the plan already hangs on a net and that
+        reaches an input of a gate area at a place"""
+        pending = [net]
+        while pending:
+            current = pending.pop(0)
+            for buffer, output in buffers.get(current, []):
+                if distance(place_of(buffer), here) <= limit(spares[buffer][0], area):
+                    return output
+                pending.append(output)
         return None
 
     # A spare OR with its other input left on the tie low serves as a buffer too.
-    def free_buffer(net, here):
-        """The free spare buffer within reach of a net's driver that reaches a place: one claimed for the net,
-        else the nearest to the driver."""
+    def buffer_kind(kind):
+        return re.search(r"__(buf_[28]|or2_2)$", kind) is not None
+
+    def free_buffer(net, here, area=None):
+        """The free spare buffer within reach of a net's driver that reaches an input of a gate area at a place:
+        one claimed for the net, else the nearest to the driver."""
         driver, cell = driver_of(net)
         start = place_of(driver)
         choices = sorted((claims.get(name) != net, distance(start, place_of(name)), name)
                          for name, (kind, _) in spares.items()
-                         if free(name, net) and re.search(r"__(buf_[28]|or2_2)$", kind)
-                         and distance(start, place_of(name)) <= reach_of(cell)
-                         and distance(place_of(name), here) <= reach_of(kind))
+                         if free(name, net) and buffer_kind(kind)
+                         and distance(start, place_of(name)) <= limit(cell, area_of(kind, "A"))
+                         and distance(place_of(name), here) <= limit(kind, area))
         return choices[0][-1] if choices else None
 
-    def reachable(net, here):
-        driver, cell = driver_of(net)
-        if distance(place_of(driver), here) <= reach_of(cell) and not is_full(net, cell):
-            return True
-        return shared_buffer(net, here) is not None or free_buffer(net, here) is not None
+    # Where no one buffer spans the distance, a chain of up to this many free spare buffers does, each hop within
+    # its driver's limit. The fewest buffers come first, then the shortest wire.
+    longest_chain = 3
+    # A gate takes a spare that its inputs reach without chains where there is one.
+    chains = {"allowed": True}
 
-    def within_reach(net, here):
+    def chain(net, here, area=None):
+        if not chains["allowed"]:
+            return None
+        driver, cell = driver_of(net)
+        start = place_of(driver)
+        pool = sorted(name for name, (kind, _) in spares.items() if free(name, net) and buffer_kind(kind))
+        best = {}
+        layer = []
+        for name in pool:
+            length = distance(start, place_of(name))
+            if length <= limit(cell, area_of(spares[name][0], "A")):
+                best[name] = (length, None)
+                layer.append(name)
+        for hops in range(1, longest_chain + 1):
+            ends = sorted((best[name][0] + distance(place_of(name), here), name) for name in layer
+                          if distance(place_of(name), here) <= limit(spares[name][0], area))
+            if ends:
+                path = [ends[0][1]]
+                while best[path[-1]][1] is not None:
+                    path.append(best[path[-1]][1])
+                return path[::-1]
+            following = {}
+            for name in layer:
+                for other in pool:
+                    if other in best:
+                        continue
+                    length = best[name][0] + distance(place_of(name), place_of(other))
+                    if distance(place_of(name), place_of(other)) <= limit(spares[name][0],
+                                                                          area_of(spares[other][0], "A")) \
+                            and (other not in following or length < following[other][0]):
+                        following[other] = (length, name)
+            best.update(following)
+            layer = sorted(following)
+        return None
+
+    def reachable(net, here, area=None):
+        driver, cell = driver_of(net)
+        if distance(place_of(driver), here) <= limit(cell, area) and not is_full(net, cell):
+            return True
+        return shared_buffer(net, here, area) is not None or free_buffer(net, here, area) is not None or \
+            chain(net, here, area) is not None
+
+    def within_reach(net, here, area=None):
+        """The net itself, or the output of a buffer or of a chain of buffers, that reaches an input of a gate
+        area at a place"""
         driver, cell = driver_of(net)
         start = place_of(driver)
         full = is_full(net, cell)
-        if distance(start, here) <= reach_of(cell) and not full:
+        if distance(start, here) <= limit(cell, area) and not full:
             return net
-        if shared_buffer(net, here) is not None:
-            return shared_buffer(net, here)
-        buffer = free_buffer(net, here)
-        if buffer is None:
-            raise Unreached(f"no free spare buffer within {reach_of(cell):.0f} um of the driver of {net} that "
-                            f"reaches {here}")
-        output = new_net(f"stepping_buffer_{len(new_drivers)}")
-        used.add(buffer)
-        connect(buffer, "A", net)
-        connect(buffer, "X", output)
-        new_drivers[output] = buffer
-        buffers.setdefault(net, []).append((buffer, output))
-        record.append(f"gate {buffer} buffer of {net} ({cell.split('__')[-1]}), "
-                      f"{distance(start, place_of(buffer)):.0f} um from its driver and "
-                      f"{distance(place_of(buffer), here):.0f} um from the gate")
+        if shared_buffer(net, here, area) is not None:
+            return shared_buffer(net, here, area)
+        buffer = free_buffer(net, here, area)
+        path = [buffer] if buffer is not None else chain(net, here, area)
+        if path is None:
+            raise Unreached(f"no chain of free spare buffers from the driver of {net} reaches {here}")
+        carried = net
+        for hop, buffer in enumerate(path, 1):
+            output = new_net(f"stepping_buffer_{len(new_drivers)}")
+            used.add(buffer)
+            connect(buffer, "A", carried)
+            connect(buffer, "X", output)
+            from_place = place_of(driver_of(carried)[0])
+            new_drivers[output] = buffer
+            buffers.setdefault(carried, []).append((buffer, output))
+            link = f", hop {hop} of {len(path)}" if len(path) > 1 else ""
+            record.append(f"gate {buffer} buffer of {carried} ({driver_of(carried)[1].split('__')[-1]}){link}, "
+                          f"{distance(from_place, place_of(buffer)):.0f} um from its driver and "
+                          f"{distance(place_of(buffer), here):.0f} um from the gate")
+            carried = output
+        output = carried
+        buffer = path[0]
         # Leave scan inputs on the driver, because the chain trace follows buffers and not a spare OR.
         if full:
             moved = [(instance, pin) for instance, pin in original_loads(net) if pin != "SCD"]
+            first_output = buffers[net][-1][1]
             for instance, pin in moved:
-                operations.append(f"move {instance.name} {pin} {output}")
+                operations.append(f"move {instance.name} {pin} {first_output}")
             record.append(f"moved {len(moved)} loads of {net} behind {buffer}")
         return output
 
@@ -735,7 +899,8 @@ def main():
 
         # core reset, from the nearest net of the reset tree that stays off met4 and met5
         for flop in (status_flop, enable_flop):
-            connect(flop, "RESET_B", within_reach(require("core_reset", place_of(flop)), place_of(flop)))
+            connect(flop, "RESET_B", within_reach(require("core_reset", place_of(flop)), place_of(flop),
+                                                  area_of(spares[flop][0], "RESET_B")))
 
         # A select may come from either polarity of its function, with the data inputs swapped.
         def select(name, gate_kind, module_name):
@@ -769,14 +934,15 @@ def main():
                 merged = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_side")
                 gate("a21oi_2", where, {"A1": netlist.net(nand, "A"), "A2": netlist.net(nand, "B"), "B1": term},
                      merged, f"{label} side input {final.name}/{pin} with the new term, in place of {nand.name}")
-                operations.append(f"move {final.name} {pin} {within_reach(merged, place_of(final.name))}")
+                operations.append(f"move {final.name} {pin} "
+                                  f"{within_reach(merged, place_of(final.name), area_of(final.cell, pin))}")
                 return
             old = netlist.net(flop, "D")
             if held(layers.get(old, ())):
                 fail(f"{label}'s next state {old} is held on met4 or met5")
             after = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_d")
             gate(("xor2_1", "or2_2"), where, {"A": old, "B": term}, after, f"{label} with the new term, as an OR")
-            connect(flop.name, "D", within_reach(after, place_of(flop.name)))
+            connect(flop.name, "D", within_reach(after, place_of(flop.name), area_of(flop.cell, "D")))
 
         # irq_level: add bit 3 to the enabled status bits, with the AND beside the enable flop and the OR beside
         # irq_level. It goes first, because its gates have the fewest spares to choose from.
@@ -787,7 +953,8 @@ def main():
             gate("and2_2", second, {"A": status, "B": enable}, both, "bit 3 set and enabled")
             level_next = new_net("stepping_irq_level_d")
             gate("or2_2", place_of(level_flop.name), {"A": level_old, "B": both}, level_next, "irq_level with bit 3")
-            connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name)))
+            connect(level_flop.name, "D", within_reach(level_next, place_of(level_flop.name),
+                                                       area_of(level_flop.cell, "D")))
 
         # Where the old next state is wired on met4 or met5 it must keep its wire, so bit 3 enters the NAND that
         # drives it instead. One input of that NAND is ANDed beside it with a NAND2 of the status and enable
@@ -802,7 +969,8 @@ def main():
             masked = new_net("stepping_irq_level_side")
             gate("and2_2", place_of(final.name), {"A": netlist.net(final, pin), "B": both_low}, masked,
                  f"irq_level side input {final.name}/{pin} without bit 3 set and enabled")
-            operations.append(f"move {final.name} {pin} {within_reach(masked, place_of(final.name))}")
+            operations.append(f"move {final.name} {pin} "
+                              f"{within_reach(masked, place_of(final.name), area_of(final.cell, pin))}")
         else:
             fail(f"irq_level's next state {level_old} is held on met4 or met5 and {final.name} is no NAND")
 
@@ -815,7 +983,8 @@ def main():
         enable_next = new_net("stepping_irq_enable_3_d")
         gate("mux2_2", first, {"A0": data if inverted else enable, "A1": enable if inverted else data, "S": strobe},
              enable_next, "irq_enable[3] load" + (", on the inverted write strobe" if inverted else ""))
-        connect(enable_flop, "D", within_reach(enable_next, place_of(enable_flop)))
+        connect(enable_flop, "D", within_reach(enable_next, place_of(enable_flop),
+                                               area_of(spares[enable_flop][0], "D")))
 
         # IRQ_STATUS[3]: keep unless cleared by a write of one, set by a detected result entering the queue
         kept_low = new_net("stepping_irq_status_3_kept_n")
@@ -842,22 +1011,24 @@ def main():
         status_hit = function_net("hit_irq_status", here)
         gate("a21oi_2", first, {"A1": status_hit, "A2": status, "B1": enable_read}, register_low,
              "IRQ_STATUS[3] or IRQ_ENABLE[3] selected, inverted")
+        # Each bit's NOR sits by its inputs in the status flop's module, and its one output reaches the OR
+        # beside the flop through a chain of spare buffers, so that the crowded band between the macros takes
+        # one new net a bit. With the NORs beside the flops, the band took three nets and their buffers to one
+        # module, where the router left up to 167 violations (runs, Signoff strength).
         register_read = new_net("stepping_register_3_read")
-        gate("nor2_2", place_of(read_3.name), {"A": read_low, "B": register_low}, register_read,
-             "bit 3 on a register read")
+        gate("nor2_2", first, {"A": read_low, "B": register_low}, register_read, "bit 3 on a register read")
         merge_term(read_3, register_read, place_of(read_3.name), "done_rdata[3]")
 
-        # Bit 4's strobe and OR go beside its flop, as bit 3's NOR does: on the base built with the macros'
-        # measured input checks no OR within reach of the status flop's module was also within reach of the
-        # flop's old next state.
+        # Bit 4's strobe, from the ID decode near the status flop's module, and its OR beside its flop, where
+        # it reaches the flop's old next state.
         read_id = new_net("stepping_read_id")
-        id_miss = function_net("hit_id", place_of(read_4.name), inverted=True)
-        gate("nor2_2", place_of(read_4.name), {"A": read_low, "B": id_miss}, read_id, "ID read strobe")
+        id_miss = function_net("hit_id", here, inverted=True)
+        gate("nor2_2", first, {"A": read_low, "B": id_miss}, read_id, "ID read strobe")
         read_old = netlist.net(read_4, "D")
         read_next = new_net("stepping_done_rdata_4_d")
         gate(("xor2_1", "or2_2"), place_of(read_4.name), {"A": read_old, "B": read_id}, read_next,
              "done_rdata[4] with ID[4], as an OR")
-        connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name)))
+        connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name), area_of(read_4.cell, "D")))
 
     # Plan again from the start after every claim, and after every claim given up.
     for attempt in range(1, 201):
