@@ -10,8 +10,18 @@ STEPPING_SPARES = build/dolomite_acq/layout/spares.txt
 # 200 um). A net that must reach farther gets a spare buffer near its driver. An X1 NOR driving 215 um broke
 # the 0.75 ns slew limit at 1.88 ns (runs, Metal stepping).
 export STEPPING_REACH = 100
+# An X8 buffer drove 1,371 um round work bank 2, 820 um of it on met3 and 547 um on met2, at 0.542 ns of slew
+# at ss (runs, Signoff strength), so it may drive this far.
+STEPPING_BUFFER_REACH = 1400
+# The plan's path lengths may take this share of the length of met3 that the antenna rule allows: on the band's
+# routes met3 took 77 to 91% of the path.
+STEPPING_ANTENNA_SHARE = 0.9
+# Boxes (x1,y1,x2,y2 um) that new wires on met1 to met3 can't pass, so the plan's paths go round them: the
+# band's west mouth, where the base's global routing overflows (x 407 to 455 um, y 441 to 600 um) and where the
+# detailed router found no way through for the stepping's nets, which it led 2,567 um round work bank 2.
+STEPPING_WALLS = 405,441,455,600
 STEPPING_ATTEMPTS = 10
-STEPPING_SETTINGS = STEPPING_REACH METAL_WIRE_LAYERS
+STEPPING_SETTINGS = STEPPING_REACH STEPPING_BUFFER_REACH STEPPING_ANTENNA_SHARE STEPPING_WALLS METAL_WIRE_LAYERS
 
 # The stage's own variables, set by the calls below: the base layout's folder.
 STEPPING_BASE ?=
@@ -32,7 +42,7 @@ $(STEPPING_LEFT_OUT):
 # Find the nets that the change reads in the base netlist and pick the spares, nearest first.
 stepping-plan: $(STEPPING_PLAN)
 $(STEPPING_PLAN): $(STEPPING_BASE)/final/$(DESIGN_NAME).v $(STEPPING_BASE)/final/$(DESIGN_NAME).def \
-    $(STEPPING_SPARES) $(STEPPING_LEFT_OUT) FORCE
+    $(STEPPING_SPARES) $(STEPPING_LEFT_OUT) $(ADDITIONAL_LEFS) FORCE
 	@mkdir -p $(LOG_DIR) $(@D)
 	@STAGE_SETTINGS="$(foreach name,$(STEPPING_SETTINGS),$(name)=$($(name)))" \
 	  $(STAGE) stepping_plan $@ -- $(filter-out FORCE,$^) $(LIB_FILES) $(SC_LEF) $(TECH_LEF) scripts/stepping_plan.py \
@@ -40,6 +50,8 @@ $(STEPPING_PLAN): $(STEPPING_BASE)/final/$(DESIGN_NAME).v $(STEPPING_BASE)/final
 	  sh -c 'python3 scripts/stepping_plan.py $(STEPPING_BASE)/final/$(DESIGN_NAME).v \
 	  $(STEPPING_BASE)/final/$(DESIGN_NAME).def --liberty $(LIB_FILES) --spares $(STEPPING_SPARES) \
 	  --lef $(SC_LEF) --tech-lef $(TECH_LEF) --antenna-layer $(lastword $(METAL_WIRE_LAYERS)) \
+	  $(foreach lef,$(ADDITIONAL_LEFS),--macro-lef $(lef)) $(foreach wall,$(STEPPING_WALLS),--wall $(wall)) \
+	  --buffer-reach $(STEPPING_BUFFER_REACH) --antenna-share $(STEPPING_ANTENNA_SHARE) \
 	  --reach $(STEPPING_REACH) --avoid $(STEPPING_LEFT_OUT) --plan $@ > $(LOG_DIR)/stepping_plan.log 2>&1; \
 	  status=$$?; cat $(LOG_DIR)/stepping_plan.log; exit $$status'
 
@@ -130,24 +142,49 @@ $(1)-synth: build/$(1)/src/patches.txt
 
 # The plan knows the spares' places, not their pins' access or the room around them. Where the router finds
 # no access point on a spare's pin, the plan is made again without that spare; where it leaves violations,
-# without the used module nearest to most of them; up to STEPPING_ATTEMPTS times.
+# without the used module nearest to most of them, or that module's used spares on their nets where it holds a
+# gate of the change (scripts/stepping_avoid.py). Where the plan then finds no spare for a gate, the module's
+# spares on those nets are left out in its place. Where a net of the base that the change reads breaks the slew
+# limit on its reroute, the plan reads another net of its function next time. Up to STEPPING_ATTEMPTS times.
 $(1)-layout: $(1)-synth $(1)-design
-	@log=build/$(1)/logs/metal_route.log; \
+	@log=build/$(1)/logs/metal_route.log; metal=build/$(1)/metal; module=; \
 	for attempt in $$$$(seq $$(STEPPING_ATTEMPTS)); do \
-	  rm -f $$$$log; \
-	  if $$($(1)_MAKE) stepping-layout; then exit 0; fi; \
-	  [ -f $$$$log ] || exit 1; \
+	  stamp=$$$$(stat -c %Y.%s $$$$log 2>/dev/null || echo none); \
+	  if $$($(1)_MAKE) stepping-layout; then \
+	    if $$($(1)_MAKE) check-stepping-slew > build/$(1)/logs/stepping_slew_attempt_$$$$attempt.log; then \
+	      tail -1 build/$(1)/logs/stepping_slew_attempt_$$$$attempt.log; exit 0; fi; \
+	    cat build/$(1)/logs/stepping_slew_attempt_$$$$attempt.log; \
+	    nets=$$$$(sed -n "s/^check-stepping-slew: [^ ]* on \([^ :]*\): \(.*\)/\1 \2/p" \
+	      build/$(1)/logs/stepping_slew_attempt_$$$$attempt.log | grep -v "^stepping_" | sort -u -k1,1); \
+	    [ -n "$$$$nets" ] || exit 1; \
+	    echo "$$$$nets" | sed "s/^/net /; s/$$$$/ at ss on its reroute/" >> $$$$metal/left_out.txt; \
+	    echo "stepping: attempt $$$$attempt: the plan reads other nets than those of the base that broke the slew limit:" $$$$nets; \
+	    module=; continue; \
+	  fi; \
+	  if [ "$$$$(stat -c %Y.%s $$$$log 2>/dev/null || echo none)" = "$$$$stamp" ]; then \
+	    [ -n "$$$$module" ] || exit 1; \
+	    sed -i '$$$$ d' $$$$metal/left_out.txt; \
+	    cells=$$$$(python3 scripts/stepping_avoid.py $$$$metal/routed_drc_$$$$module.rpt --spares $$(STEPPING_SPARES) \
+	      --plan $$$$metal/plan_$$$$module.txt --cells) || exit 1; \
+	    echo "stepping: attempt $$$$attempt: no plan without $$$$module, so the plan leaves out its spares on the violations' nets"; \
+	    echo "$$$$cells" >> $$$$metal/left_out.txt; module=; continue; \
+	  fi; \
+	  module=; \
 	  cp $$$$log build/$(1)/logs/metal_route_attempt_$$$$attempt.log; \
 	  pin=$$$$(grep -o "No access point for spare_[A-Za-z0-9_]*/[A-Za-z0-9_]*" $$$$log 2>/dev/null | \
 	    head -1 | sed "s/No access point for //"); \
 	  if [ -n "$$$$pin" ]; then \
 	    echo "stepping: attempt $$$$attempt: the router found no access to $$$$pin, so the plan leaves $$$${pin%%/*} out"; \
-	    echo "$$$${pin%%/*} the router found no access to $$$$pin" >> build/$(1)/metal/left_out.txt; \
+	    echo "$$$${pin%%/*} the router found no access to $$$$pin" >> $$$$metal/left_out.txt; \
 	  elif grep -q "^Error: .*metal_route: [0-9]* faults in the changed nets and [1-9][0-9]* violations" $$$$log 2>/dev/null; then \
-	    module=$$$$(python3 scripts/stepping_avoid.py build/$(1)/metal/routed_drc.rpt --spares $$(STEPPING_SPARES) \
-	      --plan build/$(1)/metal/plan.txt) || exit 1; \
-	    echo "stepping: attempt $$$$attempt: $$$$module, so the plan leaves it out"; \
-	    echo "$$$$module" >> build/$(1)/metal/left_out.txt; \
+	    line=$$$$(python3 scripts/stepping_avoid.py $$$$metal/routed_drc.rpt --spares $$(STEPPING_SPARES) \
+	      --plan $$$$metal/plan.txt) || exit 1; \
+	    echo "$$$$line" | sed "s/^/stepping: attempt $$$$attempt: the plan leaves out /"; \
+	    echo "$$$$line" >> $$$$metal/left_out.txt; \
+	    if echo "$$$$line" | grep -qx "spare_m[0-9]* .*"; then \
+	      module=$$$${line%% *}; \
+	      cp $$$$metal/routed_drc.rpt $$$$metal/routed_drc_$$$$module.rpt; cp $$$$metal/plan.txt $$$$metal/plan_$$$$module.txt; \
+	    fi; \
 	  else exit 1; fi; \
 	done; exit 1
 
@@ -171,18 +208,23 @@ check-stepping-slew-fails:
 	  echo "check-stepping-slew-fails: FAIL, the pins over the limit passed"; exit 1; fi
 	@echo "check-stepping-slew-fails: failed on the pins over $(STEPPING_MAX_SLEW) ns, as it must"
 
-# The choice of the module to leave out must name the module nearest to most violations, and fail on a report
-# that it can't read in full.
+# The choice must name the used spares on the violations' nets of the module nearest to most of them where it
+# holds a gate, the module where its spares only relay nets, and fail on a report that it can't read in full.
 STEPPING_AVOID_CASE = tests/cases/stepping_avoid
 STEPPING_AVOID = python3 scripts/stepping_avoid.py --spares $(STEPPING_AVOID_CASE)/spares.txt \
   --plan $(STEPPING_AVOID_CASE)/plan.txt
 .PHONY: stepping-avoid-fails
 stepping-avoid-fails:
-	@choice=$$($(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/routed_drc.rpt 2>/dev/null) && \
-	  [ "$${choice%% *}" = spare_m22 ] || { echo "stepping-avoid-fails: FAIL, chose '$$choice' for the case"; exit 1; }
+	@cells=$$($(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/routed_drc.rpt 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ') && \
+	  [ "$$cells" = "spare_m22_buf_1 spare_m22_nor2_0 " ] || \
+	  { echo "stepping-avoid-fails: FAIL, chose '$$cells' for the module with a gate"; exit 1; }
+	@choice=$$($(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/relay_drc.rpt 2>/dev/null) && \
+	  [ "$${choice%% *}" = spare_m23 ] || { echo "stepping-avoid-fails: FAIL, chose '$$choice' for the relay module"; exit 1; }
+	@cells=$$($(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/relay_drc.rpt --cells 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ') && \
+	  [ "$$cells" = "spare_m23_buf_1 " ] || { echo "stepping-avoid-fails: FAIL, chose cells '$$cells' for the relay module"; exit 1; }
 	@if $(STEPPING_AVOID) $(STEPPING_AVOID_CASE)/unparsed_drc.rpt > /dev/null 2>&1; then \
 	  echo "stepping-avoid-fails: FAIL, the unparsed report passed"; exit 1; fi
-	@echo "stepping-avoid-fails: chose spare_m22 for the case and failed on the unparsed report, as it must"
+	@echo "stepping-avoid-fails: chose the spares, the module and the relay for the cases and failed on the unparsed report, as it must"
 
 # The masks that a stepping may change, against its revision's GDS. A via's pad on li1 may stand where the
 # merged li1 mask is unchanged.

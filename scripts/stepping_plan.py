@@ -1,6 +1,8 @@
 """Metal stepping plan on spare cells"""
 
 import argparse
+import array
+import collections
 import os
 import re
 import sys
@@ -154,6 +156,109 @@ def held(layer_names):
     return any(re.match(r"met[45]$|M3M4|M4M5|via[34]", name) for name in layer_names)
 
 
+class Maze:
+    """Path lengths of new wires on met1 to met3, on a grid of square cells: round the macros, whose layouts take
+    those layers, and through no wall that the settings name. A cell is blocked where its centre lies inside a
+    macro or a wall."""
+
+    def __init__(self, die, blocks, step):
+        self.step = step
+        self.columns = int(die[2] // step) + 1
+        self.rows = int(die[3] // step) + 1
+        self.free = bytearray(b"\x01") * (self.columns * self.rows)
+        for x1, y1, x2, y2 in blocks:
+            for column in range(max(0, int(x1 // step) - 1), min(self.columns, int(x2 // step) + 2)):
+                centre_x = (column + 0.5) * step
+                if not x1 <= centre_x <= x2:
+                    continue
+                for row in range(max(0, int(y1 // step) - 1), min(self.rows, int(y2 // step) + 2)):
+                    if y1 <= (row + 0.5) * step <= y2:
+                        self.free[row * self.columns + column] = 0
+        self.cache = {}
+
+    def cell(self, place):
+        """The free cell nearest to a place"""
+        column = min(self.columns - 1, max(0, int(place[0] // self.step)))
+        row = min(self.rows - 1, max(0, int(place[1] // self.step)))
+        for radius in range(0, 8):
+            found = [(abs(c - column) + abs(r - row), r * self.columns + c)
+                     for c in range(column - radius, column + radius + 1)
+                     for r in range(row - radius, row + radius + 1)
+                     if 0 <= c < self.columns and 0 <= r < self.rows and self.free[r * self.columns + c]]
+            if found:
+                return min(found)[1]
+        fail(f"no free grid cell within {8 * self.step:.0f} um of {place}")
+
+    def lengths(self, start):
+        if start not in self.cache:
+            lengths = array.array("i", [-1]) * (self.columns * self.rows)
+            lengths[start] = 0
+            queue = collections.deque([start])
+            columns = self.columns
+            free = self.free
+            while queue:
+                here = queue.popleft()
+                step = lengths[here] + 1
+                column = here % columns
+                for there in (here - 1 if column > 0 else -1, here + 1 if column < columns - 1 else -1,
+                              here - columns, here + columns):
+                    if 0 <= there < len(free) and free[there] and lengths[there] < 0:
+                        lengths[there] = step
+                        queue.append(there)
+            self.cache[start] = lengths
+        return self.cache[start]
+
+    def distance(self, first, second):
+        """um of path between two places, no less than their Manhattan distance; inf where none exists"""
+        manhattan = abs(first[0] - second[0]) + abs(first[1] - second[1])
+        a, b = self.cell(first), self.cell(second)
+        if a == b:
+            return manhattan
+        steps = self.lengths(b)[a] if b in self.cache else self.lengths(a)[b]
+        return float("inf") if steps < 0 else max(manhattan, steps * self.step)
+
+
+def read_outline(path, macro_sizes):
+    """The die and the footprints of the macros from the DEF"""
+    die = None
+    blocks = []
+    units = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = float(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                die = tuple(int(value) / units for value in match.groups())
+            match = re.match(r"\s*-\s+\S+\s+(\S+)\s.*?(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            if match and match.group(1) in macro_sizes:
+                width, height = macro_sizes[match.group(1)]
+                if match.group(4) in ("W", "E", "FW", "FE"):
+                    width, height = height, width
+                x, y = int(match.group(2)) / units, int(match.group(3)) / units
+                blocks.append((x, y, x + width, y + height))
+            if line.startswith("NETS"):
+                break
+    if die is None:
+        fail(f"no DIEAREA in {path}")
+    return die, blocks
+
+
+def read_macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(2))
+            if size:
+                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        fail(f"no macro size in {paths}")
+    return sizes
+
+
 class Antenna:
     """The antenna rule of the top wire layer against each input's gate area: a new net on met1 to met3 is
     joined to its driver's diffusion only through that layer, so the whole of its wire there counts against the
@@ -164,7 +269,7 @@ class Antenna:
         self.diff_areas = {}
         with open(cell_lef) as handle:
             text = handle.read()
-        for macro in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END \1\b", text, re.S | re.M):
+        for macro in re.finditer(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
             for pin in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\b", macro.group(2), re.S | re.M):
                 gate = re.search(r"ANTENNAGATEAREA\s+([\d.]+)", pin.group(2))
                 diff = re.search(r"ANTENNADIFFAREA\s+([\d.]+)", pin.group(2))
@@ -229,6 +334,7 @@ COMPOSITIONS = {
     "write_irq_status": ("write_register", "hit_irq_status"),
     "request_read": ("request", "~write"),
     "hit_irq_status": ("address_3_2_status", "address_4", "~address_5", "address_upper"),
+    "hit_irq_enable": ("address_3_2_enable", "address_4", "~address_5", "address_upper"),
 }
 
 
@@ -266,6 +372,7 @@ def targets_of(value, net_of, flop_named, reset_net):
         "address_4": signal("u_bridge.req_addr[4]"),
         "address_5": signal("u_bridge.req_addr[5]"),
         "address_3_2_status": address_is(0x14, 2, 3),
+        "address_3_2_enable": address_is(0x10, 2, 3),
         "write_data_3": signal("u_bridge.req_wdata[3]"),
         "result_event": signal("u_sequencer.push") & room,
         "detected": signal("u_sequencer.result_detected"),
@@ -286,10 +393,27 @@ def main():
     parser.add_argument("--lef", required=True, help="cell LEF with the pins' antenna areas")
     parser.add_argument("--tech-lef", required=True, help="technology LEF with the layers' antenna rules")
     parser.add_argument("--antenna-layer", default="met3", help="top layer of the new wires")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF of a macro, whose footprint new wires go round")
+    parser.add_argument("--wall", action="append", default=[], metavar="X1,Y1,X2,Y2",
+                        help="a box (um) that new wires can't pass")
+    parser.add_argument("--grid", type=float, default=10.0, help="um of the path grid's cells")
+    parser.add_argument("--buffer-reach", type=float, help="um that an X8 buffer may drive, in place of the reach rule")
     parser.add_argument("--antenna-share", type=float, default=0.8,
                         help="share of the antenna rule's length that the plan's distance between two cells may take")
     arguments = parser.parse_args()
     antenna = Antenna(arguments.lef, arguments.tech_lef, arguments.antenna_layer)
+    die, blocks = read_outline(arguments.def_file, read_macro_sizes(arguments.macro_lef))
+    walls = []
+    for wall in arguments.wall:
+        try:
+            walls.append(tuple(float(value) for value in wall.split(",")))
+        except ValueError:
+            fail(f"unparsed wall {wall}")
+        if len(walls[-1]) != 4:
+            fail(f"unparsed wall {wall}")
+    maze = Maze(die, blocks + walls, arguments.grid)
+    print(f"stepping_plan: paths round {len(blocks)} macros and {len(walls)} walls on a {arguments.grid:.0f} um grid")
 
     netlist = Netlist(arguments.netlist)
     functions = read_functions(arguments.liberty)
@@ -360,7 +484,7 @@ def main():
         return places[instance_name]
 
     def distance(first, second):
-        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+        return maze.distance(first, second)
 
     def driver_place(net):
         drivers = netlist.drivers.get(net, [])
@@ -380,12 +504,20 @@ def main():
                 spares[fields[1]] = (fields[2], fields[3])
     # Leave out the spares, or whole modules, that the router could not wire on an earlier attempt: each line
     # names a spare or a module, then the reason.
+    # A line "net NAME reason" names a net of the base whose reroute broke the slew limit: the plan reads another
+    # net of its function, or of the complement, where there is one, so that it is not rerouted again.
+    avoided_nets = set()
     if arguments.avoid and os.path.exists(arguments.avoid):
         with open(arguments.avoid) as handle:
             for line in handle:
                 if not line.strip():
                     continue
                 name, _, reason = line.strip().partition(" ")
+                if name == "net":
+                    net, _, reason = reason.partition(" ")
+                    avoided_nets.add(netlist.canonical(net))
+                    print(f"stepping_plan: {net} left out: {reason}")
+                    continue
                 left = [spare for spare, (_, module) in spares.items() if name in (spare, module)]
                 if not left and name not in modules:
                     fail(f"{arguments.avoid} names {name}, which is no spare or module of {arguments.spares}")
@@ -433,14 +565,17 @@ def main():
         return min(choices)[1]
 
     def candidates(name, anchor, inverted=False):
-        """The nets of a function, or of its complement, with no wiring on met4 or above, nearest driver
-        first."""
+        """The nets of a function, or of its complement, with no wiring on met4 or above: first those that broke
+        no slew limit on an earlier attempt, then those whose driver has at least an X1's reach, then the nearest
+        driver. An X1 NOR's net, rerouted to a spare buffer 20 um away, came to 84 um and 0.860 ns of slew at ss
+        (runs, Signoff strength)."""
         nets = []
         for net, polarity in found[name]:
             place = driver_place(net)
             if polarity == inverted and place is not None and not held(layers.get(net, ())):
-                nets.append((distance(place, anchor), net))
-        return [net for _, net in sorted(nets)]
+                weak = reach_of(netlist.drivers[net][0][0].cell) < arguments.reach
+                nets.append((net in avoided_nets, weak, distance(place, anchor), net))
+        return [net for *_, net in sorted(nets)]
 
     def source(name, anchor, inverted=False):
         """The nearest net of a function, or of its complement, that a gate at a place reaches as it stands or
@@ -474,11 +609,12 @@ def main():
         buffers.clear()
         buffers.update(taken)
 
-    def gate(kinds, where, pins, output, why):
+    def gate(kinds, where, pins, output, why, load=None):
         """Wire a spare gate of a kind, or of any of a tuple of kinds, taken from a module by its name or
         nearest to a place. Where the module has none free, or its inputs can't all reach it even through
         buffers, the next nearest spare is tried, and where none is left the plan claims one for the next
-        attempt."""
+        attempt. A gate whose output goes to one load, given as its place and gate area, is taken where it
+        reaches that load without a buffer, if there is such a spare."""
         def fits(name):
             place = place_of(name)
             cell = spares[name][0]
@@ -507,7 +643,11 @@ def main():
                           spares[name][1] != own, distance(place_of(name), anchor), name)
                          for name, (cell, _) in spares.items()
                          if free(name, why) and cell.split("__")[-1] in forms)
-        fitting = [name for *_, name in choices if fits_without_chains(name)]
+        def reaches_load(name):
+            return load is None or distance(place_of(name), load[0]) <= limit(spares[name][0], load[1])
+
+        fitting = [name for *_, name in choices if reaches_load(name) and fits_without_chains(name)]
+        fitting += [name for *_, name in choices if name not in fitting and reaches_load(name)]
         fitting += [name for *_, name in choices if name not in fitting]
         for name in fitting:
             if not fits(name):
@@ -592,7 +732,10 @@ def main():
     def reach_of(cell):
         """How far (um) a cell may drive a new wire: the reach per unit of drive times its drive strength, and
         half that for a NOR, an AOI21 or an OAI21, whose pull-up has two transistors in series. An a21oi_2
-        standing in for a NAND2 gave its new wire 1.17 ns of slew at ss at the full reach."""
+        standing in for a NAND2 gave its new wire 1.17 ns of slew at ss at the full reach. An X8 buffer may take
+        the buffer reach where one is set."""
+        if arguments.buffer_reach and re.search(r"__buf_8$", cell):
+            return arguments.buffer_reach
         strength = re.search(r"_(\d+)$", cell)
         reach = arguments.reach * max(1, int(strength.group(1)) if strength else 1)
         return reach / 2 if re.search(r"__(nor\d|a21oi|o21ai)", cell) else reach
@@ -614,12 +757,18 @@ def main():
     def original_loads(net):
         return [(instance, pin) for instance, pin in netlist.loads.get(net, []) if instance is not None]
 
-    # An X1 driver with this many loads has no load to spare: a new gate takes the net from a buffer that
-    # takes every old load too, so that the driver sees one wire.
-    crowded = 6
+    # An X1 driver with this many loads has no load to spare, and neither has a driver of less than an X1's
+    # reach (an X1 NOR, AOI21 or OAI21) with any: a new gate takes the net from a buffer that takes every old
+    # load too, so that the driver sees one wire. The rerouted net of an X1 NOR with two old loads and a spare
+    # buffer 20 um away came to 92 um and 0.897 ns of slew at ss, and an X1 scan flop's with five old loads and
+    # two new to 0.820 ns (runs, Signoff strength).
+    crowded = 4
 
     def is_full(net, cell):
-        return net not in new_drivers and reach_of(cell) <= arguments.reach and len(original_loads(net)) >= crowded
+        if net in new_drivers:
+            return False
+        return reach_of(cell) < arguments.reach or \
+            reach_of(cell) <= arguments.reach and len(original_loads(net)) >= crowded
 
     def shared_buffer(net, here, area=None):
         """The output of a buffer, or of a chain of buffers, that the plan already hangs on a net and that
@@ -651,7 +800,7 @@ def main():
 
     # Where no one buffer spans the distance, a chain of up to this many free spare buffers does, each hop within
     # its driver's limit. The fewest buffers come first, then the shortest wire.
-    longest_chain = 3
+    longest_chain = 4
     # A gate takes a spare that its inputs reach without chains where there is one.
     chains = {"allowed": True}
 
@@ -941,7 +1090,8 @@ def main():
             if held(layers.get(old, ())):
                 fail(f"{label}'s next state {old} is held on met4 or met5")
             after = new_net(f"stepping_{label.replace('[', '_').replace(']', '')}_d")
-            gate(("xor2_1", "or2_2"), where, {"A": old, "B": term}, after, f"{label} with the new term, as an OR")
+            gate(("xor2_1", "or2_2"), where, {"A": old, "B": term}, after, f"{label} with the new term, as an OR",
+                 load=(place_of(flop.name), area_of(flop.cell, "D")))
             connect(flop.name, "D", within_reach(after, place_of(flop.name), area_of(flop.cell, "D")))
 
         # irq_level: add bit 3 to the enabled status bits, with the AND beside the enable flop and the OR beside
@@ -1027,7 +1177,7 @@ def main():
         read_old = netlist.net(read_4, "D")
         read_next = new_net("stepping_done_rdata_4_d")
         gate(("xor2_1", "or2_2"), place_of(read_4.name), {"A": read_old, "B": read_id}, read_next,
-             "done_rdata[4] with ID[4], as an OR")
+             "done_rdata[4] with ID[4], as an OR", load=(place_of(read_4.name), area_of(read_4.cell, "D")))
         connect(read_4.name, "D", within_reach(read_next, place_of(read_4.name), area_of(read_4.cell, "D")))
 
     # Plan again from the start after every claim, and after every claim given up.
