@@ -1336,9 +1336,41 @@ reports, not here.
        to the band's north edge in a trial.
      - High
      - The late change judges setup after its slew repair and routes with no
-       violation (118 cells added, 3 moved). A stepping is planned again
-       without a spare whose pin the router can't reach. The band and the
-       steppings' plans are not fixed: the steppings are not built on this
-       base, and release 1.5 is not cut.
+       violation (118 cells added, 3 moved). The steppings' plans go round
+       the mouth (R9-29 to R9-31). The band itself is not given room: global
+       routing still ends 22 tracks over at the mouth.
      - ``make check-overflow`` (pending row ``route_overflow``), the late
-       change and stepping stages, sign-off of the second revision. Open.
+       change and stepping stages, sign-off of the second revision and of
+       both steppings. Open for the band.
+   * - R9-29 New stepping wires without the antenna rule
+     - The plan let an X8 buffer drive 800 um into any input. An X8 buffer's
+       751 um on met3 into an OR2 input gave a side-area ratio of 7,330
+       against the 3,313 that its diffusion allows, and three nets of the
+       first plan broke the rule.
+     - High
+     - Each new wire keeps within 90% of the met3 length that met3's rule
+       allows for its load's gate area and its driver's diffusion area, read
+       from the LEFs.
+     - The routing stage's antenna check of each changed net; both
+       steppings at commit 258fcd1 with no antenna fault.
+   * - R9-30 A stepping's slew hidden under the macros' open slew row
+     - The detailed router led the bit-3 read chain 2,567 um round work bank 2,
+       since the band's west mouth has no met3 track free, to 1.566 ns of
+       slew at ss; sign-off's slew check counted the pins with the macros'
+       ``dout`` nets under their pending row, so nothing failed.
+     - High
+     - ``make check-stepping-slew`` holds the changed nets alone to 0.75 ns
+       in the layout loop and in each stepping's sign-off. The plan measures
+       paths round the macros and round a wall at the mouth, and an X8 buffer
+       may drive 1,400 um (1,371 um measured at 0.542 ns).
+     - ``make check-stepping-slew`` and its failing case; worst 0.650 and
+       0.664 ns on the two steppings at commit 258fcd1.
+   * - R9-31 Weak drivers loaded by a stepping
+     - A rerouted X1 NOR net came to 0.860 ns and an X1 scan flop's net with
+       seven loads to 0.820 ns (0.377 and 0.492 ns on the base).
+     - Medium
+     - Drivers of less than an X1's reach take no new load, an X1 with four
+       loads has none to spare, their nets come last among a function's, and
+       a net of the base that breaks the limit is read last on the next
+       attempt.
+     - ``make check-stepping-slew`` on both steppings.

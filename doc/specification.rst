@@ -1595,11 +1595,14 @@ states are built as follows:
    * - ``done_rdata[3]``
      - ``and2`` (IRQ_ENABLE decode, enable bit), ``a21oi`` (IRQ_STATUS
        decode, status bit, the first), ``inv`` of the read strobe, ``nor2``
-       of the two (the term), ``a21oi`` of the term and the two inputs of the
-       NAND2 on the side input of the NAND3 that forms the old next state,
-       which takes that input's place
-     - Bit 3 of a register read, 0 on any other access. The memory read path
-       into the NAND3, the slowest at 90 MHz, gains no gate
+       of the two (the term), then either an ``a21oi`` of the term and the two
+       inputs of the NAND2 on the side input of the NAND3 that forms the old
+       next state, which takes that input's place, or, where the old next
+       state comes from no NAND3 with one NAND2 on a side input (the base of
+       release 1.5), an ``xor2`` with it
+     - Bit 3 of a register read, 0 on any other access. Through the NAND2 the
+       memory read path into the NAND3 gains no gate; the term is 1 only on a
+       register read, whose old bit 3 is 0, so the XOR is an OR
    * - ``done_rdata[4]``
      - ``nor2`` (inverted read strobe, inverted ID decode), ``xor2`` with the
        old next state
@@ -1617,82 +1620,84 @@ The drivers that the change reads are mostly small gates (``nor2_1``,
 ``and2_1``, ``inv_1``) and the spare flops' own ``sdfrtp_1``. In the
 stepping's first build a ``nor2_1`` that drove a new wire of 215 um to a
 spare ``mux2`` reached 1.88 ns of slew against the limit of 0.75 ns, and two
-other nets broke it too. The stage therefore lets a driver take a new wire
-only 100 um for each unit of its drive strength, and half that for a NOR,
-whose pull-up has two transistors in series (``make`` variable
-``STEPPING_REACH``). A net that must reach farther gets the spare buffer
-nearest its driver that reaches the gate; a spare ``or2`` with its other
-input left on the tie low serves as one too. An X1 driver that already has
-six loads or more gets no new load at all: a spare buffer takes the new load
-together with every old one, so that the driver sees one wire. In the second
-revision the IRQ_STATUS decode (``and2_1``, 8 loads, 0.57 ns of slew before
-the change) reached 0.83 ns with the new load, and this rule moves its eight
-loads behind ``spare_m11_buf_1``; in the first revision the same net has five
-loads and takes the new one directly.
+other nets broke it too. The plan therefore lets a driver take a new wire
+only 100 um for each unit of its drive strength, and half that for a NOR, an
+AOI21 or an OAI21, whose pull-up has two transistors in series (``make``
+variable ``STEPPING_REACH``); an X8 buffer may drive 1,400 um
+(``STEPPING_BUFFER_REACH``), since one drove 1,371 um round a work bank at
+0.542 ns. Each new wire also keeps within 90% of the met3 length that met3's
+antenna rule allows for its load's gate area with its driver's diffusion
+area, both read from the LEFs, since the new metal joins a gate to its driver
+only through met3. Lengths are paths on a 10 um grid round the macros and
+round the band's west mouth (``STEPPING_WALLS``), where the base's wiring
+leaves no met3 track free and the detailed router led a new net 2,567 um
+round a work bank.
+
+A net that must reach farther gets a spare buffer near its driver that
+reaches the gate, or a chain of up to four; a spare ``or2`` with its other
+input left on the tie low serves as one too. A gate takes a spare that its
+inputs reach without a chain where there is one, and a gate whose output
+goes to one flop is taken where it reaches the flop without a buffer. A
+driver of less than an X1's reach, and an X1 that already has four loads or
+more, gets no new load at all: a spare buffer takes the new load together
+with every old one, so that the driver sees one wire. Among a function's
+nets, those of such weak drivers come last.
+
+The plan knows the spares' places, not the room round their pins. The
+layout is made again, up to ten times, where the router finds no access to a
+spare's pin (without that spare), where it leaves violations (without the
+used module nearest to most of them, or that module's used spares on their
+nets where it holds a gate of the change), and where a changed net breaks
+the slew limit at ss (``make check-stepping-slew``; a failing net of the
+base is read last on the next attempt).
 
 The status flop is the nearest spare ``sdfrtp`` on an ungated leaf to
-``u_registers.irq_status[0]``, and its module, ``spare_m11``, lies among the
-drivers that the change reads and beside the read-data flops. The enable flop
-is the nearest such flop to the first. The gates that read weak drivers or
-feed the read-data flops go to ``spare_m11``, and the rest to the enable
-flop's module, ``spare_m15``. Both revisions take the same cells but one:
+``u_registers.irq_status[0]``, and the enable flop the nearest such flop to
+the first. On the base of release 1.5 they are ``spare_m09_sdfrtp_0`` and
+``spare_m04_sdfrtp_0``, in the west room beside the register file, and the
+gates of the change go to their modules and the modules round them. The
+read-data flops lie in the band, about 1.2 mm east, beyond the band's west
+mouth. Each bit's read term is formed by the status flop (the NORs are
+``spare_m09_nor2_0`` and ``spare_m09_nor2_1``) and reaches its OR beside the
+flop through a chain of spare X8 buffers that goes round work bank 2, by the
+west room's south end and the channel between work banks 2 and 3:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 16 20
+   :widths: 26 42 32
 
    * - Use
-     - Instance
-     - Cell
-     - Clock leaf, chain
-   * - IRQ_STATUS[3]
-     - ``spare_m11_sdfrtp_0``
-     - ``sdfrtp_1``
-     - ``clknet_leaf_171_clk_core``, 1
-   * - IRQ_ENABLE[3]
-     - ``spare_m15_sdfrtp_0``
-     - ``sdfrtp_1``
-     - ``clknet_leaf_176_clk_core``, 1
-   * - IRQ_ENABLE[3] load and write data 3
-     - ``spare_m11_mux2_0``, ``spare_m11_inv_1``
-     - ``mux2_2``, ``inv_2``
+     - First revision (``dolomite_acq_m1``)
+     - Second revision, where it differs
+   * - IRQ_STATUS[3], IRQ_ENABLE[3]
+     - ``spare_m09_sdfrtp_0``, ``spare_m04_sdfrtp_0`` (``sdfrtp_1``)
      -
-   * - IRQ_STATUS[3] next state
-     - ``spare_m11_o21ai_0``, ``spare_m11_nand2_0``, ``spare_m11_nand2_1``
-     - ``o21ai_2``, ``nand2_2``
+   * - IRQ_ENABLE[3] load, IRQ_STATUS[3] next state
+     - ``spare_m09_mux2_0``, ``spare_m09_o21ai_0``, ``spare_m09_nand2_0``,
+       ``spare_m09_nand2_1``, ``spare_m04_inv_0``
      -
    * - ``irq_level`` next state
-     - ``spare_m15_and2_0``, ``spare_m11_or2_0``
-     - ``and2_2``, ``or2_2``
+     - ``spare_m04_and2_0``, ``spare_m00_or2_0``
      -
+   * - Write and read strobes, IRQ_ENABLE decode from the address bits
+     - ``spare_m06``, ``spare_m07`` and ``spare_m14`` gates
+     - the write strobe from a buffer that takes the old loads of
+       ``u_bridge.req_write``
    * - Read of bit 3
-     - ``spare_m11_and2_0``, ``spare_m11_a21oi_0``, ``spare_m11_inv_0``,
-       ``spare_m15_nor2_0``, ``spare_m15_a21oi_0`` (in place of ``_17333_``
-       on ``_17334_/C``)
-     - ``and2_2``, ``a21oi_2``, ``inv_2``, ``nor2_2``, ``a21oi_2``
+     - ``spare_m09_and2_0``, ``spare_m09_a21oi_0``, ``spare_m09_nor2_0``;
+       chain ``spare_m09_buf_1``, ``spare_m13_buf_1``, ``spare_m27_buf_1``;
+       ``spare_m29_xor2_0`` beside ``done_rdata[3]``
      -
    * - Read of bit 4
-     - ``spare_m11_nor2_0``, ``spare_m11_xor2_0``
-     - ``nor2_2``, ``xor2_1``
-     -
-   * - Buffers: ``result_detected`` (404 um), IRQ_ENABLE[3] (120 um),
-       IRQ_STATUS[3] (137 um), and in the second revision the IRQ_STATUS
-       decode with its eight loads
-     - ``spare_m21_buf_1``, ``spare_m15_buf_1``, ``spare_m11_buf_0``,
-       ``spare_m11_buf_1``
-     - ``buf_8``, ``buf_8``, ``buf_2``, ``buf_8``
-     -
+     - ``spare_m12_inv_0`` (ID decode), ``spare_m09_nor2_1``; chain
+       ``spare_m04_buf_1``, ``spare_m16_buf_1``, ``spare_m26_buf_1``,
+       ``spare_m28_buf_0``; ``spare_m29_or2_0`` beside ``done_rdata[4]``
+     - ``spare_m28_or2_0``, with ``spare_m29_buf_1`` on the old next state
 
-The cell names ``_17333_`` and ``_17334_`` are the base netlist's, in both
-revisions. The first revision's stepping takes 19 of the 832 spare cells and
-the second's 20, in three modules, and every cell of ``spare_m11`` but its
-second NOR and its ``sdfxtp``, and in the first revision its ``buf_8``. After
-the stepping, the nearest free NAND, AOI21, OAI21, ``mux2`` and AND gates lie
-170 to 210 um from the interrupt registers (``spare_m16``, ``spare_m15`` and
-``spare_m07``), and the nearest free ``sdfrtp`` on an ungated leaf lies in
-``spare_m07``, 200 um away (that of ``spare_m16`` is behind ``u_peak_gate``).
-A next change in the register file would take its gates from that distance
-and buffer most of the nets that it reads.
+The first revision's stepping takes 39 of the 912 spare cells and the
+second's 42 (make ``dolomite_acq_m1-layout`` and
+``dolomite_acq_eco_m1-layout`` at commit 258fcd1, runs, Sign-off strength);
+each uses every ``buf_8`` along the chains' path.
 
 Verification of the stepping
 ----------------------------
@@ -1798,10 +1803,14 @@ checks on its final netlist and layout: the proof of equivalence with its
 RTL (``make equivalence-final``), the scan flush through every chain with the
 used spare flops in them, the four-state reset check, the floorplan, clock
 and pin-order checks, the spare check, which names the used spares and
-holds the rest to the revision's layout, and ``make check-masks``, which
+holds the rest to the revision's layout, ``make check-masks``, which
 compares the stepping's GDS with the revision's and allows differences on
 ``mcon``, met1, ``via``, met2, ``via2`` and met3 alone (a via's pad on li1
-where the merged li1 mask is unchanged).
+where the merged li1 mask is unchanged), and ``make check-stepping-slew``,
+which holds every pin of the changed nets to the constraints' 0.75 ns at ss.
+Sign-off's own slew check counts those pins with the macros' ``dout`` nets,
+which stand open under their own pending row, so it alone would not show a
+stepping's slew.
 
 Memory timing views
 ===================

@@ -69,6 +69,9 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `mouth_t2`_         sign-off      -10.030 ns (27)     n/a                +0.092  3 (27)      not run     mouth 15% (27)
 `step_m1_t`_        routed        n/a                 n/a                n/a     n/a (13)    68 (28)     first revision
 `step_eco_m1_t`_    routed        n/a                 n/a                n/a     n/a (13)    167 (28)    second revision
+`step_m1_c`_        routed        n/a                 n/a                n/a     n/a (13)    0 (29)      first revision
+`step_m1_s`_        sign-off      -8.788 ns (30)      -3638 ns (30)      +0.095  n/a (13)    0           39 spares (30)
+`step_eco_m1_s`_    sign-off      -8.790 ns (30)      -3635 ns (30)      +0.095  n/a (13)    0           42 spares (30)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -125,6 +128,13 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
      carried to the late change.
 (28) The steppings' metal routing on the bases of (25) and (26), after the retry without an unreachable
      spare pin: detailed routing violations, most at one spare module in the band; not built.
+(29) The first revision's stepping with the plan of commit 906da41 (antenna limits, buffer chains, NORs by
+     their inputs, modules left out on violations), in five attempts: no violation, but two changed nets
+     at 1.566 and 0.924 ns of slew at ss after the router's detour round work bank 2; not signed off.
+(30) The steppings with the plan of commit 258fcd1 (paths round the macros and the band's west mouth), built
+     from empty stepping folders and signed off by make signoff-dolomite_acq_m1-checks and
+     signoff-dolomite_acq_eco_m1-checks at that commit, at 75 MHz: SIGNOFF OPEN with slack and electrical
+     open under their pending rows; every own check passed, the changed nets within 0.75 ns at ss.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -188,3 +198,6 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _mouth_t2: signoff_strength.rst
 .. _step_m1_t: signoff_strength.rst
 .. _step_eco_m1_t: signoff_strength.rst
+.. _step_m1_c: signoff_strength.rst
+.. _step_m1_s: signoff_strength.rst
+.. _step_eco_m1_s: signoff_strength.rst

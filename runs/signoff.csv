@@ -56,61 +56,61 @@ dolomite_acq_eco_90mhz,synth_cells,18516
 dolomite_acq_eco_90mhz,timed_endpoints,32114
 dolomite_acq_eco_90mhz,wire_length_um,2.65052e+06
 dolomite_acq_eco_m1,bench_window_cycles,12517
-dolomite_acq_eco_m1,cell_area_um2,324985
+dolomite_acq_eco_m1,cell_area_um2,337751
 dolomite_acq_eco_m1,core_area_um2,3.48385e+06
 dolomite_acq_eco_m1,die_area_um2,3.57684e+06
 dolomite_acq_eco_m1,excepted_endpoints,530
 dolomite_acq_eco_m1,exceptions,14
-dolomite_acq_eco_m1,hold_slack_ns,0.094605
+dolomite_acq_eco_m1,hold_slack_ns,0.094561
 dolomite_acq_eco_m1,max_delays_ns,13.3
 dolomite_acq_eco_m1,period_ns,13.333
-dolomite_acq_eco_m1,power_mw,103.96
-dolomite_acq_eco_m1,setup_slack_ns,1.56888
-dolomite_acq_eco_m1,synth_cells,18383
-dolomite_acq_eco_m1,timed_endpoints,32092
-dolomite_acq_eco_m1,wire_length_um,2.31343e+06
-dolomite_acq_eco_m1_90mhz,bench_window_cycles,12517
-dolomite_acq_eco_m1_90mhz,cell_area_um2,324985
+dolomite_acq_eco_m1,power_mw,100.77
+dolomite_acq_eco_m1,setup_slack_ns,-8.78961
+dolomite_acq_eco_m1,synth_cells,18591
+dolomite_acq_eco_m1,timed_endpoints,32122
+dolomite_acq_eco_m1,wire_length_um,2.65976e+06
+dolomite_acq_eco_m1_90mhz,bench_window_cycles,12510
+dolomite_acq_eco_m1_90mhz,cell_area_um2,337751
 dolomite_acq_eco_m1_90mhz,core_area_um2,3.48385e+06
 dolomite_acq_eco_m1_90mhz,die_area_um2,3.57684e+06
 dolomite_acq_eco_m1_90mhz,excepted_endpoints,530
 dolomite_acq_eco_m1_90mhz,exceptions,14
-dolomite_acq_eco_m1_90mhz,hold_slack_ns,0.094605
+dolomite_acq_eco_m1_90mhz,hold_slack_ns,0.094561
 dolomite_acq_eco_m1_90mhz,max_delays_ns,11.1
 dolomite_acq_eco_m1_90mhz,period_ns,11.111
-dolomite_acq_eco_m1_90mhz,power_mw,115.164
-dolomite_acq_eco_m1_90mhz,setup_slack_ns,0.125759
-dolomite_acq_eco_m1_90mhz,synth_cells,18383
-dolomite_acq_eco_m1_90mhz,timed_endpoints,32092
-dolomite_acq_eco_m1_90mhz,wire_length_um,2.31343e+06
+dolomite_acq_eco_m1_90mhz,power_mw,110.689
+dolomite_acq_eco_m1_90mhz,setup_slack_ns,-9.90062
+dolomite_acq_eco_m1_90mhz,synth_cells,18591
+dolomite_acq_eco_m1_90mhz,timed_endpoints,32122
+dolomite_acq_eco_m1_90mhz,wire_length_um,2.65976e+06
 dolomite_acq_m1,bench_window_cycles,12450
-dolomite_acq_m1,cell_area_um2,323903
+dolomite_acq_m1,cell_area_um2,336803
 dolomite_acq_m1,core_area_um2,3.48385e+06
 dolomite_acq_m1,die_area_um2,3.57684e+06
 dolomite_acq_m1,excepted_endpoints,530
 dolomite_acq_m1,exceptions,14
-dolomite_acq_m1,hold_slack_ns,0.094605
+dolomite_acq_m1,hold_slack_ns,0.094834
 dolomite_acq_m1,max_delays_ns,13.3
 dolomite_acq_m1,period_ns,13.333
-dolomite_acq_m1,power_mw,104.897
-dolomite_acq_m1,setup_slack_ns,1.56084
-dolomite_acq_m1,synth_cells,18436
-dolomite_acq_m1,timed_endpoints,32078
-dolomite_acq_m1,wire_length_um,2.29403e+06
+dolomite_acq_m1,power_mw,103.313
+dolomite_acq_m1,setup_slack_ns,-8.78841
+dolomite_acq_m1,synth_cells,18558
+dolomite_acq_m1,timed_endpoints,32108
+dolomite_acq_m1,wire_length_um,2.63186e+06
 dolomite_acq_m1_90mhz,bench_window_cycles,12450
-dolomite_acq_m1_90mhz,cell_area_um2,323903
+dolomite_acq_m1_90mhz,cell_area_um2,336803
 dolomite_acq_m1_90mhz,core_area_um2,3.48385e+06
 dolomite_acq_m1_90mhz,die_area_um2,3.57684e+06
 dolomite_acq_m1_90mhz,excepted_endpoints,530
 dolomite_acq_m1_90mhz,exceptions,14
-dolomite_acq_m1_90mhz,hold_slack_ns,0.094605
+dolomite_acq_m1_90mhz,hold_slack_ns,0.094834
 dolomite_acq_m1_90mhz,max_delays_ns,11.1
 dolomite_acq_m1_90mhz,period_ns,11.111
-dolomite_acq_m1_90mhz,power_mw,116.368
-dolomite_acq_m1_90mhz,setup_slack_ns,0.168682
-dolomite_acq_m1_90mhz,synth_cells,18436
-dolomite_acq_m1_90mhz,timed_endpoints,32078
-dolomite_acq_m1_90mhz,wire_length_um,2.29403e+06
+dolomite_acq_m1_90mhz,power_mw,113.943
+dolomite_acq_m1_90mhz,setup_slack_ns,-9.89941
+dolomite_acq_m1_90mhz,synth_cells,18558
+dolomite_acq_m1_90mhz,timed_endpoints,32108
+dolomite_acq_m1_90mhz,wire_length_um,2.63186e+06
 dolomite_acq_metal,bench_window_cycles,12517
 dolomite_acq_metal,cell_area_um2,324985
 dolomite_acq_metal,core_area_um2,3.48385e+06

@@ -10,7 +10,10 @@ grades, and then stopped in the late change and in the first revision's
 stepping, on the new base's congestion (section Run of commit a4a21c6). With
 the late change's repair mended, the second revision was built on that base
 and signed off at both grades (section The late change and the second
-revision). The steppings are not built (section The steppings).
+revision). The steppings' first attempts on that base left routing
+violations (section The steppings); with the plan mended (section The
+steppings, planned again) both were built and signed off at both grades
+(section Sign-off of the steppings).
 
 SRAM input checks
 =================
@@ -287,11 +290,133 @@ configurations are not signed off.
 What limits the steppings is the base's congestion in the band, which
 the earlier base of the same RTL and flow (commit 1d9c643, without this
 change's constraints) did not have: the new constraints changed synthesis
-and the placement that follows it. The plan draws long new wires into one
+and the placement that follows it. The plan drew long new wires into one
 module beside the register file's read flops, whose status and enable flops
-lie about 700 um away. A fix can spread the plan's gates over more modules,
-or give the band room, which changes the base and means signing off both
-revisions again.
+lie about 700 um away.
+
+The steppings, planned again
+============================
+
+Trial builds of both steppings on the layouts above, in a folder of their
+own (a copy of the base folders, checked equal by the DEF's sha256), found
+four faults of the plan, one after the other. Each fix is in commit 906da41
+or 258fcd1.
+
+*Antenna.* Three nets of the first plan broke met3's side-area rule, which
+the plan did not know: an X8 buffer's 751 um into an OR2 input reached a
+ratio of 7,330 where the driver's diffusion allows 3,313::
+
+    Net: stepping_buffer_25
+      Pin:   spare_m28_or2_0/B (sky130_fd_sc_hd__or2_2)
+        Layer: met3
+          Partial area ratio: 7330.41
+          Required ratio: 3312.80 (Side area) (VIOLATED)
+
+The plan now reads each input's gate area and each output's diffusion area
+from the cell LEF, and met3's thickness and side-area rule from the
+technology LEF, and keeps each new wire within 90% of the met3 length that
+the rule allows for its load (met3 took 77 to 91% of the band's paths). An
+OR2 input may then take 235 um from an X8 buffer, an X8 buffer's input
+1,382 um.
+
+*Violations at one module.* The first plan placed both read NORs beside the
+read flops, so three long nets and their buffers met at ``spare_m22`` with its
+tie net (68 violations). The NORs now sit in the status flop's module by
+their inputs, each bit's one net reaches its OR through a chain of up to
+four spare buffers, and after a route with violations the plan is made again
+without the module nearest to most of them, or without its used spares on
+their nets where it holds a gate of the change (``scripts/stepping_avoid.py``).
+On the first revision's stepping the violations fell from 68 to 0 in five
+attempts, with ``spare_m20``, ``spare_m22`` and ``spare_m18`` left out and one
+pin that the router could not reach.
+
+*Detours.* That layout routed clean, and the new slew check of the changed
+nets (``make check-stepping-slew``) failed on two of them at ss::
+
+    check-stepping-slew: spare_m24_buf_1/A on stepping_buffer_23: 1.566 ns over 0.750 ns
+    check-stepping-slew: spare_m15_buf_1/X on stepping_buffer_23: 1.000 ns over 0.750 ns
+    check-stepping-slew: spare_m21_buf_1/A on stepping_buffer_30: 0.924 ns over 0.750 ns
+
+Sign-off's own slew check counts those pins with the macros' ``dout`` nets
+under their pending row, which is why the project's check holds the changed
+nets alone. The global router's guide for ``stepping_buffer_23`` ran through
+the band's west mouth (y = 428 to 545 um), but the held wiring leaves no met3
+track free along x = 400 to 540 um there, and the detailed router led the net
+2,567 um round work bank 2: down the west room's edge at x = 437 um, along
+the die's south edge at y = 19 um (992 um of met3) and up the channel between
+work banks 2 and 3 (1,307 um of met2 in all). With the chain led by hand
+through ``spare_m13`` (the west room's south end) and ``spare_m27`` (east of
+that channel), the same net routed 1,371 um (820 on met3, 547 on met2) at
+0.542 ns. The plan now measures paths on a 10 um grid round the macros and
+round a wall at the mouth (``STEPPING_WALLS``, the base's own overflow box),
+and an X8 buffer may drive 1,400 um.
+
+*Weak drivers.* The second revision's stepping then routed clean, and the
+check failed on two nets of the base that the plan loads: an X1 NOR's net,
+rerouted to a spare buffer 20 um away, came to 84 um and 0.860 ns, and an X1
+scan flop's net with five old loads and two new to 0.820 ns (0.377 and
+0.492 ns on the base). Drivers of less than an X1's reach now take no new
+load, an X1 with four loads has none to spare (a spare buffer takes its old
+loads), ``hit_irq_enable`` can be composed from the address bits, nets from
+weak drivers come last among a function's nets, and the layout loop runs the
+slew check after each attempt and reads a failing net of the base last on the
+next one.
+
+With these, the trial builds of commit 258fcd1 routed both steppings with no
+violation and no antenna fault, and passed the slew check: the first
+revision's in one attempt (542 pins on 70 changed nets, worst 0.650 ns), the
+second revision's in two (573 pins on 74 nets, worst 0.664 ns), after
+leaving out ``spare_m29_or2_0``. Section Sign-off of the steppings has the
+runs of main.
+
+Sign-off of the steppings
+=========================
+
+At commit 258fcd1 ``make signoff-dolomite_acq_m1-checks`` and ``make
+signoff-dolomite_acq_eco_m1-checks`` (with ``SIGNOFF_STEPPING_FLAGS=--record``,
+which renews the steppings' rows of runs/signoff.csv) built both steppings
+from empty stepping folders on the two revisions' layouts above, with the
+same plans, attempts and figures as the trial builds, and signed them off at
+both grades.
+
+.. list-table:: Steppings, sign-off of commit 258fcd1
+   :header-rows: 1
+
+   * - Figure
+     - ``dolomite_acq_m1`` 75 / 90 MHz
+     - ``dolomite_acq_eco_m1`` 75 / 90 MHz
+   * - Verdict
+     - SIGNOFF OPEN, 29 / 25 passed
+     - SIGNOFF OPEN, 29 / 25 passed
+   * - Setup at ss (ns)
+     - -8.788 / -9.899
+     - -8.790 / -9.901
+   * - Hold at ff (ns)
+     - +0.095
+     - +0.095
+   * - Power at tt, static IR drop
+     - 103.3 / 113.9 mW, 0.475% / 0.542%
+     - 100.8 / 110.7 mW, 0.457% / 0.519%
+   * - Slew over 0.75 ns at ss (sign-off), changed nets (own check)
+     - 834 pins, as the revision; 542 pins on 70 nets, worst 0.650 ns
+     - 834 pins, as the revision; 573 pins on 74 nets, worst 0.664 ns
+   * - Cells added, moved, resized, removed; nets rerouted (frozen)
+     - 0; 72
+     - 0; 76
+   * - Spares used, loads moved, attempts
+     - 39, 2, 1
+     - 42, 7, 2 (``spare_m29_or2_0`` left out)
+
+Open at both grades, as on the revisions: slack (the macros' reads, pulse
+width and period) and electrical (the macros' ``dout`` slew), and at 90 MHz
+bench, coverage, mutants and gate-level simulation (``reset_traffic``). Every
+own check passed on both steppings: the proof of equivalence with the changed
+RTL, scan flush, four-state reset check, floorplan, clocks, pin order, supply
+sources, masks (mcon, met1, via, met2, via2 and met3 alone), the changed
+nets' slew and the spare check. The first stepping's changed nets are drawn
+in runs/signoff_strength_stepping.png: the two read chains leave the west
+room at its south end, run along the die's south edge below work bank 2 and
+up the channel between work banks 2 and 3 into the band.
 
 A mouth kept nearly empty, tried
 ================================
