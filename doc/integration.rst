@@ -181,15 +181,14 @@ and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
 
-After release 1.4
-=================
+What changes in release 1.5
+===========================
 
-The flow on main times the SRAM macros with the project's measured views
+Release 1.5 times the SRAM macros with the project's measured views
 (views/liberty; specification, Memory timing views) at every corner, where
-release 1.4 used the kit's typical-only view, and its first revision is
-built and signed off with them. No release has come of it yet, so the
-hand-off views are release 1.4's. A release from it will differ for the top
-as follows:
+release 1.4 used the kit's typical-only view, and signs off all four layouts
+at both grades with the macros' input checks, the 90 MHz bench and the static
+IR drop as strong as the specification says. For the top:
 
 * Every mask changes, because the base layers are placed, built and routed
   again, with the clock tree and the spare cells (57 modules) in new places.
@@ -201,22 +200,28 @@ as follows:
 * Neither speed grade meets setup with the measured memory timing, at ss or
   at tt, because the macros read later than a clock period allows (README,
   Status). The Liberty views show those misses on the paths that start at
-  the macros.
+  the macros. The misses are listed in signoff/pending.
 * The top must feed every met5 strap at both ends (section Power).
+* The metal steppings are wired on release 1.5's spares, with the same rule
+  as before (new metal on met1 to met3 alone), and take 39 and 42 spare
+  cells. Their read-data chains run inside the block round work bank 2, by
+  its south edge and the channel between work banks 2 and 3; nothing at the
+  outline changes.
 
 What changes with metal stepping 1
 ==================================
 
 Release 1.4 adds a metal stepping of each revision, ``dolomite_acq_m1`` of the
 first and ``dolomite_acq_eco_m1`` of the second. A stepping is built from its
-revision's base masks of release 1.3 with new metal alone, so wafers held
-before the ``mcon`` step can be finished as the revision or as its stepping.
+revision's base masks (release 1.3's in release 1.4, release 1.5's own in
+release 1.5) with new metal alone, so wafers held before the ``mcon`` step
+can be finished as the revision or as its stepping.
 For the top:
 
 * The stepping changes the met1, met2 and met3 masks and the ``mcon``,
   ``via`` and ``via2`` cut masks. Every other layer, the cells and their
-  places, the clock tree and the met4 and met5 grid are release 1.3's.
-* The outline, the pins, their order and the abstract are release 1.3's, so
+  places, the clock tree and the met4 and met5 grid are its revision's.
+* The outline, the pins, their order and the abstract are its revision's, so
   the top places a stepping in the same slot without change. The abstract
   lists the two supply pins first, as the stepping's database is read back
   from its DEF; their shapes are the revision's.
@@ -229,7 +234,8 @@ For the top:
   grades, and the scan chains hold the same flops in the same order, so scan
   patterns change only in what the two used spare flops capture.
 * The spare list of a stepping marks the spare cells that it uses (column
-  ``use``): 19 in ``dolomite_acq_m1`` and 20 in ``dolomite_acq_eco_m1``.
+  ``use``): 39 in ``dolomite_acq_m1`` and 42 in ``dolomite_acq_eco_m1`` in
+  release 1.5 (19 and 20 in release 1.4).
 
 ``make dolomite_acq_m1-layout`` and ``make dolomite_acq_eco_m1-layout`` build
 each stepping's views under ``build/dolomite_acq_m1/`` and
