@@ -1679,10 +1679,12 @@ west room's south end and the channel between work banks 2 and 3:
    * - ``irq_level`` next state
      - ``spare_m04_and2_0``, ``spare_m00_or2_0``
      -
-   * - Write and read strobes, IRQ_ENABLE decode from the address bits
-     - ``spare_m06``, ``spare_m07`` and ``spare_m14`` gates
-     - the write strobe from a buffer that takes the old loads of
-       ``u_bridge.req_write``
+   * - Write and read strobes, IRQ_ENABLE decode from the address bits, and
+       their buffers
+     - gates and buffers of ``spare_m06``, ``spare_m07``, ``spare_m08``,
+       ``spare_m09`` and ``spare_m14``
+     - the write strobe from ``spare_m06_buf_1``, which takes the old loads
+       of ``u_bridge.req_write``, and the read strobe from ``spare_m02``
    * - Read of bit 3
      - ``spare_m09_and2_0``, ``spare_m09_a21oi_0``, ``spare_m09_nor2_0``;
        chain ``spare_m09_buf_1``, ``spare_m13_buf_1``, ``spare_m27_buf_1``;
