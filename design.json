@@ -70,6 +70,7 @@
       "+test=code_changed",
       "+test=reset_offsets",
       "+test=reset_traffic",
+      "+test=reset_traffic +seed=41",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2"
     ]
