@@ -67,8 +67,10 @@ reports, not here.
        performed later. Each reset lasts at least 160 ns.
      - ``reset_offsets`` (each reset at every cycle of a transfer, and an
        access in the first cycle after), ``reset_traffic`` (each reset alone
-       in mid-traffic), ``reset_random`` (minimum-length resets, alone and
-       together, from random points), all with register read-back
+       in mid-traffic; seed 41 also ends a read that the core performed just
+       before a core reset while the reset is held), ``reset_random``
+       (minimum-length resets, alone and together, from random points), all
+       with register read-back
    * - DR-3 Late change's stalls outside the window budget
      - Rewriting the code spectrum during a window puts 75 to 130 writes into
        the product pass. With 12,544 issue cycles and 256 turn cycles the
@@ -1292,17 +1294,22 @@ reports, not here.
      - Every 90 MHz configuration took the description with clk_core at
        13.333 ns, so its bench, coverage, mutant and gate-level runs were the
        75 MHz grade's, and the README's 12,517 cycles per window at 90 MHz
-       came from the 75 MHz clock ratio.
+       came from the 75 MHz clock ratio. At 11.111 ns ``reset_traffic``
+       failed in the locked testbench's register model, which checked a read
+       acknowledged just before a core reset against its cleared model, and
+       in the second revision's wait-state bound of 10 or 11, which is the
+       nominal periods' figure.
      - High
      - Each 90 MHz configuration reads a description with clk_core at
-       11.111 ns. ``reset_traffic`` fails there in the locked testbench's
-       register model, which checks a chip read performed before a core reset
-       against its cleared model, and in the second revision's wait-state
-       bound, which is the nominal periods'. The second revision's window
-       takes 12,510 cycles with 60 write stalls at 90 MHz.
-     - Sign-off's bench, coverage, mutant and gate-level checks at 90 MHz;
-       pending rows ``dolomite_acq*_90mhz``. Open: the locked testbench's
-       model, and the second revision's bound at 90 MHz.
+       11.111 ns. The locked testbench checks a read that ends OKAY during a
+       core reset against the values held before it. The second revision's
+       testbench takes a register write's wait states from the two periods
+       (9 or 10 at 11.111 ns) and holds each register and code-spectrum write
+       to the figure of its own clock phase. ``reset_traffic`` with seed 41
+       meets the race at 13.333 ns, seed 1 at 11.111 ns.
+     - Sign-off's bench, coverage, mutant and gate-level checks at both
+       grades in all four configurations, with ``+test=reset_traffic
+       +seed=41`` among the runs.
    * - R9-26 IR drop with the met5 straps taken as ideal
      - Sign-off fed each net over its block pins, which are the met5 straps
        themselves, so the 0.046% and 0.050% of release 1.4 left out the
