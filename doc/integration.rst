@@ -181,6 +181,16 @@ and SDC to ``build/dolomite_acq/handoff/`` in folders ``lef``, ``lib``,
 the same names under ``build/dolomite_acq_eco/``. Its cell is still called
 ``dolomite_acq``, so the top instantiates it the same way.
 
+What changes in release 1.6
+===========================
+
+Release 1.6 hands over release 1.5's four layouts, built again by the same
+flow stages from the same RTL, constraints and settings, with every view of
+the same figures. Only the testbench and the sign-off of the 90 MHz grade
+change: its bench, gate-level runs, coverage and mutants now run and pass
+with ``clk_core`` at 11.111 ns in all four configurations. For the top
+nothing changes.
+
 What changes in release 1.5
 ===========================
 
@@ -322,10 +332,10 @@ top it differs in these points only:
 
 * The ID register reads 0xAC01_1002 instead of 0xAC01_1001.
 * An AHB write to the code spectrum while a window runs ends OKAY after the
-  wait states of a register write (10 or 11 at 75 MHz), where the first revision
-  answers ERROR. The bus is never held longer than that. Reads of the code
-  spectrum, twiddle accesses and code-chip writes during a window still end
-  with ERROR.
+  wait states of a register write (10 or 11 at 75 MHz, 9 or 10 at 90 MHz),
+  where the first revision answers ERROR. The bus is never held longer than
+  that. Reads of the code spectrum, twiddle accesses and code-chip writes
+  during a window still end with ERROR.
 * Such a write may stall the engine for one cycle, so a window can take up to
   130 cycles more (at most 12,580 ``clk_core`` cycles, against the
   specification's 12,800). The sample and result ports keep their timing

@@ -580,7 +580,8 @@ clocks at their nominal periods the landing cycle begins at the eighth
 ``clk_core`` rising edge after the ``clk_fabric`` edge that takes the address
 phase, 93.3 to 106.7 ns after it, or at the seventh when a ``clk_core`` edge
 falls exactly 40 ns after that edge. The transfer ends OKAY after 10 or 11
-wait states, as a register write does, so the bus is never held longer than
+wait states at the nominal periods (9 or 10 with ``clk_core`` at 11.111 ns),
+as a register write does, so the bus is never held longer than
 for any other access. Writes land at least 16 ``clk_core`` cycles apart at the
 nominal periods.
 

@@ -1296,7 +1296,7 @@ thus lands in one of two consecutive ``clk_core`` cycles, and which one
 depends on the phase of the two clocks alone.
 
 The write then ends OKAY after the same wait states as a register write, 10
-or 11 at the nominal periods. Consecutive writes land at least 16
+or 11 at the nominal periods and 9 or 10 with ``clk_core`` at 11.111 ns. Consecutive writes land at least 16
 ``clk_core`` cycles apart at the nominal periods (2 core cycles to the
 acknowledge, 7 ``clk_fabric`` cycles through the response and the next
 address phase to the next request toggle, and 3 core edges of
@@ -1426,6 +1426,17 @@ the design lands in another cycle therefore shows up as a wrong N or wrong
 result words against the model. Each write must end OKAY when the rule lands
 it and with ERROR when the rule drops it, unless a reset came during it.
 
+The acknowledge toggles five ``clk_core`` periods after the edge that takes
+the request toggle, and the transfer ends at the fifth ``clk_fabric`` edge
+after the one that takes the acknowledge. With the request toggle taken x
+after it leaves (0 <= x <= Tc), a register write or a code-spectrum write
+thus takes 7 + floor((x + 5 Tc) / Tf) wait states, for the ``clk_core`` and
+``clk_fabric`` periods Tc and Tf as the simulator runs them. ``eco_bus_hold``
+holds each such write to the range of that figure over x, and to the figure
+of its own x, which it takes from its address phase and the clock edges
+that it generates, allowing either figure where an edge meets the toggle or
+the acknowledge.
+
 When a ``clk_core`` edge falls exactly 40 ns after the address phase, the
 rule gives two landing cycles. Steered writes never meet this case, because
 their address phase is chosen strictly inside the span of one landing cycle.
@@ -1491,13 +1502,12 @@ or another second-revision test (``+test=NAME,NAME``), each starting from a
 reset of both domains. The run that holds ``workload`` and ``eco_write_burst``
 prints ``FIGURE window_cycles`` once, for the longest window of the two.
 
-Sign-off's bench, coverage and mutant checks on the second revision's
-75 MHz configuration pass. All twelve runs pass with ``bench_window_cycles``
-12,517 (67 write stalls), where the 90 MHz configuration's runs at 11.111 ns
-give 12,510 (60 write stalls), because the landing cycles follow the ratio of
-the two clocks, the runs reach 99.4% of the lines and 98.0% of the
-branches, and they catch 26 of 30 mutants over all modules and 19 of 20 in
-control logic. The five survivors are the first revision's, listed in
+Sign-off's bench, coverage and mutant checks on the second revision pass at
+both grades. All twelve runs pass with ``bench_window_cycles`` 12,517 (67
+write stalls) at 13.333 ns and 12,510 (60 write stalls) at 11.111 ns, because
+the landing cycles follow the ratio of the two clocks; at each grade the runs
+reach 99.4% of the lines and 98.0% of the branches, and they catch 26 of 30
+mutants over all modules and 19 of 20 in control logic. The five survivors are the first revision's, listed in
 section Verification, which no port-level test reaches; ``make
 mutant-probe-eco`` shows four of them from inside the second revision and
 proves the fifth harmless there too.

@@ -5,7 +5,8 @@ Each row is one run of the flow on the committed RTL, or for the late change on 
 with 5% OCV, the setup uncertainty, scan flops and clock gates in: with ideal clocks and placement-based
 wire estimates up to placement, and on the built clock tree from then on. Figures that rest on the SRAM
 macros come from their typical-only Liberty and are estimates, but for the rows memory_views,
-memory_trial, memory_trial2, memory_rebuild, memory_fixes, signoff_mends and mends_late, which use the measured views.
+memory_trial, memory_trial2, memory_rebuild, memory_fixes, signoff_mends, mends_late, the mouth and step_m1_t to
+step_eco_m1_s rows and the grade rows, which use the measured views.
 
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 Run                 Stage         WNS core / fabric   TNS core / fabric  Hold    Overflow    DRC         Area
@@ -72,6 +73,10 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
 `step_m1_c`_        routed        n/a                 n/a                n/a     n/a (13)    0 (29)      first revision
 `step_m1_s`_        sign-off      -8.788 ns (30)      -3638 ns (30)      +0.095  n/a (13)    0           39 spares (30)
 `step_eco_m1_s`_    sign-off      -8.790 ns (30)      -3635 ns (30)      +0.095  n/a (13)    0           42 spares (30)
+`grade_first`_      sign-off      -8.779 ns (31)      -3637 ns (31)      +0.095  22 (31)     0           57 modules (31)
+`grade_eco`_        sign-off      -8.785 ns (31)      -3635 ns (31)      +0.095  0 (7)       0           118 cells added (31)
+`grade_m1`_         sign-off      -8.788 ns (31)      -3638 ns (31)      +0.095  n/a (13)    0           39 spares (31)
+`grade_eco_m1`_     sign-off      -8.790 ns (31)      -3635 ns (31)      +0.095  n/a (13)    0           42 spares (31)
 ==================  ============  ==================  =================  ======  ==========  ==========  ===============
 
 (1) Density overflow at the end of global placement. Global routing is not run yet.
@@ -135,6 +140,10 @@ Run                 Stage         WNS core / fabric   TNS core / fabric  Hold   
      from empty stepping folders and signed off by make signoff-dolomite_acq_m1-checks and
      signoff-dolomite_acq_eco_m1-checks at that commit, at 75 MHz: SIGNOFF OPEN with slack and electrical
      open under their pending rows; every own check passed, the changed nets within 0.75 ns at ss.
+(31) Release 1.5's four layouts built again from empty build folders by make signoff at commit 50e7d02, at
+     75 MHz: SIGNOFF OPEN with slack and electrical open under their pending rows in all eight
+     configurations, every figure as in (25), (26) and (30); the 90 MHz grade's bench, gate-level,
+     coverage and mutant checks run at 11.111 ns and pass.
 
 The bench's coverage and mutant closure, which runs no layout, has a record of its own: `bench_mutants`_.
 
@@ -201,3 +210,7 @@ The bench's coverage and mutant closure, which runs no layout, has a record of i
 .. _step_m1_c: signoff_strength.rst
 .. _step_m1_s: signoff_strength.rst
 .. _step_eco_m1_s: signoff_strength.rst
+.. _grade_first: grade_bench.rst
+.. _grade_eco: grade_bench.rst
+.. _grade_m1: grade_bench.rst
+.. _grade_eco_m1: grade_bench.rst

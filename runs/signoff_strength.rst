@@ -91,6 +91,9 @@ The failing run stays in. Coverage and the mutant check need every run to
 pass, so at 90 MHz both stop on it. These are the pending rows
 ``dolomite_acq*_90mhz:bench``, ``:coverage``, ``:mutants`` and ``:gatesim``.
 
+Commits 0a49110 and 50e7d02 later mend both causes, and the rows are gone
+(runs, The 90 MHz grade's bench).
+
 Static IR drop
 ==============
 
