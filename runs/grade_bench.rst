@@ -198,5 +198,6 @@ equivalence, masks and changed-net slew) but the first revision's
 global-route overflow check, which fails with 22 tracks at the band's west
 mouth as in release 1.5 (pending row ``route_overflow``).
 
-CI (``.ci/run`` in a clean clone of commit 50e7d02 with an empty HOME)
-passed in 1,492 s (24.9 minutes), beside this sign-off run.
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at commit
+50e7d02 in 1,492 s (24.9 minutes), beside this sign-off run, and at the
+release commit 19e291c in 1,286 s (21.4 minutes) with the machine to itself.
